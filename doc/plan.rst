@@ -1,0 +1,526 @@
+.. ============================================================================
+.. plan.rst  Impulse-noise canceller block specification
+.. ============================================================================
+
+==========================================
+Impulse-noise canceller: block specification
+==========================================
+
+.. sectnum::
+
+.. contents::
+   :local:
+   :depth: 1
+
+Design
+======
+
+``impulse_canceller`` removes impulse noise from the symbols of a broadband
+powerline OFDM receiver. It takes 12-bit I/Q samples from the front end's
+down-converter, transforms each symbol, makes tentative decisions and runs two
+cancellation iterations before it hands soft values to the FEC. The block is
+one flat level on IHP SG13G2 with the yield-approved cell subset, clocked at
+115 MHz, with about 32,000 placed standard cells and nine SRAM macros.
+
+A symbol is 512 complex samples followed by a 256-sample guard at 12.5 MS/s,
+so one symbol arrives every 768 / 12.5 MHz = 61.44 us, which is 7,065.6 core
+cycles. Processing of a symbol must end within 6,600 core cycles of its last
+data sample, so one processing chain with a ping-pong receive buffer sustains
+the rate.
+
+The ports, registers and the behaviour seen at them are in the companion
+document *Impulse-noise canceller: interface specification*. This document
+gives the algorithm, the memories, the schedule, the unit partition, the
+clocking and the floorplan.
+
+Data flow
+=========
+
+Samples enter on ``fe_clk`` through an 8-entry asynchronous FIFO and are
+written into one half of the receive ping-pong buffer. After the symbol's last
+data sample, the pass sequencer runs the passes of the following table on that
+buffer. Frame 0 and frame 1 are the two halves of the transform working memory.
+
+The passes of one symbol are listed below in order.
+
+====  =====================  ==========================  ===================  =================
+Step  Pass                   Reads                       Writes               Notes
+====  =====================  ==========================  ===================  =================
+1     load (receive)         receive buffer              frame 0              radix-2, forward
+2-5   radix-4 stages 1 to 4  frame 0                     frame 0              forward
+6     decision               frame 0, channel, tone map  frame 1, decisions   tentative
+7     radix-2                frame 1                     frame 1              inverse
+8-11  radix-4 stages 1 to 4  frame 1                     frame 1              inverse
+12    residual               receive buffer, frame 1     residual buffer
+13    cancel with load       receive buffer, residual    frame 0              radix-2, forward
+14-17 radix-4 stages 1 to 4  frame 0                     frame 0              forward
+18    decision               frame 0, channel, tone map  frame 1, decisions   iteration 1
+19-29 steps 7 to 17 again                                                     iteration 2
+30    decision               frame 0, channel, tone map  frame 1, decisions   soft output
+====  =====================  ==========================  ===================  =================
+
+The receive buffer is released after step 25 (the cancel pass of iteration 2).
+A symbol is complete when the last soft word of step 30 has been accepted.
+
+Number formats
+==============
+
+All values are two's complement. ``rsh(v, s)`` is an arithmetic right shift
+by ``s`` with rounding half up, ``rsh(v, s) = (v + 2^(s-1)) >>> s`` for
+``s > 0`` and ``v`` for ``s = 0``. ``shift(v, k)`` is ``v * 2^k`` for
+``k >= 0`` and ``rsh(v, -k)`` for ``k < 0``, computed without overflow.
+``satN(v)`` clamps ``v`` to the range of an N-bit signed number. Complex
+operations act on both components alike.
+
+The formats of every stored or transferred value are given in the next table.
+``W`` is the transform word length ``TRANSFORM_WIDTH`` (12, 13 or 14; 12 is
+the default and the signed-off value).
+
+==========================  ===============  =====================================
+Value                       Format           Where
+==========================  ===============  =====================================
+received sample y           12 + 12 bits     FIFO, receive buffer
+transform word              W + W bits       transform working memory (16 + 16 bit
+                                             fields, sign-extended)
+twiddle factor              14 + 14 bits     logic ROM, Q1.12
+channel estimate H          12 + 12 bits     channel memory
+carrier energy E            8 bits unsigned  channel memory
+residual r                  16 + 16 bits     residual buffer
+soft value                  4 x 8 bits       soft output word
+==========================  ===============  =====================================
+
+Transform
+=========
+
+Structure
+---------
+
+The 512-point transform is decimation in frequency: one radix-2 stage and four
+radix-4 stages. Position ``p`` (0 to 511) of a frame is written as the digits
+``p = 256*r + 64*d1 + 16*d2 + 4*d3 + d4`` with ``r`` in 0..1 and ``d1`` to
+``d4`` in 0..3. Data enters in natural order (sample ``n`` at position ``n``).
+After the five stages, output index ``k`` lies at position
+``P(k) = 256*k[0] + 64*k[2:1] + 16*k[4:3] + 4*k[6:5] + k[8:7]``.
+
+The forward and the inverse transform use the same stages. The inverse uses
+conjugate twiddle factors and the opposite sign of ``j`` in the butterfly, and
+it does not divide by 512.
+
+Twiddle factors
+---------------
+
+For index ``t`` in 0..511, ``C(t) = round(cos(2*pi*t/512) * 4096)`` and
+``S(t) = round(sin(2*pi*t/512) * 4096)``, rounded to the nearest integer. The
+forward twiddle is ``w(t) = C(t) - j*S(t)`` and the inverse twiddle is
+``C(t) + j*S(t)``. The ROMs are logic and hold one eighth of a wave (t in
+0..64); the rest follows from symmetry, which the rounding rule preserves
+exactly.
+
+A twiddle product is ``z * w = rsh(a*c - b*d, 12) + j*rsh(a*d + b*c, 12)`` for
+``z = a + j*b`` and ``w = c + j*d``.
+
+Radix-2 stage
+-------------
+
+For ``n`` in 0..255 the butterfly takes ``x0`` at position ``n`` and ``x1`` at
+position ``n + 256`` and writes ``x0 + x1`` to position ``n`` and
+``(x0 - x1) * w(n)`` to position ``n + 256``.
+
+Radix-4 stage
+-------------
+
+Stage ``s`` (1 to 4) works on blocks of ``M = 2^(10-2s)`` positions (256, 64,
+16, 4) with quarter ``Q = M/4``. For each block base ``b`` and each ``n`` in
+0..Q-1 it takes ``xq`` at position ``b + n + q*Q`` (q = 0..3) and forms
+
+- ``u0 = x0 + x2``, ``u1 = x0 - x2``, ``u2 = x1 + x3``, ``u3 = x1 - x3``
+- ``y0 = u0 + u2``, ``y2 = u0 - u2``
+- forward: ``y1 = u1 - j*u3``, ``y3 = u1 + j*u3``; inverse: ``y1 = u1 + j*u3``, ``y3 = u1 - j*u3``
+
+and writes ``yq * w(q*n*512/M mod 512)`` back to position ``b + n + q*Q``
+(``y0`` unmultiplied). In stage 4 every twiddle is ``w(0) = 4096``, which is
+exact.
+
+Block scaling
+-------------
+
+Every pass that reads the frame in place (radix-2 or radix-4) first shifts
+each input component right by the block shift ``s`` with ``rsh``. The engine
+keeps a peak of every component written to the working memory since the last
+start of a pass that writes it: ``m`` is the OR over the components ``c`` of
+``c`` for ``c >= 0`` and ``~c`` for ``c < 0``, and ``L`` is the bit length of
+``m`` (0 for ``m = 0``). At the start of an in-place pass,
+``s = max(0, L - (W - 1 - H))`` with headroom ``H = 3`` for a radix-4 pass and
+``H = 2`` for a radix-2 pass. The peak is then cleared and collects that
+pass's own outputs.
+
+With this headroom no output can exceed W bits. After the shift every
+component lies within ``2^(W-1-H)`` in magnitude. A radix-4 sum grows it by
+at most 4 and a radix-2 sum by 2, to at most ``2^(W-2)``, and the twiddle
+product by at most ``sqrt(2) * (1 + 2^-12)``, which stays below ``2^(W-1)``.
+
+Load passes take 12-bit samples and shift them by the fixed amount ``14 - W``
+before the radix-2 stage, ``x = rsh(y, 14 - W)``, which gives the same
+headroom of 2 bits.
+
+Exponents
+---------
+
+The engine keeps one exponent for each frame. A load pass sets the forward
+exponent ``eF = 14 - W``, and every in-place pass adds its ``s``. The decision
+pass sets the frame's exponent to ``15 - W`` as it writes remodulated values
+(see Decisions), and the inverse passes add their shifts to give ``eX``. The
+stored forward transform is then ``Y = DFT(y) * 2^-eF`` and the inverse is
+``xhat = IDFT(X) * 2^-eX``, where ``IDFT`` omits the factor 1/512. ``eF``
+lies in 0..14 and ``eX`` in 1..17.
+
+Memory map of the transform
+---------------------------
+
+The working memory is four banks of 256 words. Position ``p`` of frame ``f``
+lies in bank ``(p[8] + p[7:6] + p[5:4] + p[3:2] + p[1:0]) mod 4`` at address
+``{f, p[8:2]}``. The four positions of a radix-4 butterfly differ only in one
+digit, and the positions ``n, n+128, n+256, n+384`` of a pair of radix-2
+butterflies give the bank offsets 0, 2, 1 and 3, so both touch four different
+banks. The residual pass reads positions ``P(n)`` and ``P(n + 256)``, which
+differ by 2 in ``d4``: two banks, one address.
+
+A bank word holds the real part in bits 15:0 and the imaginary part in bits
+31:16, each sign-extended from W bits. Port A of every bank only reads and
+port B only writes. No pass reads and writes one address in the same cycle,
+because the macro has no conflict handling: a pass starts reading only after
+every write of the previous pass has been done.
+
+Decisions
+=========
+
+The decision pass handles carrier ``k = 0..511`` in natural order, one carrier
+a cycle. It reads ``Y[k]`` at position ``P(k)`` of frame 0, the channel word
+``k`` and the carrier's two tone-map bits, and writes the remodulated value to
+position ``k`` of frame 1. The tone map gives the carrier's mode: 0 off, 1
+QPSK, 2 16-QAM, 3 off.
+
+The equalized value is ``Z = Y * conj(H)`` at full precision (W + 13 bits for
+each component). Two registers scale it, as the exponent requires:
+
+- threshold ``t = min(shift(E, ENERGY_SHIFT - eF), 2^(W+12) - 1)``;
+- alignment ``A(v) = sat8(shift(v, eF - SOFT_SHIFT))``.
+
+For each component ``c`` of ``Z`` (``Zr`` then ``Zi``) the slicer gives the
+sign bit ``c < 0`` and, for 16-QAM only, the outer bit ``|c| > t``. The symbol
+component is ``+1`` or ``-1`` by the sign bit for QPSK, and ``+-1`` (inner) or
+``+-3`` (outer) for 16-QAM. The remodulated value is
+``X = rsh(H * S, 15 - W)`` with ``S = Sr + j*Si``, formed with shifts and adds.
+A carrier that is off gives ``X = 0``.
+
+The soft values of a carrier are ``s0 = A(Zr)`` and ``s1 = A(Zi)``, and for
+16-QAM ``s2 = A(t - |Zr|)`` and ``s3 = A(t - |Zi|)``; for QPSK ``s2 = s3 = 0``.
+The soft word is ``{s3, s2, s1, s0}``. It is sent only in the last decision
+pass of a symbol and only for carriers that are on, in carrier order.
+
+Each pass also writes the decision byte of every carrier into the tone memory
+(see the interface specification for the layout): bits 3:0 hold the hard
+decision ``{outer_q, sign_q, outer_i, sign_i}`` (outer bits 0 for QPSK), and
+bits 7:4 the reliability ``min(|s|) >> 3`` over the carrier's soft values (two
+for QPSK, four for 16-QAM), where ``|-128|`` counts as 127. A carrier that is
+off gives the byte 0.
+
+Impulse detection and cancellation
+==================================
+
+Residual pass
+-------------
+
+For ``n`` in 0..255 the pass reads receive word ``n`` (samples ``n`` and
+``n + 256``) and ``xhat`` at positions ``P(n)`` and ``P(n + 256)`` of frame 1.
+For each of the two samples it forms
+
+- ``r = sat16(y - shift(xhat, eX + RESIDUAL_SHIFT))``
+- ``m = |r_re| + |r_im|`` (17 bits unsigned)
+
+and writes the residual pair to residual word ``n``. The pass sums ``m`` over
+all 512 samples.
+
+Cancel pass
+-----------
+
+The threshold of the iteration is ``thr = ((sum >> 9) * ALPHA) >> 4``. The
+cancel pass reads receive word ``n`` and residual word ``n`` for ``n`` in
+0..255, recomputes ``m`` for each sample, and gives ``c = sat12(y - r)`` when
+``m > thr`` and ``c = y`` otherwise. Each such sample is an impulse and is
+counted. The pair ``(c[n], c[n+256])`` goes straight into the engine's load
+stage in place of the receive word, so the cancel pass is also the radix-2
+load pass of the next forward transform.
+
+Schedule and symbol budget
+==========================
+
+A pass of the engine is issued at one butterfly a cycle and drains for at most
+12 cycles, because the next pass may read only what this one has written.
+From the read address to the write, a butterfly takes at most 12 cycles, and
+the cancel stream's compare and select stages count against the same limit.
+
+The symbol budget in core cycles after the last data sample is accepted is
+given in the next table.
+
+=========================================================  ==================
+Step                                                       Cycles
+=========================================================  ==================
+FIFO, synchronizer and receive-buffer write                20
+forward transform: radix-2 load pass                       256 + 12
+forward transform: four radix-4 passes                     4 x (128 + 12)
+tentative decisions and remodulation                       512 + 16
+per iteration, twice: inverse transform, five passes       5 x (128 + 12)
+per iteration: residual pass                               256 + 12
+per iteration: cancel pass fused with the radix-2 load     256 + 12
+per iteration: four radix-4 passes                         4 x (128 + 12)
+per iteration: decisions (soft output in the second)       512 + 16
+sequencer hand-offs, 30 pass starts of 4 cycles            120
+total                                                      6,144
+=========================================================  ==================
+
+The limit is 6,600 cycles with ``soft_ready`` held high, which leaves 456
+cycles (6.9%). Window accesses stall the three decision passes by at most one
+cycle each, and a window handshake takes at least 9 core cycles, so a bus
+saturated with window accesses adds at most about 170 cycles (6,314 in all).
+The next symbol's last sample arrives 7,065 cycles after the previous one, and
+a receive buffer is written again 1,025 sample periods (9,430 core cycles)
+after its symbol's last sample.
+
+Transform pipeline
+==================
+
+The engine's pipeline for one radix-4 butterfly is given in the following
+table. The write crossbar sits ahead of the write register, so the pipeline
+holds 10 stages from the address register to the write and leaves 2 stages of
+reserve for wire stages.
+
+=====  ==============================================  ========================
+Cycle  Stage                                           Register at the end
+=====  ==============================================  ========================
+1      address generation                              address register (macro
+                                                       edge)
+2      SRAM read (clock-to-output up to 6.5 ns)        read register (macro
+                                                       edge)
+3      read crossbar and block-scale shift             butterfly input
+4      radix-4 adders, first level (u)                 u
+5      radix-4 adders, second level (y)                y
+6-8    three twiddle-multiplier stages                 product stages
+9      write crossbar                                  write register (macro
+                                                       edge)
+10     SRAM write
+=====  ==============================================  ========================
+
+Random accesses from the equalizer and the impulse detector use stages 1 to 3
+for reads and stages 9 to 10 for writes.
+
+Units
+=====
+
+The block is partitioned as in the next table. Cell counts are the plan's
+estimates at ``W = 12``.
+
+====================  ===============================================  ============  ======
+Module                Function                                         Clock         Cells
+====================  ===============================================  ============  ======
+``sample_input``      FIFO, symbol assembly, receive-buffer writes     fe_clk, clk   1,200
+``rx_buffer_port``    receive-buffer port multiplexers, read registers clk           300
+``fft_engine``        passes, crossbars, butterfly, twiddles, scaling  clk           17,000
+``equalizer``         equalizer, slicer, remodulator, soft output      clk           6,000
+``impulse_detector``  residual, mean, threshold, cancel                clk           4,000
+``pass_sequencer``    symbol schedule, pass control, status            clk           1,500
+``ahb_slave``         AHB-Lite slave, handshake, registers, interrupt  hclk, clk     2,000
+====================  ===============================================  ============  ======
+
+Wrappers
+--------
+
+Every SRAM, clock gate, clock multiplexer and synchronizer is instantiated
+through a wrapper module. The wrappers are listed below.
+
+======================  ====================================================
+Module                  Contents
+======================  ====================================================
+``sram_256x64``         RM_IHPSG13_1P_256x64_c2_bm_bist as ``u_macro``
+``sram_256x32_dual``    RM_IHPSG13_2P_256x32_c2_bm_bist as ``u_macro``
+``sram_512x32``         RM_IHPSG13_1P_512x32_c2_bm_bist as ``u_macro``
+``sram_512x16``         RM_IHPSG13_1P_512x16_c2_bm_bist as ``u_macro``
+``clock_gate``          sg13g2_lgcp_1, enable ORed with the test enable
+``clock_mux``           sg13g2_mux2_2, selects the core clock in test mode
+``sync_2ff``            two flip-flops ``stage1``, ``stage2`` with async reset
+``reset_sync``          two flip-flops, asserted at once, released on the
+                        clock, bypassed by ``test_mode``
+======================  ====================================================
+
+The SRAM wrappers tie the BIST inputs to 0 and ``A_DLY``/``B_DLY`` to 1. Each
+exposes the macro's functional pins under their own names in lower case
+(``clk``, ``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm``, ``dout``, and
+``a_`` / ``b_`` prefixes on the two-port banks). The macros read with one
+cycle of latency and keep ``dout`` until the next read.
+
+Unit interfaces
+---------------
+
+The units meet in ``impulse_canceller`` as described in the following
+paragraphs. A pass is started by a one-cycle ``start`` pulse and ends with a
+one-cycle ``done`` pulse. Exponents are 5-bit unsigned and shifts are as in
+the register description.
+
+The sequencer drives ``pass_type`` (0 load from the receive buffer, 1 load
+from the cancel stream, 2 radix-4, 3 radix-2, 4 decision, 5 residual, 6
+cancel), ``pass_stage`` (radix-4 stage minus one), ``pass_inverse``,
+``pass_frame`` and ``rx_select`` (the receive buffer of the symbol). A cancel
+pass starts the impulse detector's cancel pass and the engine's load pass from
+the cancel stream with one pulse. Every other pass starts one unit.
+
+The engine offers the other units a read port and a write port on the working
+memory, used only while the engine runs no pass of its own. A read request
+gives up to two positions and a frame in cycle ``t``; the data is valid in
+cycle ``t + 4`` (address register, SRAM, read register, crossbar register)
+and needs no acknowledge. A write request gives up to two positions with their
+data in cycle ``t``; the engine writes them two cycles later and updates the
+peak. The requester never asks for two positions in one bank.
+
+``rx_buffer_port`` owns the ports of both receive buffers. The sample input's
+writes take priority, and because of the owner rule a buffer that is being
+written is never read. A read request for buffer ``rx_select`` in cycle ``t``
+gives the word in cycle ``t + 3``.
+
+The cancel stream is ``cancel_valid`` with ``cancel_index`` (``n``) and the
+two cleaned samples. The engine's load stage takes one pair a cycle and never
+stalls it.
+
+The equalizer owns the ports of the channel and tone memories and serves the
+window requests of the AHB slave on them. A window access has priority at the
+channel memory and stalls the equalizer's pipeline for one cycle. At the tone
+memory the equalizer has priority, and a window access takes the next cycle
+that the equalizer leaves free. The equalizer uses at most 5 of every 8
+cycles of that port.
+
+Clocks, resets and modes
+========================
+
+The three clocks are mutually asynchronous. They are listed in the next
+table.
+
+======  =============================  ==============  =========================
+Clock   Period                         Reset           Domain
+======  =============================  ==============  =========================
+clk     8.695 ns (115 MHz)             rst_n           every unit, all nine
+                                                       SRAMs
+hclk    20 ns (50 MHz)                 hresetn         AHB-Lite bus interface
+fe_clk  40 ns (25 MHz)                 fe_rst_n        FIFO write side
+======  =============================  ==============  =========================
+
+``rst_n`` and ``fe_rst_n`` are asserted asynchronously and released through a
+two-stage ``reset_sync`` in their own domain. ``hresetn`` is the bus reset,
+whose release is already synchronous to ``hclk``. It drives the bus interface
+directly and is timed by recovery and removal against its input delay, since a
+synchronizer would lose a transfer in the first cycle after reset.
+
+The FIFO's write side is reset by the AND of ``fe_rst_n`` and ``rst_n``
+through a ``reset_sync`` on ``fe_clk``, and its read side by the same AND
+through a ``reset_sync`` on ``clk``. A reset of either domain therefore
+clears both sides of the FIFO. The owner and full flags of the receive
+buffers, the ping-pong pointer and every other core register are reset by
+``rst_n`` alone.
+
+Every crossing uses a ``sync_2ff``, Gray-coded FIFO pointers or a four-phase
+request/acknowledge handshake with held data. Every crossing and asynchronous
+input is bounded by ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns
+with its hold check cut.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, the scan clock enters on ``clk`` at 50 ns (20 MHz), and the
+``clock_mux`` instances at the roots of the ``hclk`` and ``fe_clk`` trees
+select ``clk``, so the shift constraints have one clock, ``clk``. The
+``reset_sync`` instances pass their reset input straight through in test mode.
+
+Clock gating and power
+======================
+
+The core clock is gated near its root by one ``clock_gate``, ``u_root_gate``.
+An always-on group of about 150 flip-flops sits ahead of it: the FIFO's read
+side and symbol assembly, the synchronizers, the receive-buffer full flags
+that wake the sequencer, and the window request. The root gate opens when any
+of the following holds:
+
+- the sequencer is busy, or a receive buffer is full and waiting;
+- the FIFO holds data, or a receive-buffer write is pending;
+- a window request or its acknowledge is pending;
+- the soft output holds data.
+
+The rule behind the list is that every valid bit of a stage behind the gate
+holds it open, so no transfer is left half done when it closes. Below the root
+gate each unit has its own ``clock_gate``, opened by its start pulse and held
+open by its own valid bits, and register groups with a common enable are gated
+in the RTL. Every clock gate ORs ``scan_en`` into its enable.
+
+The 13 SRAM clock pins (both ports of each two-port bank) are fed from their
+own branch after the root gate. Their arrival is set 0.9 to 1.2 ns before the
+register mean at the slow corner. That covers most of the SRAM inputs' hold
+requirement of 0.85 to 1.09 ns and widens the read window for a clock-to-output
+of 5.2 to 6.5 ns. What remains of hold is fixed with buffers, since no delay
+cell is approved.
+
+The idle limit (standard-cell power at most 15% of full load, enabled and no
+symbols arriving) rests on this gating. When idle, only the always-on group,
+the clock tree up to the root gate and the ``hclk`` and ``fe_clk`` domains
+are clocked.
+
+Floorplan
+=========
+
+The die is 1.5 times as wide as it is tall. Its core is sized so that the
+synthesized standard cells (scan flip-flops included) and the macros fill 54%
+of it, and the die adds a margin of 30 um on each side. With the plan's
+610,000 um2 of cells and 789,637 um2 of macros, the core is 1,987 by 1,305 um
+and the die 2,047 by 1,365 um. The flow derives the size from the synthesized
+area and states it in its report.
+
+The floorplan is three macro rows with two logic bands. Every macro faces its
+pins, which lie on Metal2 along its bottom edge, to the band that uses them.
+Macros keep R0 or MX orientation. Band B1 holds the transform datapath between
+the four banks and, east of it, the equalizer between the channel and tone
+memories, next to the soft-output pins on the east edge. Band B2 holds the
+sample input next to the west-edge pins, the impulse detector between the
+three 256x64 buffers, the sequencer, and the AHB slave under the north-edge
+pin gap. Traffic between the bands (load pass, cancel stream and residual
+reads, about 200 signals) is registered on both sides and crosses the 124 um
+channel between ``u_fft_bank1`` and ``u_channel_memory``. Metal5 runs east to
+west and carries the macro straps, so over the macros only TopMetal1 can carry
+it.
+
+Signals route on Metal1 to TopMetal1. TopMetal2 belongs to the chip and
+carries nothing of the block. The power grid is Metal1 rails, Metal5 straps
+and TopMetal1 straps that are the block's supply pins, with Metal5 macro
+straps crossing each SRAM's Metal4 supply pins. Static IR drop is at most 3%
+per rail, fed from the TopMetal1 pins.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_2`` or
+``sg13g2_sdfrbp_2``) on one of eight chains balanced within one flip-flop and
+ordered by placement. No lock-up latch is approved, so the few shift paths
+between the three clock trees are held by buffers. No chain ends on a
+synchronizer's first stage.
+
+Approved cells
+==============
+
+A project script derives the approved list from the installed Liberty at build
+time, and synthesis, resizing, clock-tree synthesis and hold repair use only
+that list. It removes the delay cells, every drive-1 flip-flop, every drive-1
+combinational cell with three or more inputs (``mux2_1`` included), every cell
+with four or more inputs, and the stand-alone latches. The scan clock gate
+``sg13g2_slgcp_1`` has three inputs at drive 1 and is removed too, so the
+design uses ``sg13g2_lgcp_1``.
+
+Verification
+============
+
+The bit-exact reference model (model/) implements the algorithm of this
+document. The self-checking testbench uses it to predict every soft word,
+every decision byte and the status registers. Its runs are listed in the
+interface specification's verification section.
