@@ -1,0 +1,1888 @@
+// ============================================================================
+// impulse_canceller_tb.sv  Self-checking testbench of the canceller
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module impulse_canceller_tb;
+
+  import canceller_model_pkg::*;
+  import canceller_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        fe_clk = 1'b0;
+  logic        fe_rst_n = 1'b1;
+  logic        fe_valid = 1'b0;
+  wire         fe_ready;
+  logic        fe_first = 1'b0;
+  logic [11:0] fe_data_i = '0;
+  logic [11:0] fe_data_q = '0;
+  wire         soft_valid;
+  logic        soft_ready = 1'b0;
+  wire  [31:0] soft_data;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b1;
+  logic        hsel = 1'b0;
+  logic [12:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  wire         hready;
+  wire         hreadyout;
+  wire         hresp;
+  wire  [31:0] hrdata;
+  wire         irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  // Single slave on the bus
+  assign hready = hreadyout;
+
+  impulse_canceller dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .fe_clk     (fe_clk),
+    .fe_rst_n   (fe_rst_n),
+    .fe_valid   (fe_valid),
+    .fe_ready   (fe_ready),
+    .fe_first   (fe_first),
+    .fe_data_i  (fe_data_i),
+    .fe_data_q  (fe_data_q),
+    .soft_valid (soft_valid),
+    .soft_ready (soft_ready),
+    .soft_data  (soft_data),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [12:0] ADDR_ID            = 13'h000;
+  localparam logic [12:0] ADDR_BUS_STATUS    = 13'h004;
+  localparam logic [12:0] ADDR_CTRL          = 13'h010;
+  localparam logic [12:0] ADDR_ALPHA         = 13'h014;
+  localparam logic [12:0] ADDR_SHIFTS        = 13'h018;
+  localparam logic [12:0] ADDR_STATUS        = 13'h020;
+  localparam logic [12:0] ADDR_IRQ_STATUS    = 13'h024;
+  localparam logic [12:0] ADDR_IRQ_ENABLE    = 13'h028;
+  localparam logic [12:0] ADDR_SYMBOL_COUNT  = 13'h030;
+  localparam logic [12:0] ADDR_OVERRUN_COUNT = 13'h034;
+  localparam logic [12:0] ADDR_IMPULSE_COUNT = 13'h038;
+  localparam logic [12:0] ADDR_EXPONENTS     = 13'h03C;
+  localparam logic [12:0] ADDR_ABANDON_COUNT = 13'h044;
+  localparam logic [12:0] ADDR_CHANNEL       = 13'h800;
+  localparam logic [12:0] ADDR_TONE          = 13'h1000;
+
+  function automatic logic [12:0] channel_address(int k);
+    return ADDR_CHANNEL + 13'(4 * k);
+  endfunction
+
+  function automatic logic [12:0] tone_address(int j);
+    return ADDR_TONE + 13'(4 * j);
+  endfunction
+
+  // ==========================================================================
+  // Run control and failures
+  // ==========================================================================
+
+  string        test_name = "workload";
+  real          clk_period = 8.695;
+  real          hclk_period = 20.0;
+  real          fe_clk_period = 40.0;
+  int           seed = 1;
+  int           transform_width = 12;
+  random_source rng;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (test %s, %0.1f ns)", reason, test_name, $realtime);
+    $finish;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Clocks, asynchronous to each other
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", clk_period))
+      note($sformatf("clk period %0.3f ns", clk_period));
+    rng = new(longint'(seed));
+    fork
+      begin
+        #1.1;
+        forever #(clk_period / 2.0) clk = ~clk;
+      end
+      begin
+        #3.7;
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+      begin
+        #6.3;
+        forever #(fe_clk_period / 2.0) fe_clk = ~fe_clk;
+      end
+    join_none
+  end
+
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
+
+  always @(posedge clk)
+    clk_cycle <= clk_cycle + 1;
+
+  always @(posedge hclk)
+    hclk_cycle <= hclk_cycle + 1;
+
+  // Watchdog
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #1000;
+    fail("watchdog: run did not finish");
+  end
+
+  // Outputs are judged only after the first reset has acted
+  bit started = 0;
+
+  // ==========================================================================
+  // Soft output monitor and checker
+  // ==========================================================================
+
+  // soft_ready: 0 held high, 1 random, 2 held low
+  int              soft_ready_mode = 0;
+  bit              soft_held = 0;
+  logic [31:0]     soft_held_data = '0;
+  symbol_record    expected_symbols[$];
+  symbol_record    output_symbols[$];
+  int unsigned     soft_group[$];
+  bit              allow_skips = 0;
+  bit              ignore_soft = 0;
+  int              skipped_symbols = 0;
+  int              symbols_output = 0;
+  longint          soft_words_taken = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(clk_period * 0.25);
+      if (started) begin
+        if (!rst_n) begin
+          if (soft_valid !== 1'b0)
+            fail("soft_valid is not 0 during rst_n");
+          soft_held = 0;
+          if (soft_group.size() > 0)
+            flush_soft_group();
+        end else if (soft_held) begin
+          if (soft_valid !== 1'b1)
+            fail("soft_valid fell before the word was taken");
+          if (soft_data !== soft_held_data)
+            fail($sformatf("soft_data changed while stalled: %08h to %08h", soft_held_data, soft_data));
+        end
+      end
+      case (soft_ready_mode)
+        0: soft_ready = 1'b1;
+        1: soft_ready = rng.below(2) == 0;
+        default: soft_ready = 1'b0;
+      endcase
+      if (started && rst_n && soft_valid === 1'b1 && soft_ready) begin
+        take_soft_word(soft_data, clk_cycle + 1);
+        soft_held = 0;
+      end else begin
+        soft_held = started && rst_n && soft_valid === 1'b1;
+      end
+      soft_held_data = soft_data;
+    end
+  end
+
+  function automatic void take_soft_word(int unsigned word, longint cycle);
+    symbol_record head;
+    soft_words_taken++;
+    if (ignore_soft)
+      return;
+    if (expected_symbols.size() == 0)
+      fail($sformatf("soft word %08h with no symbol expected", word));
+    head = expected_symbols[0];
+    soft_group.push_back(word);
+    if (!allow_skips && !head.has_alternative) begin
+      int index;
+      index = soft_group.size() - 1;
+      if (word != head.result.soft_words[index])
+        fail($sformatf("symbol %0d soft word %0d (carrier %0d): expected %08h, got %08h",
+                       head.id, index, head.carrier_of_word[index],
+                       head.result.soft_words[index], word));
+    end
+    if (soft_group.size() == head.word_count())
+      match_soft_group(cycle);
+  endfunction
+
+  function automatic void match_soft_group(longint cycle);
+    int limit;
+    int difference;
+    limit = allow_skips ? expected_symbols.size() : 1;
+    for (int candidate = 0; candidate < limit; candidate++) begin
+      symbol_record symbol;
+      symbol = expected_symbols[candidate];
+      if (symbol.word_count() == soft_group.size() && symbol.matches_words(soft_group, difference)) begin
+        for (int i = 0; i < candidate; i++) begin
+          note($sformatf("symbol %0d was dropped", expected_symbols[0].id));
+          void'(expected_symbols.pop_front());
+        end
+        skipped_symbols += candidate;
+        void'(expected_symbols.pop_front());
+        symbol.last_word_cycle = cycle;
+        symbol.received_words = soft_group;
+        if (symbol.last_sample_cycle >= 0)
+          symbol.latency = int'(cycle - (symbol.last_sample_cycle + 1));
+        output_symbols.push_back(symbol);
+        symbols_output++;
+        soft_group.delete();
+        note($sformatf("symbol %0d output correct, latency %0d cycles", symbol.id, symbol.latency));
+        return;
+      end
+    end
+    void'(expected_symbols[0].matches_words(soft_group, difference));
+    if (difference < 0)
+      difference = 0;
+    fail($sformatf("symbol %0d soft word %0d (carrier %0d): expected %08h, got %08h",
+                   expected_symbols[0].id, difference,
+                   expected_symbols[0].carrier_of_word[difference],
+                   expected_symbols[0].result.soft_words[difference], soft_group[difference]));
+  endfunction
+
+  // Words of a symbol cut by rst_n must be a prefix of an expected symbol
+  function automatic void flush_soft_group();
+    symbol_record head;
+    if (ignore_soft || expected_symbols.size() == 0) begin
+      soft_group.delete();
+      return;
+    end
+    head = expected_symbols[0];
+    foreach (soft_group[i])
+      if (soft_group[i] != head.result.soft_words[i]
+          && !(head.has_alternative && soft_group[i] == head.alternative.soft_words[i]))
+        fail($sformatf("symbol %0d soft word %0d before rst_n: expected %08h, got %08h",
+                       head.id, i, head.result.soft_words[i], soft_group[i]));
+    note($sformatf("symbol %0d cut by rst_n after %0d words", head.id, soft_group.size()));
+    soft_group.delete();
+  endfunction
+
+  // ==========================================================================
+  // Front-end driver: one sample every two fe_clk cycles
+  // ==========================================================================
+
+  typedef struct {
+    int re;
+    int im;
+    bit first;
+    int symbol;
+    int index;
+    int gap;
+  } sample_item_t;
+
+  sample_item_t    fe_queue[$];
+  sample_item_t    fe_current;
+  bit              fe_holding = 0;
+  int              fe_gap = 0;
+  symbol_record    symbol_table[int];
+  int              last_sample_taken_symbol = -1;
+  int              last_sample_taken_index = -1;
+
+  initial begin
+    forever begin
+      @(posedge fe_clk);
+      #(fe_clk_period * 0.2);
+      if (started && (!fe_rst_n || !rst_n) && fe_ready !== 1'b0)
+        fail("fe_ready is not 0 while a FIFO side is in reset");
+      if (!fe_holding) begin
+        if (fe_gap > 0) begin
+          fe_gap--;
+        end else if (fe_queue.size() > 0) begin
+          fe_current = fe_queue.pop_front();
+          fe_holding = 1;
+        end
+      end
+      fe_valid = fe_holding;
+      fe_first = fe_holding && fe_current.first;
+      fe_data_i = fe_holding ? 12'(fe_current.re) : 12'(rng.next());
+      fe_data_q = fe_holding ? 12'(fe_current.im) : 12'(rng.next());
+      if (fe_holding && fe_ready === 1'b1) begin
+        fe_holding = 0;
+        fe_gap = fe_current.gap;
+        last_sample_taken_symbol = fe_current.symbol;
+        last_sample_taken_index = fe_current.index;
+        if (fe_current.index == POINTS - 1 && symbol_table.exists(fe_current.symbol))
+          record_last_sample(fe_current.symbol);
+      end
+    end
+  end
+
+  task automatic record_last_sample(int symbol);
+    fork
+      begin
+        @(posedge fe_clk);
+        symbol_table[symbol].last_sample_cycle = clk_cycle;
+      end
+    join_none
+  endtask
+
+  // Samples 0 to length-1 of a symbol; gap 1 gives the real rate
+  function automatic void send_symbol(symbol_record symbol, int length = SYMBOL_LENGTH,
+                                      int gap = 1, bit first = 1);
+    symbol_table[symbol.id] = symbol;
+    for (int n = 0; n < length; n++) begin
+      sample_item_t item;
+      item.re = symbol.sample_re[n % SYMBOL_LENGTH];
+      item.im = symbol.sample_im[n % SYMBOL_LENGTH];
+      item.first = first && n == 0;
+      item.symbol = symbol.id;
+      item.index = n;
+      item.gap = gap;
+      fe_queue.push_back(item);
+    end
+  endfunction
+
+  // Samples without fe_first, as the front end sends between symbols
+  function automatic void send_filler(int count);
+    for (int n = 0; n < count; n++) begin
+      sample_item_t item;
+      item.re = rng.between(-40, 40);
+      item.im = rng.between(-40, 40);
+      item.first = 0;
+      item.symbol = -1;
+      item.index = SYMBOL_LENGTH + n;
+      item.gap = 1;
+      fe_queue.push_back(item);
+    end
+  endfunction
+
+  task automatic wait_samples_sent();
+    while (fe_queue.size() > 0 || fe_holding)
+      @(posedge fe_clk);
+  endtask
+
+  // Wait until sample 'index' of a symbol has been taken
+  task automatic wait_sample_taken(int symbol, int index);
+    while (!(last_sample_taken_symbol == symbol && last_sample_taken_index >= index))
+      @(posedge fe_clk);
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master, pipelined
+  // ==========================================================================
+
+  typedef struct {
+    int          id;
+    logic [12:0] addr;
+    bit          write;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } bus_request_t;
+
+  localparam int BUS_SLOTS = 4096;
+
+  bus_request_t bus_queue[$];
+  bus_request_t bus_address;
+  bus_request_t bus_data;
+  bit           bus_address_valid = 0;
+  bit           bus_data_valid = 0;
+  int           bus_waits = 0;
+  bit           bus_error_first = 0;
+  int           bus_next_id = 0;
+  int           bus_reset_cycles = 0;
+  bit           bus_done[BUS_SLOTS];
+  bit           bus_accepted[BUS_SLOTS];
+  bit           bus_error[BUS_SLOTS];
+  bit           bus_lost[BUS_SLOTS];
+  logic [31:0]  bus_rdata[BUS_SLOTS];
+  int           bus_wait_states[BUS_SLOTS];
+  longint       bus_done_cycle[BUS_SLOTS];
+  longint       bus_accept_cycle[BUS_SLOTS];
+  longint       bus_release_cycle = 0;
+  bit           bus_reset_seen = 0;
+
+  initial begin
+    for (int i = 0; i < BUS_SLOTS; i++) begin
+      bus_done[i] = 0;
+      bus_accepted[i] = 0;
+      bus_error[i] = 0;
+      bus_lost[i] = 0;
+      bus_rdata[i] = '0;
+      bus_wait_states[i] = 0;
+      bus_done_cycle[i] = 0;
+      bus_accept_cycle[i] = 0;
+    end
+    bus_address = '{default: 0};
+    bus_data = '{default: 0};
+    forever begin
+      @(posedge hclk);
+      #(hclk_period * 0.2);
+      bus_step();
+    end
+  end
+
+  function automatic void bus_lose_in_flight();
+    if (bus_address_valid)
+      bus_finish(bus_address.id, 1, 1, '0);
+    if (bus_data_valid)
+      bus_finish(bus_data.id, 1, 1, '0);
+    bus_address_valid = 0;
+    bus_data_valid = 0;
+    bus_waits = 0;
+    bus_error_first = 0;
+  endfunction
+
+  function automatic void bus_finish(int id, bit error, bit lost, logic [31:0] data);
+    int slot;
+    slot = id % BUS_SLOTS;
+    bus_error[slot] = error;
+    bus_lost[slot] = lost;
+    bus_rdata[slot] = data;
+    bus_done_cycle[slot] = hclk_cycle + 1;
+    bus_done[slot] = 1;
+  endfunction
+
+  // One hclk cycle: drive this cycle's signals and judge the coming edge
+  function automatic void bus_step();
+    bit ready;
+    bit response;
+    logic [31:0] data;
+
+    // Bus reset, released synchronously to hclk
+    if (bus_reset_cycles > 0) begin
+      hresetn = 1'b0;
+      bus_reset_cycles--;
+      bus_lose_in_flight();
+    end else if (!hresetn) begin
+      hresetn = 1'b1;
+      bus_release_cycle = hclk_cycle + 1;
+    end
+    if (!hresetn) begin
+      if (started && bus_reset_seen && (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0))
+        fail($sformatf("during hresetn: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
+      bus_reset_seen = 1;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      return;
+    end
+    bus_reset_seen = 0;
+
+    // Address phase of the next request
+    if (!bus_address_valid && bus_queue.size() > 0) begin
+      bus_address = bus_queue.pop_front();
+      bus_address_valid = 1;
+    end
+    hsel = bus_address_valid;
+    htrans = bus_address_valid ? 2'b10 : 2'b00;
+    haddr = bus_address_valid ? bus_address.addr : 13'(rng.next());
+    hwrite = bus_address_valid ? bus_address.write : 1'b0;
+    hsize = bus_address_valid ? bus_address.size : 3'd2;
+    hwdata = (bus_data_valid && bus_data.write) ? bus_data.wdata : rng.next();
+
+    ready = hreadyout;
+    response = hresp;
+    data = hrdata;
+    if (ready) begin
+      if (response && !bus_error_first)
+        fail("ERROR response without its first cycle");
+      if (!response && bus_error_first)
+        fail("ERROR response not held for its second cycle");
+      if (bus_data_valid) begin
+        if ((bus_data.addr == ADDR_ID || bus_data.addr == ADDR_BUS_STATUS) && bus_data.size == 3'd2
+            && bus_waits > 0)
+          fail($sformatf("wait states on an access to %03h", bus_data.addr));
+        bus_wait_states[bus_data.id % BUS_SLOTS] = bus_waits;
+        bus_finish(bus_data.id, response, 0, data);
+      end else if (response) begin
+        fail("ERROR response with no transfer");
+      end
+      bus_data = bus_address;
+      bus_data_valid = bus_address_valid;
+      if (bus_address_valid) begin
+        bus_accepted[bus_address.id % BUS_SLOTS] = 1;
+        bus_accept_cycle[bus_address.id % BUS_SLOTS] = hclk_cycle + 1;
+      end
+      bus_address_valid = 0;
+      bus_waits = 0;
+      bus_error_first = 0;
+    end else begin
+      if (!bus_data_valid)
+        fail("hreadyout low with no transfer in its data phase");
+      if (response) begin
+        if (bus_error_first)
+          fail("ERROR response with hreadyout low for two cycles");
+        bus_error_first = 1;
+      end else if (bus_error_first) begin
+        fail("hresp fell during an ERROR response");
+      end
+      bus_waits++;
+      if (bus_waits > 400)
+        fail($sformatf("transfer to %04h stuck with wait states", bus_data.addr));
+    end
+  endfunction
+
+  function automatic int bus_post(logic [12:0] addr, bit write, logic [31:0] wdata = '0,
+                                  logic [2:0] size = 3'd2);
+    bus_request_t request;
+    int slot;
+    request.id = bus_next_id++;
+    request.addr = addr;
+    request.write = write;
+    request.wdata = wdata;
+    request.size = size;
+    slot = request.id % BUS_SLOTS;
+    bus_done[slot] = 0;
+    bus_accepted[slot] = 0;
+    bus_error[slot] = 0;
+    bus_lost[slot] = 0;
+    bus_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic bus_wait(int id);
+    while (!bus_done[id % BUS_SLOTS])
+      @(posedge hclk);
+  endtask
+
+  function automatic bit bus_ok(int id);
+    return bus_done[id % BUS_SLOTS] && !bus_error[id % BUS_SLOTS] && !bus_lost[id % BUS_SLOTS];
+  endfunction
+
+  function automatic logic [31:0] bus_value(int id);
+    return bus_rdata[id % BUS_SLOTS];
+  endfunction
+
+  task automatic write_register(logic [12:0] addr, logic [31:0] data);
+    int id;
+    id = bus_post(addr, 1, data);
+    bus_wait(id);
+    if (!bus_ok(id))
+      fail($sformatf("write %08h to %04h ended with ERROR", data, addr));
+  endtask
+
+  task automatic read_register(logic [12:0] addr, output logic [31:0] data);
+    int id;
+    id = bus_post(addr, 0);
+    bus_wait(id);
+    if (!bus_ok(id))
+      fail($sformatf("read of %04h ended with ERROR", addr));
+    data = bus_value(id);
+  endtask
+
+  task automatic expect_register(logic [12:0] addr, logic [31:0] expected,
+                                 logic [31:0] mask = 32'hFFFF_FFFF, string what = "");
+    logic [31:0] data;
+    read_register(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s read %04h: expected %08h (mask %08h), got %08h",
+                     what, addr, expected, mask, data));
+  endtask
+
+  task automatic expect_error(int id, string what);
+    bus_wait(id);
+    if (bus_lost[id % BUS_SLOTS])
+      fail($sformatf("%s: transfer lost", what));
+    if (!bus_error[id % BUS_SLOTS])
+      fail($sformatf("%s: expected ERROR, got OKAY", what));
+  endtask
+
+  // Writes posted in groups so that the bus stays pipelined
+  task automatic write_batch(const ref logic [12:0] addr[$], const ref logic [31:0] data[$]);
+    int ids[$];
+    foreach (addr[i]) begin
+      ids.push_back(bus_post(addr[i], 1, data[i]));
+      if (ids.size() == 8 || i == addr.size() - 1) begin
+        foreach (ids[j]) begin
+          bus_wait(ids[j]);
+          if (!bus_ok(ids[j]))
+            fail($sformatf("batch write to %04h ended with ERROR", addr[i - ids.size() + 1 + j]));
+        end
+        ids.delete();
+      end
+    end
+  endtask
+
+  task automatic read_batch(const ref logic [12:0] addr[$], output logic [31:0] data[$]);
+    int ids[$];
+    data.delete();
+    foreach (addr[i]) begin
+      ids.push_back(bus_post(addr[i], 0));
+      if (ids.size() == 8 || i == addr.size() - 1) begin
+        foreach (ids[j]) begin
+          bus_wait(ids[j]);
+          if (!bus_ok(ids[j]))
+            fail($sformatf("batch read of %04h ended with ERROR", addr[i - ids.size() + 1 + j]));
+          data.push_back(bus_value(ids[j]));
+        end
+        ids.delete();
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready(int limit_cycles = 200);
+    int id;
+    for (int attempt = 0; attempt < limit_cycles; attempt++) begin
+      id = bus_post(ADDR_BUS_STATUS, 0);
+      bus_wait(id);
+      if (!bus_ok(id))
+        fail("BUS_STATUS read ended with ERROR");
+      if (bus_value(id) == 32'd1)
+        return;
+      if (bus_value(id) != 32'd0)
+        fail($sformatf("BUS_STATUS reads %08h", bus_value(id)));
+    end
+    fail("core not ready");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // rst_n alone: words of the symbol being output must be a prefix of it,
+  // and nothing that is in process is expected any more
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    flush_soft_group();
+    expected_symbols.delete();
+  endfunction
+
+  task automatic core_reset(int cycles);
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic front_reset(int cycles);
+    fe_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge fe_clk);
+    #(fe_clk_period * 0.4);
+    fe_rst_n = 1'b1;
+  endtask
+
+  // hresetn is driven by the bus master; returns when the first cycle after
+  // the reset begins
+  task automatic bus_reset(int cycles);
+    bus_reset_cycles = cycles;
+    while (bus_reset_cycles > 0 || !hresetn)
+      @(posedge hclk);
+  endtask
+
+  // ==========================================================================
+  // Setup, symbols and status
+  // ==========================================================================
+
+  canceller_setup setup;
+  int             next_symbol_id = 0;
+  int             impulses_per_symbol = 4;
+  real            noise_sigma = 2.0;
+
+  task automatic start_bench(bit sparse, real level = 900.0);
+    logic [31:0] id;
+    setup = new();
+    setup.build(rng, sparse, level);
+    // Power-on reset twice: the first release lets the reset synchronizers
+    // rise, so the second assertion reaches flip-flops behind closed gates
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      fork
+        core_reset(40);
+        front_reset(10);
+        bus_reset(10);
+      join
+      repeat (4)
+        @(posedge fe_clk);
+    end
+    started = 1;
+    read_register(ADDR_ID, id);
+    if (id[31:8] !== 24'h4943_01)
+      fail($sformatf("ID reads %08h", id));
+    transform_width = int'(id[7:0]);
+    if (transform_width < 12 || transform_width > 14)
+      fail($sformatf("ID gives TRANSFORM_WIDTH %0d", transform_width));
+    wait_core_ready();
+    note($sformatf("test %s, seed %0d, W %0d, %0d carriers on, g %0d, SHIFTS %08h",
+                   test_name, seed, transform_width, setup.active_count(),
+                   setup.gain_exponent, setup.shifts_word()));
+  endtask
+
+  // Tone map, channel words of the carriers in use (or all) and registers
+  task automatic load_tables(bit all_channel_words = 0);
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+    for (int j = 0; j < 64; j++) begin
+      addr.push_back(tone_address(j));
+      data.push_back(setup.tone_word(j));
+    end
+    for (int k = 0; k < POINTS; k++)
+      if (all_channel_words || setup.active(k)) begin
+        addr.push_back(channel_address(k));
+        data.push_back(setup.channel_word(k));
+      end
+    addr.push_back(ADDR_ALPHA);
+    data.push_back(setup.alpha);
+    addr.push_back(ADDR_SHIFTS);
+    data.push_back(setup.shifts_word());
+    write_batch(addr, data);
+  endtask
+
+  function automatic symbol_record make_symbol(int impulses = -1);
+    symbol_record symbol;
+    symbol = new(next_symbol_id++);
+    symbol.transmit(setup, rng, (impulses < 0) ? impulses_per_symbol : impulses, noise_sigma);
+    symbol.predict(transform_width);
+    return symbol;
+  endfunction
+
+  function automatic void expect_symbol(symbol_record symbol);
+    expected_symbols.push_back(symbol);
+  endfunction
+
+  task automatic wait_outputs(int count, real limit_ns, string what);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (symbols_output < count) begin
+      if ($realtime > deadline)
+        fail($sformatf("%s: %0d of %0d symbols output", what, symbols_output, count));
+      @(posedge clk);
+    end
+  endtask
+
+  // Idle: nothing queued, nothing expected, sequencer not busy
+  task automatic wait_idle(real limit_ns, string what);
+    real deadline;
+    logic [31:0] status;
+    deadline = $realtime + limit_ns;
+    wait_samples_sent();
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if (status[0] == 1'b0 && status[2:1] == 2'b00 && status[3] == 1'b0)
+        return;
+      if ($realtime > deadline)
+        fail($sformatf("%s: block not idle, STATUS %08h", what, status));
+      repeat (20)
+        @(posedge hclk);
+    end
+  endtask
+
+  task automatic check_symbol_status(symbol_record symbol, string what);
+    expect_register(ADDR_IMPULSE_COUNT,
+                    (32'(symbol.result.impulse_count[1]) << 16) | 32'(symbol.result.impulse_count[0]),
+                    32'h03FF_03FF, {what, " IMPULSE_COUNT"});
+    expect_register(ADDR_EXPONENTS,
+                    (32'(symbol.result.inverse_exponent) << 8) | 32'(symbol.result.forward_exponent),
+                    32'h0000_1F1F, {what, " EXPONENTS"});
+  endtask
+
+  // Decision words 256+first .. 256+last against the symbol's last pass
+  task automatic check_decisions(symbol_record symbol, int first, int last);
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+    for (int m = first; m <= last; m++)
+      addr.push_back(tone_address(256 + m));
+    read_batch(addr, data);
+    foreach (data[i]) begin
+      int m;
+      m = first + i;
+      if (data[i][31:16] !== 16'h0)
+        fail($sformatf("decision word %0d reads %08h", 256 + m, data[i]));
+      for (int half = 0; half < 2; half++)
+        if (!symbol.final_byte_allowed(2 * m + half, int'(data[i][8*half +: 8])))
+          fail($sformatf("symbol %0d decision byte of carrier %0d: expected %02h, got %02h",
+                         symbol.id, 2 * m + half, symbol.result.decision_byte[2][2 * m + half],
+                         data[i][8*half +: 8]));
+    end
+  endtask
+
+  task automatic check_counts(int symbols, int overruns, int abandons, string what);
+    expect_register(ADDR_SYMBOL_COUNT, symbols, 32'hFFFF, {what, " SYMBOL_COUNT"});
+    expect_register(ADDR_OVERRUN_COUNT, overruns, 32'hFFFF, {what, " OVERRUN_COUNT"});
+    expect_register(ADDR_ABANDON_COUNT, abandons, 32'hFFFF, {what, " ABANDON_COUNT"});
+  endtask
+
+  // Core registers after rst_n
+  task automatic check_reset_values(string what);
+    expect_register(ADDR_CTRL, 0, 32'hFFFF_FFFF, {what, " CTRL"});
+    expect_register(ADDR_ALPHA, 32'h40, 32'hFFFF_FFFF, {what, " ALPHA"});
+    expect_register(ADDR_SHIFTS, 0, 32'hFFFF_FFFF, {what, " SHIFTS"});
+    expect_register(ADDR_STATUS, 0, 32'hFFFF_FFFF, {what, " STATUS"});
+    expect_register(ADDR_IRQ_STATUS, 0, 32'hFFFF_FFFF, {what, " IRQ_STATUS"});
+    expect_register(ADDR_IRQ_ENABLE, 0, 32'hFFFF_FFFF, {what, " IRQ_ENABLE"});
+    expect_register(ADDR_SYMBOL_COUNT, 0, 32'hFFFF_FFFF, {what, " SYMBOL_COUNT"});
+    expect_register(ADDR_OVERRUN_COUNT, 0, 32'hFFFF_FFFF, {what, " OVERRUN_COUNT"});
+    expect_register(ADDR_IMPULSE_COUNT, 0, 32'hFFFF_FFFF, {what, " IMPULSE_COUNT"});
+    expect_register(ADDR_EXPONENTS, 0, 32'hFFFF_FFFF, {what, " EXPONENTS"});
+    expect_register(ADDR_ABANDON_COUNT, 0, 32'hFFFF_FFFF, {what, " ABANDON_COUNT"});
+  endtask
+
+  task automatic wait_irq(bit level, int limit_cycles, string what);
+    for (int i = 0; i < limit_cycles; i++) begin
+      if (irq === level)
+        return;
+      @(posedge hclk);
+    end
+    fail($sformatf("%s: irq not %0d after %0d hclk cycles", what, level, limit_cycles));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload: back-to-back symbols with bus traffic, latency figure
+  // --------------------------------------------------------------------------
+
+  bit traffic_stop = 0;
+  bit traffic_done = 0;
+  int symbols_handled = 0;
+  int spare_tone_word[256];
+  symbol_record traffic_symbols[$];
+
+  // A decision byte read while symbols run: the last pass of the last
+  // symbol known to be done, or any pass of the next two
+  function automatic bit decision_byte_plausible(int done, int k, int value);
+    if (done == 0)
+      return 1;
+    if (traffic_symbols[done - 1].final_byte_allowed(k, value))
+      return 1;
+    for (int i = done; i < done + 2 && i < traffic_symbols.size(); i++)
+      if (traffic_symbols[i].any_pass_byte(k, value))
+        return 1;
+    return 0;
+  endfunction
+
+  // Read while symbols run, each field may already hold the count of a
+  // later symbol's iteration
+  function automatic bit impulse_count_plausible(logic [31:0] value);
+    if (value[31:26] != 0 || value[15:10] != 0)
+      return 0;
+    for (int field = 0; field < 2; field++) begin
+      bit found;
+      found = 0;
+      for (int i = symbols_handled - 1; i <= symbols_handled + 1 && i < traffic_symbols.size(); i++)
+        if (int'(value[16*field +: 10]) == traffic_symbols[i].result.impulse_count[field])
+          found = 1;
+      if (!found)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic workload_traffic();
+    int window_base;
+    window_base = 0;
+    while (!traffic_stop) begin
+      if (irq === 1'b1) begin
+        logic [31:0] count;
+        symbol_record symbol;
+        read_register(ADDR_SYMBOL_COUNT, count);
+        if (int'(count) <= symbols_handled || int'(count) > traffic_symbols.size())
+          fail($sformatf("SYMBOL_COUNT %0d with irq after %0d symbols", count, symbols_handled));
+        symbol = traffic_symbols[count - 1];
+        check_symbol_status(symbol, $sformatf("symbol %0d", symbol.id));
+        check_decisions(symbol, window_base, window_base + 31);
+        window_base = (window_base + 32) % 256;
+        write_register(ADDR_IRQ_STATUS, 32'h1);
+        expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h1, "SYMBOL_DONE after clear");
+        symbols_handled = int'(count);
+      end else begin
+        int ids[5];
+        int word;
+        int spare;
+        int carrier;
+        logic [31:0] spare_value;
+        word = rng.below(256);
+        carrier = rng.below(POINTS);
+        spare = 64 + rng.below(192);
+        spare_value = rng.next();
+        ids[0] = bus_post(tone_address(256 + word), 0);
+        ids[1] = bus_post(ADDR_STATUS, 0);
+        ids[2] = bus_post(tone_address(spare), 1, spare_value);
+        ids[3] = bus_post(ADDR_IMPULSE_COUNT, 0);
+        ids[4] = bus_post(channel_address(carrier), 0);
+        foreach (ids[i]) begin
+          bus_wait(ids[i]);
+          if (!bus_ok(ids[i]))
+            fail("window traffic ended with ERROR");
+        end
+        spare_tone_word[spare] = int'(spare_value[15:0]);
+        if (setup.active(carrier) && bus_value(ids[4]) != setup.channel_word(carrier))
+          fail($sformatf("channel word %0d reads %08h during symbols", carrier, bus_value(ids[4])));
+        for (int half = 0; half < 2; half++)
+          if (!decision_byte_plausible(symbols_handled, 2 * word + half,
+                                       int'(bus_value(ids[0])[8*half +: 8])))
+            fail($sformatf("decision byte of carrier %0d reads %02h during symbol %0d",
+                           2 * word + half, bus_value(ids[0])[8*half +: 8], symbols_handled));
+        if (bus_value(ids[0])[31:16] != 16'h0 || bus_value(ids[1])[31:5] != 0)
+          fail($sformatf("reserved bits set: decision word %08h, STATUS %08h",
+                         bus_value(ids[0]), bus_value(ids[1])));
+        if (symbols_handled > 0 && !impulse_count_plausible(bus_value(ids[3])))
+          fail($sformatf("IMPULSE_COUNT reads %08h after symbol %0d", bus_value(ids[3]),
+                         symbols_handled));
+      end
+    end
+    traffic_done = 1;
+  endtask
+
+  task automatic run_workload();
+    symbol_record symbols[$];
+    int count;
+    int worst;
+    int tentative_correct;
+    int final_correct;
+    int carriers;
+    real worst_error;
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+    count = 5;
+    watchdog_ns = 1.5e6;
+    for (int j = 0; j < 256; j++)
+      spare_tone_word[j] = -1;
+    start_bench(0);
+    load_tables(0);
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    write_register(ADDR_CTRL, 32'h1);
+
+    for (int i = 0; i < count; i++) begin
+      symbols.push_back(make_symbol());
+      send_symbol(symbols[i]);
+      expect_symbol(symbols[i]);
+    end
+
+    // Float check of the model's forward transform
+    worst_error = 0.0;
+    foreach (symbols[i]) begin
+      canceller_model check;
+      check = new(transform_width);
+      symbols[i].transform_error = check.forward_error(symbols[i].model.sample_re,
+                                                       symbols[i].model.sample_im);
+      if (symbols[i].transform_error > worst_error)
+        worst_error = symbols[i].transform_error;
+    end
+    note($sformatf("model forward transform against float DFT: worst rms error %0.4f", worst_error));
+    if (worst_error > forward_error_limit(transform_width))
+      fail($sformatf("model forward transform error %0.4f", worst_error));
+
+    traffic_symbols = symbols;
+    fork
+      workload_traffic();
+    join_none
+    wait_outputs(count, count * 61440.0 + 200000.0, "workload");
+    traffic_stop = 1;
+    while (!traffic_done)
+      @(posedge hclk);
+    wait_idle(20000.0, "workload");
+
+    // Status of the last symbol and every decision byte
+    if (symbols_handled < count) begin
+      wait_irq(1, 100, "SYMBOL_DONE of the last symbol");
+      write_register(ADDR_IRQ_STATUS, 32'h1);
+    end
+    wait_irq(0, 100, "irq after clearing SYMBOL_DONE");
+    check_counts(count, 0, 0, "workload");
+    check_symbol_status(symbols[count - 1], "last symbol");
+    expect_register(ADDR_STATUS, 32'(count % 2) << 4, 32'hFFFF_FFFF, "idle STATUS");
+    check_decisions(symbols[count - 1], 0, 255);
+
+    // Spare tone words read back as last written
+    for (int j = 64; j < 256; j++)
+      if (spare_tone_word[j] >= 0)
+        addr.push_back(tone_address(j));
+    read_batch(addr, data);
+    foreach (addr[i]) begin
+      int j;
+      j = (int'(addr[i]) - int'(ADDR_TONE)) / 4;
+      if (data[i] !== 32'(spare_tone_word[j]))
+        fail($sformatf("tone word %0d reads %08h, written %04h", j, data[i], spare_tone_word[j]));
+    end
+    note($sformatf("%0d spare tone words read back", addr.size()));
+
+    // Decisions against the transmitted symbols
+    tentative_correct = 0;
+    final_correct = 0;
+    carriers = 0;
+    worst = 0;
+    foreach (symbols[i]) begin
+      note($sformatf({"symbol %0d: %0d impulses, thresholds %0d and %0d, detected %0d and %0d, ",
+                      "correct decisions %0d tentative, %0d final of %0d"},
+                     symbols[i].id, symbols[i].impulse_position.size(),
+                     symbols[i].result.threshold[0], symbols[i].result.threshold[1],
+                     symbols[i].result.impulse_count[0], symbols[i].result.impulse_count[1],
+                     symbols[i].correct_decisions(0), symbols[i].correct_decisions(2),
+                     symbols[i].word_count()));
+      tentative_correct += symbols[i].correct_decisions(0);
+      final_correct += symbols[i].correct_decisions(2);
+      carriers += symbols[i].word_count();
+      if (symbols[i].latency < 0)
+        fail($sformatf("symbol %0d has no latency", symbols[i].id));
+      if (symbols[i].latency > worst)
+        worst = symbols[i].latency;
+    end
+    note($sformatf("hard decisions correct: %0d of %0d tentative, %0d of %0d after cancellation",
+                   tentative_correct, carriers, final_correct, carriers));
+    // The impulses cost the tentative pass some 10 to 25% of the carriers;
+    // a working canceller recovers all but a few
+    if (final_correct * 100 < carriers * 99
+        || 2 * (carriers - final_correct) > carriers - tentative_correct)
+      fail("cancellation does not recover the decisions");
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // idle: enabled, no symbols
+  // --------------------------------------------------------------------------
+
+  task automatic run_idle();
+    watchdog_ns = 0.5e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_IRQ_ENABLE, 32'h3);
+    write_register(ADDR_CTRL, 32'h1);
+    #2000;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    repeat (2000)
+      @(posedge hclk);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (irq !== 1'b0 || soft_valid !== 1'b0 || fe_ready !== 1'b1)
+      fail($sformatf("idle: irq %b soft_valid %b fe_ready %b", irq, soft_valid, fe_ready));
+    expect_register(ADDR_STATUS, 0, 32'hFFFF_FFFF, "idle STATUS");
+    expect_register(ADDR_IRQ_STATUS, 0, 32'hFFFF_FFFF, "idle IRQ_STATUS");
+    check_counts(0, 0, 0, "idle");
+    expect_register(ADDR_CTRL, 1, 32'hFFFF_FFFF, "idle CTRL");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers: fields, access errors, windows, collisions, hresetn
+  // --------------------------------------------------------------------------
+
+  // Tone-map word with QPSK and 16-QAM swapped on the carriers in use
+  function automatic void post_tone_alternative(symbol_record symbol, int j, ref int ids[$]);
+    logic [31:0] new_word;
+    new_word = 0;
+    for (int n = 0; n < 8; n++) begin
+      int k;
+      k = 8 * j + n;
+      new_word |= (setup.active(k) ? 3 - setup.mode[k] : setup.mode[k]) << (2 * n);
+    end
+    ids.push_back(bus_post(tone_address(j), 1, new_word));
+    symbol.add_tone_alternative(j, new_word);
+    setup.set_tone_word(j, new_word);
+  endfunction
+
+  task automatic run_registers();
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+    logic [12:0] unlisted[$];
+    int written_decision[int];
+    int id;
+    int ids[$];
+    int active[$];
+    symbol_record first_symbol;
+    symbol_record second_symbol;
+    logic [31:0] value;
+    watchdog_ns = 1.5e6;
+    start_bench(0, 300.0);
+    setup.soft_shift -= 2;
+
+    // Identity and reset values
+    expect_register(ADDR_ID, 32'h4943_0100 | 32'(transform_width), 32'hFFFF_FFFF, "ID");
+    expect_register(ADDR_BUS_STATUS, 1, 32'hFFFF_FFFF, "BUS_STATUS");
+    check_reset_values("after reset");
+
+    // Offsets not listed read 0 and ignore writes
+    unlisted = '{13'h008, 13'h00C, 13'h01C, 13'h02C, 13'h040, 13'h048, 13'h04C, 13'h100,
+                 13'h400, 13'h7FC};
+    foreach (unlisted[i]) begin
+      write_register(unlisted[i], 32'hFFFF_FFFF);
+      expect_register(unlisted[i], 0, 32'hFFFF_FFFF, "unlisted offset");
+    end
+
+    // Read-write fields
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    write_register(ADDR_ALPHA, 32'hFFFF_FFFF);
+    expect_register(ADDR_ALPHA, 32'hFF, 32'hFFFF_FFFF, "ALPHA");
+    write_register(ADDR_ALPHA, 32'h5A);
+    expect_register(ADDR_ALPHA, 32'h5A, 32'hFFFF_FFFF, "ALPHA");
+    write_register(ADDR_SHIFTS, 32'hFFFF_FFFF);
+    expect_register(ADDR_SHIFTS, 32'h003F_1F1F, 32'hFFFF_FFFF, "SHIFTS");
+    write_register(ADDR_SHIFTS, 32'h002A_150A);
+    expect_register(ADDR_SHIFTS, 32'h002A_150A, 32'hFFFF_FFFF, "SHIFTS");
+    write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_ENABLE, 32'h3, 32'hFFFF_FFFF, "IRQ_ENABLE");
+
+    // Read-only registers ignore writes
+    addr = '{ADDR_ID, ADDR_BUS_STATUS, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_SYMBOL_COUNT,
+             ADDR_OVERRUN_COUNT, ADDR_IMPULSE_COUNT, ADDR_EXPONENTS, ADDR_ABANDON_COUNT};
+    foreach (addr[i])
+      write_register(addr[i], 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, 32'h4943_0100 | 32'(transform_width), 32'hFFFF_FFFF, "ID after write");
+    expect_register(ADDR_BUS_STATUS, 1, 32'hFFFF_FFFF, "BUS_STATUS after write");
+    write_register(ADDR_CTRL, 0);
+    write_register(ADDR_ALPHA, 32'h40);
+    write_register(ADDR_SHIFTS, 0);
+    write_register(ADDR_IRQ_ENABLE, 0);
+    check_reset_values("after read-only writes");
+
+    // Access errors: size, alignment, reserved region; nothing is written
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] size;
+      size = (i == 0) ? 3'd0 : (i == 1) ? 3'd1 : (i == 2) ? 3'd3 : 3'd4;
+      expect_error(bus_post(ADDR_ALPHA, 1, 32'h11, size), $sformatf("write with hsize %0d", size));
+      expect_error(bus_post(ADDR_ALPHA, 0, 0, size), $sformatf("read with hsize %0d", size));
+      expect_error(bus_post(ADDR_ID, 0, 0, size), $sformatf("ID read with hsize %0d", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(bus_post(ADDR_ALPHA + 13'(offset), 1, 32'h22), "misaligned write");
+      expect_error(bus_post(ADDR_ID + 13'(offset), 0), "misaligned ID read");
+      expect_error(bus_post(channel_address(3) + 13'(offset), 1, 32'h33), "misaligned window write");
+    end
+    expect_error(bus_post(13'h1800, 0), "reserved read");
+    expect_error(bus_post(13'h1800, 1, 32'h44), "reserved write");
+    expect_error(bus_post(13'h1FFC, 0), "reserved read");
+    expect_error(bus_post(13'h1ABC, 1, 32'h55), "reserved write");
+    // ERROR then OKAY, pipelined
+    ids.delete();
+    ids.push_back(bus_post(13'h1900, 0));
+    ids.push_back(bus_post(ADDR_ALPHA, 0));
+    ids.push_back(bus_post(ADDR_ALPHA, 1, 32'h66, 3'd0));
+    ids.push_back(bus_post(ADDR_BUS_STATUS, 0));
+    expect_error(ids[0], "reserved read before a register read");
+    bus_wait(ids[1]);
+    if (!bus_ok(ids[1]) || bus_value(ids[1]) != 32'h40)
+      fail($sformatf("ALPHA after an ERROR reads %08h", bus_value(ids[1])));
+    expect_error(ids[2], "byte write before a BUS_STATUS read");
+    bus_wait(ids[3]);
+    if (!bus_ok(ids[3]) || bus_value(ids[3]) != 32'h1)
+      fail("BUS_STATUS after an ERROR");
+    expect_register(ADDR_ALPHA, 32'h40, 32'hFFFF_FFFF, "ALPHA after refused writes");
+
+    // Channel window: every word, random contents on the carriers that are off
+    addr.delete();
+    data.delete();
+    for (int k = 0; k < POINTS; k++) begin
+      if (!setup.active(k))
+        setup.set_channel_word(k, rng.next());
+      addr.push_back(channel_address(k));
+      data.push_back(setup.channel_word(k));
+    end
+    write_batch(addr, data);
+    addr.delete();
+    for (int k = 0; k < POINTS; k += 3)
+      addr.push_back(channel_address(k));
+    read_batch(addr, data);
+    foreach (data[i])
+      if (data[i] !== setup.channel_word(3 * i))
+        fail($sformatf("channel word %0d reads %08h, written %08h", 3 * i, data[i],
+                       setup.channel_word(3 * i)));
+
+    // Tone window: map, spare words, decision words, 16 bits wide
+    addr.delete();
+    data.delete();
+    for (int j = 0; j < 64; j++) begin
+      addr.push_back(tone_address(j));
+      data.push_back({16'hFFFF, 16'(setup.tone_word(j))});
+    end
+    for (int j = 64; j < 256; j += 6) begin
+      addr.push_back(tone_address(j));
+      data.push_back(rng.next());
+    end
+    for (int j = 256; j < 512; j += 8) begin
+      addr.push_back(tone_address(j));
+      data.push_back(rng.next());
+      written_decision[j - 256] = int'(data[data.size() - 1][15:0]);
+    end
+    write_batch(addr, data);
+    begin
+      logic [31:0] expected[$];
+      expected = data;
+      read_batch(addr, data);
+      foreach (data[i])
+        if (data[i] !== {16'h0, expected[i][15:0]})
+          fail($sformatf("tone word %0d reads %08h, written %08h",
+                         (int'(addr[i]) - int'(ADDR_TONE)) / 4, data[i], expected[i]));
+    end
+    write_register(ADDR_ALPHA, setup.alpha);
+    write_register(ADDR_SHIFTS, setup.shifts_word());
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    write_register(ADDR_CTRL, 32'h1);
+
+    // A symbol with window writes during its last decision pass. A write
+    // takes some 25 core cycles and the pass one carrier a cycle, so the
+    // sweep of channel words 80 + 27j drifts through the pass's position.
+    for (int k = 0; k < POINTS; k++)
+      if (setup.active(k))
+        active.push_back(k);
+    first_symbol = make_symbol();
+    send_symbol(first_symbol);
+    expect_symbol(first_symbol);
+    while (soft_words_taken == 0)
+      @(posedge clk);
+    begin
+      int carriers[$];
+      int tone_words[$];
+      logic [31:0] new_word;
+      carriers.push_back(active[active.size() - 6]);
+      for (int j = 0; j < 16; j++)
+        carriers.push_back(80 + 27 * j);
+      carriers.push_back(active[1]);
+      tone_words = '{58, 5};
+      ids.delete();
+      foreach (carriers[i]) begin
+        int k;
+        k = carriers[i];
+        if (i == 1)
+          post_tone_alternative(first_symbol, tone_words[0], ids);
+        new_word = {8'(setup.energy[k] / 2 + 20), 12'(-setup.channel_im[k]), 12'(setup.channel_re[k])};
+        ids.push_back(bus_post(channel_address(k), 1, new_word));
+        first_symbol.add_channel_alternative(k, new_word);
+        setup.set_channel_word(k, new_word);
+      end
+      post_tone_alternative(first_symbol, tone_words[1], ids);
+      foreach (ids[i]) begin
+        bus_wait(ids[i]);
+        if (!bus_ok(ids[i]))
+          fail("window write during the decision pass ended with ERROR");
+      end
+    end
+    ids.delete();
+    // Decision words read while the next passes write them
+    while (soft_words_taken < 200)
+      @(posedge clk);
+    for (int j = 0; j < 16; j++)
+      ids.push_back(bus_post(tone_address(256 + 16 * j), 0));
+    foreach (ids[j]) begin
+      logic [31:0] word;
+      int m;
+      bus_wait(ids[j]);
+      if (!bus_ok(ids[j]))
+        fail("decision word read during the decision pass ended with ERROR");
+      word = bus_value(ids[j]);
+      m = 16 * j;
+      for (int half = 0; half < 2; half++)
+        if (!first_symbol.any_pass_byte(2 * m + half, int'(word[8*half +: 8]))
+            && !(written_decision.exists(m) && word[15:0] == 16'(written_decision[m])))
+          fail($sformatf("decision word %0d reads %08h during the decision pass", 256 + m, word));
+    end
+    wait_outputs(1, 200000.0, "symbol with collisions");
+    begin
+      int changed;
+      int taken_new;
+      first_symbol.variant_counts(changed, taken_new);
+      note($sformatf("words written during the pass: %0d soft words differ, %0d took the new word",
+                     changed, taken_new));
+    end
+    wait_irq(1, 200, "SYMBOL_DONE");
+    expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after a symbol");
+    check_symbol_status(first_symbol, "symbol with collisions");
+    check_decisions(first_symbol, 0, 255);
+    check_counts(1, 0, 0, "after one symbol");
+    expect_register(ADDR_STATUS, 32'h10, 32'hFFFF_FFFF, "STATUS after one symbol");
+
+    // Interrupt enable and level
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    wait_irq(0, 30, "irq with SYMBOL_DONE masked");
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    wait_irq(1, 30, "irq with SYMBOL_DONE enabled");
+
+    // hresetn with irq pending, then a write in the first cycle after it
+    bus_reset_cycles = 8;
+    while (hresetn)
+      @(posedge hclk);
+    id = bus_post(ADDR_ALPHA, 1, 32'h33);
+    bus_wait(id);
+    if (!bus_ok(id))
+      fail("write in the first cycle after hresetn ended with ERROR");
+    if (bus_accept_cycle[id % BUS_SLOTS] != bus_release_cycle)
+      fail($sformatf("write after hresetn taken %0d cycles late",
+                     bus_accept_cycle[id % BUS_SLOTS] - bus_release_cycle));
+    expect_register(ADDR_ALPHA, 32'h33, 32'hFFFF_FFFF, "ALPHA written after hresetn");
+    setup.alpha = 'h33;
+    wait_irq(1, 30, "irq after hresetn");
+    bus_reset_cycles = 8;
+    while (hresetn)
+      @(posedge hclk);
+    value = rng.next();
+    id = bus_post(channel_address(100), 1, value);
+    bus_wait(id);
+    if (!bus_ok(id) || bus_accept_cycle[id % BUS_SLOTS] != bus_release_cycle)
+      fail("window write in the first cycle after hresetn");
+    setup.set_channel_word(100, value);
+    expect_register(channel_address(100), value, 32'hFFFF_FFFF, "channel word written after hresetn");
+    write_register(ADDR_IRQ_STATUS, 32'h1);
+    wait_irq(0, 30, "irq after SYMBOL_DONE cleared");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clear");
+
+    // A symbol with the new words and ALPHA
+    second_symbol = make_symbol();
+    send_symbol(second_symbol);
+    expect_symbol(second_symbol);
+    wait_outputs(2, 200000.0, "symbol after the collisions");
+    wait_idle(20000.0, "registers");
+    check_symbol_status(second_symbol, "second symbol");
+    check_decisions(second_symbol, 0, 255);
+    check_counts(2, 0, 0, "after two symbols");
+    expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after two symbols");
+
+    // Register extremes: threshold clamp, alignment and residual shifts at
+    // their limits, ALPHA 0 and 255
+    for (int corner = 0; corner < 2; corner++) begin
+      symbol_record symbol;
+      setup.energy_shift = (corner == 0) ? 31 : 0;
+      setup.soft_shift = (corner == 0) ? 0 : 31;
+      setup.residual_shift = (corner == 0) ? -32 : 31;
+      setup.alpha = (corner == 0) ? 0 : 255;
+      write_register(ADDR_SHIFTS, setup.shifts_word());
+      write_register(ADDR_ALPHA, setup.alpha);
+      symbol = make_symbol();
+      send_symbol(symbol);
+      expect_symbol(symbol);
+      wait_outputs(3 + corner, 200000.0, "symbol with register extremes");
+      wait_idle(20000.0, "register extremes");
+      check_symbol_status(symbol, "register extremes");
+      check_decisions(symbol, 0, 255);
+      note($sformatf("SHIFTS %08h ALPHA %02h: impulses %0d and %0d", setup.shifts_word(), setup.alpha,
+                     symbol.result.impulse_count[0], symbol.result.impulse_count[1]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: soft_ready toggling, then held low into an overrun
+  // --------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    symbol_record symbols[$];
+    int dropped;
+    watchdog_ns = 2.0e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    write_register(ADDR_CTRL, 32'h1);
+    allow_skips = 1;
+    soft_ready_mode = 1;
+    for (int i = 0; i < 7; i++) begin
+      symbols.push_back(make_symbol());
+      send_symbol(symbols[i]);
+      expect_symbol(symbols[i]);
+    end
+    wait_outputs(2, 300000.0, "soft_ready toggling");
+    soft_ready_mode = 2;
+    note("soft_ready held low");
+    #200000;
+    soft_ready_mode = 0;
+    note("soft_ready high");
+    wait_idle(300000.0, "backpressure");
+    dropped = skipped_symbols + expected_symbols.size();
+    foreach (expected_symbols[i])
+      note($sformatf("symbol %0d was dropped", expected_symbols[i].id));
+    expected_symbols.delete();
+    note($sformatf("%0d symbols output, %0d dropped", symbols_output, dropped));
+    if (dropped == 0)
+      fail("no overrun with soft_ready held low");
+    if (symbols_output + dropped != 7)
+      fail("symbols lost");
+    check_counts(symbols_output, dropped, 0, "backpressure");
+    expect_register(ADDR_IRQ_STATUS, 32'h2, 32'h2, "OVERRUN");
+    wait_irq(1, 30, "OVERRUN interrupt");
+    check_symbol_status(output_symbols[output_symbols.size() - 1], "last symbol output");
+    check_decisions(output_symbols[output_symbols.size() - 1], 0, 31);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: rst_n alone mid-symbol, with window accesses
+  // --------------------------------------------------------------------------
+
+  // Release rst_n just ahead of an hclk edge's drive point and present a
+  // register read in the first cycle after it
+  task automatic release_core_with_access(int cycles, string what);
+    int id;
+    longint released;
+    repeat (cycles)
+      @(posedge clk);
+    @(posedge hclk);
+    #(hclk_period * 0.1);
+    rst_n = 1'b1;
+    id = bus_post(ADDR_CTRL, 0);
+    released = hclk_cycle + 1;
+    bus_wait(id);
+    if (bus_lost[id % BUS_SLOTS])
+      fail({what, ": access after rst_n lost"});
+    if (bus_accept_cycle[id % BUS_SLOTS] != released)
+      note($sformatf("%s: bus busy, access after rst_n taken %0d cycles late", what,
+                     bus_accept_cycle[id % BUS_SLOTS] - released));
+    if (!bus_error[id % BUS_SLOTS] && bus_value(id) != 0)
+      fail($sformatf("%s: CTRL reads %08h in the first cycle after rst_n", what, bus_value(id)));
+    note($sformatf("%s: access in the first cycle after rst_n: %s", what,
+                   bus_error[id % BUS_SLOTS] ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic run_reset_core();
+    symbol_record a;
+    symbol_record b;
+    symbol_record c;
+    symbol_record d;
+    symbol_record e;
+    symbol_record f;
+    symbol_record g;
+    symbol_record h;
+    int pending;
+    int during;
+    longint asserted;
+    logic [31:0] value;
+    watchdog_ns = 2.5e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    a = make_symbol();
+    b = make_symbol();
+    c = make_symbol();
+    send_symbol(a);
+    send_symbol(b);
+    send_symbol(c);
+    expect_symbol(a);
+    expect_symbol(b);
+    wait_outputs(1, 200000.0, "first symbol");
+
+    // rst_n with a window read pending, b in process, c in assembly
+    wait_sample_taken(c.id, 300);
+    pending = bus_post(channel_address(setup.active(101) ? 101 : 105), 0);
+    while (!bus_accepted[pending % BUS_SLOTS])
+      @(posedge hclk);
+    @(posedge hclk);
+    #(hclk_period * 0.5);
+    assert_core_reset();
+    asserted = hclk_cycle;
+    note("rst_n asserted");
+    bus_wait(pending);
+    if (!bus_error[pending % BUS_SLOTS])
+      fail("window read pending at rst_n ended with OKAY");
+    if (hclk_cycle - asserted > 32)
+      fail($sformatf("pending access ended %0d hclk cycles after rst_n", hclk_cycle - asserted));
+    during = bus_post(tone_address(3), 1, 32'h1234);
+    asserted = hclk_cycle;
+    expect_error(during, "window write during rst_n");
+    if (hclk_cycle - asserted > 32)
+      fail($sformatf("access during rst_n ended after %0d hclk cycles", hclk_cycle - asserted));
+    if (rst_n)
+      fail("rst_n released before the second access ended");
+    expect_register(ADDR_ID, 32'h4943_0100 | 32'(transform_width), 32'hFFFF_FFFF, "ID during rst_n");
+    expect_register(ADDR_BUS_STATUS, 0, 32'hFFFF_FFFF, "BUS_STATUS during rst_n");
+    release_core_with_access(60, "long rst_n");
+    wait_core_ready();
+    check_reset_values("after rst_n");
+
+    // Tables reloaded while a symbol arrives with RUN at 0
+    d = make_symbol();
+    send_symbol(d);
+    load_tables(0);
+    wait_sample_taken(d.id, 300);
+    expect_register(ADDR_STATUS, 32'h0, 32'h0F, "STATUS while RUN is 0");
+    write_register(ADDR_CTRL, 32'h1);
+    wait_samples_sent();
+    expect_register(ADDR_STATUS, 32'h0, 32'h0F, "STATUS after a symbol with RUN at 0");
+    check_counts(0, 0, 0, "after a symbol with RUN at 0");
+    e = make_symbol();
+    f = make_symbol();
+    send_symbol(e);
+    send_symbol(f);
+    expect_symbol(e);
+    expect_symbol(f);
+    wait_outputs(3, 300000.0, "symbols after rst_n");
+    wait_idle(20000.0, "symbols after rst_n");
+    check_counts(2, 0, 0, "after rst_n");
+    check_symbol_status(f, "symbol after rst_n");
+
+    // Minimum-length rst_n during the soft output, with the bus busy
+    g = make_symbol();
+    send_symbol(g);
+    expect_symbol(g);
+    begin
+      longint taken;
+      taken = soft_words_taken;
+      while (soft_words_taken < taken + 20)
+        @(posedge clk);
+    end
+    for (int i = 0; i < 3; i++)
+      void'(bus_post(tone_address(256 + i), 0));
+    #(clk_period * 0.3);
+    assert_core_reset();
+    note("rst_n asserted for 32 cycles");
+    release_core_with_access(32, "minimum rst_n");
+    wait_core_ready();
+    check_reset_values("after the minimum rst_n");
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    h = make_symbol();
+    send_filler(300);
+    send_symbol(h);
+    expect_symbol(h);
+    wait_outputs(4, 300000.0, "symbol after the minimum rst_n");
+    wait_idle(20000.0, "reset_core");
+    check_counts(1, 0, 0, "after the minimum rst_n");
+    check_symbol_status(h, "symbol after the minimum rst_n");
+    check_decisions(h, 0, 31);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_front: fe_rst_n alone mid-symbol in each buffer in turn
+  // --------------------------------------------------------------------------
+
+  // fe_rst_n after 'taken' samples of a symbol; what is queued during the
+  // reset is offered in the first fe_clk cycle after it
+  task automatic cut_by_front_reset(symbol_record symbol, int taken, symbol_record next,
+                                    int filler = 0);
+    wait_sample_taken(symbol.id, taken - 1);
+    @(posedge fe_clk);
+    #(fe_clk_period * 0.5);
+    fork
+      front_reset(8);
+      begin
+        @(posedge fe_clk);
+        if (filler > 0)
+          send_filler(filler);
+        if (next != null) begin
+          send_symbol(next);
+          expect_symbol(next);
+        end
+      end
+    join
+    note($sformatf("symbol %0d cut by fe_rst_n after %0d samples", symbol.id, taken));
+  endtask
+
+  task automatic run_reset_front();
+    symbol_record symbols[$];
+    watchdog_ns = 2.5e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    for (int i = 0; i < 9; i++)
+      symbols.push_back(make_symbol());
+
+    send_symbol(symbols[0]);
+    expect_symbol(symbols[0]);
+
+    // Buffer 1, cut after 200 samples; the next symbol starts at once
+    send_symbol(symbols[1], 200);
+    cut_by_front_reset(symbols[1], 200, symbols[2]);
+
+    // Buffer 0, cut after 400 samples; the rest of it waits and is dropped
+    send_symbol(symbols[3]);
+    cut_by_front_reset(symbols[3], 400, null);
+    expect_register(ADDR_STATUS, 32'h0, 32'h18, "STATUS after a cut in buffer 0");
+    send_symbol(symbols[4]);
+    expect_symbol(symbols[4]);
+
+    // fe_rst_n in the guard of a complete symbol
+    wait_sample_taken(symbols[4].id, 600);
+    front_reset(8);
+
+    // Buffer 1, cut after one sample
+    send_symbol(symbols[5], 1);
+    cut_by_front_reset(symbols[5], 1, null, 100);
+    expect_register(ADDR_STATUS, 32'h10, 32'h18, "STATUS after a cut in buffer 1");
+    send_symbol(symbols[6]);
+    expect_symbol(symbols[6]);
+
+    // Buffer 0, cut one sample short
+    send_symbol(symbols[7], 511);
+    cut_by_front_reset(symbols[7], 511, symbols[8]);
+
+    wait_outputs(5, 400000.0, "reset_front");
+    wait_idle(20000.0, "reset_front");
+    check_counts(5, 0, 0, "reset_front");
+    check_symbol_status(symbols[8], "last symbol");
+    check_decisions(symbols[8], 0, 31);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_bus: hresetn alone during a window write to channel word 100
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_bus();
+    symbol_record symbols[$];
+    logic [31:0] word100;
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+    watchdog_ns = 2.0e6;
+    start_bench(1);
+    load_tables(1);
+    write_register(ADDR_CTRL, 32'h1);
+    if (setup.active(100))
+      fail("carrier 100 must be off in this run");
+    for (int i = 0; i < 4; i++) begin
+      symbols.push_back(make_symbol());
+      send_symbol(symbols[i]);
+      expect_symbol(symbols[i]);
+    end
+    word100 = setup.channel_word(100);
+
+    for (int delay = 0; delay < 8; delay++) begin
+      int write;
+      int first;
+      logic [31:0] value;
+      logic [31:0] spare;
+      logic [31:0] readback;
+      repeat (200 + rng.below(200))
+        @(posedge hclk);
+      value = rng.next();
+      write = bus_post(channel_address(100), 1, value);
+      while (!bus_accepted[write % BUS_SLOTS])
+        @(posedge hclk);
+      repeat (delay)
+        @(posedge hclk);
+      bus_reset_cycles = 8;
+      while (hresetn)
+        @(posedge hclk);
+      spare = rng.next();
+      first = bus_post(tone_address(100 + delay), 1, spare);
+      bus_wait(write);
+      bus_wait(first);
+      if (!bus_ok(first) || bus_accept_cycle[first % BUS_SLOTS] != bus_release_cycle)
+        fail("write in the first cycle after hresetn");
+      expect_register(tone_address(100 + delay), {16'h0, spare[15:0]}, 32'hFFFF_FFFF,
+                      "tone word written after hresetn");
+      read_register(channel_address(100), readback);
+      if (readback != word100 && readback != value)
+        fail($sformatf("channel word 100 reads %08h, old %08h, new %08h", readback, word100, value));
+      note($sformatf("hresetn %0d cycles into the write: %s", delay + 1,
+                     (readback == value && value != word100) ? "done" : "not done"));
+      word100 = readback;
+    end
+
+    wait_outputs(4, 400000.0, "reset_bus");
+    wait_idle(20000.0, "reset_bus");
+    for (int k = 0; k < POINTS; k++)
+      addr.push_back(channel_address(k));
+    read_batch(addr, data);
+    foreach (data[k]) begin
+      logic [31:0] expected;
+      expected = (k == 100) ? word100 : setup.channel_word(k);
+      if (data[k] !== expected)
+        fail($sformatf("channel word %0d reads %08h, expected %08h", k, data[k], expected));
+    end
+    check_counts(4, 0, 0, "reset_bus");
+    check_symbol_status(symbols[3], "last symbol");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_all: every reset together, at each cycle of a window handshake
+  // --------------------------------------------------------------------------
+
+  task automatic all_resets();
+    rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    hresetn = 1'b0;
+    bus_reset_cycles = 8;
+    bus_lose_in_flight();
+    fork
+      release_core_with_access(32, "all resets");
+      front_reset(8);
+      bus_reset(8);
+    join
+  endtask
+
+  task automatic run_reset_all();
+    symbol_record symbols[$];
+    watchdog_ns = 2.0e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    ignore_soft = 1;
+    for (int delay = 0; delay < 12; delay++) begin
+      int id;
+      send_symbol(make_symbol(), SYMBOL_LENGTH);
+      repeat (100 + rng.below(700))
+        @(posedge hclk);
+      id = bus_post(delay % 2 == 0 ? channel_address(20 + delay) : tone_address(300 + delay),
+                    delay % 3 == 0, rng.next());
+      while (!bus_accepted[id % BUS_SLOTS])
+        @(posedge hclk);
+      repeat (delay)
+        @(posedge hclk);
+      @(posedge hclk);
+      #(hclk_period * 0.3);
+      all_resets();
+      wait_core_ready();
+      check_reset_values($sformatf("all resets %0d cycles into an access", delay));
+      write_register(ADDR_CTRL, 32'h1);
+    end
+
+    // Reload after a last reset and check whole symbols
+    fe_queue.delete();
+    wait_samples_sent();
+    @(posedge hclk);
+    #(hclk_period * 0.3);
+    all_resets();
+    ignore_soft = 0;
+    wait_core_ready();
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    for (int i = 0; i < 2; i++) begin
+      symbols.push_back(make_symbol());
+      send_symbol(symbols[i]);
+      expect_symbol(symbols[i]);
+    end
+    wait_outputs(2, 300000.0, "reset_all");
+    wait_idle(20000.0, "reset_all");
+    check_counts(2, 0, 0, "reset_all");
+    check_symbol_status(symbols[1], "last symbol");
+    check_decisions(symbols[1], 0, 31);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resync: misplaced fe_first in both buffers, overrun, resynchronization
+  // --------------------------------------------------------------------------
+
+  task automatic run_resync();
+    symbol_record symbols[$];
+    int dropped;
+    watchdog_ns = 2.5e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    write_register(ADDR_CTRL, 32'h1);
+    for (int i = 0; i < 12; i++)
+      symbols.push_back(make_symbol());
+
+    // Cut by the next fe_first in buffer 0, 1, 0
+    send_symbol(symbols[0], 150);
+    send_symbol(symbols[1]);
+    expect_symbol(symbols[1]);
+    send_symbol(symbols[2], 300);
+    send_symbol(symbols[3]);
+    expect_symbol(symbols[3]);
+    send_symbol(symbols[4], 511);
+    send_symbol(symbols[5]);
+    expect_symbol(symbols[5]);
+    wait_outputs(3, 400000.0, "symbols after misplaced fe_first");
+    wait_idle(20000.0, "symbols after misplaced fe_first");
+    check_counts(3, 0, 3, "misplaced fe_first");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h2, "no OVERRUN yet");
+
+    // No guard: the buffers overrun; then the stream resynchronizes
+    allow_skips = 1;
+    for (int i = 6; i < 10; i++) begin
+      send_symbol(symbols[i], (i == 9) ? SYMBOL_LENGTH : POINTS);
+      expect_symbol(symbols[i]);
+    end
+    send_filler(SYMBOL_LENGTH);
+    wait_samples_sent();
+    allow_skips = 0;
+    for (int i = 10; i < 12; i++) begin
+      send_symbol(symbols[i]);
+      expect_symbol(symbols[i]);
+    end
+    wait_idle(300000.0, "resync");
+    if (expected_symbols.size() != 0)
+      fail($sformatf("%0d symbols not output after resynchronization", expected_symbols.size()));
+    dropped = skipped_symbols;
+    note($sformatf("%0d of 4 symbols without guard dropped", dropped));
+    if (dropped == 0)
+      fail("no overrun without guard");
+    check_counts(symbols_output, dropped, 3, "resync");
+    if (output_symbols[output_symbols.size() - 1].id != symbols[11].id
+        || output_symbols[output_symbols.size() - 2].id != symbols[10].id)
+      fail("no resynchronization");
+    expect_register(ADDR_IRQ_STATUS, 32'h2, 32'h2, "OVERRUN");
+    wait_irq(1, 30, "OVERRUN interrupt");
+    check_symbol_status(symbols[11], "last symbol");
+    check_decisions(symbols[11], 0, 31);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // wake: a symbol and a window read, each from idle
+  // --------------------------------------------------------------------------
+
+  task automatic run_wake();
+    symbol_record first_symbol;
+    symbol_record second_symbol;
+    int k;
+    watchdog_ns = 1.0e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    write_register(ADDR_CTRL, 32'h1);
+    #20000;
+    first_symbol = make_symbol();
+    send_symbol(first_symbol);
+    expect_symbol(first_symbol);
+    wait_outputs(1, 200000.0, "symbol from idle");
+    wait_irq(1, 200, "SYMBOL_DONE from idle");
+    check_symbol_status(first_symbol, "symbol from idle");
+    write_register(ADDR_IRQ_STATUS, 32'h1);
+    wait_irq(0, 30, "irq after clear");
+
+    #20000;
+    k = 9;
+    while (!setup.active(k))
+      k++;
+    expect_register(channel_address(k), setup.channel_word(k), 32'hFFFF_FFFF, "window read from idle");
+    #20000;
+    check_decisions(first_symbol, k / 2, k / 2);
+    #20000;
+    expect_register(ADDR_SYMBOL_COUNT, 1, 32'hFFFF_FFFF, "register read from idle");
+    #20000;
+    second_symbol = make_symbol();
+    send_symbol(second_symbol);
+    expect_symbol(second_symbol);
+    wait_outputs(2, 200000.0, "second symbol from idle");
+    wait_irq(1, 200, "second SYMBOL_DONE");
+    wait_idle(20000.0, "wake");
+    check_counts(2, 0, 0, "wake");
+    check_symbol_status(second_symbol, "second symbol");
+    check_decisions(second_symbol, 0, 255);
+  endtask
+
+  initial begin
+    #0.1;
+    case (test_name)
+      "workload":     run_workload();
+      "idle":         run_idle();
+      "registers":    run_registers();
+      "backpressure": run_backpressure();
+      "reset_core":   run_reset_core();
+      "reset_front":  run_reset_front();
+      "reset_bus":    run_reset_bus();
+      "reset_all":    run_reset_all();
+      "resync":       run_resync();
+      "wake":         run_wake();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (soft_group.size() > 0)
+      fail($sformatf("%0d soft words of an incomplete symbol", soft_group.size()));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
