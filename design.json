@@ -87,7 +87,9 @@
       "+test=reset_bus",
       "+test=reset_all",
       "+test=resync",
-      "+test=wake"
+      "+test=wake",
+      "+test=detector",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,11 +74,12 @@ plan and changed the specification as listed below.
 =====  ========  ==================================  ==================================  ==============================  ==========
 Id     Severity  Failing case                        Fix                                 Test or run                     Status
 =====  ========  ==================================  ==================================  ==============================  ==========
-DR-13  serious   A symbol cut short by ``fe_rst_n``  The owner flag is the filling state  bench ``reset_front`` and      see README
-                 or an early ``fe_first`` keeps its  (reset with the FIFO's read side)   ``resync``, which check every
-                 buffer owned for ever, so every     or the full flag. An incomplete     later symbol in both buffers
-                 later symbol in it is dropped.      symbol is abandoned and the next
-                                                     one starts in the same buffer.
+DR-13  serious   A symbol cut short by ``fe_rst_n``  The owner flag is the filling       bench ``reset_front`` and       see README
+                 or an early ``fe_first`` keeps its  state (reset with the FIFO's read   ``resync``, which check every
+                 buffer owned for ever, so every     side) or the full flag. An          later symbol in both buffers
+                 later symbol in it is dropped.      incomplete symbol is abandoned and
+                                                     the next one starts in the same
+                                                     buffer.
 DR-14  serious   ``hresetn`` alone clears the held   The held address, data and write    bench ``reset_bus``, which      see README
                  address and data of a window write  flag are not reset and are loaded   checks every channel word
                  whose request has reached the       only when the previous handshake

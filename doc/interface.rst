@@ -22,10 +22,10 @@ register, and no input reaches an output through logic alone.
 ================  ===  ====  ========  ==========================================
 Port              Dir  Bits  Clock     Function
 ================  ===  ====  ========  ==========================================
-clk               in   1              core clock, 115 MHz
-rst_n             in   1              core reset, active low, asynchronous
-fe_clk            in   1              sample clock, 25 MHz
-fe_rst_n          in   1              sample-clock reset, active low
+clk               in   1               core clock, 115 MHz
+rst_n             in   1               core reset, active low, asynchronous
+fe_clk            in   1               sample clock, 25 MHz
+fe_rst_n          in   1               sample-clock reset, active low
 fe_valid          in   1     fe_clk    sample valid
 fe_ready          out  1     fe_clk    sample ready
 fe_first          in   1     fe_clk    sample is sample 0 of a symbol
@@ -34,7 +34,7 @@ fe_data_q         in   12    fe_clk    quadrature sample
 soft_valid        out  1     clk       soft word valid
 soft_ready        in   1     clk       soft word ready
 soft_data         out  32    clk       soft word
-hclk              in   1              AHB-Lite clock, 50 MHz
+hclk              in   1               AHB-Lite clock, 50 MHz
 hresetn           in   1     hclk      AHB-Lite reset, active low
 hsel              in   1     hclk      slave select
 haddr             in   13    hclk      byte address
@@ -47,8 +47,8 @@ hreadyout         out  1     hclk      transfer done
 hresp             out  1     hclk      1 for ERROR
 hrdata            out  32    hclk      read data
 irq               out  1     hclk      interrupt, active high, level
-test_mode         in   1              1 in test mode
-scan_en           in   1              scan shift enable
+test_mode         in   1               1 in test mode
+scan_en           in   1               scan shift enable
 scan_in           in   8     clk       scan chain inputs (shift mode)
 scan_out          out  8     clk       scan chain outputs (shift mode)
 ================  ===  ====  ========  ==========================================
@@ -175,10 +175,12 @@ Offset  Name              Access  Reset        Fields
 0x030   SYMBOL_COUNT      RO      0            [15:0] symbols completed
 0x034   OVERRUN_COUNT     RO      0            [15:0] symbols dropped
 0x038   IMPULSE_COUNT     RO      0            [9:0] iteration 1, [25:16]
-                                               iteration 2, of the last symbol
+                                               iteration 2, each updated at the
+                                               end of its cancel pass
 0x03C   EXPONENTS         RO      0            [4:0] eF of the last decision
                                                pass, [12:8] eX of the last
-                                               residual pass
+                                               residual pass, both updated
+                                               when a symbol completes
 0x044   ABANDON_COUNT     RO      0            [15:0] symbols abandoned
 ======  ================  ======  ===========  ===================================
 
@@ -291,6 +293,11 @@ resync          Misplaced ``fe_first`` in both buffers, overrun and
                 resynchronization.
 wake            A single symbol and a window read, each from idle with the root
                 gate closed.
+detector        Residuals at the impulse threshold with each sign pair, a zero
+                residual with ALPHA 0, and the estimate scaled to the sat16
+                limit.
+test_mode       ``test_mode`` at 1 with ``hclk`` and ``fe_clk`` held low: bus
+                transfers and samples on ``clk``, and each reset alone.
 ==============  ==============================================================
 
 RTL assertions check that the root gate never closes while a stage behind it

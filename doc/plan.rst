@@ -2,9 +2,9 @@
 .. plan.rst  Impulse-noise canceller block specification
 .. ============================================================================
 
-==========================================
+============================================
 Impulse-noise canceller: block specification
-==========================================
+============================================
 
 .. sectnum::
 
@@ -43,21 +43,21 @@ buffer. Frame 0 and frame 1 are the two halves of the transform working memory.
 
 The passes of one symbol are listed below in order.
 
-====  =====================  ==========================  ===================  =================
-Step  Pass                   Reads                       Writes               Notes
-====  =====================  ==========================  ===================  =================
-1     load (receive)         receive buffer              frame 0              radix-2, forward
-2-5   radix-4 stages 1 to 4  frame 0                     frame 0              forward
-6     decision               frame 0, channel, tone map  frame 1, decisions   tentative
-7     radix-2                frame 1                     frame 1              inverse
-8-11  radix-4 stages 1 to 4  frame 1                     frame 1              inverse
-12    residual               receive buffer, frame 1     residual buffer
-13    cancel with load       receive buffer, residual    frame 0              radix-2, forward
-14-17 radix-4 stages 1 to 4  frame 0                     frame 0              forward
-18    decision               frame 0, channel, tone map  frame 1, decisions   iteration 1
-19-29 steps 7 to 17 again                                                     iteration 2
-30    decision               frame 0, channel, tone map  frame 1, decisions   soft output
-====  =====================  ==========================  ===================  =================
+=====  =====================  ==========================  ===================  =================
+Step   Pass                   Reads                       Writes               Notes
+=====  =====================  ==========================  ===================  =================
+1      load (receive)         receive buffer              frame 0              radix-2, forward
+2-5    radix-4 stages 1 to 4  frame 0                     frame 0              forward
+6      decision               frame 0, channel, tone map  frame 1, decisions   tentative
+7      radix-2                frame 1                     frame 1              inverse
+8-11   radix-4 stages 1 to 4  frame 1                     frame 1              inverse
+12     residual               receive buffer, frame 1     residual buffer
+13     cancel with load       receive buffer, residual    frame 0              radix-2, forward
+14-17  radix-4 stages 1 to 4  frame 0                     frame 0              forward
+18     decision               frame 0, channel, tone map  frame 1, decisions   iteration 1
+19-29  steps 7 to 17 again                                                     iteration 2
+30     decision               frame 0, channel, tone map  frame 1, decisions   soft output
+=====  =====================  ==========================  ===================  =================
 
 The receive buffer is released after step 25 (the cancel pass of iteration 2).
 A symbol is complete when the last soft word of step 30 has been accepted.
@@ -264,7 +264,7 @@ The symbol budget in core cycles after the last data sample is accepted is
 given in the next table.
 
 =========================================================  ==================
-Step                                                       Cycles
+Step                                                        Cycles
 =========================================================  ==================
 FIFO, synchronizer and receive-buffer write                20
 forward transform: radix-2 load pass                       256 + 12
@@ -303,8 +303,8 @@ Cycle  Stage                                           Register at the end
 2      SRAM read (clock-to-output up to 6.5 ns)        read register (macro
                                                        edge)
 3      read crossbar and block-scale shift             butterfly input
-4      radix-4 adders, first level (u)                 u
-5      radix-4 adders, second level (y)                y
+4       radix-4 adders, first level (u)                 u
+5       radix-4 adders, second level (y)                y
 6-8    three twiddle-multiplier stages                 product stages
 9      write crossbar                                  write register (macro
                                                        edge)
@@ -324,7 +324,7 @@ estimates at ``W = 12``.
 Module                Function                                         Clock         Cells
 ====================  ===============================================  ============  ======
 ``sample_input``      FIFO, symbol assembly, receive-buffer writes     fe_clk, clk   1,200
-``rx_buffer_port``    receive-buffer port multiplexers, read registers clk           300
+``rx_buffer_port``    receive-buffer ports and read registers          clk           300
 ``fft_engine``        passes, crossbars, butterfly, twiddles, scaling  clk           17,000
 ``equalizer``         equalizer, slicer, remodulator, soft output      clk           6,000
 ``impulse_detector``  residual, mean, threshold, cancel                clk           4,000

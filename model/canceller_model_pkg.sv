@@ -86,16 +86,22 @@ package canceller_model_pkg;
     int          impulse_count[2];
     // Hard decisions {outer_q, sign_q, outer_i, sign_i} of each pass
     int          hard_decision[3][POINTS];
-    // Impulse thresholds of the two iterations
+    // Impulse thresholds, eX and residual components clamped by sat16 of
+    // the two iterations
     int          threshold[2];
+    int          residual_exponent[2];
+    int          saturated[2];
 
     function new();
       forward_exponent = 0;
       inverse_exponent = 0;
       impulse_count[0] = 0;
       impulse_count[1] = 0;
-      threshold[0] = 0;
-      threshold[1] = 0;
+      for (int iteration = 0; iteration < 2; iteration++) begin
+        threshold[iteration] = 0;
+        residual_exponent[iteration] = 0;
+        saturated[iteration] = 0;
+      end
       for (int pass = 0; pass < 3; pass++)
         for (int k = 0; k < POINTS; k++) begin
           decision_byte[pass][k] = 0;
@@ -138,10 +144,11 @@ package canceller_model_pkg;
     int forward_exponent;
     int inverse_exponent;
 
-    // Residual buffer and the last residual sum
+    // Residual buffer, the last residual sum and its clamped components
     int residual_re[POINTS];
     int residual_im[POINTS];
     int residual_sum;
+    int residual_saturated;
 
     // Range check of every stored transform word
     int range_errors;
@@ -156,6 +163,7 @@ package canceller_model_pkg;
       forward_exponent = 0;
       inverse_exponent = 0;
       residual_sum = 0;
+      residual_saturated = 0;
       range_errors = 0;
       for (int k = 0; k < POINTS; k++) begin
         channel_re[k] = 0;
@@ -474,13 +482,19 @@ package canceller_model_pkg;
 
     function void residual_pass();
       residual_sum = 0;
+      residual_saturated = 0;
       for (int n = 0; n < POINTS; n++) begin
         int position;
+        longint difference_re;
+        longint difference_im;
         longint r_re;
         longint r_im;
         position = output_position(n);
-        r_re = saturate(sample_re[n] - shift(frame_re[1][position], inverse_exponent + residual_shift), 16);
-        r_im = saturate(sample_im[n] - shift(frame_im[1][position], inverse_exponent + residual_shift), 16);
+        difference_re = sample_re[n] - shift(frame_re[1][position], inverse_exponent + residual_shift);
+        difference_im = sample_im[n] - shift(frame_im[1][position], inverse_exponent + residual_shift);
+        r_re = saturate(difference_re, 16);
+        r_im = saturate(difference_im, 16);
+        residual_saturated += int'(r_re != difference_re) + int'(r_im != difference_im);
         residual_re[n] = int'(r_re);
         residual_im[n] = int'(r_im);
         residual_sum += int'(magnitude(r_re) + magnitude(r_im));
@@ -530,6 +544,8 @@ package canceller_model_pkg;
         transform(1, 1, 1);
         residual_pass();
         result.inverse_exponent = inverse_exponent;
+        result.residual_exponent[iteration] = inverse_exponent;
+        result.saturated[iteration] = residual_saturated;
         result.impulse_count[iteration] = cancel_pass(threshold);
         result.threshold[iteration] = threshold;
         transform(0, 0, 0);

@@ -45,12 +45,16 @@ module fft_engine #(
   input  logic         user_write_valid,
   input  logic         user_write_frame,
   input  logic [8:0]   user_write_position,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  user_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]   bank_a_men,
   output logic [3:0]   bank_a_ren,
   output logic [31:0]  bank_a_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] bank_a_dout,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   bank_b_men,
   output logic [3:0]   bank_b_wen,
   output logic [31:0]  bank_b_addr,
@@ -73,6 +77,7 @@ module fft_engine #(
   localparam int Write = 9;
 
   logic                  unit_clk;
+  logic                  gate_enable;
 
   logic                  engine_start;
   logic                  peak_clear;
@@ -137,6 +142,9 @@ module fft_engine #(
   logic [3:0][7:0]       write_plan_address;
   logic [3:0]            write_plan_enable;
   logic [1:0]            write_base_bank;
+  logic [3:0][7:0]       plan_address;
+  logic [3:0]            plan_enable;
+  logic [3:0][1:0]       plan_lane;
   logic [1:0]            user_write_bank;
   logic [3:0]            next_write_enable;
   logic [3:0][7:0]       next_write_address;
@@ -154,10 +162,12 @@ module fft_engine #(
   // Unit clock gate
   // ==========================================================================
 
+  assign gate_enable = pass_start | busy | done | user_read_valid | user_write_valid
+                     | (|user_read_stage) | (|bank_b_men);
+
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (pass_start | busy | done | user_read_valid | user_write_valid
-                  | (|user_read_stage) | (|bank_b_men)),
+    .enable      (gate_enable),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
   );
@@ -337,8 +347,6 @@ module fft_engine #(
     .bank     (user_bank1)
   );
 
-  // Radix-2 lanes hold n, n+128, n+256, n+384, whose banks are the base
-  // bank plus 0, 2, 1, 3
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       if (busy) begin
@@ -351,6 +359,8 @@ module fft_engine #(
                                                            : {user_read_frame, user_read_position1[8:2]};
       end
     end
+    // Radix-2 lanes hold n, n+128, n+256 and n+384, whose banks are the base
+    // bank plus 0, 2, 1 and 3
     if (busy) begin
       next_lane_select[0] = read_base_bank;
       next_lane_select[1] = read_base_bank + (mode_radix2 ? 2'd2 : 2'd1);
@@ -453,8 +463,9 @@ module fft_engine #(
   // Twiddles
   // ==========================================================================
 
-  // Index of stage 1, registered with stage 2, so that the ROM output meets
-  // the butterfly output at the multiplier
+  // The index is taken from token stage 1, so that the three ROM stages end
+  // together with the butterfly. The cancel stream has no stage 1 and
+  // enters the first ROM directly.
   always_comb begin
     case (stage)
       2'd0:    twiddle_base = {token_index[1][5:0], 1'b0};
@@ -557,16 +568,31 @@ module fft_engine #(
   // Write crossbar, write register and peak
   // ==========================================================================
 
+  // Bank plan of the write, one stage ahead of the write register
   address_generator u_write_address (
     .radix4       (mode_radix4),
     .radix2       (mode_radix2),
     .stage        (stage),
     .frame        (inverse),
-    .index        (token_index[Write-1]),
+    .index        (token_index[Write-2]),
     .bank_address (write_plan_address),
     .bank_enable  (write_plan_enable),
     .base_bank    (write_base_bank)
   );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_address <= '0;
+      plan_enable  <= 4'd0;
+      plan_lane    <= '0;
+    end else begin
+      plan_address <= write_plan_address;
+      plan_enable  <= write_plan_enable;
+      for (int bank = 0; bank < 4; bank++) begin
+        plan_lane[bank] <= 2'(bank) - write_base_bank;
+      end
+    end
+  end
 
   bank_select u_user_write_bank (
     .position (user_write_position),
@@ -575,13 +601,11 @@ module fft_engine #(
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] lane;
-      lane = 2'(bank) - write_base_bank;
       if (busy) begin
-        next_write_enable[bank]  = token_valid[Write-1] & write_plan_enable[bank];
-        next_write_address[bank] = write_plan_address[bank];
-        next_write_re[bank]      = lane_re[lane];
-        next_write_im[bank]      = lane_im[lane];
+        next_write_enable[bank]  = token_valid[Write-1] & plan_enable[bank];
+        next_write_address[bank] = plan_address[bank];
+        next_write_re[bank]      = lane_re[plan_lane[bank]];
+        next_write_im[bank]      = lane_im[plan_lane[bank]];
       end else begin
         next_write_enable[bank]  = user_write_valid & (user_write_bank == 2'(bank));
         next_write_address[bank] = {user_write_frame, user_write_position[8:2]};
@@ -641,23 +665,26 @@ module fft_engine #(
 `ifndef SYNTHESIS
   // Read address to write: 9 cycles in place, 10 from the receive request,
   // 7 from the cancel stream, against the limit of 12
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
+  a_inplace_latency: assert property (@(posedge unit_clk) disable iff (!rst_n)
     token_valid[Write] && (mode_radix4 || mode_radix2)
     |-> $past(token_valid[0], 9) && $past(token_index[0], 9) == $past(token_index[Write-1]));
 
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
+  a_load_latency: assert property (@(posedge unit_clk) disable iff (!rst_n)
     token_valid[Write] && mode_load
     |-> $past(rx_read_valid, 10) && $past(rx_read_addr, 10) == $past(token_index[Write-1]));
 
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
+  a_cancel_latency: assert property (@(posedge unit_clk) disable iff (!rst_n)
     token_valid[Write] && mode_cancel
     |-> $past(cancel_valid, 7) && $past(cancel_index, 7) == $past(token_index[Write-1]));
 
   // Port A and port B never meet on one address
   for (genvar bank = 0; bank < 4; bank++) begin : g_port_conflict
-    assert property (@(posedge unit_clk) disable iff (!rst_n)
+    a_port_conflict: assert property (@(posedge unit_clk) disable iff (!rst_n)
       !(bank_a_men[bank] && bank_b_men[bank] && bank_a_addr[8*bank+:8] == bank_b_addr[8*bank+:8]));
   end
+
+  a_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    !((|token_valid) || rx_read_valid || (|bank_a_men) || (|bank_b_men) || cancel_accept) || gate_enable);
 `endif
 
 endmodule

@@ -23,23 +23,33 @@ module twiddle_product_sum #(
   logic [7:0][Full-1:0]      level2;
   logic [5:0][Full-1:0]      level3;
   logic [3:0][Full-1:0]      level4;
-  logic [3:0][Full-1:0]      partial;
   logic [2:0][Full-1:0]      level5;
   logic [1:0][Full-1:0]      level6;
+  logic [1:0][Full-1:0]      partial;
   logic [Fraction:0]         fraction_sum;
   logic [WIDTH-1:0]          high_sum;
   logic [WIDTH-1:0]          high_carry;
   logic                      round_carry;
 
+  // Each row carries its sign bit inverted, and one constant makes up for
+  // the sign extension of all rows
+  function automatic logic [Full-1:0] sign_correction();
+    logic [Full-1:0] total;
+    total = '0;
+    for (int row = 0; row < Digits; row++) begin
+      total = total + (Full'(2) << (WIDTH + 2 * row));
+    end
+    return -total;
+  endfunction
+
   // Digit {negative, two, one} selects 0, +-value or +-2*value. A negative
-  // row is the inverted multiple, and its +1 goes into a separate row.
+  // row is the inverted multiple, and its +1 goes into a carry row.
   function automatic logic [Full-1:0] booth_row(
     input logic [WIDTH-1:0] value,
     input logic [2:0]       digit,
     input int               weight
   );
-    logic [WIDTH:0]  multiple;
-    logic [Full-1:0] extended;
+    logic [WIDTH:0] multiple;
     if (digit[0]) begin
       multiple = {value[WIDTH-1], value};
     end else if (digit[1]) begin
@@ -48,41 +58,41 @@ module twiddle_product_sum #(
       multiple = '0;
     end
     multiple = multiple ^ {(WIDTH + 1){digit[2]}};
-    extended = Full'(signed'(multiple));
-    return extended << (2 * weight);
+    return Full'({~multiple[WIDTH], multiple[WIDTH-1:0]}) << (2 * weight);
   endfunction
 
-  // Partial products, the rounding half in the first carry row
+  // Partial products, highest weight first, so that each 3:2 group of the
+  // first levels joins rows of similar span. The rounding half and the sign
+  // correction share the first carry row.
   always_comb begin
-    rows[2*Digits]   = Full'(1) << (Fraction - 1);
+    rows[2*Digits]   = sign_correction() | (Full'(1) << (Fraction - 1));
     rows[2*Digits+1] = '0;
     for (int digit = 0; digit < Digits; digit++) begin
-      rows[digit]               = booth_row(first, first_digits[3*digit+:3], digit);
-      rows[Digits+digit]        = booth_row(second, second_digits[3*digit+:3], digit);
-      rows[2*Digits][2*digit]   = first_digits[3*digit+2];
-      rows[2*Digits+1][2*digit] = second_digits[3*digit+2];
+      rows[2*(Digits-1-digit)]   = booth_row(first, first_digits[3*digit+:3], digit);
+      rows[2*(Digits-1-digit)+1] = booth_row(second, second_digits[3*digit+:3], digit);
+      rows[2*Digits][2*digit]    = first_digits[3*digit+2];
+      rows[2*Digits+1][2*digit]  = second_digits[3*digit+2];
     end
   end
 
-  // Stage 1: sixteen rows to four
+  // Stage 1: sixteen rows to two
   carry_save_level #(.WIDTH(Full), .INPUTS(16)) u_level1 (.rows(rows),   .reduced(level1));
   carry_save_level #(.WIDTH(Full), .INPUTS(11)) u_level2 (.rows(level1), .reduced(level2));
   carry_save_level #(.WIDTH(Full), .INPUTS(8))  u_level3 (.rows(level2), .reduced(level3));
   carry_save_level #(.WIDTH(Full), .INPUTS(6))  u_level4 (.rows(level3), .reduced(level4));
+  carry_save_level #(.WIDTH(Full), .INPUTS(4))  u_level5 (.rows(level4), .reduced(level5));
+  carry_save_level #(.WIDTH(Full), .INPUTS(3))  u_level6 (.rows(level5), .reduced(level6));
 
   always_ff @(posedge clk) begin
-    partial <= level4;
+    partial <= level6;
   end
 
-  // Stage 2: four rows to two, carry out of the fraction
-  carry_save_level #(.WIDTH(Full), .INPUTS(4)) u_level5 (.rows(partial), .reduced(level5));
-  carry_save_level #(.WIDTH(Full), .INPUTS(3)) u_level6 (.rows(level5),  .reduced(level6));
-
-  assign fraction_sum = {1'b0, level6[0][Fraction-1:0]} + {1'b0, level6[1][Fraction-1:0]};
+  // Stage 2: carry out of the fraction
+  assign fraction_sum = {1'b0, partial[0][Fraction-1:0]} + {1'b0, partial[1][Fraction-1:0]};
 
   always_ff @(posedge clk) begin
-    high_sum    <= level6[0][Full-1:Fraction];
-    high_carry  <= level6[1][Full-1:Fraction];
+    high_sum    <= partial[0][Full-1:Fraction];
+    high_carry  <= partial[1][Full-1:Fraction];
     round_carry <= fraction_sum[Fraction];
   end
 

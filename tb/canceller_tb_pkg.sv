@@ -258,6 +258,7 @@ package canceller_tb_pkg;
     int                alternative_group[POINTS];
     int                carrier_of_word[$];
     longint            last_sample_cycle;
+    longint            first_word_cycle;
     longint            last_word_cycle;
     int                latency;
     int unsigned       received_words[$];
@@ -267,6 +268,7 @@ package canceller_tb_pkg;
       id = symbol_id;
       has_alternative = 0;
       last_sample_cycle = -1;
+      first_word_cycle = -1;
       last_word_cycle = -1;
       latency = -1;
       transform_error = 0.0;
@@ -348,6 +350,77 @@ package canceller_tb_pkg;
       for (int n = POINTS; n < SYMBOL_LENGTH; n++) begin
         sample_re[n] = int'(saturate(round_nearest(noise_sigma * rng.gaussian()), 12));
         sample_im[n] = int'(saturate(round_nearest(noise_sigma * rng.gaussian()), 12));
+      end
+    endfunction
+
+    // Samples that are their own residuals, as with RESIDUAL_SHIFT -32. The
+    // magnitudes |y_re| + |y_im| sum to exactly 512 * mean. 'above' samples
+    // lie at threshold + 1 and 'at_threshold' samples at the threshold, with
+    // the four sign pairs in turn, and the rest share what is left.
+    function void edge_samples(canceller_setup symbol_setup, random_source rng, int mean,
+                               int threshold, int above, int at_threshold);
+      int target[POINTS];
+      int order[POINTS];
+      int rest;
+      int rest_sum;
+      setup = symbol_setup.copy();
+      for (int n = 0; n < POINTS; n++)
+        order[n] = n;
+      for (int n = POINTS - 1; n > 0; n--) begin
+        int other;
+        int swap;
+        other = rng.below(n + 1);
+        swap = order[n];
+        order[n] = order[other];
+        order[other] = swap;
+      end
+      rest = POINTS - above - at_threshold;
+      rest_sum = POINTS * mean - above * (threshold + 1) - at_threshold * threshold;
+      if (rest <= 0 || rest_sum < 0)
+        $fatal(1, "edge symbol: %0d above and %0d at %0d leave no share of %0d", above,
+               at_threshold, threshold, POINTS * mean);
+      for (int i = 0; i < POINTS; i++) begin
+        int n;
+        n = order[i];
+        if (i < above)
+          target[n] = threshold + 1;
+        else if (i < above + at_threshold)
+          target[n] = threshold;
+        else
+          target[n] = rest_sum / rest + ((i - above - at_threshold < rest_sum % rest) ? 1 : 0);
+        if (target[n] > 4094)
+          $fatal(1, "edge symbol: magnitude %0d exceeds two 12-bit components", target[n]);
+      end
+
+      for (int i = 0; i < POINTS; i++) begin
+        int n;
+        int part_re;
+        int part_im;
+        int pair;
+        n = order[i];
+        if (i < above)
+          impulse_position.push_back(n);
+        // Both parts nonzero on the edge, so that each sign pair occurs
+        if (i >= above && i < above + at_threshold && target[n] >= 2) begin
+          part_re = rng.between((target[n] > 2048) ? target[n] - 2047 : 1,
+                                (target[n] > 2048) ? 2047 : target[n] - 1);
+          pair = (i - above) % 4;
+        end else begin
+          part_re = rng.between((target[n] > 2047) ? target[n] - 2047 : 0,
+                                (target[n] > 2047) ? 2047 : target[n]);
+          pair = rng.below(4);
+        end
+        part_im = target[n] - part_re;
+        sample_re[n] = pair[0] ? -part_re : part_re;
+        sample_im[n] = pair[1] ? -part_im : part_im;
+      end
+      for (int n = POINTS; n < SYMBOL_LENGTH; n++) begin
+        sample_re[n] = rng.between(-8, 8);
+        sample_im[n] = rng.between(-8, 8);
+      end
+      for (int k = 0; k < POINTS; k++) begin
+        value_re[k] = 0;
+        value_im[k] = 0;
       end
     endfunction
 

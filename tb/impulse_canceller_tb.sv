@@ -114,6 +114,8 @@ module impulse_canceller_tb;
   real          clk_period = 8.695;
   real          hclk_period = 20.0;
   real          fe_clk_period = 40.0;
+  real          bus_period = 20.0;
+  real          sample_period = 40.0;
   int           seed = 1;
   int           transform_width = 12;
   random_source rng;
@@ -137,21 +139,35 @@ module impulse_canceller_tb;
     if ($value$plusargs("period_ns=%f", clk_period))
       note($sformatf("clk period %0.3f ns", clk_period));
     rng = new(longint'(seed));
+
+    // Test mode: hclk and fe_clk stay low, so the bus and the front end
+    // can only work if their trees run from clk
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      bus_period = clk_period;
+      sample_period = clk_period;
+    end
+
     fork
       begin
         #1.1;
         forever #(clk_period / 2.0) clk = ~clk;
       end
-      begin
+      if (!test_mode) begin
         #3.7;
         forever #(hclk_period / 2.0) hclk = ~hclk;
       end
-      begin
+      if (!test_mode) begin
         #6.3;
         forever #(fe_clk_period / 2.0) fe_clk = ~fe_clk;
       end
     join_none
   end
+
+  // Clocks of the bench's bus and sample drivers, as the block's hclk and
+  // fe_clk trees see them
+  wire bus_clock = test_mode ? clk : hclk;
+  wire sample_clock = test_mode ? clk : fe_clk;
 
   longint clk_cycle = 0;
   longint hclk_cycle = 0;
@@ -159,7 +175,7 @@ module impulse_canceller_tb;
   always @(posedge clk)
     clk_cycle <= clk_cycle + 1;
 
-  always @(posedge hclk)
+  always @(posedge bus_clock)
     hclk_cycle <= hclk_cycle + 1;
 
   // Watchdog
@@ -191,6 +207,7 @@ module impulse_canceller_tb;
   int              skipped_symbols = 0;
   int              symbols_output = 0;
   longint          soft_words_taken = 0;
+  longint          soft_group_start = 0;
 
   initial begin
     forever begin
@@ -233,6 +250,8 @@ module impulse_canceller_tb;
     if (expected_symbols.size() == 0)
       fail($sformatf("soft word %08h with no symbol expected", word));
     head = expected_symbols[0];
+    if (soft_group.size() == 0)
+      soft_group_start = cycle;
     soft_group.push_back(word);
     if (!allow_skips && !head.has_alternative) begin
       int index;
@@ -260,6 +279,7 @@ module impulse_canceller_tb;
         end
         skipped_symbols += candidate;
         void'(expected_symbols.pop_front());
+        symbol.first_word_cycle = soft_group_start;
         symbol.last_word_cycle = cycle;
         symbol.received_words = soft_group;
         if (symbol.last_sample_cycle >= 0)
@@ -298,6 +318,60 @@ module impulse_canceller_tb;
   endfunction
 
   // ==========================================================================
+  // Output timing: outputs change only at a rising edge of their clock
+  // ==========================================================================
+
+  // Each group is sampled after the rising edge and again after the falling
+  // edge. A reset asserted in between clears outputs at once, so a cycle in
+  // which a reset was low at either point is not judged.
+  initial begin
+    forever begin
+      logic [34:0] after_rise;
+      bit          reset_high;
+      @(posedge bus_clock);
+      #(bus_period * 0.1);
+      after_rise = {hreadyout, hresp, irq, hrdata};
+      reset_high = hresetn;
+      @(negedge bus_clock);
+      #(bus_period * 0.1);
+      if (started && reset_high && hresetn && {hreadyout, hresp, irq, hrdata} !== after_rise)
+        fail($sformatf("AHB outputs changed after the falling edge: %09h to %09h", after_rise,
+                       {hreadyout, hresp, irq, hrdata}));
+    end
+  end
+
+  initial begin
+    forever begin
+      logic after_rise;
+      bit   reset_high;
+      @(posedge sample_clock);
+      #(sample_period * 0.1);
+      after_rise = fe_ready;
+      reset_high = fe_rst_n && rst_n;
+      @(negedge sample_clock);
+      #(sample_period * 0.1);
+      if (started && reset_high && fe_rst_n && rst_n && fe_ready !== after_rise)
+        fail($sformatf("fe_ready changed after the falling edge: %b to %b", after_rise, fe_ready));
+    end
+  end
+
+  initial begin
+    forever begin
+      logic [32:0] after_rise;
+      bit          reset_high;
+      @(posedge clk);
+      #(clk_period * 0.1);
+      after_rise = {soft_valid, soft_data};
+      reset_high = rst_n;
+      @(negedge clk);
+      #(clk_period * 0.1);
+      if (started && reset_high && rst_n && {soft_valid, soft_data} !== after_rise)
+        fail($sformatf("soft output changed after the falling edge: %09h to %09h", after_rise,
+                       {soft_valid, soft_data}));
+    end
+  end
+
+  // ==========================================================================
   // Front-end driver: one sample every two fe_clk cycles
   // ==========================================================================
 
@@ -320,8 +394,8 @@ module impulse_canceller_tb;
 
   initial begin
     forever begin
-      @(posedge fe_clk);
-      #(fe_clk_period * 0.2);
+      @(posedge sample_clock);
+      #(sample_period * 0.2);
       if (started && (!fe_rst_n || !rst_n) && fe_ready !== 1'b0)
         fail("fe_ready is not 0 while a FIFO side is in reset");
       if (!fe_holding) begin
@@ -350,7 +424,7 @@ module impulse_canceller_tb;
   task automatic record_last_sample(int symbol);
     fork
       begin
-        @(posedge fe_clk);
+        @(posedge sample_clock);
         symbol_table[symbol].last_sample_cycle = clk_cycle;
       end
     join_none
@@ -388,13 +462,13 @@ module impulse_canceller_tb;
 
   task automatic wait_samples_sent();
     while (fe_queue.size() > 0 || fe_holding)
-      @(posedge fe_clk);
+      @(posedge sample_clock);
   endtask
 
   // Wait until sample 'index' of a symbol has been taken
   task automatic wait_sample_taken(int symbol, int index);
     while (!(last_sample_taken_symbol == symbol && last_sample_taken_index >= index))
-      @(posedge fe_clk);
+      @(posedge sample_clock);
   endtask
 
   // ==========================================================================
@@ -428,6 +502,9 @@ module impulse_canceller_tb;
   int           bus_wait_states[BUS_SLOTS];
   longint       bus_done_cycle[BUS_SLOTS];
   longint       bus_accept_cycle[BUS_SLOTS];
+  // The same moments in core cycles
+  longint       bus_done_core[BUS_SLOTS];
+  longint       bus_accept_core[BUS_SLOTS];
   longint       bus_release_cycle = 0;
   bit           bus_reset_seen = 0;
 
@@ -441,12 +518,14 @@ module impulse_canceller_tb;
       bus_wait_states[i] = 0;
       bus_done_cycle[i] = 0;
       bus_accept_cycle[i] = 0;
+      bus_done_core[i] = 0;
+      bus_accept_core[i] = 0;
     end
     bus_address = '{default: 0};
     bus_data = '{default: 0};
     forever begin
-      @(posedge hclk);
-      #(hclk_period * 0.2);
+      @(posedge bus_clock);
+      #(bus_period * 0.2);
       bus_step();
     end
   end
@@ -469,6 +548,7 @@ module impulse_canceller_tb;
     bus_lost[slot] = lost;
     bus_rdata[slot] = data;
     bus_done_cycle[slot] = hclk_cycle + 1;
+    bus_done_core[slot] = clk_cycle;
     bus_done[slot] = 1;
   endfunction
 
@@ -531,6 +611,7 @@ module impulse_canceller_tb;
       if (bus_address_valid) begin
         bus_accepted[bus_address.id % BUS_SLOTS] = 1;
         bus_accept_cycle[bus_address.id % BUS_SLOTS] = hclk_cycle + 1;
+        bus_accept_core[bus_address.id % BUS_SLOTS] = clk_cycle;
       end
       bus_address_valid = 0;
       bus_waits = 0;
@@ -571,7 +652,7 @@ module impulse_canceller_tb;
 
   task automatic bus_wait(int id);
     while (!bus_done[id % BUS_SLOTS])
-      @(posedge hclk);
+      @(posedge bus_clock);
   endtask
 
   function automatic bit bus_ok(int id);
@@ -687,8 +768,8 @@ module impulse_canceller_tb;
   task automatic front_reset(int cycles);
     fe_rst_n = 1'b0;
     repeat (cycles)
-      @(posedge fe_clk);
-    #(fe_clk_period * 0.4);
+      @(posedge sample_clock);
+    #(sample_period * 0.4);
     fe_rst_n = 1'b1;
   endtask
 
@@ -697,7 +778,7 @@ module impulse_canceller_tb;
   task automatic bus_reset(int cycles);
     bus_reset_cycles = cycles;
     while (bus_reset_cycles > 0 || !hresetn)
-      @(posedge hclk);
+      @(posedge bus_clock);
   endtask
 
   // ==========================================================================
@@ -722,7 +803,7 @@ module impulse_canceller_tb;
         bus_reset(10);
       join
       repeat (4)
-        @(posedge fe_clk);
+        @(posedge sample_clock);
     end
     started = 1;
     read_register(ADDR_ID, id);
@@ -792,7 +873,7 @@ module impulse_canceller_tb;
       if ($realtime > deadline)
         fail($sformatf("%s: block not idle, STATUS %08h", what, status));
       repeat (20)
-        @(posedge hclk);
+        @(posedge bus_clock);
     end
   endtask
 
@@ -850,7 +931,7 @@ module impulse_canceller_tb;
     for (int i = 0; i < limit_cycles; i++) begin
       if (irq === level)
         return;
-      @(posedge hclk);
+      @(posedge bus_clock);
     end
     fail($sformatf("%s: irq not %0d after %0d hclk cycles", what, level, limit_cycles));
   endtask
@@ -899,6 +980,72 @@ module impulse_canceller_tb;
     return 1;
   endfunction
 
+  // IMPULSE_COUNT reads with the core cycles that bound their sampling
+  typedef struct {
+    longint      first;
+    longint      last;
+    logic [31:0] value;
+  } count_read_t;
+
+  count_read_t impulse_reads[$];
+
+  // Field 'field' of IMPULSE_COUNT changes at the end of the cancel pass of
+  // its iteration. The passes that come before that end, issued at one
+  // butterfly or carrier a cycle, take at least 2,176 cycles after the last
+  // sample (iteration 1) or 4,096 (iteration 2); the passes between that end
+  // and the first soft word take at least 2,432 or 512. Within those bounds a
+  // read returns the count of exactly one symbol, else of either neighbour.
+  function automatic void check_impulse_timeline(const ref symbol_record symbols[$]);
+    int earliest_offset[2];
+    int latest_offset[2];
+    int exact;
+    earliest_offset = '{2176, 4096};
+    latest_offset = '{2432, 512};
+    exact = 0;
+    foreach (impulse_reads[r]) begin
+      longint first;
+      longint last;
+      first = impulse_reads[r].first;
+      last = impulse_reads[r].last + 3;
+      if (impulse_reads[r].value[31:26] != 0 || impulse_reads[r].value[15:10] != 0) begin
+        fail($sformatf("IMPULSE_COUNT reads %08h", impulse_reads[r].value));
+        return;
+      end
+      for (int field = 0; field < 2; field++) begin
+        int value;
+        int allowed[$];
+        string text;
+        value = int'(impulse_reads[r].value[16*field +: 10]);
+        // Count before the first symbol, then of each symbol whose change
+        // may precede the read while the next one's may follow it
+        if (symbols[0].first_word_cycle - latest_offset[field] + 2 > first)
+          allowed.push_back(0);
+        foreach (symbols[i]) begin
+          longint change_earliest;
+          longint next_latest;
+          change_earliest = symbols[i].last_sample_cycle - 8 + earliest_offset[field];
+          next_latest = (i + 1 < symbols.size())
+                      ? symbols[i + 1].first_word_cycle - latest_offset[field] + 2 : last + 1;
+          if (change_earliest < last && next_latest > first
+              && !(symbols[i].result.impulse_count[field] inside {allowed}))
+            allowed.push_back(symbols[i].result.impulse_count[field]);
+        end
+        if (allowed.size() == 1)
+          exact++;
+        text = "";
+        foreach (allowed[i])
+          text = {text, $sformatf(" %0d", allowed[i])};
+        if (!(value inside {allowed})) begin
+          fail($sformatf("IMPULSE_COUNT iteration %0d reads %0d in core cycles %0d to %0d, allowed%s",
+                         field + 1, value, first, last, text));
+          return;
+        end
+      end
+    end
+    note($sformatf("%0d IMPULSE_COUNT reads checked against the cancel passes, %0d fields exact",
+                   impulse_reads.size(), exact));
+  endfunction
+
   task automatic workload_traffic();
     int window_base;
     window_base = 0;
@@ -937,6 +1084,8 @@ module impulse_canceller_tb;
             fail("window traffic ended with ERROR");
         end
         spare_tone_word[spare] = int'(spare_value[15:0]);
+        impulse_reads.push_back('{bus_accept_core[ids[3] % BUS_SLOTS], bus_done_core[ids[3] % BUS_SLOTS],
+                                  bus_value(ids[3])});
         if (setup.active(carrier) && bus_value(ids[4]) != setup.channel_word(carrier))
           fail($sformatf("channel word %0d reads %08h during symbols", carrier, bus_value(ids[4])));
         for (int half = 0; half < 2; half++)
@@ -974,8 +1123,10 @@ module impulse_canceller_tb;
     write_register(ADDR_IRQ_ENABLE, 32'h1);
     write_register(ADDR_CTRL, 32'h1);
 
+    // Impulse counts differ from one symbol to the next, so that each
+    // IMPULSE_COUNT read shows which cancel pass it follows
     for (int i = 0; i < count; i++) begin
-      symbols.push_back(make_symbol());
+      symbols.push_back(make_symbol(2 + (3 * i) % 7));
       send_symbol(symbols[i]);
       expect_symbol(symbols[i]);
     end
@@ -1001,8 +1152,9 @@ module impulse_canceller_tb;
     wait_outputs(count, count * 61440.0 + 200000.0, "workload");
     traffic_stop = 1;
     while (!traffic_done)
-      @(posedge hclk);
+      @(posedge bus_clock);
     wait_idle(20000.0, "workload");
+    check_impulse_timeline(symbols);
 
     // Status of the last symbol and every decision byte
     if (symbols_handled < count) begin
@@ -1034,13 +1186,13 @@ module impulse_canceller_tb;
     carriers = 0;
     worst = 0;
     foreach (symbols[i]) begin
-      note($sformatf({"symbol %0d: %0d impulses, thresholds %0d and %0d, detected %0d and %0d, ",
-                      "correct decisions %0d tentative, %0d final of %0d"},
-                     symbols[i].id, symbols[i].impulse_position.size(),
-                     symbols[i].result.threshold[0], symbols[i].result.threshold[1],
-                     symbols[i].result.impulse_count[0], symbols[i].result.impulse_count[1],
-                     symbols[i].correct_decisions(0), symbols[i].correct_decisions(2),
-                     symbols[i].word_count()));
+      note({$sformatf("symbol %0d: %0d impulses, thresholds %0d and %0d, detected %0d and %0d, ",
+                      symbols[i].id, symbols[i].impulse_position.size(),
+                      symbols[i].result.threshold[0], symbols[i].result.threshold[1],
+                      symbols[i].result.impulse_count[0], symbols[i].result.impulse_count[1]),
+            $sformatf("correct decisions %0d tentative, %0d final of %0d",
+                      symbols[i].correct_decisions(0), symbols[i].correct_decisions(2),
+                      symbols[i].word_count())});
       tentative_correct += symbols[i].correct_decisions(0);
       final_correct += symbols[i].correct_decisions(2);
       carriers += symbols[i].word_count();
@@ -1072,7 +1224,7 @@ module impulse_canceller_tb;
     #2000;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     repeat (2000)
-      @(posedge hclk);
+      @(posedge bus_clock);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (irq !== 1'b0 || soft_valid !== 1'b0 || fe_ready !== 1'b1)
       fail($sformatf("idle: irq %b soft_valid %b fe_ready %b", irq, soft_valid, fe_ready));
@@ -1319,7 +1471,7 @@ module impulse_canceller_tb;
     // hresetn with irq pending, then a write in the first cycle after it
     bus_reset_cycles = 8;
     while (hresetn)
-      @(posedge hclk);
+      @(posedge bus_clock);
     id = bus_post(ADDR_ALPHA, 1, 32'h33);
     bus_wait(id);
     if (!bus_ok(id))
@@ -1332,7 +1484,7 @@ module impulse_canceller_tb;
     wait_irq(1, 30, "irq after hresetn");
     bus_reset_cycles = 8;
     while (hresetn)
-      @(posedge hclk);
+      @(posedge bus_clock);
     value = rng.next();
     id = bus_post(channel_address(100), 1, value);
     bus_wait(id);
@@ -1430,8 +1582,8 @@ module impulse_canceller_tb;
     longint released;
     repeat (cycles)
       @(posedge clk);
-    @(posedge hclk);
-    #(hclk_period * 0.1);
+    @(posedge bus_clock);
+    #(bus_period * 0.1);
     rst_n = 1'b1;
     id = bus_post(ADDR_CTRL, 0);
     released = hclk_cycle + 1;
@@ -1478,9 +1630,9 @@ module impulse_canceller_tb;
     wait_sample_taken(c.id, 300);
     pending = bus_post(channel_address(setup.active(101) ? 101 : 105), 0);
     while (!bus_accepted[pending % BUS_SLOTS])
-      @(posedge hclk);
-    @(posedge hclk);
-    #(hclk_period * 0.5);
+      @(posedge bus_clock);
+    @(posedge bus_clock);
+    #(bus_period * 0.5);
     assert_core_reset();
     asserted = hclk_cycle;
     note("rst_n asserted");
@@ -1563,12 +1715,12 @@ module impulse_canceller_tb;
   task automatic cut_by_front_reset(symbol_record symbol, int taken, symbol_record next,
                                     int filler = 0);
     wait_sample_taken(symbol.id, taken - 1);
-    @(posedge fe_clk);
-    #(fe_clk_period * 0.5);
+    @(posedge sample_clock);
+    #(sample_period * 0.5);
     fork
       front_reset(8);
       begin
-        @(posedge fe_clk);
+        @(posedge sample_clock);
         if (filler > 0)
           send_filler(filler);
         if (next != null) begin
@@ -1654,16 +1806,16 @@ module impulse_canceller_tb;
       logic [31:0] spare;
       logic [31:0] readback;
       repeat (200 + rng.below(200))
-        @(posedge hclk);
+        @(posedge bus_clock);
       value = rng.next();
       write = bus_post(channel_address(100), 1, value);
       while (!bus_accepted[write % BUS_SLOTS])
-        @(posedge hclk);
+        @(posedge bus_clock);
       repeat (delay)
-        @(posedge hclk);
+        @(posedge bus_clock);
       bus_reset_cycles = 8;
       while (hresetn)
-        @(posedge hclk);
+        @(posedge bus_clock);
       spare = rng.next();
       first = bus_post(tone_address(100 + delay), 1, spare);
       bus_wait(write);
@@ -1723,15 +1875,15 @@ module impulse_canceller_tb;
       int id;
       send_symbol(make_symbol(), SYMBOL_LENGTH);
       repeat (100 + rng.below(700))
-        @(posedge hclk);
+        @(posedge bus_clock);
       id = bus_post(delay % 2 == 0 ? channel_address(20 + delay) : tone_address(300 + delay),
                     delay % 3 == 0, rng.next());
       while (!bus_accepted[id % BUS_SLOTS])
-        @(posedge hclk);
+        @(posedge bus_clock);
       repeat (delay)
-        @(posedge hclk);
-      @(posedge hclk);
-      #(hclk_period * 0.3);
+        @(posedge bus_clock);
+      @(posedge bus_clock);
+      #(bus_period * 0.3);
       all_resets();
       wait_core_ready();
       check_reset_values($sformatf("all resets %0d cycles into an access", delay));
@@ -1741,8 +1893,8 @@ module impulse_canceller_tb;
     // Reload after a last reset and check whole symbols
     fe_queue.delete();
     wait_samples_sent();
-    @(posedge hclk);
-    #(hclk_period * 0.3);
+    @(posedge bus_clock);
+    #(bus_period * 0.3);
     all_resets();
     ignore_soft = 0;
     wait_core_ready();
@@ -1864,6 +2016,152 @@ module impulse_canceller_tb;
     check_decisions(second_symbol, 0, 255);
   endtask
 
+  // --------------------------------------------------------------------------
+  // detector: residuals at the impulse threshold and at the sat16 limit
+  // --------------------------------------------------------------------------
+
+  // One symbol with the registers given, from idle, checked in full
+  task automatic detector_symbol(symbol_record symbol, string what);
+    write_register(ADDR_ALPHA, setup.alpha);
+    write_register(ADDR_SHIFTS, setup.shifts_word());
+    send_symbol(symbol);
+    expect_symbol(symbol);
+    wait_outputs(symbols_output + 1, 200000.0, what);
+    wait_idle(20000.0, what);
+    check_symbol_status(symbol, what);
+    check_decisions(symbol, 0, 255);
+    note({$sformatf("%s: ALPHA %02h SHIFTS %08h, thresholds %0d and %0d, ", what, setup.alpha,
+                    setup.shifts_word(), symbol.result.threshold[0], symbol.result.threshold[1]),
+          $sformatf("impulses %0d and %0d, %0d and %0d residual parts clamped",
+                    symbol.result.impulse_count[0], symbol.result.impulse_count[1],
+                    symbol.result.saturated[0], symbol.result.saturated[1])});
+  endtask
+
+  // RESIDUAL_SHIFT -32 takes the estimate out of r = y - shift(xhat, eX - 32),
+  // so the residuals are the samples themselves
+  function automatic symbol_record edge_symbol(int mean, int above, int at_threshold);
+    symbol_record symbol;
+    int threshold;
+    threshold = (mean * setup.alpha) >> 4;
+    setup.residual_shift = -32;
+    symbol = new(next_symbol_id++);
+    symbol.edge_samples(setup, rng, mean, threshold, above, at_threshold);
+    symbol.predict(transform_width);
+    for (int iteration = 0; iteration < 2; iteration++)
+      if (symbol.result.threshold[iteration] != threshold
+          || symbol.result.impulse_count[iteration]
+             != ((threshold == 0) ? POINTS - at_threshold : above))
+        fail($sformatf("edge symbol misses its design: threshold %0d, %0d impulses in iteration %0d",
+                       symbol.result.threshold[iteration], symbol.result.impulse_count[iteration],
+                       iteration + 1));
+    return symbol;
+  endfunction
+
+  // A transmitted symbol with RESIDUAL_SHIFT set from its first eX, which
+  // does not depend on it, so that eX + RESIDUAL_SHIFT = scale
+  function automatic symbol_record scaled_symbol(int scale);
+    symbol_record symbol;
+    setup.residual_shift = 0;
+    symbol = make_symbol();
+    setup.residual_shift = scale - symbol.result.residual_exponent[0];
+    symbol.setup.residual_shift = setup.residual_shift;
+    symbol.predict(transform_width);
+    if (symbol.result.saturated[0] == 0 || symbol.result.saturated[0] >= 2 * POINTS)
+      fail($sformatf("symbol at scale 2^%0d clamps %0d residual parts", scale,
+                     symbol.result.saturated[0]));
+    return symbol;
+  endfunction
+
+  task automatic run_detector();
+    int scales[$];
+    scales = '{10, 9, 11};
+    watchdog_ns = 1.0e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+
+    // m at thr + 1 is an impulse and m at thr is not, for every sign pair
+    setup.alpha = 'h10;
+    detector_symbol(edge_symbol(600, 6, 64), "threshold at the mean");
+    setup.alpha = 'h1B;
+    detector_symbol(edge_symbol(333, 5, 48), "threshold at 1.69 times the mean");
+
+    // ALPHA 0: every residual but a zero one is an impulse
+    setup.alpha = 'h0;
+    detector_symbol(edge_symbol(2, 0, 40), "threshold 0");
+
+    // The estimate scaled by 2^(eX + RESIDUAL_SHIFT) = 2^10 saturates r from
+    // |xhat| = 32 on and needs more than 17 bits from |xhat| = 64 on, so the
+    // clamp takes some samples and leaves others; then one step either side
+    setup.alpha = 'h10;
+    foreach (scales[i])
+      detector_symbol(scaled_symbol(scales[i]), $sformatf("estimate scaled by 2^%0d", scales[i]));
+    check_counts(3 + scales.size(), 0, 0, "detector");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test_mode: hclk and fe_clk trees on clk, resets in test mode
+  // --------------------------------------------------------------------------
+
+  task automatic wait_fe_ready(int limit_cycles, string what);
+    for (int i = 0; i < limit_cycles; i++) begin
+      @(posedge clk);
+      #(clk_period * 0.2);
+      if (fe_ready === 1'b1) begin
+        note($sformatf("%s: fe_ready high after %0d clk edges", what, i + 1));
+        return;
+      end
+    end
+    fail($sformatf("%s: fe_ready not high within %0d clk cycles", what, limit_cycles));
+  endtask
+
+  // A reset alone, asserted and released between clk edges: fe_ready falls
+  // before the next edge and rises again a few cycles after the release
+  task automatic test_mode_reset(bit core, string what);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    if (core)
+      rst_n = 1'b0;
+    else
+      fe_rst_n = 1'b0;
+    #(clk_period * 0.2);
+    if (fe_ready !== 1'b0)
+      fail($sformatf("%s: fe_ready did not fall before the next clk edge", what));
+    repeat (core ? 32 : 8)
+      @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    fe_rst_n = 1'b1;
+    wait_fe_ready(8, {what, ", after the release"});
+  endtask
+
+  task automatic run_test_mode();
+    watchdog_ns = 0.2e6;
+    start_bench(1);
+    if (fe_ready !== 1'b1)
+      fail("fe_ready not high after the power-on resets in test mode");
+
+    // Bus transfers on clk, with hclk held low
+    expect_register(ADDR_ID, 32'h4943_0100 | 32'(transform_width), 32'hFFFF_FFFF, "ID in test mode");
+    write_register(ADDR_ALPHA, 32'h5A);
+    expect_register(ADDR_ALPHA, 32'h5A, 32'hFFFF_FFFF, "ALPHA in test mode");
+    expect_error(bus_post(13'h1800, 0), "reserved read in test mode");
+
+    // Samples through the FIFO on clk, with fe_clk held low; RUN is 0, so
+    // they are taken and dropped
+    send_filler(64);
+    wait_samples_sent();
+
+    // Each reset alone, with the FIFO's read side released again after it
+    test_mode_reset(0, "fe_rst_n in test mode");
+    test_mode_reset(1, "rst_n in test mode");
+    wait_core_ready();
+    expect_register(ADDR_ALPHA, 32'h40, 32'hFFFF_FFFF, "ALPHA after rst_n in test mode");
+    send_filler(64);
+    wait_samples_sent();
+    check_counts(0, 0, 0, "test_mode");
+  endtask
+
   initial begin
     #0.1;
     case (test_name)
@@ -1877,6 +2175,8 @@ module impulse_canceller_tb;
       "reset_all":    run_reset_all();
       "resync":       run_resync();
       "wake":         run_wake();
+      "detector":     run_detector();
+      "test_mode":    run_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (soft_group.size() > 0)
