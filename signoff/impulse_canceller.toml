@@ -6,12 +6,15 @@ include = "signoff/impulse_canceller.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "final"                   # -D layout=4_place judges the placed database
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/impulse_canceller/synth.v"
-odb   = "build/impulse_canceller/final.odb"
+odb   = "build/impulse_canceller/$layout.odb"
 gds   = "build/impulse_canceller/final.gds"
 
 [[macro]]
@@ -45,3 +48,56 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fe_rst_n"]
+to     = ["u_core_reset.stage*", "u_fifo_read_reset.stage*", "u_fifo_write_reset.stage*"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_input.u_fifo.write_gray", "u_sample_input.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_input.u_fifo.read_side_ready", "u_ahb_slave.core_ready"]
+reason = "level flags: FIFO read side out of reset into fe_clk, core ready into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_ahb_slave.state"]
+reason = "four-phase window handshake: the request into clk and the Gray-coded core state into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.u_register_file.irq_level"]
+reason = "interrupt level into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_input.u_fifo.gen_entry[*].entry_data"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.held_write", "u_ahb_slave.held_wdata", "u_ahb_slave.held_addr"]
+reason = "held request fields, stable from before the request rises until the core state returns to idle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.u_register_file.response_data"]
+reason = "read response, stable from before the core state reports done until the request falls"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite: NONSEQ and SEQ are served alike, so only htrans[1] is decoded"

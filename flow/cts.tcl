@@ -1,0 +1,385 @@
+# ============================================================================
+# cts.tcl  Clock trees, SRAM clock branch and timing repair
+# ============================================================================
+
+source flow/load.tcl
+open_stage $build_dir/4_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_of {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[set master [$lib findMaster $name]] ne "NULL"} {
+            return $master
+        }
+    }
+    error "no master $name"
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Test enables
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan_en and test_mode constant, so
+# placement left their nets unbuffered; they switch in shift mode and get
+# their buffer trees here, ahead of the clock trees.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints $func_sdc
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins leave the register tree, so that the builder does
+# not balance them against the flops; they get their own branch below.
+set gate [$block findInst $root_gate]
+if {$gate eq "NULL"} {
+    error "no root clock gate $root_gate"
+}
+set gated_net [[$gate findITerm GCLK] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name $sram_clock_pins {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} continue
+        if {[$iterm getNet] ne $gated_net} {
+            error "[iterm_name $iterm] is not on the root gate's net [$gated_net getName]"
+        }
+        $iterm disconnect
+        lappend sram_pins $iterm
+    }
+}
+if {[llength $sram_pins] != $sram_clock_count} {
+    error "found [llength $sram_pins] SRAM clock pins, expected $sram_clock_count"
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The weak root gate drives one buffer beside it.
+lassign [$gate getLocation] gate_x gate_y
+set gate_location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+insert_buffer -buffer_cell $root_gate_buffer -net [get_nets [$gated_net getName]] \
+    -location $gate_location -buffer_name root_gate_buffer
+
+# In functional mode the test inputs of the clock multiplexers carry no
+# clock, and the latency balancer, finding no path through them, delays
+# the wrong branch. They leave the tree while it is built.
+set test_inputs {}
+foreach name $test_clock_muxes {
+    set iterm [[$block findInst $name] findITerm A1]
+    lappend test_inputs [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+
+# The builder characterizes once a session, so the SRAM branch is built in
+# the same run from a clock of its own on its root buffer. That buffer is
+# joined to the root gate only afterwards, so that the branch is neither
+# part of the register tree nor balanced against it.
+set sram_root [odb::dbInst_create $block [master_of $cts_root_buffer] sram_clock_root]
+$sram_root setLocation $gate_x $gate_y
+$sram_root setPlacementStatus PLACED
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+[$sram_root findITerm X] connect $sram_net
+foreach iterm $sram_pins {
+    $iterm connect $sram_net
+}
+create_clock -name sram_branch -period [expr {$core_period_ps / 1000.0}] [get_pins sram_clock_root/X]
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load \
+    -no_insertion_delay
+
+delete_clock [get_clocks sram_branch]
+[$sram_root findITerm A] connect $gated_net
+foreach test_input $test_inputs {
+    lassign $test_input iterm net
+    $iterm connect $net
+}
+
+# Port budgets and the register mean follow the tree from here on.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree buffer fanout
+# ----------------------------------------------------------------------------
+
+# The top of an H-tree can branch wider than the Liberty fanout limit;
+# such loads are split over buffers of their own.
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads [input_loads $net]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set ordered {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ordered [list $x $y $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set index 0
+    for {set first 0} {$first < [llength $ordered]} {incr first $cts_cluster_size} {
+        set chunk [lrange $ordered $first [expr {$first + $cts_cluster_size - 1}]]
+        set names {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry $chunk {
+            lassign $entry x y iterm
+            lappend names [iterm_name $iterm]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set location [list [expr {double($sum_x) / [llength $chunk] / $dbu}] [expr {double($sum_y) / [llength $chunk] / $dbu}]]
+        insert_buffer -buffer_cell $root_gate_buffer -net [get_nets [$net getName]] -load_pins [get_pins $names] \
+            -location $location -buffer_name [$inst getName]_split_$index
+        incr index
+    }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register latency balance
+# ----------------------------------------------------------------------------
+
+# Every register is balanced at its nearest clock gate, or, where no gate
+# lies below the root gate or the port, at the topmost tree buffer that
+# feeds registers alone. Buffer chains ahead of those points bring each
+# group's mean up to the latest group's; no delay cell is approved.
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+    return [expr {[[$inst getMaster] getName] eq "sg13g2_lgcp_1" && [$inst getName] ne $::root_gate}]
+}
+
+proc feeds_registers_only {inst} {
+    if {[info exists ::register_only([$inst getName])]} {
+        return $::register_only([$inst getName])
+    }
+    set result 1
+    foreach iterm [input_loads [[$inst findITerm X] getNet]] {
+        set load [$iterm getInst]
+        if {[is_buffer $load]} {
+            set result [feeds_registers_only $load]
+        } elseif {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [is_gate $load]} {
+            set result 0
+        }
+        if {!$result} break
+    }
+    set ::register_only([$inst getName]) $result
+    return $result
+}
+
+proc balance_point {pin_name} {
+    set iterm [$::block findITerm $pin_name]
+    set inst [driver_of $iterm]
+    set top NULL
+    while {$inst ne "NULL"} {
+        if {[is_gate $inst]} {
+            return [$inst findITerm CLK]
+        }
+        if {![is_buffer $inst]} break
+        if {[feeds_registers_only $inst]} {
+            set top $inst
+        }
+        set inst [driver_of [$inst findITerm A]]
+    }
+    if {$top eq "NULL"} {
+        error "no balance point for $pin_name"
+    }
+    return [$top findITerm A]
+}
+
+set latency_count 0
+foreach clock {clk hclk fe_clk} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        array unset ::register_only
+        set groups {}
+        dict for {pin arrivals} $pins {
+            set point [balance_point [get_full_name $pin]]
+            dict lappend groups $point [sta::time_sta_ui [dict get $arrivals slow]]
+        }
+        set latest 0.0
+        dict for {point times} $groups {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set group_mean $point $mean
+            set latest [expr {max($latest, $mean)}]
+        }
+        set inserted 0
+        dict for {point mean} $group_mean {
+            set count [expr {round(($latest - $mean) / $latency_step)}]
+            lassign [[$point getInst] getLocation] x y
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$point getNet] getName]] \
+                    -load_pins [get_pins [iterm_name $point]] -location $location \
+                    -buffer_name clock_latency_$latency_count
+                incr latency_count
+                incr inserted
+            }
+        }
+        unset group_mean
+        puts [format "%s balance pass %d: %d groups, latest mean %.3f ns, %d buffers" \
+            $clock $pass [dict size $groups] $latest $inserted]
+        estimate_parasitics -placement
+        if {!$inserted} break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock advance
+# ----------------------------------------------------------------------------
+
+proc sram_arrivals {corner} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach iterm $::sram_pins {
+        set pin [get_pins [iterm_name $iterm]]
+        set vertex [lindex [$pin vertices] 0]
+        lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+    }
+    return $times
+}
+
+# Advance of the latest and the earliest SRAM clock pin
+proc sram_advance {corner} {
+    set times [sram_arrivals $corner]
+    set mean [mean_clock_arrival clk $corner]
+    return [list [expr {$mean - [tcl::mathfunc::max {*}$times]}] [expr {$mean - [tcl::mathfunc::min {*}$times]}]]
+}
+
+# The branch is delayed by buffers after its root until its pins are
+# centred on the target advance; no delay cell is approved.
+set balance_count 0
+while 1 {
+    lassign [sram_advance slow] least most
+    set centre [expr {($least + $most) / 2}]
+    puts [format "SRAM clock advance at slow: %.3f to %.3f ns" $least $most]
+    if {$centre < $sram_advance_target + $balance_step / 2 || $balance_count >= 40} break
+    # Each buffer sits at the branch's tree root, so that it drives no
+    # long wire.
+    set loads {}
+    foreach iterm [$sram_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [iterm_name $iterm]
+            lassign [[$iterm getInst] getLocation] load_x load_y
+        }
+    }
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets [$sram_net getName]] -load_pins [get_pins $loads] \
+        -location [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]] \
+        -buffer_name sram_clock_delay_$balance_count
+    incr balance_count
+    estimate_parasitics -placement
+}
+if {$least < $sram_advance_min || $most > $sram_advance_max} {
+    error [format "SRAM clock advance %.3f to %.3f ns at slow is outside %.2f to %.2f ns" \
+        $least $most $sram_advance_min $sram_advance_max]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_tree
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set area_before [rsz::design_area]
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage cts
+
+# ----------------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------------
+
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+
+# Latency spread over each clock's registers, the SRAMs left out
+set handle [open $report_dir/clock_tree.rpt w]
+puts $handle [format "%-8s %-8s %10s %10s %10s %10s" clock corner "mean ns" "min ns" "max ns" "skew ns"]
+foreach clock {clk hclk fe_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner $corners {
+        set times {}
+        dict for {pin arrivals} $pins {
+            lappend times [sta::time_sta_ui [dict get $arrivals $corner]]
+        }
+        set least [tcl::mathfunc::min {*}$times]
+        set most [tcl::mathfunc::max {*}$times]
+        puts $handle [format "%-8s %-8s %10.3f %10.3f %10.3f %10.3f" $clock $corner \
+            [sta::time_sta_ui [dict get $means $corner]] $least $most [expr {$most - $least}]]
+    }
+}
+puts $handle ""
+puts $handle [format "%-44s %10s %10s %10s %10s" "SRAM clock pin" "slow ns" "advance" "fast ns" "advance"]
+set slow_mean [mean_clock_arrival clk slow]
+set fast_mean [mean_clock_arrival clk fast]
+foreach iterm $sram_pins slow_time [sram_arrivals slow] fast_time [sram_arrivals fast] {
+    puts $handle [format "%-44s %10.3f %10.3f %10.3f %10.3f" [iterm_name $iterm] \
+        $slow_time [expr {$slow_mean - $slow_time}] $fast_time [expr {$fast_mean - $fast_time}]]
+}
+puts $handle [format "%-44s %10.3f %10s %10.3f" "register mean" $slow_mean "" $fast_mean]
+puts $handle ""
+puts $handle [format "%-26s %d" "branch delay buffers" $balance_count]
+puts $handle [format "%-26s %d" "latency buffers" $latency_count]
+puts $handle [format "%-26s %d" "hold buffers" $hold_count]
+puts $handle [format "%-26s %.1f um2 (%.2f %% of %.0f um2)" "hold buffer area" $hold_area \
+    [expr {100 * $hold_area / $cell_area}] $cell_area]
+close $handle
+report_cts -out_file $report_dir/cts_buffers.rpt
+puts [exec cat $report_dir/clock_tree.rpt]
+
+if {$hold_area > $hold_area_limit * $cell_area} {
+    error [format "hold buffers take %.2f %% of the cell area" [expr {100 * $hold_area / $cell_area}]]
+}
+
+save_stage 5_cts

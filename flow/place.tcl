@@ -1,0 +1,188 @@
+# ============================================================================
+# place.tcl  Global placement, scan stitching, repair and legalization
+# ============================================================================
+
+source flow/load.tcl
+open_stage $build_dir/3_pdn.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven placement only weights nets; its trial buffering is
+# dropped, since repair follows once the scan chains are in.
+set placement_args [list -density $place_density]
+if {$timing_driven} {
+    lappend placement_args -timing_driven -keep_resize_below_overflow 0
+}
+global_placement {*}$placement_args
+save_stage 4_1_global_place
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage is followed in its chain by its own second
+# stage, so that its output reaches no other flop and no scan output. The
+# pair is known by its names and by the first stage driving the second.
+# The database may escape the brackets of a bit index.
+set first_stage {\.stage1((\\?\[\d+\\?\])?\$)}
+set flops {}
+set partner {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    lappend flops $inst
+}
+foreach inst $flops {
+    set name [$inst getName]
+    if {![regexp $first_stage $name]} continue
+    regsub $first_stage $name {.stage2\1} second_name
+    set second [$block findInst $second_name]
+    if {$second eq "NULL" || [[$inst findITerm Q] getNet] ne [[$second findITerm D] getNet]} continue
+    dict set partner $second_name $inst
+    dict set partner $name $second
+}
+
+# Units in serpentine order over horizontal stripes
+set stripe [expr {round($scan_stripe * $dbu)}]
+set units {}
+foreach inst $flops {
+    set name [$inst getName]
+    if {[dict exists $partner $name] && ![regexp $first_stage $name]} continue
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $stripe}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    set members [list $inst]
+    if {[dict exists $partner $name]} {
+        lappend members [dict get $partner $name]
+    }
+    lappend units [list $band $key $members]
+}
+set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
+
+# Chains of equal length within one flop; a pair that would overrun a
+# chain waits for the next single flop.
+set total [llength $flops]
+set chains {}
+set pending {}
+set chain {}
+set index 0
+set target [expr {$total / $scan_chains + ($index < $total % $scan_chains)}]
+foreach unit $units {
+    lappend pending [lindex $unit 2]
+    while {[llength $pending]} {
+        set placed 0
+        foreach members $pending {
+            if {[llength $chain] + [llength $members] <= $target} {
+                lappend chain {*}$members
+                set pending [lsearch -all -inline -not -exact $pending $members]
+                set placed 1
+                break
+            }
+        }
+        if {[llength $chain] == $target} {
+            lappend chains $chain
+            set chain {}
+            incr index
+            set target [expr {$total / $scan_chains + ($index < $total % $scan_chains)}]
+        } elseif {!$placed} {
+            break
+        }
+    }
+}
+if {[llength $pending] || [llength $chain] || [llength $chains] != $scan_chains} {
+    error "scan stitching left [llength $pending] units and [llength $chain] flops outside $scan_chains chains"
+}
+
+proc net_of {term name} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $term connect $net
+    }
+    return $net
+}
+
+set enable [net_of [$block findBTerm scan_en] scan_en]
+set index 0
+foreach chain $chains {
+    set previous [net_of [$block findBTerm "scan_in\[$index\]"] "scan_in\[$index\]"]
+    foreach inst $chain {
+        [$inst findITerm SCE] connect $enable
+        [$inst findITerm SCD] connect $previous
+        set previous [net_of [$inst findITerm Q] "[$inst getName]_Q"]
+    }
+
+    # The RTL ties the scan output low; its tie cell goes.
+    set output [$block findBTerm "scan_out\[$index\]"]
+    set tied [$output getNet]
+    $output disconnect
+    $output connect $previous
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+        }
+    }
+    incr index
+}
+
+set handle [open $report_dir/scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+    puts $handle [format "chain %d  %6d flops  scan_in\[%d\] -> %s ... %s -> scan_out\[%d\]" \
+        $index [llength $chain] $index [[lindex $chain 0] getName] [[lindex $chain end] getName] $index]
+    incr index
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The test inputs are constant under the functional constraints, so
+# buffer_ports leaves them; their loads get a port buffer of their own.
+foreach name {test_mode scan_en} {
+    set net [[$block findBTerm $name] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name ${name}_port_buffer
+}
+
+# repair_design passes over nets that case analysis holds constant, so the
+# test inputs are freed while it runs and their loads get buffer trees.
+set test_inputs [get_ports {test_mode scan_en}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 $test_inputs
+detailed_placement
+estimate_parasitics -placement
+report_stage place_repair_design
+
+# Setup repair by sizing and buffering reads the remaining logic depth;
+# hold waits for the clock tree.
+if {$place_repair_timing} {
+    repair_timing -setup -skip_last_gasp
+    detailed_placement
+}
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+
+# Supplies of every placed cell, and the static drop from the TopMetal1
+# straps at the slow corner with the default activity
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $report_dir/power_grid_placed_$net.rpt
+}
+set_pdnsim_net_voltage -net VDD -voltage $slow_supply
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -source_type STRAPS -voltage_file $report_dir/ir_drop_$net.csv
+}
+
+save_stage 4_place

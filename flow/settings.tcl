@@ -1,0 +1,162 @@
+# ============================================================================
+# settings.tcl  Flow settings by stage
+# ============================================================================
+
+set design        impulse_canceller
+set kit           $::env(PDK_ROOT)/ihp-sg13g2
+set stdcell_dir   $kit/libs.ref/sg13g2_stdcell
+set sram_dir      $kit/libs.ref/sg13g2_sram
+set build_dir     $::env(BUILD_DIR)
+set report_dir    $build_dir/reports
+set thread_count  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set func_sdc      constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Kit views and corners
+# ----------------------------------------------------------------------------
+
+set tech_lef      $stdcell_dir/lef/sg13g2_tech.lef
+set stdcell_lef   $stdcell_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+
+# The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
+set corners               {slow fast}
+set slow_supply           1.08
+set stdcell_corner(slow)  slow_1p08V_125C
+set stdcell_corner(fast)  fast_1p32V_m40C
+set sram_corner(slow)     slow_1p08V_125C
+set sram_corner(fast)     fast_1p32V_m55C
+
+proc corner_libs {corner} {
+    set libs [list $::stdcell_dir/lib/sg13g2_stdcell_$::stdcell_corner($corner).lib]
+    foreach master $::sram_masters {
+        lappend libs $::sram_dir/lib/${master}_$::sram_corner($corner).lib
+    }
+    return $libs
+}
+
+# The SRAM wrapper that holds a flat macro instance. A wrapper built in a
+# generate loop (gen_bank[2].u_fft_bank) counts as the indexed instance
+# (u_fft_bank2).
+proc wrapper_of {instance} {
+    set path [split [string map {\\ {}} $instance] .]
+    set wrapper [lindex $path end-1]
+    if {[regexp {\[(\d+)\]$} [lindex $path end-2] -> index]} {
+        append wrapper $index
+    }
+    return $wrapper
+}
+
+set sram_lefs {}
+foreach master $sram_masters {
+    lappend sram_lefs $sram_dir/lef/$master.lef
+}
+
+set approved_cells  $build_dir/cells/approved_cells.txt
+set dont_use_cells  $build_dir/cells/dont_use_cells.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set transform_width     [expr {[info exists ::env(TRANSFORM_WIDTH)] ? $::env(TRANSFORM_WIDTH) : 12}]
+set core_period_ps      8695
+set abc_driver          sg13g2_buf_4
+set abc_load_ff         20
+set tie_high            {sg13g2_tiehi L_HI}
+set tie_low             {sg13g2_tielo L_LO}
+set scan_flop           sg13g2_sdfrbpq_2
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization  0.54
+set die_aspect        1.5
+set core_margin       30.0
+set site              CoreSite
+
+# Macros keep macro_channel between them and a halo all round. Channels
+# narrower than narrow_channel, the 124 um band crossing among them, take
+# buffers only. Band B1 gets band_split of the height that the west stack
+# of macros leaves free.
+set macro_channel     40.0
+set macro_halo        10.0
+set narrow_channel    130.0
+set band_split        0.52
+
+# Pin sides; the north pins sit in the gap between u_rx_buffer0 and
+# u_residual_buffer.
+set pins_west {
+    fe_clk fe_rst_n fe_valid fe_ready fe_first fe_data_i* fe_data_q*
+    test_mode scan_en scan_in* scan_out*
+}
+set pins_east  {soft_valid soft_ready soft_data*}
+set pins_north {
+    hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready
+    hreadyout hresp hrdata* irq clk rst_n
+}
+set pin_layer_vertical    Metal2
+set pin_layer_horizontal  Metal3
+set min_routing_layer     Metal1
+set max_routing_layer     TopMetal1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width            0.44
+set strap5_width          2.0
+set strap5_rows           14
+set top_strap_width       2.2
+set top_strap_pitch       40.0
+set macro_strap_width     2.0
+set macro_strap_pitch     20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.62
+set timing_driven         1
+set place_repair_timing   1
+set port_buffer           sg13g2_buf_2
+set repair_slew_margin    20
+set repair_cap_margin     20
+
+# Eight chains, ordered along stripes of scan_stripe um
+set scan_chains           8
+set scan_stripe           40.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaf clusters stay within the Liberty fanout limit of 8.
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer       sg13g2_buf_16
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   200
+set root_gate_buffer      sg13g2_buf_8
+set test_clock_muxes      {u_hclk_mux.u_cell u_fe_clk_mux.u_cell}
+
+# The SRAM clock pins form their own branch off the root gate, clocked
+# sram_advance ns ahead of the register mean at the slow corner.
+set root_gate             u_root_gate.u_cell
+set sram_clock_pins       {A_CLK B_CLK}
+set sram_clock_count      13
+set sram_advance_min      0.9
+set sram_advance_max      1.2
+set sram_advance_target   1.05
+set balance_buffer        sg13g2_buf_4
+set balance_step          0.1
+set latency_step          0.1
+
+set hold_margin           0.03
+set hold_area_limit       0.08

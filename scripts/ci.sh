@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Landing checks: function, flow to placement, early sign-off
+# ============================================================================
+set -uo pipefail
+
+config=signoff/impulse_canceller.toml
+out=build/ci
+mkdir -p "$out"
+
+# Function checks run beside the flow
+signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/function" \
+    > "$out/function.log" 2>&1 &
+function_job=$!
+
+passed=0
+failed=0
+record() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $1"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $1"
+    fi
+}
+
+make ci-flow
+record "flow through placement and its checks" $?
+
+signoff run "$config" --early build/impulse_canceller/4_place.odb --out "$out/early" \
+    > "$out/early.log" 2>&1
+status=$?
+cat "$out/early.log"
+if [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$out/early.log" && ! grep -q '^FAIL' "$out/early.log"; then
+    status=0
+else
+    status=1
+fi
+record "early sign-off on the placed database" $status
+
+wait "$function_job"
+status=$?
+cat "$out/function.log"
+record "sign-off lock, design, bench, coverage and mutants" $status
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_cases.sh  Every check fails on its bad input
+# ============================================================================
+
+set -u
+cases=tests/cases
+out=$BUILD_DIR/cases
+good=$BUILD_DIR/4_place.odb
+mkdir -p "$out"
+failed=0
+
+expect_failure() {
+    local name=$1 log=$2 pattern=$3
+    shift 3
+    if "$@" > "$log" 2>&1; then
+        echo "FAIL  $name: the check passed"
+        failed=1
+    elif ! grep -qE "$pattern" "$log"; then
+        echo "FAIL  $name: the check failed without '$pattern'"
+        tail -3 "$log"
+        failed=1
+    else
+        echo "PASS  $name: $(grep -m1 -E "$pattern" "$log")"
+    fi
+}
+
+# Cell list
+for netlist in "$cases"/cells/*.v; do
+    expect_failure "cells/$(basename "$netlist")" "$out/$(basename "$netlist").log" '^FAIL ' \
+        $PYTHON scripts/check_cells.py "$netlist" --approved "$BUILD_DIR/cells/approved_cells.txt" \
+        $(printf -- '--macro %s ' $SRAM_MASTERS)
+done
+
+# Constraints
+for sdc in "$cases"/constraints/*.sdc; do
+    expect_failure "constraints/$(basename "$sdc")" "$out/$(basename "$sdc").log" '^check_constraints: FAIL' \
+        env CHECK_DATABASE="$good" CHECK_SDC="$sdc" $OPENROAD scripts/check_constraints.tcl
+done
+
+# Floorplan and scan
+for case in "$cases"/floorplan/*.tcl; do
+    name=$(basename "$case" .tcl)
+    expect=$(sed -n 's/^# expect: //p' "$case")
+    bad=$out/$name.odb
+    if ! CASE_GOOD="$good" CASE_FILE="$case" CASE_BAD="$bad" $OPENROAD tests/case_wrapper.tcl > "$out/$name.build.log" 2>&1; then
+        echo "FAIL  floorplan/$name: the bad database could not be built"
+        tail -3 "$out/$name.build.log"
+        failed=1
+        continue
+    fi
+    expect_failure "floorplan/$name" "$out/$name.log" "^FAIL  $expect " \
+        bash -c "source '$bad.env'; CHECK_DATABASE='$bad' $OPENROAD scripts/check_floorplan.tcl"
+    rm -f "$bad"
+done
+
+exit $failed
