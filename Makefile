@@ -46,24 +46,26 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON     := flow/settings.tcl
-OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl constraints/func.sdc constraints/shift.sdc \
-                   constraints/boundary.sdc
+# A stage reads the sections of flow/settings.tcl up to its own, so later
+# sections leave it alone.
+settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/settings.tcl | sha256sum | cut -c1-64)
+
+OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
 
 $(BUILD_DIR)/keys/cells: FORCE
 	$(call write_key,scripts/approved_cells.py $(SLOW_LIBERTY),)
 
 $(BUILD_DIR)/keys/synth: $(BUILD_DIR)/keys/cells FORCE
-	$(call write_key,$(RTL_FILES) flow/synth.tcl flow/scan_flops.v $(FLOW_COMMON),$(RTL_FILES) $(TRANSFORM_WIDTH) $(shell $(YOSYS) -V),$(BUILD_DIR)/keys/cells)
+	$(call write_key,$(RTL_FILES) flow/synth.tcl flow/scan_flops.v,$(RTL_FILES) $(TRANSFORM_WIDTH) $(shell $(YOSYS) -V) $(call settings_before,Floorplan),$(BUILD_DIR)/keys/cells)
 
 $(BUILD_DIR)/keys/floorplan: $(BUILD_DIR)/keys/synth FORCE
-	$(call write_key,flow/floorplan.tcl $(OPENROAD_COMMON),$(shell $(OPENROAD) -version),$(BUILD_DIR)/keys/synth)
+	$(call write_key,flow/floorplan.tcl $(OPENROAD_COMMON),$(shell $(OPENROAD) -version) $(call settings_before,Power grid),$(BUILD_DIR)/keys/synth)
 
 $(BUILD_DIR)/keys/pdn: $(BUILD_DIR)/keys/floorplan FORCE
-	$(call write_key,flow/pdn.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/floorplan)
+	$(call write_key,flow/pdn.tcl $(OPENROAD_COMMON),$(call settings_before,Placement),$(BUILD_DIR)/keys/floorplan)
 
 $(BUILD_DIR)/keys/place: $(BUILD_DIR)/keys/pdn FORCE
-	$(call write_key,flow/place.tcl $(OPENROAD_COMMON),$(THREADS),$(BUILD_DIR)/keys/pdn)
+	$(call write_key,flow/place.tcl $(OPENROAD_COMMON),$(THREADS) $(call settings_before,Clock tree),$(BUILD_DIR)/keys/pdn)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -129,3 +131,62 @@ signoff-early: $(BUILD_DIR)/4_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+# Detailed routing takes 8 threads on a free machine.
+ROUTE_THREADS   ?= 8
+PYTHON_EXE      ?= python3
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+FINAL_FILES     := $(addprefix $(BUILD_DIR)/final.,odb def v sdc)
+
+.PHONY: cts route eco finish gds signoff handoff check-clock-tree
+
+$(BUILD_DIR)/keys/cts: $(BUILD_DIR)/keys/place FORCE
+	$(call write_key,flow/cts.tcl $(OPENROAD_COMMON),$(THREADS),$(BUILD_DIR)/keys/place)
+
+$(BUILD_DIR)/keys/route: $(BUILD_DIR)/keys/cts FORCE
+	$(call write_key,flow/route.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/cts)
+
+$(BUILD_DIR)/keys/eco: $(BUILD_DIR)/keys/route FORCE
+	$(call write_key,flow/eco.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/route)
+
+$(BUILD_DIR)/keys/finish: $(BUILD_DIR)/keys/eco FORCE
+	$(call write_key,flow/finish.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/eco)
+
+$(BUILD_DIR)/keys/gds: $(BUILD_DIR)/keys/finish FORCE
+	$(call write_key,flow/gds.py,$(SRAM_MASTERS),$(BUILD_DIR)/keys/finish)
+
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/keys/cts $(BUILD_DIR)/4_place.odb
+	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@grep -h -e '^cts' $(LOGS)/cts.log
+	@cat $(REPORTS)/clock_tree.rpt
+
+route: $(BUILD_DIR)/6_route.odb
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/keys/route $(BUILD_DIR)/5_cts.odb
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl \
+	    > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -h -e '^global_route' -e 'Total  ' -e 'Number of violations' -e 'violations = ' $(LOGS)/route.log | tail -6
+
+eco: $(BUILD_DIR)/7_eco.odb
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/keys/eco $(BUILD_DIR)/6_route.odb
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
+	    > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@grep -h -e '^eco' $(LOGS)/eco.log
+
+finish: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/keys/finish $(BUILD_DIR)/7_eco.odb
+	$(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@grep -h -e '^final' $(LOGS)/finish.log
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/keys/gds $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ --masters $(SRAM_MASTERS) --pictures $(REPORTS) \
+	    > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@cat $(LOGS)/gds.log
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)

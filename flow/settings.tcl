@@ -40,16 +40,9 @@ proc corner_libs {corner} {
     return $libs
 }
 
-# The SRAM wrapper that holds a flat macro instance. A wrapper built in a
-# generate loop (gen_bank[2].u_fft_bank) counts as the indexed instance
-# (u_fft_bank2).
+# The SRAM wrapper that holds a flat macro instance
 proc wrapper_of {instance} {
-    set path [split [string map {\\ {}} $instance] .]
-    set wrapper [lindex $path end-1]
-    if {[regexp {\[(\d+)\]$} [lindex $path end-2] -> index]} {
-        append wrapper $index
-    }
-    return $wrapper
+    return [lindex [split [string map {\\ {}} $instance] .] end-1]
 }
 
 set sram_lefs {}
@@ -129,6 +122,11 @@ set port_buffer           sg13g2_buf_2
 set repair_slew_margin    20
 set repair_cap_margin     20
 
+# Tie cells are shared within bins of tie_share_bin um, up to the fanout
+# limit of the Liberty.
+set tie_share_bin         20.0
+set max_fanout            8
+
 # Eight chains, ordered along stripes of scan_stripe um
 set scan_chains           8
 set scan_stripe           40.0
@@ -156,7 +154,36 @@ set sram_advance_max      1.2
 set sram_advance_target   1.05
 set balance_buffer        sg13g2_buf_4
 set balance_step          0.1
-set latency_step          0.1
+set latency_step          0.135
 
 set hold_margin           0.03
 set hold_area_limit       0.08
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global-route capacity kept free on each layer; the crowded lower
+# layers lose the most.
+set layer_adjustments {
+    Metal1     0.65
+    Metal2     0.65
+    Metal3     0.5
+    Metal4     0.15
+    Metal5     0.15
+    TopMetal1  0.15
+}
+set route_setup_limit     -0.3
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# ECO and hand-off views
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction, per corner, when a sign-off run has left it
+set eco_spef_dir          build/signoff/$design/parasitics
+set extraction_dir        $kit/libs.tech/librelane/openrcx
+set extraction_rules(slow) $extraction_dir/ihp-sg13g2.max.magic.rules
+set extraction_rules(fast) $extraction_dir/ihp-sg13g2.min.magic.rules

@@ -538,21 +538,61 @@ module impulse_canceller #(
     .dout (residual_dout)
   );
 
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
-    sram_256x32_dual u_fft_bank (
-      .a_clk  (clk_core),
-      .a_men  (bank_a_men[bank]),
-      .a_ren  (bank_a_ren[bank]),
-      .a_addr (bank_a_addr[8*bank +: 8]),
-      .a_dout (bank_a_dout[32*bank +: 32]),
-      .b_clk  (clk_core),
-      .b_men  (bank_b_men[bank]),
-      .b_wen  (bank_b_wen[bank]),
-      .b_addr (bank_b_addr[8*bank +: 8]),
-      .b_din  (bank_b_din[32*bank +: 32]),
-      .b_bm   ({32{1'b1}})
-    );
-  end
+  sram_256x32_dual u_fft_bank0 (
+    .a_clk  (clk_core),
+    .a_men  (bank_a_men[0]),
+    .a_ren  (bank_a_ren[0]),
+    .a_addr (bank_a_addr[7:0]),
+    .a_dout (bank_a_dout[31:0]),
+    .b_clk  (clk_core),
+    .b_men  (bank_b_men[0]),
+    .b_wen  (bank_b_wen[0]),
+    .b_addr (bank_b_addr[7:0]),
+    .b_din  (bank_b_din[31:0]),
+    .b_bm   ({32{1'b1}})
+  );
+
+  sram_256x32_dual u_fft_bank1 (
+    .a_clk  (clk_core),
+    .a_men  (bank_a_men[1]),
+    .a_ren  (bank_a_ren[1]),
+    .a_addr (bank_a_addr[15:8]),
+    .a_dout (bank_a_dout[63:32]),
+    .b_clk  (clk_core),
+    .b_men  (bank_b_men[1]),
+    .b_wen  (bank_b_wen[1]),
+    .b_addr (bank_b_addr[15:8]),
+    .b_din  (bank_b_din[63:32]),
+    .b_bm   ({32{1'b1}})
+  );
+
+  sram_256x32_dual u_fft_bank2 (
+    .a_clk  (clk_core),
+    .a_men  (bank_a_men[2]),
+    .a_ren  (bank_a_ren[2]),
+    .a_addr (bank_a_addr[23:16]),
+    .a_dout (bank_a_dout[95:64]),
+    .b_clk  (clk_core),
+    .b_men  (bank_b_men[2]),
+    .b_wen  (bank_b_wen[2]),
+    .b_addr (bank_b_addr[23:16]),
+    .b_din  (bank_b_din[95:64]),
+    .b_bm   ({32{1'b1}})
+  );
+
+  sram_256x32_dual u_fft_bank3 (
+    .a_clk  (clk_core),
+    .a_men  (bank_a_men[3]),
+    .a_ren  (bank_a_ren[3]),
+    .a_addr (bank_a_addr[31:24]),
+    .a_dout (bank_a_dout[127:96]),
+    .b_clk  (clk_core),
+    .b_men  (bank_b_men[3]),
+    .b_wen  (bank_b_wen[3]),
+    .b_addr (bank_b_addr[31:24]),
+    .b_din  (bank_b_din[127:96]),
+    .b_bm   ({32{1'b1}})
+  );
 
   sram_512x32 u_channel_memory (
     .clk  (clk_core),
