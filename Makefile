@@ -129,6 +129,11 @@ ci-flow: check-cells check-floorplan check-constraints test-checks signoff-early
 signoff-early: $(BUILD_DIR)/4_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
 
+# The landing checks: function checks beside the flow to placement
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 

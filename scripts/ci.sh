@@ -26,18 +26,7 @@ record() {
 }
 
 make ci-flow
-record "flow through placement and its checks" $?
-
-signoff run "$config" --early build/impulse_canceller/4_place.odb --out "$out/early" \
-    > "$out/early.log" 2>&1
-status=$?
-cat "$out/early.log"
-if [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$out/early.log" && ! grep -q '^FAIL' "$out/early.log"; then
-    status=0
-else
-    status=1
-fi
-record "early sign-off on the placed database" $status
+record "flow through placement, its checks and early sign-off" $?
 
 wait "$function_job"
 status=$?

@@ -8,6 +8,9 @@ patience = 4
 
 [vars]
 layout = "final"                   # -D layout=4_place judges the placed database
+power_run  = "test=workload"       # the idle power: -D power_run=test=idle
+power_from = "load_start_ns"       #   -D power_from=idle_start_ns
+power_to   = "load_end_ns"         #   -D power_to=idle_end_ns
 
 # ----------------------------------------------------------------------------
 # Views
@@ -28,6 +31,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # ----------------------------------------------------------------------------
 # Modes

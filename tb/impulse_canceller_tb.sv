@@ -1123,6 +1123,9 @@ module impulse_canceller_tb;
     write_register(ADDR_IRQ_ENABLE, 32'h1);
     write_register(ADDR_CTRL, 32'h1);
 
+    // Sustained window for the load power
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+
     // Impulse counts differ from one symbol to the next, so that each
     // IMPULSE_COUNT read shows which cancel pass it follows
     for (int i = 0; i < count; i++) begin
@@ -1150,6 +1153,7 @@ module impulse_canceller_tb;
       workload_traffic();
     join_none
     wait_outputs(count, count * 61440.0 + 200000.0, "workload");
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
     traffic_stop = 1;
     while (!traffic_done)
       @(posedge bus_clock);

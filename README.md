@@ -1,0 +1,88 @@
+# Impulse-noise canceller
+
+`impulse_canceller` removes impulse noise from the symbols of a broadband
+powerline OFDM receiver. It transforms each 512-carrier symbol with a
+memory-based radix-4 engine, makes tentative QPSK or 16-QAM decisions, and
+runs two iterations that remodulate the decisions, find the samples whose
+residual exceeds a scaled mean, replace them and transform again. Soft values
+leave on a 32-bit valid/ready stream to the FEC, and an AHB-Lite slave gives
+access to the registers and the channel and tone memories. The block is one
+flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
+115 MHz core clock, with nine SRAM macros.
+
+![Placed layout, run P3](runs/place_3.png)
+
+The picture is the placed design of run P3 (flip-flops coloured by unit,
+other cells grey, macros outlined). The design is **not signed off**: it has
+been taken through placement, and the clock tree, routing and the whole
+sign-off run are open (see Status).
+
+## Targets and results
+
+The figures below come from commit 7773064 unless the row says otherwise.
+"P3" is the placement run recorded in `runs/`.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock | 115 MHz (8.695 ns), slow corner with 5% OCV | WNS +0.027 ns, TNS 0 after placement, ideal clocks | P3 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | bench `workload` |
+| Cells | about 32,000 | 32,385 synthesized (no buffers), 37,995 placed instances | P3 |
+| Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
+| Outline | 1.5:1 at 54% starting utilization | die 2,046.72 x 1,364.58 um (2.793 mm2), 53.91% | P3 |
+| Pin edges | samples west, soft output east, AHB north | held by `scripts/check_floorplan.tcl` | P3 |
+| Layers | Metal1 to TopMetal1 | held by the floorplan check; no routing yet | P3 |
+| Setup uncertainty, hold uncertainty | 3% of each period, 50 ps | in the SDC, `sdc` check passes | early sign-off |
+| Port budgets | 16 / 3.9 / 10 and 9 ns | in the SDC, `sdc` check passes | early sign-off |
+| Static IR drop | 3% per rail | 2.50% VDD, 0.77% VSS (placement estimate, default activity) | P3, not sign-off |
+| Idle power | 15% of full load | not measured yet | open |
+| Hold buffers | under 8% of cell area | not measured yet (no clock tree) | open |
+| Approved cells only | 0 others in the routed netlist | 0 others in the synthesized and placed netlists | P3 |
+| Bench, coverage, mutants | sign-off bars | 12 runs pass; lines 98.7%, branches 98.3%; mutants 30 of 30 and 18 of 20 | sign-off, commit 41c5ed2 |
+| Gate simulation, equivalence | sign-off | pass on the synthesized and the placed netlist | sign-off, `-D layout=4_place` |
+| Crossings, structure | sign-off | pass on the placed netlist | sign-off, `-D layout=4_place` |
+
+## Status
+
+Closed:
+- specification, interface specification, unit interfaces, integration notes
+  and the design review table (`doc/`);
+- bit-exact reference model and the self-checking testbench, passing on RTL;
+- full RTL at full size, nine SRAMs behind wrappers;
+- approved-cell list and its check, constraints for `func` and `shift`;
+- the flow through placement on the designed floorplan, within 5% of the
+  period (it meets the period with ideal clocks).
+
+Open:
+- clock tree with the SRAM branch and its 0.9 to 1.2 ns advance, hold repair;
+- routing, GDS, the ECO stage and the hand-off views;
+- the whole `signoff` run in both modes, and the own checks that need a
+  routed database: hold-buffer area, idle-to-load power ratio, skew and
+  insertion delay, SRAM clock advance, routed approved-cell check, scan
+  shift simulation and the four-state reset simulation;
+- RTL freeze.
+
+## Use
+
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off
+groups lock, design, bench, coverage and mutants, beside the flow through
+placement with its checks and `signoff run --early` on the placed database.
+`make place` builds the flow up to the placed database in `build/`.
+
+The project needs these installed tools: `signoff` (the project's sign-off
+command), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with NumPy,
+GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking testbench |
+| `constraints/` | SDC for the functional and the shift mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | approved-cell list, checks, layout picture, CI driver |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification and integration notes (reStructuredText) |
+| `runs/` | table and records of the flow runs |
+| `tests/cases/` | bad inputs on which the project's own checks fail |
