@@ -54,4 +54,8 @@ for case in "$cases"/floorplan/*.tcl; do
     rm -f "$bad"
 done
 
+# Idle power
+expect_failure "power/idle_report_high" "$out/idle_report_high.log" '^FAIL idle_to_load_pct' \
+    $PYTHON scripts/check_idle_power.py "$cases"/power/load_report.json "$cases"/power/idle_report_high.json
+
 exit $failed
