@@ -123,7 +123,7 @@ test-checks: $(BUILD_DIR)/4_place.odb $(CELLS)
 	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" PYTHON=$(PYTHON) \
 	    SRAM_MASTERS="$(SRAM_MASTERS)" tests/run_cases.sh
 
-ci-flow: check-cells check-floorplan check-constraints test-checks signoff-early
+ci-flow: check-cells check-floorplan check-constraints test-checks signoff-early scan-sim reset-sim
 	$(MAKE) check-cells NETLIST=$(BUILD_DIR)/4_place.odb
 
 signoff-early: $(BUILD_DIR)/4_place.odb
@@ -145,21 +145,20 @@ clean-flow:
 ROUTE_THREADS   ?= 8
 PYTHON_EXE      ?= python3
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
-FINAL_FILES     := $(addprefix $(BUILD_DIR)/final.,odb def v sdc)
 
-.PHONY: cts route eco finish gds signoff handoff check-clock-tree
+.PHONY: cts route eco finish gds signoff handoff check-clock-tree test-clock-tree-checks
 
 $(BUILD_DIR)/keys/cts: $(BUILD_DIR)/keys/place FORCE
-	$(call write_key,flow/cts.tcl $(OPENROAD_COMMON),$(THREADS),$(BUILD_DIR)/keys/place)
+	$(call write_key,flow/cts.tcl flow/scan_hold.tcl $(OPENROAD_COMMON),$(THREADS) $(call settings_before,Routing),$(BUILD_DIR)/keys/place)
 
 $(BUILD_DIR)/keys/route: $(BUILD_DIR)/keys/cts FORCE
-	$(call write_key,flow/route.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/cts)
+	$(call write_key,flow/route.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS) $(call settings_before,ECO and hand-off views),$(BUILD_DIR)/keys/cts)
 
 $(BUILD_DIR)/keys/eco: $(BUILD_DIR)/keys/route FORCE
-	$(call write_key,flow/eco.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/route)
+	$(call write_key,flow/eco.tcl flow/settings.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/route)
 
 $(BUILD_DIR)/keys/finish: $(BUILD_DIR)/keys/eco FORCE
-	$(call write_key,flow/finish.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/eco)
+	$(call write_key,flow/finish.tcl flow/settings.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/eco)
 
 $(BUILD_DIR)/keys/gds: $(BUILD_DIR)/keys/finish FORCE
 	$(call write_key,flow/gds.py,$(SRAM_MASTERS),$(BUILD_DIR)/keys/finish)
@@ -167,7 +166,8 @@ $(BUILD_DIR)/keys/gds: $(BUILD_DIR)/keys/finish FORCE
 cts: $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/keys/cts $(BUILD_DIR)/4_place.odb
 	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
-	@grep -h -e '^cts' $(LOGS)/cts.log
+	$(OPENROAD_RUN) flow/scan_hold.tcl > $(LOGS)/scan_hold.log 2>&1 || { tail -20 $(LOGS)/scan_hold.log; exit 1; }
+	@grep -h -e '^cts' -e '^scan_hold' $(LOGS)/cts.log $(LOGS)/scan_hold.log
 	@cat $(REPORTS)/clock_tree.rpt
 
 route: $(BUILD_DIR)/6_route.odb
@@ -195,3 +195,42 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/keys/gds $(BUILD_DIR)/final.odb
 
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# SRAM clock advance, skew and hold-buffer area, one corner a session
+check-clock-tree: $(BUILD_DIR)/5_cts.odb
+	for corner in slow fast; do \
+	    CHECK_DATABASE=$< CHECK_CORNER=$$corner $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
+	        > $(LOGS)/check_clock_tree_$$corner.log 2>&1 \
+	        || { grep -hE '^(FAIL|Error)' $(LOGS)/check_clock_tree_$$corner.log; tail -2 $(LOGS)/check_clock_tree_$$corner.log; exit 1; }; \
+	    grep -h '^check_clock_tree' $(LOGS)/check_clock_tree_$$corner.log; \
+	done
+
+# Views for the chip, each timing corner in a session of its own
+handoff: $(BUILD_DIR)/final.gds
+	for corner in slow fast; do \
+	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds
+	cp $(CELLS) $(BUILD_DIR)/handoff/
+	ls -l $(BUILD_DIR)/handoff
+
+# The clock-tree check must fail on each bad input under tests/cases/clock_tree.
+test-clock-tree-checks: $(BUILD_DIR)/5_cts.odb
+	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" tests/run_tree_cases.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+
+# The database is taken as it is, so that a check of the routed design
+# never starts a flow stage.
+SCAN_DATABASE   ?= $(BUILD_DIR)/4_place.odb
+
+.PHONY: scan-sim reset-sim
+
+scan-sim:
+	BUILD_DIR=$(BUILD_DIR) SCAN_DATABASE=$(SCAN_DATABASE) OPENROAD="$(OPENROAD_RUN)" scripts/scan_shift_sim.sh
+
+reset-sim:
+	BUILD_DIR=$(BUILD_DIR) PYTHON=$(PYTHON) scripts/reset_sim.sh

@@ -58,4 +58,26 @@ done
 expect_failure "power/idle_report_high" "$out/idle_report_high.log" '^FAIL idle_to_load_pct' \
     $PYTHON scripts/check_idle_power.py "$cases"/power/load_report.json "$cases"/power/idle_report_high.json
 
+# Scan shift simulation
+for case in "$cases"/scan_sim/*.tcl; do
+    name=$(basename "$case" .tcl)
+    bad=$out/scan_$name.odb
+    if ! CASE_GOOD="$good" CASE_FILE="$case" CASE_BAD="$bad" $OPENROAD tests/case_wrapper.tcl > "$out/scan_$name.build.log" 2>&1; then
+        echo "FAIL  scan_sim/$name: the bad database could not be built"
+        tail -3 "$out/scan_$name.build.log"
+        failed=1
+        continue
+    fi
+    expect_failure "scan_sim/$name" "$out/scan_$name.log" '^scan_shift_sim: FAIL [0-9]+ of 8 chains' \
+        env SCAN_DATABASE="$bad" SCAN_OUT="$out/scan_$name" OPENROAD="$OPENROAD" scripts/scan_shift_sim.sh
+    rm -f "$bad" "$bad.env"
+done
+
+# Reset simulation
+for patch in "$cases"/reset_sim/*.patch; do
+    name=$(basename "$patch" .patch)
+    expect_failure "reset_sim/$name" "$out/reset_$name.log" '^reset_tb: [a-z_]+ +X or Z' \
+        env RESET_PATCH="$patch" RESET_OUT="$out/reset_$name" PYTHON=$PYTHON scripts/reset_sim.sh
+done
+
 exit $failed
