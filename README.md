@@ -40,6 +40,8 @@ The figures below come from commit 7773064 unless the row says otherwise.
 | Bench, coverage, mutants | sign-off bars | 12 runs pass; lines 98.7%, branches 98.3%; mutants 30 of 30 and 18 of 20 | sign-off, commit 41c5ed2 |
 | Gate simulation, equivalence | sign-off | pass on the synthesized and the placed netlist | sign-off, `-D layout=4_place` |
 | Crossings, structure | sign-off | pass on the placed netlist | sign-off, `-D layout=4_place` |
+| Scan chains | 8, balanced within one flop | 559 x 5 and 558 x 3; shift simulation passes through every chain | P3, `make scan-sim` |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run at minimum reset lengths | `make reset-sim` |
 
 ## Status
 
@@ -50,15 +52,17 @@ Closed:
 - full RTL at full size, nine SRAMs behind wrappers;
 - approved-cell list and its check, constraints for `func` and `shift`;
 - the flow through placement on the designed floorplan, within 5% of the
-  period (it meets the period with ideal clocks).
+  period (it meets the period with ideal clocks);
+- scan shift simulation on the placed netlist and the four-state reset
+  simulation of the RTL.
 
 Open:
 - clock tree with the SRAM branch and its 0.9 to 1.2 ns advance, hold repair;
 - routing, GDS, the ECO stage and the hand-off views;
 - the whole `signoff` run in both modes, and the own checks that need a
   routed database: hold-buffer area, idle-to-load power ratio, skew and
-  insertion delay, SRAM clock advance, routed approved-cell check, scan
-  shift simulation and the four-state reset simulation;
+  insertion delay, SRAM clock advance, the routed approved-cell check and
+  the scan shift simulation on the routed netlist;
 - RTL freeze.
 
 ## Use
