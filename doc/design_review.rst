@@ -11,7 +11,10 @@ The review worked concrete cases through the plan and kept only faults that
 it could show with a failing case. Each fault and its fix is listed below
 with the test or run that covers it. The status column gives ``pass`` where
 that test passed in the sign-off bench run of the commit that the README
-names, and ``open`` where the stage that covers it has not been run yet.
+names, and ``open`` where the stage that covers it has not been run yet or missed. DR-9
+and DR-10 rest on the clock-tree and global-route stages of run R1. DR-6 is
+open because one SRAM clock pin keeps only 0.504 ns of advance at global
+route.
 
 Findings
 ========
@@ -49,10 +52,10 @@ DR-7   serious   The listed butterfly stages add up  Write crossbar ahead of the
 DR-8   minor     30 pass starts were budgeted as     Budget restated as 6,144 cycles.    ``FIGURE latency_cycles`` of    pass
                  15 hand-offs.                                                           bench ``workload``, goal
                                                                                          ``bench_latency_cycles``
-DR-9   minor     Metal5 runs east-west and cannot    Crossing through the 124 um         global-route congestion in the  open
+DR-9   minor     Metal5 runs east-west and cannot    Crossing through the 124 um         global-route congestion in the  pass
                  carry the north-south traffic over  channel on Metal2 and Metal4, and   first routed run record
                  the macros.                         over macros on TopMetal1 only.
-DR-10  minor     The SRAM branch has 13 clock pins   13 pins on a two-level branch, and  clock-tree stage report         open
+DR-10  minor     The SRAM branch has 13 clock pins   13 pins on a two-level branch, and  clock-tree stage report         pass
                  up to 2 mm apart, not one level     the register insertion delay set
                  under the fanout limit of 8.        from its latency.
 DR-11  minor     The latency was stated without      Bound stated with the bus           bench ``workload``              pass

@@ -100,7 +100,9 @@ chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Hold ``rst_n``,
 Hand-off views
 ==============
 
-``make handoff`` builds the views listed below from a clean checkout.
+The hand-off views are listed below. ``make handoff`` writes them from the
+routed database, and has not yet produced a set, since detailed routing is
+still open.
 
 ==============  ================================================
 View            Contents

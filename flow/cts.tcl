@@ -64,11 +64,7 @@ if {[llength $sram_pins] != $sram_clock_count} {
 # Trees
 # ----------------------------------------------------------------------------
 
-# The weak root gate drives one buffer beside it.
 lassign [$gate getLocation] gate_x gate_y
-set gate_location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
-insert_buffer -buffer_cell $root_gate_buffer -net [get_nets [$gated_net getName]] \
-    -location $gate_location -buffer_name root_gate_buffer
 
 # In functional mode the test inputs of the clock multiplexers carry no
 # clock, and the latency balancer, finding no path through them, delays
@@ -82,8 +78,8 @@ foreach name $test_clock_muxes {
 
 # The builder characterizes once a session, so the SRAM branch is built in
 # the same run from a clock of its own on its root buffer. That buffer is
-# joined to the root gate only afterwards, so that the branch is neither
-# part of the register tree nor balanced against it.
+# joined behind the root gate only afterwards, so that the branch is
+# neither part of the register tree nor balanced against it.
 set sram_root [odb::dbInst_create $block [master_of $cts_root_buffer] sram_clock_root]
 $sram_root setLocation $gate_x $gate_y
 $sram_root setPlacementStatus PLACED
@@ -102,7 +98,30 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -no_insertion_delay
 
 delete_clock [get_clocks sram_branch]
-[$sram_root findITerm A] connect $gated_net
+
+# The weak root gate drives only the register tree's root buffer, which
+# the builder places beside it; the SRAM branch leaves from that buffer.
+set tree_roots {}
+foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend tree_roots [$iterm getInst]
+    }
+}
+if {[llength $tree_roots] != 1} {
+    error "the root gate drives [llength $tree_roots] tree roots, expected 1"
+}
+[$sram_root findITerm A] connect [[[lindex $tree_roots 0] findITerm X] getNet]
+
+# The branch ends in long wires, too slow for the SRAM clock pins'
+# transition limit, so each pin gets a buffer of its own beside it.
+set index 0
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $split_buffer -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins [iterm_name $iterm]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock_pin_$index
+    incr index
+}
 foreach test_input $test_inputs {
     lassign $test_input iterm net
     $iterm connect $net
@@ -112,6 +131,55 @@ foreach test_input $test_inputs {
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
+
+# The branch's leaves span the die; routed, such wires are far slower than
+# their placement estimate, so every clock wire is kept short.
+repair_clock_nets -max_wire_length $clock_wire_limit
+estimate_parasitics -placement
+
+set latency_count 0
+proc sram_arrivals {corner} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach iterm $::sram_pins {
+        set pin [get_pins [iterm_name $iterm]]
+        set vertex [lindex [$pin vertices] 0]
+        lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+    }
+    return $times
+}
+
+# Advance of the latest and the earliest SRAM clock pin
+proc sram_advance {corner} {
+    set times [sram_arrivals $corner]
+    set mean [mean_clock_arrival clk $corner]
+    return [list [expr {$mean - [tcl::mathfunc::max {*}$times]}] [expr {$mean - [tcl::mathfunc::min {*}$times]}]]
+}
+
+# The pins are first brought to the latest one's arrival by buffers in
+# front of each, since the window is barely wider than the branch's own
+# spread.
+for {set pass 0} {$pass < 3} {incr pass} {
+    set times [sram_arrivals slow]
+    set latest [tcl::mathfunc::max {*}$times]
+    set inserted 0
+    foreach iterm $sram_pins time $times {
+        set count [expr {($latest - $time) / $latency_step}]
+        set count [expr {$pass ? round($count) : int($count)}]
+        lassign [$iterm getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$iterm getNet] getName]] \
+                -load_pins [get_pins [iterm_name $iterm]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clock_latency_$latency_count
+            incr latency_count
+            incr inserted
+        }
+    }
+    estimate_parasitics -placement
+    if {!$inserted} break
+}
+
 
 # ----------------------------------------------------------------------------
 # Tree buffer fanout
@@ -130,7 +198,7 @@ proc input_loads {net} {
 }
 
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![regexp {^(clkbuf_|sram_clock|clock_)} [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
     set loads [input_loads $net]
     if {[llength $loads] <= $cts_cluster_size} continue
@@ -153,7 +221,7 @@ foreach inst [$block getInsts] {
             incr sum_y $y
         }
         set location [list [expr {double($sum_x) / [llength $chunk] / $dbu}] [expr {double($sum_y) / [llength $chunk] / $dbu}]]
-        insert_buffer -buffer_cell $root_gate_buffer -net [get_nets [$net getName]] -load_pins [get_pins $names] \
+        insert_buffer -buffer_cell $split_buffer -net [get_nets [$net getName]] -load_pins [get_pins $names] \
             -location $location -buffer_name [$inst getName]_split_$index
         incr index
     }
@@ -166,7 +234,7 @@ estimate_parasitics -placement
 
 # Every register is balanced at its nearest clock gate, or, where no gate
 # lies below the root gate or the port, at the topmost tree buffer that
-# feeds registers alone. Buffer chains ahead of those points bring each
+# feeds registers alone, or at its own clock pin. Buffer chains ahead of those points bring each
 # group's mean up to the latest group's; no delay cell is approved.
 proc driver_of {iterm} {
     set net [$iterm getNet]
@@ -194,7 +262,8 @@ proc feeds_registers_only {inst} {
         set load [$iterm getInst]
         if {[is_buffer $load]} {
             set result [feeds_registers_only $load]
-        } elseif {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [is_gate $load]} {
+        } elseif {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"
+                  || [[$load getMaster] getName] eq "sg13g2_lgcp_1"} {
             set result 0
         }
         if {!$result} break
@@ -203,9 +272,8 @@ proc feeds_registers_only {inst} {
     return $result
 }
 
-proc balance_point {pin_name} {
-    set iterm [$::block findITerm $pin_name]
-    set inst [driver_of $iterm]
+proc balance_point {pin} {
+    set inst [driver_of [sta::sta_to_db_pin $pin]]
     set top NULL
     while {$inst ne "NULL"} {
         if {[is_gate $inst]} {
@@ -218,41 +286,73 @@ proc balance_point {pin_name} {
         set inst [driver_of [$inst findITerm A]]
     }
     if {$top eq "NULL"} {
-        error "no balance point for $pin_name"
+        return [sta::sta_to_db_pin $pin]
     }
     return [$top findITerm A]
 }
 
-set latency_count 0
+# Registers that hang straight on a port or a multiplexer get one buffer,
+# which then serves as their balance point.
+set direct {}
 foreach clock {clk hclk fe_clk} {
-    for {set pass 0} {$pass < 3} {incr pass} {
-        lassign [::clock_arrival::measure $clock] name pins means
-        array unset ::register_only
-        set groups {}
-        dict for {pin arrivals} $pins {
-            set point [balance_point [get_full_name $pin]]
-            dict lappend groups $point [sta::time_sta_ui [dict get $arrivals slow]]
-        }
-        set latest 0.0
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin arrivals} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [driver_of $iterm]
+        if {$driver ne "NULL" && ([is_buffer $driver] || [is_gate $driver])} continue
+        dict lappend direct [[$iterm getNet] getName] [iterm_name $iterm]
+    }
+}
+set index 0
+dict for {net names} $direct {
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets $net] -load_pins [get_pins $names] \
+        -buffer_name clock_direct_$index
+    incr index
+}
+estimate_parasitics -placement
+
+# Registers of a clock by balance point, with their slow-corner arrivals
+proc register_groups {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    array unset ::register_only
+    set groups {}
+    dict for {pin arrivals} $pins {
+        dict lappend groups [balance_point $pin] [sta::time_sta_ui [dict get $arrivals slow]]
+    }
+    return $groups
+}
+
+proc latest_group {groups} {
+    set latest 0.0
+    dict for {point times} $groups {
+        set latest [expr {max($latest, [tcl::mathop::+ {*}$times] / [llength $times])}]
+    }
+    return $latest
+}
+
+proc balance_clock {clock handle} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set groups [register_groups $clock]
+        set latest [latest_group $groups]
+        set inserted 0
         dict for {point times} $groups {
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            dict set group_mean $point $mean
-            set latest [expr {max($latest, $mean)}]
-        }
-        set inserted 0
-        dict for {point mean} $group_mean {
-            set count [expr {round(($latest - $mean) / $latency_step)}]
+            # The first pass stays short of the target, so that no group
+            # overshoots the latest.
+            set count [expr {($latest - $mean) / $::latency_step}]
+            set count [expr {$pass ? round($count) : int($count)}]
+            puts $handle [format "%-8s %d %-70s %5d %8.3f %4d" $clock $pass [iterm_name $point] \
+                [llength $times] $mean $count]
             lassign [[$point getInst] getLocation] x y
-            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
             for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$point getNet] getName]] \
+                insert_buffer -buffer_cell $::balance_buffer -net [get_nets [[$point getNet] getName]] \
                     -load_pins [get_pins [iterm_name $point]] -location $location \
-                    -buffer_name clock_latency_$latency_count
-                incr latency_count
+                    -buffer_name clock_latency_$::latency_count
+                incr ::latency_count
                 incr inserted
             }
         }
-        unset group_mean
         puts [format "%s balance pass %d: %d groups, latest mean %.3f ns, %d buffers" \
             $clock $pass [dict size $groups] $latest $inserted]
         estimate_parasitics -placement
@@ -260,29 +360,97 @@ foreach clock {clk hclk fe_clk} {
     }
 }
 
+# Buffers in front of the register tree, below the SRAM branch's tap,
+# delay the gated registers; balancing then brings the ungated ones along.
+# The tap is wherever the branch now hangs, since wire repair may have
+# put buffers between it and the tree root.
+set tap [[$sram_root findITerm A] getNet]
+while {[llength [input_loads $tap]] == 1} {
+    set driver [[$tap getFirstOutput] getInst]
+    if {![is_buffer $driver]} break
+    set tap [[$driver findITerm A] getNet]
+}
+lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+set tree_location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+# Every load of the tap but the one towards the branch
+set branch $sram_root
+while {[[$branch findITerm A] getNet] ne $tap} {
+    set branch [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
+}
+set heads {}
+foreach iterm [input_loads $tap] {
+    if {[$iterm getInst] ne $branch} {
+        lappend heads $iterm
+    }
+}
+if {![llength $heads]} {
+    error "no register tree below the SRAM branch's tap [$tap getName]"
+}
+set register_delay 0
+proc delay_register_tree {count} {
+    for {set index 0} {$index < $count} {incr index} {
+        set loads {}
+        foreach iterm $::heads {
+            lappend loads [iterm_name $iterm]
+        }
+        insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$::tap getName]] -load_pins [get_pins $loads] \
+            -location $::tree_location -buffer_name register_clock_delay_$::register_delay
+        incr ::register_delay
+        set ::heads [list [[driver_of [lindex $::heads 0]] findITerm A]]
+    }
+    estimate_parasitics -placement
+}
+
+proc sram_centre {} {
+    set times [sram_arrivals slow]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Balancing brings every group to the latest one, so the register mean
+# lies near it; the first estimate of the shortfall in advance uses that,
+# later rounds the mean itself.
+set balance_handle [open $report_dir/clock_balance.rpt w]
+set shortfall [expr {$sram_advance_target - ([latest_group [register_groups clk]] - [sram_centre])}]
+for {set round 0} {$round < 3} {incr round} {
+    set count [expr {round($shortfall / $latency_step)}]
+    puts [format "register tree delay round %d: %.3f ns short, %d buffers on %s" $round $shortfall \
+        [expr {max(0, $count)}] [$tap getName]]
+    if {$round && $count <= 0} break
+    delay_register_tree [expr {max(0, $count)}]
+    balance_clock clk $balance_handle
+    set shortfall [expr {$sram_advance_target - ([mean_clock_arrival clk slow] - [sram_centre])}]
+}
+balance_clock hclk $balance_handle
+balance_clock fe_clk $balance_handle
+close $balance_handle
+
+# In shift mode clk reaches the hclk and fe_clk trees through the test
+# inputs of their multiplexers. A buffer chain on each test input brings
+# those registers to the clk registers' mean, since scan chains cross
+# between the trees.
+set clk_mean [mean_clock_arrival clk slow]
+foreach name $test_clock_muxes clock {hclk fe_clk} {
+    set mux [$block findInst $name]
+    set functional [get_property [get_pins $name/A0] arrival_max_rise]
+    set test [get_property [get_pins $name/A1] arrival_max_rise]
+    set shift_mean [expr {[mean_clock_arrival $clock slow] - $functional + $test}]
+    set count [expr {round(($clk_mean - $shift_mean) / $latency_step)}]
+    lassign [$mux getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $balance_buffer -net [get_nets [[[$mux findITerm A1] getNet] getName]] \
+            -load_pins [get_pins $name/A1] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_latency_$latency_count
+        incr latency_count
+    }
+    puts [format "%s test input: %d buffers for %.3f ns" $name $count [expr {$clk_mean - $shift_mean}]]
+}
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # SRAM clock advance
 # ----------------------------------------------------------------------------
 
-proc sram_arrivals {corner} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach iterm $::sram_pins {
-        set pin [get_pins [iterm_name $iterm]]
-        set vertex [lindex [$pin vertices] 0]
-        lappend times [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
-    }
-    return $times
-}
-
-# Advance of the latest and the earliest SRAM clock pin
-proc sram_advance {corner} {
-    set times [sram_arrivals $corner]
-    set mean [mean_clock_arrival clk $corner]
-    return [list [expr {$mean - [tcl::mathfunc::max {*}$times]}] [expr {$mean - [tcl::mathfunc::min {*}$times]}]]
-}
-
-# The branch is delayed by buffers after its root until its pins are
+# The branch is then delayed by buffers after its root until its pins are
 # centred on the target advance; no delay cell is approved.
 set balance_count 0
 while 1 {
@@ -317,7 +485,7 @@ report_stage cts_tree
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set area_before [rsz::design_area]
+repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -382,4 +550,4 @@ if {$hold_area > $hold_area_limit * $cell_area} {
     error [format "hold buffers take %.2f %% of the cell area" [expr {100 * $hold_area / $cell_area}]]
 }
 
-save_stage 5_cts
+save_stage 5_1_cts

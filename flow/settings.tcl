@@ -141,7 +141,8 @@ set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_buffer_distance   200
-set root_gate_buffer      sg13g2_buf_8
+set split_buffer          sg13g2_buf_8
+set clock_wire_limit      300
 set test_clock_muxes      {u_hclk_mux.u_cell u_fe_clk_mux.u_cell}
 
 # The SRAM clock pins form their own branch off the root gate, clocked
@@ -158,6 +159,7 @@ set latency_step          0.135
 
 set hold_margin           0.03
 set hold_area_limit       0.08
+set clock_skew_limit      0.6
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,17 @@
+# ============================================================================
+# finish.tcl  Final database, DEF, netlist and constraints
+# ============================================================================
+
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/7_eco.odb
+
+global_connect
+check_placement
+report_stage final
+report_design_area > $report_dir/final_area.rpt
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
+file copy -force $func_sdc $build_dir/final.sdc

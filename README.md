@@ -14,13 +14,15 @@ flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 
 The picture is the placed design of run P3 (flip-flops coloured by unit,
 other cells grey, macros outlined). The design is **not signed off**: it has
-been taken through placement, and the clock tree, routing and the whole
-sign-off run are open (see Status).
+been placed, given its clock tree and globally routed, but detailed routing
+did not converge (run R1), and no GDS or whole sign-off run exists yet (see
+Status).
 
 ## Targets and results
 
 The figures below come from commit 7773064 unless the row says otherwise.
-"P3" is the placement run recorded in `runs/`.
+"P3" and "R1" are the runs recorded in `runs/`; R1 used the clock-tree and
+routing scripts as they stood during the run, committed afterwards.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -35,7 +37,9 @@ The figures below come from commit 7773064 unless the row says otherwise.
 | Port budgets | 16 / 3.9 / 10 and 9 ns | in the SDC, `sdc` check passes | early sign-off |
 | Static IR drop | 3% per rail | 2.50% VDD, 0.77% VSS (placement estimate, default activity) | P3, not sign-off |
 | Idle power | 15% of full load | not measured yet | open |
-| Hold buffers | under 8% of cell area | not measured yet (no clock tree) | open |
+| Hold buffers | under 8% of cell area | 0.28% after the clock tree (259 buffers), before routing | R1, not sign-off |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.079 to 1.170 ns after the tree; 0.504 to 1.188 ns at global route | R1, open |
+| Routing | no overflow, no violation | global route 0 overflow; detailed route stuck at 579 violations | R1, open |
 | Approved cells only | 0 others in the routed netlist | 0 others in the synthesized and placed netlists | P3 |
 | Bench, coverage, mutants | sign-off bars | 12 runs pass; lines 98.7%, branches 98.3%; mutants 30 of 30 and 18 of 20 | sign-off, commit 41c5ed2 |
 | Gate simulation, equivalence | sign-off | pass on the synthesized and the placed netlist | sign-off, `-D layout=4_place` |
@@ -57,8 +61,10 @@ Closed:
   simulation of the RTL.
 
 Open:
-- clock tree with the SRAM branch and its 0.9 to 1.2 ns advance, hold repair;
-- routing, GDS, the ECO stage and the hand-off views;
+- the SRAM branch's advance on routed clock wires (one pin keeps only
+  0.504 ns at global route) and hold at global route (-0.295 ns);
+- detailed routing (579 violations, not converging), GDS, the ECO stage and
+  the hand-off views, whose scripts exist but have not produced a result;
 - the whole `signoff` run in both modes, and the own checks that need a
   routed database: hold-buffer area, idle-to-load power ratio, skew and
   insertion delay, SRAM clock advance, the routed approved-cell check and
