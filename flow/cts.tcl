@@ -114,9 +114,18 @@ if {[llength $tree_roots] != 1} {
 
 # The branch ends in long wires, too slow for the SRAM clock pins'
 # transition limit, so each pin gets a buffer of its own beside it.
+# It sits just outside the macro's halo on the pin's edge, so that
+# legalization does not carry it away.
 set index 0
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set margin [expr {round(($macro_halo + 2.0) * $dbu)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $margin - round(4.0 * $dbu)}]
+    } else {
+        set y [expr {[$box yMax] + $margin}]
+    }
     insert_buffer -buffer_cell $split_buffer -net [get_nets [[$iterm getNet] getName]] \
         -load_pins [get_pins [iterm_name $iterm]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock_pin_$index
@@ -134,8 +143,36 @@ estimate_parasitics -placement
 
 # The branch's leaves span the die; routed, such wires are far slower than
 # their placement estimate, so every clock wire is kept short.
+# Wire repair takes strong buffers only, since each one it inserts drives
+# a long wire.
+set weak_buffers [get_lib_cells $clock_weak_buffers]
+set_dont_use $weak_buffers
 repair_clock_nets -max_wire_length $clock_wire_limit
-estimate_parasitics -placement
+unset_dont_use $weak_buffers
+restrict_cells
+
+# Balancing reads the clock wires as global route lays them: the branch's
+# long wires detour round the macros and are far slower than their
+# placement estimate. Every insertion below is routed incrementally.
+# The tree's non-default rules upset incremental global route (GRT-0228).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+detailed_placement
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+proc update_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
 
 set latency_count 0
 proc sram_arrivals {corner} {
@@ -176,7 +213,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             incr inserted
         }
     }
-    estimate_parasitics -placement
+    update_parasitics
     if {!$inserted} break
 }
 
@@ -226,7 +263,7 @@ foreach inst [$block getInsts] {
         incr index
     }
 }
-estimate_parasitics -placement
+update_parasitics
 
 # ----------------------------------------------------------------------------
 # Register latency balance
@@ -309,7 +346,7 @@ dict for {net names} $direct {
         -buffer_name clock_direct_$index
     incr index
 }
-estimate_parasitics -placement
+update_parasitics
 
 # Registers of a clock by balance point, with their slow-corner arrivals
 proc register_groups {clock} {
@@ -355,7 +392,7 @@ proc balance_clock {clock handle} {
         }
         puts [format "%s balance pass %d: %d groups, latest mean %.3f ns, %d buffers" \
             $clock $pass [dict size $groups] $latest $inserted]
-        estimate_parasitics -placement
+        update_parasitics
         if {!$inserted} break
     }
 }
@@ -398,7 +435,7 @@ proc delay_register_tree {count} {
         incr ::register_delay
         set ::heads [list [[driver_of [lindex $::heads 0]] findITerm A]]
     }
-    estimate_parasitics -placement
+    update_parasitics
 }
 
 proc sram_centre {} {
@@ -444,7 +481,7 @@ foreach name $test_clock_muxes clock {hclk fe_clk} {
     }
     puts [format "%s test input: %d buffers for %.3f ns" $name $count [expr {$clk_mean - $shift_mean}]]
 }
-estimate_parasitics -placement
+update_parasitics
 
 # ----------------------------------------------------------------------------
 # SRAM clock advance
@@ -471,8 +508,9 @@ while 1 {
         -location [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]] \
         -buffer_name sram_clock_delay_$balance_count
     incr balance_count
-    estimate_parasitics -placement
+    update_parasitics
 }
+global_route -end_incremental
 if {$least < $sram_advance_min || $most > $sram_advance_max} {
     error [format "SRAM clock advance %.3f to %.3f ns at slow is outside %.2f to %.2f ns" \
         $least $most $sram_advance_min $sram_advance_max]

@@ -90,6 +90,59 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
+# ----------------------------------------------------------------------------
+# SRAM clock trim
+# ----------------------------------------------------------------------------
+
+# The SRAM branch's long wires read differently once routed, so each pin
+# that leads the register mean by more than the target at the slow corner
+# gets buffers in front of it, on the routes that detailed routing follows.
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name $::sram_clock_pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc sram_advance {iterm corner} {
+    set mean [mean_clock_arrival clk $corner]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+    return [expr {$mean - [sta::time_sta_ui $arrival]}]
+}
+
+set trim_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    global_route -start_incremental
+    set inserted 0
+    foreach iterm [sram_clock_pins] {
+        set count [expr {([sram_advance $iterm slow] - $sram_advance_target) / $latency_step}]
+        set count [expr {$pass ? round($count) : int($count)}]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$iterm getNet] getName]] \
+                -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name sram_clock_trim_$trim_count
+            incr trim_count
+            incr inserted
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "SRAM clock trim pass $pass: $inserted buffers"
+    if {!$inserted} break
+}
+
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
@@ -140,7 +193,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -verbose 1
 
 check_antennas -report_file $report_dir/antenna.rpt
 save_stage 6_route

@@ -143,6 +143,7 @@ set cts_cluster_diameter  60
 set cts_buffer_distance   200
 set split_buffer          sg13g2_buf_8
 set clock_wire_limit      300
+set clock_weak_buffers    {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4}
 set test_clock_muxes      {u_hclk_mux.u_cell u_fe_clk_mux.u_cell}
 
 # The SRAM clock pins form their own branch off the root gate, clocked
