@@ -141,8 +141,10 @@ clean-flow:
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-# Detailed routing takes 8 threads on a free machine.
+# Detailed routing takes 8 threads on a free machine. ECO=0 passes the
+# routed database through both ECO sessions untouched.
 ROUTE_THREADS   ?= 8
+ECO             ?= 1
 PYTHON_EXE      ?= python3
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 
@@ -155,10 +157,10 @@ $(BUILD_DIR)/keys/route: $(BUILD_DIR)/keys/cts FORCE
 	$(call write_key,flow/route.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS) $(call settings_before,ECO and hand-off views),$(BUILD_DIR)/keys/cts)
 
 $(BUILD_DIR)/keys/eco: $(BUILD_DIR)/keys/route FORCE
-	$(call write_key,flow/eco.tcl flow/settings.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/route)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/settings.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS) $(ECO),$(BUILD_DIR)/keys/route)
 
 $(BUILD_DIR)/keys/finish: $(BUILD_DIR)/keys/eco FORCE
-	$(call write_key,flow/finish.tcl flow/settings.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/eco)
+	$(call write_key,flow/finish.tcl flow/extract.tcl flow/settings.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/eco)
 
 $(BUILD_DIR)/keys/gds: $(BUILD_DIR)/keys/finish FORCE
 	$(call write_key,flow/gds.py,$(SRAM_MASTERS),$(BUILD_DIR)/keys/finish)
@@ -176,14 +178,24 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/keys/route $(BUILD_DIR)/5_cts.odb
 	    > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -h -e '^global_route' -e 'Total  ' -e 'Number of violations' -e 'violations = ' $(LOGS)/route.log | tail -6
 
+# Extraction runs in a session of its own, which writes no database.
+OPENROAD_ROUTE   = THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+extract = EXTRACT_DATABASE=$(BUILD_DIR)/$(1).odb EXTRACT_PREFIX=$(BUILD_DIR)/$(1) $(OPENROAD_ROUTE) flow/extract.tcl \
+	    > $(LOGS)/extract_$(1).log 2>&1 || { tail -20 $(LOGS)/extract_$(1).log; exit 1; }
+
 eco: $(BUILD_DIR)/7_eco.odb
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/keys/eco $(BUILD_DIR)/6_route.odb
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
-	    > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
-	@grep -h -e '^eco' $(LOGS)/eco.log
+	$(call extract,6_route)
+	ECO=$(ECO) ECO_MODE=func $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_func.log; exit 1; }
+	$(call extract,7_1_eco)
+	ECO=$(ECO) ECO_MODE=shift $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_shift.log; exit 1; }
+	@grep -h -e '^eco' $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
 
 finish: $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/keys/finish $(BUILD_DIR)/7_eco.odb
+	$(call extract,7_eco)
 	$(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -h -e '^final' $(LOGS)/finish.log
 
@@ -193,13 +205,49 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/keys/gds $(BUILD_DIR)/final.odb
 	    > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@cat $(LOGS)/gds.log
 
-signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# ----------------------------------------------------------------------------
+# Sign-off of the routed level
+# ----------------------------------------------------------------------------
 
-# SRAM clock advance, skew and hold-buffer area, one corner a session
-check-clock-tree: $(BUILD_DIR)/5_cts.odb
+# The whole sign-off run, then the project's own checks of what it does not
+# measure. Every part runs; the target fails if any part failed.
+SIGNOFF_OUT     := build/signoff/$(DESIGN)
+IDLE_POWER_OUT  := build/signoff/$(DESIGN)_idle_power
+
+.PHONY: check-final idle-power
+
+signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) idle-power || status=1; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) check-clock-tree || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+# Idle-to-load ratio of standard-cell power: the power check on the idle
+# run beside the whole run's own on the sustained run.
+idle-power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out $(IDLE_POWER_OUT) \
+	    -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+	$(PYTHON) scripts/check_idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_POWER_OUT)/report.json
+
+# The routed netlist holds approved cells only; floorplan, pins, layers and
+# scan chains hold on the final database, and every chain shifts.
+check-final: $(BUILD_DIR)/final.odb $(CELLS)
+	$(PYTHON) scripts/check_cells.py $(BUILD_DIR)/final.v --approved $(CELLS) $(addprefix --macro ,$(SRAM_MASTERS))
+	CHECK_DATABASE=$(BUILD_DIR)/final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 \
+	    || { grep -E '^(FAIL|ERROR)' $(LOGS)/check_floorplan_final.log; tail -3 $(LOGS)/check_floorplan_final.log; exit 1; }
+	@grep -c '^PASS' $(LOGS)/check_floorplan_final.log | sed 's/^/check_floorplan: PASS, /; s/$$/ items on the final database/'
+	$(MAKE) scan-sim SCAN_DATABASE=$(BUILD_DIR)/final.odb
+
+# SRAM clock advance, skew and hold-buffer area on the extracted final
+# database, one corner a session
+check-clock-tree: $(BUILD_DIR)/final.odb
 	for corner in slow fast; do \
-	    CHECK_DATABASE=$< CHECK_CORNER=$$corner $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
+	    CHECK_DATABASE=$< CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef \
+	        $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
 	        > $(LOGS)/check_clock_tree_$$corner.log 2>&1 \
 	        || { grep -hE '^(FAIL|Error)' $(LOGS)/check_clock_tree_$$corner.log; tail -2 $(LOGS)/check_clock_tree_$$corner.log; exit 1; }; \
 	    grep -h '^check_clock_tree' $(LOGS)/check_clock_tree_$$corner.log; \

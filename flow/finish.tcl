@@ -8,6 +8,13 @@ open_stage $build_dir/7_eco.odb
 
 global_connect
 check_placement
+
+# The ECO database's extraction holds for the final one, whose wires are
+# the same.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_eco_$corner.spef
+    file copy -force $build_dir/7_eco_$corner.spef $build_dir/final_$corner.spef
+}
 report_stage final
 report_design_area > $report_dir/final_area.rpt
 

@@ -19,9 +19,9 @@ foreach lib [corner_libs $corner] {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $extraction_rules($corner)
-write_spef $handoff_dir/${design}_$corner.spef
+# The flow's extraction of the final database for the corner
+file copy -force $build_dir/final_$corner.spef $handoff_dir/${design}_$corner.spef
+read_spef $handoff_dir/${design}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing model

@@ -73,6 +73,21 @@ foreach net [$block getNets] {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Over an SRAM, Metal4 is the macro's supply pins and obstructions with
+# narrow gaps between them; signals that the router lays in those gaps end
+# in shorts and spacing errors against VDD and VSS. Metal4 is obstructed
+# over every macro, so that signals cross the macros on Metal5 and
+# TopMetal1 and drop to the cells outside them.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer $macro_blocked_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route_first
@@ -90,59 +105,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# ----------------------------------------------------------------------------
-# SRAM clock trim
-# ----------------------------------------------------------------------------
-
-# The SRAM branch's long wires read differently once routed, so each pin
-# that leads the register mean by more than the target at the slow corner
-# gets buffers in front of it, on the routes that detailed routing follows.
-proc sram_clock_pins {} {
-    set pins {}
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach name $::sram_clock_pins {
-            set iterm [$inst findITerm $name]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend pins $iterm
-            }
-        }
-    }
-    return $pins
-}
-
-proc sram_advance {iterm corner} {
-    set mean [mean_clock_arrival clk $corner]
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
-    return [expr {$mean - [sta::time_sta_ui $arrival]}]
-}
-
-set trim_count 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    global_route -start_incremental
-    set inserted 0
-    foreach iterm [sram_clock_pins] {
-        set count [expr {([sram_advance $iterm slow] - $sram_advance_target) / $latency_step}]
-        set count [expr {$pass ? round($count) : int($count)}]
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$iterm getNet] getName]] \
-                -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name sram_clock_trim_$trim_count
-            incr trim_count
-            incr inserted
-        }
-    }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts "SRAM clock trim pass $pass: $inserted buffers"
-    if {!$inserted} break
-}
-
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
@@ -152,7 +114,9 @@ estimate_parasitics -global_routing
 report_stage global_route
 save_stage 6_1_global_route
 
-# SRAM clock advance on routed lengths
+# SRAM clock advance on global-route estimates, for the record only: the
+# long clock wires read too slow here, so the branch is trimmed in the ECO
+# stage on extracted parasitics.
 set block_insts [$block getInsts]
 foreach corner $corners {
     set register_mean [mean_clock_arrival clk $corner]
@@ -193,7 +157,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -verbose 1
+# The router's passes are bounded; what it leaves is reported, not chased.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $route_iterations -verbose 1
 
 check_antennas -report_file $report_dir/antenna.rpt
 save_stage 6_route

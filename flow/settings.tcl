@@ -176,7 +176,9 @@ set layer_adjustments {
     Metal5     0.15
     TopMetal1  0.15
 }
+set macro_blocked_layers  {Metal4}
 set route_setup_limit     -0.3
+set route_iterations      20
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -185,8 +187,16 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # ECO and hand-off views
 # ----------------------------------------------------------------------------
 
-# Sign-off's extraction, per corner, when a sign-off run has left it
-set eco_spef_dir          build/signoff/$design/parasitics
-set extraction_dir        $kit/libs.tech/librelane/openrcx
-set extraction_rules(slow) $extraction_dir/ihp-sg13g2.max.magic.rules
-set extraction_rules(fast) $extraction_dir/ihp-sg13g2.min.magic.rules
+# Extraction: the kit's pattern rules, which are nominal. Each corner
+# scales the extracted capacitance by its factor, as sign-off's extraction
+# does. The cut layers get the technology LEF's resistance per cut back
+# before extraction: the placement estimates (set_layer_rc -via) have
+# written a tenth of it into the database.
+set extraction_rules      $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_cap_factor {slow 1.12 fast 0.88}
+set cut_resistance        {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# ECO: SRAM clock trim on extracted parasitics, then slew, capacitance,
+# setup and hold repair; antenna rounds after its detailed route.
+set eco_trim_buffer       sg13g2_buf_4
+set eco_antenna_rounds    3

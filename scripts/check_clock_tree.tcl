@@ -23,7 +23,11 @@ foreach lib [corner_libs $corner] {
 set_parasitics
 set ::clock_tree_built 1
 read_constraints $func_sdc
+# A routed database comes with the flow's extraction for the corner.
 if {[info exists ::env(CHECK_SPEF)]} {
+    if {![file exists $::env(CHECK_SPEF)]} {
+        error "no parasitics $::env(CHECK_SPEF)"
+    }
     read_spef $::env(CHECK_SPEF)
 } else {
     estimate_parasitics -placement

@@ -18,7 +18,7 @@ power_to   = "load_end_ns"         #   -D power_to=idle_end_ns
 [files]
 synth = "build/impulse_canceller/synth.v"
 odb   = "build/impulse_canceller/$layout.odb"
-gds   = "build/impulse_canceller/final.gds"
+gds   = "build/impulse_canceller/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
