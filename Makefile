@@ -212,13 +212,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/keys/gds $(BUILD_DIR)/final.odb
 # The whole sign-off run, then the project's own checks of what it does not
 # measure. Every part runs; the target fails if any part failed.
 SIGNOFF_OUT     := build/signoff/$(DESIGN)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
+SIGNOFF_FLAGS   ?=
 IDLE_POWER_OUT  := build/signoff/$(DESIGN)_idle_power
 
 .PHONY: check-final idle-power
 
 signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
@@ -253,6 +255,13 @@ check-clock-tree: $(BUILD_DIR)/final.odb
 	    grep -h '^check_clock_tree' $(LOGS)/check_clock_tree_$$corner.log; \
 	done
 
+# Picture of the final layout, cells coloured by unit
+.PHONY: picture
+picture: $(BUILD_DIR)/final.odb
+	PICTURE_DATABASE=$< PICTURE_BOXES=$(REPORTS)/layout_final.boxes $(OPENROAD_RUN) scripts/layout_boxes.tcl \
+	    > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png
+
 # Views for the chip, each timing corner in a session of its own
 handoff: $(BUILD_DIR)/final.gds
 	for corner in slow fast; do \
@@ -260,7 +269,7 @@ handoff: $(BUILD_DIR)/final.gds
 	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds
-	cp $(CELLS) $(BUILD_DIR)/handoff/
+	cp $(CELLS) scripts/approved_cells.py $(BUILD_DIR)/handoff/
 	ls -l $(BUILD_DIR)/handoff
 
 # The clock-tree check must fail on each bad input under tests/cases/clock_tree.

@@ -88,6 +88,11 @@ and run side by side for more than 50 um (rule TM2.bR of the kit).
 The static IR-drop limit of 3% per rail is the block's share from its
 TopMetal1 pins inward. The chip's drop down to those pins adds to it.
 
+The block is one flat level: it holds no hardened partition, only standard
+cells and the kit's SRAM macros. Sign-off therefore times it flat, and the
+project has no flat-timing script across levels. At the chip, the block's
+own Liberty model and SPEF stand for it.
+
 Test
 ====
 

@@ -169,7 +169,7 @@ if {$eco_mode eq "func"} {
                 [pin_name $iterm] $advance $removed $count]
         }
     }
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -90,7 +90,10 @@ initialize_floorplan -site $site \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
 }
-make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.46 -y_offset 1.46
+# TopMetal1 tracks at the technology LEF's pitch of 3.28 um (1.64 um wide,
+# 1.64 um apart); a finer grid lets global routing count crossings over the
+# macros that detailed routing cannot place.
+make_tracks TopMetal1 -x_pitch 3.28 -y_pitch 3.28 -x_offset 1.64 -y_offset 1.64
 
 # Each tie cell serves one pin, so it is placed next to its load.
 repair_tie_fanout -separation 1.0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]

@@ -199,4 +199,8 @@ set cut_resistance        {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 Top
 # ECO: SRAM clock trim on extracted parasitics, then slew, capacitance,
 # setup and hold repair; antenna rounds after its detailed route.
 set eco_trim_buffer       sg13g2_buf_4
+# The SRAM inputs allow 0.595 ns of transition at the slow corner but only
+# 0.476 ns at the typical one, which the flow does not load; a 20% margin
+# on the slow limits covers it.
+set eco_slew_margin       20
 set eco_antenna_rounds    3
