@@ -142,13 +142,13 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 # Detailed routing takes 8 threads on a free machine. ECO=0 passes the
-# routed database through both ECO sessions untouched.
+# routed database through the ECO sessions untouched.
 ROUTE_THREADS   ?= 8
 ECO             ?= 1
 PYTHON_EXE      ?= python3
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 
-.PHONY: cts route eco finish gds signoff handoff check-clock-tree test-clock-tree-checks
+.PHONY: cts route eco fix finish gds signoff handoff check-clock-tree test-clock-tree-checks
 
 $(BUILD_DIR)/keys/cts: $(BUILD_DIR)/keys/place FORCE
 	$(call write_key,flow/cts.tcl flow/scan_hold.tcl $(OPENROAD_COMMON),$(THREADS) $(call settings_before,Routing),$(BUILD_DIR)/keys/place)
@@ -159,8 +159,11 @@ $(BUILD_DIR)/keys/route: $(BUILD_DIR)/keys/cts FORCE
 $(BUILD_DIR)/keys/eco: $(BUILD_DIR)/keys/route FORCE
 	$(call write_key,flow/eco.tcl flow/extract.tcl flow/settings.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS) $(ECO),$(BUILD_DIR)/keys/route)
 
-$(BUILD_DIR)/keys/finish: $(BUILD_DIR)/keys/eco FORCE
-	$(call write_key,flow/finish.tcl flow/extract.tcl flow/settings.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/eco)
+$(BUILD_DIR)/keys/fix: $(BUILD_DIR)/keys/eco FORCE
+	$(call write_key,flow/last_fix.tcl flow/extract.tcl flow/settings.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(BUILD_DIR)/keys/eco)
+
+$(BUILD_DIR)/keys/finish: $(BUILD_DIR)/keys/fix FORCE
+	$(call write_key,flow/finish.tcl flow/extract.tcl flow/settings.tcl $(OPENROAD_COMMON),,$(BUILD_DIR)/keys/fix)
 
 $(BUILD_DIR)/keys/gds: $(BUILD_DIR)/keys/finish FORCE
 	$(call write_key,flow/gds.py,$(SRAM_MASTERS),$(BUILD_DIR)/keys/finish)
@@ -183,19 +186,30 @@ OPENROAD_ROUTE   = THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -thr
 extract = EXTRACT_DATABASE=$(BUILD_DIR)/$(1).odb EXTRACT_PREFIX=$(BUILD_DIR)/$(1) $(OPENROAD_ROUTE) flow/extract.tcl \
 	    > $(LOGS)/extract_$(1).log 2>&1 || { tail -20 $(LOGS)/extract_$(1).log; exit 1; }
 
+# Each ECO session times the extraction of the database before it.
+eco_session = ECO=$(ECO) ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD_ROUTE) flow/eco.tcl \
+	    > $(LOGS)/eco_$(3).log 2>&1 || { tail -20 $(LOGS)/eco_$(3).log; exit 1; }
+
 eco: $(BUILD_DIR)/7_eco.odb
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/keys/eco $(BUILD_DIR)/6_route.odb
 	$(call extract,6_route)
-	ECO=$(ECO) ECO_MODE=func $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1 \
-	    || { tail -20 $(LOGS)/eco_func.log; exit 1; }
+	$(call eco_session,func,6_route,7_1_eco)
 	$(call extract,7_1_eco)
-	ECO=$(ECO) ECO_MODE=shift $(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1 \
-	    || { tail -20 $(LOGS)/eco_shift.log; exit 1; }
-	@grep -h -e '^eco' $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
+	$(call eco_session,func,7_1_eco,7_2_eco)
+	$(call extract,7_2_eco)
+	$(call eco_session,shift,7_2_eco,7_eco)
+	@grep -h -e '^eco' $(LOGS)/eco_7_1_eco.log $(LOGS)/eco_7_2_eco.log $(LOGS)/eco_7_eco.log
+
+# Last slew fixes by rule and new wires for the ECO's leftover markers
+fix: $(BUILD_DIR)/7_fix.odb
+$(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/keys/fix $(BUILD_DIR)/7_eco.odb
+	$(call extract,7_eco)
+	$(OPENROAD_ROUTE) flow/last_fix.tcl > $(LOGS)/last_fix.log 2>&1 || { tail -20 $(LOGS)/last_fix.log; exit 1; }
+	@grep -h -e '^last_fix' $(LOGS)/last_fix.log
 
 finish: $(BUILD_DIR)/final.odb
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/keys/finish $(BUILD_DIR)/7_eco.odb
-	$(call extract,7_eco)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/keys/finish $(BUILD_DIR)/7_fix.odb
+	$(call extract,7_fix)
 	$(OPENROAD_RUN) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -h -e '^final' $(LOGS)/finish.log
 
@@ -247,13 +261,15 @@ check-final: $(BUILD_DIR)/final.odb $(CELLS)
 # SRAM clock advance, skew and hold-buffer area on the extracted final
 # database, one corner a session
 check-clock-tree: $(BUILD_DIR)/final.odb
+	status=0; \
 	for corner in slow fast; do \
 	    CHECK_DATABASE=$< CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef \
 	        $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
 	        > $(LOGS)/check_clock_tree_$$corner.log 2>&1 \
-	        || { grep -hE '^(FAIL|Error)' $(LOGS)/check_clock_tree_$$corner.log; tail -2 $(LOGS)/check_clock_tree_$$corner.log; exit 1; }; \
-	    grep -h '^check_clock_tree' $(LOGS)/check_clock_tree_$$corner.log; \
-	done
+	        || { grep -hE '^(FAIL|Error)' $(LOGS)/check_clock_tree_$$corner.log; status=1; }; \
+	    grep -hE '^(clk|hclk|fe_clk|hold buffers|check_clock_tree)' $(LOGS)/check_clock_tree_$$corner.log; \
+	done; \
+	exit $$status
 
 # Picture of the final layout, cells coloured by unit
 .PHONY: picture

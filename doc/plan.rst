@@ -492,7 +492,10 @@ west and carries the macro straps, so over the macros only TopMetal1 can carry
 it.
 
 Signals route on Metal1 to TopMetal1. TopMetal2 belongs to the chip and
-carries nothing of the block. The power grid is Metal1 rails, Metal5 straps
+carries nothing of the block. Metal4 is closed to signals over every macro,
+whose own Metal4 is supply pins and obstructions, and the TopMetal1 tracks
+follow the technology LEF's pitch of 3.28 um, so that global routing counts
+only crossings that detailed routing can place. The power grid is Metal1 rails, Metal5 straps
 and TopMetal1 straps that are the block's supply pins, with Metal5 macro
 straps crossing each SRAM's Metal4 supply pins. Static IR drop is at most 3%
 per rail, fed from the TopMetal1 pins.

@@ -9,16 +9,22 @@
 # new wires for the nets they touch, detailed route, antenna rounds, fill in
 # again.
 #
-# ECO_MODE=func (6_route to 7_1_eco): SRAM clock trim, then slew,
-# capacitance, setup and hold repair under the functional constraints.
-# ECO_MODE=shift (7_1_eco to 7_eco): hold repair of the scan paths under the
-# shift constraints, which the functional ones hold still.
+# ECO_MODE=func: SRAM clock trim, then slew, capacitance, setup and hold
+# repair under the functional constraints. It runs twice, the second time on
+# the extraction of the first one's routing, since rerouted nets and antenna
+# diodes move slews and slack.
+# ECO_MODE=shift: hold repair of the scan paths under the shift constraints,
+# which the functional ones hold still.
+# ECO_IN and ECO_OUT name the databases (make: 6_route to 7_1_eco to 7_2_eco
+# under func, 7_2_eco to 7_eco under shift).
 source flow/load.tcl
 set ::clock_tree_built 1
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_mode $::env(ECO_MODE)
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 switch $eco_mode {
-    func  { set eco_in 6_route; set eco_out 7_1_eco }
-    shift { set eco_in 7_1_eco; set eco_out 7_eco; set func_sdc constraints/shift.sdc }
+    func  { }
+    shift { set func_sdc constraints/shift.sdc }
     default { error "ECO_MODE $eco_mode is neither func nor shift" }
 }
 open_stage $build_dir/$eco_in.odb
@@ -76,9 +82,9 @@ proc report_sram_advance {stage} {
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-report_stage eco_${eco_mode}_before
+report_stage ${eco_out}_before
 if {$eco_mode eq "func"} {
-    report_sram_advance eco_func_before
+    report_sram_advance ${eco_out}_before
 }
 
 if {[info exists ::env(ECO)] && !$::env(ECO)} {
@@ -213,9 +219,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: $eco_mode, $changed new or changed instances, $trim_count SRAM clock trim buffers added, $bypass_count removed"
+puts "eco: $eco_out, $changed new or changed instances, $trim_count SRAM clock trim buffers added, $bypass_count removed"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_${eco_mode}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -226,15 +232,15 @@ detailed_route -output_drc $report_dir/eco_${eco_mode}_drc.rpt -droute_end_iter 
 for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
     check_antennas
     set violations [ant::antenna_violation_count]
-    puts "eco: $eco_mode, antenna round $round, $violations nets"
+    puts "eco: $eco_out, antenna round $round, $violations nets"
     if {!$violations} break
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
     check_placement
-    detailed_route -output_drc $report_dir/eco_${eco_mode}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
 filler_placement $fill_cells
 global_connect
 check_placement
-check_antennas -report_file $report_dir/eco_${eco_mode}_antenna.rpt
+check_antennas -report_file $report_dir/${eco_out}_antenna.rpt
 save_stage $eco_out

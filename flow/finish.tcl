@@ -4,16 +4,16 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/7_eco.odb
+open_stage $build_dir/7_fix.odb
 
 global_connect
 check_placement
 
-# The ECO database's extraction holds for the final one, whose wires are
-# the same.
+# The extraction of the last-fix database holds for the final one, whose
+# wires are the same.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_eco_$corner.spef
-    file copy -force $build_dir/7_eco_$corner.spef $build_dir/final_$corner.spef
+    read_spef -corner $corner $build_dir/7_fix_$corner.spef
+    file copy -force $build_dir/7_fix_$corner.spef $build_dir/final_$corner.spef
 }
 report_stage final
 report_design_area > $report_dir/final_area.rpt

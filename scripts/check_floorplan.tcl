@@ -346,9 +346,26 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {[$net getWire] ne "NULL"} {
-        check layers/signal_wires 0 "[$net getName] is routed; routed signal wires are not checked here"
-        break
+    # Routed signal wires, on a routed database: every path, via and patch
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+                if {[chip_layer $layer]} {
+                    lappend shapes "[$net getName] via [$via getName]"
+                }
+            }
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                              $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE \
+                              $::odb::dbWireDecoder_RECT]} {
+            if {[chip_layer [$decoder getLayer]]} {
+                lappend shapes "[$net getName] wire"
+            }
+        }
     }
 }
 foreach bterm [$block getBTerms] {

@@ -1,0 +1,197 @@
+# ============================================================================
+# last_fix.tcl  Last slew fixes and new wires on the routed ECO database
+# ============================================================================
+
+# The ECO stage's resizer models the nets that it changes without wires, so
+# a few long nets keep a slew over the Liberty limit once routed (run R5:
+# nine pins at the slow corner, on nets that cross u_fft_bank1 or run to an
+# SRAM input). On the extraction of the ECO database, the driver of each
+# net with a pin over its limit becomes sg13g2_buf_8 where it is a weaker
+# buffer, and gets an sg13g2_buf_8 beside it otherwise. The nets that the
+# ECO's last detailed route left in a marker are routed anew as well. New
+# and changed cells alone are legalized, their nets lose their wires, and
+# detailed routing and the antenna check follow.
+source flow/load.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/7_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_eco_$corner.spef
+}
+
+proc master_of_name {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[set master [$lib findMaster $name]] ne "NULL"} {
+            return $master
+        }
+    }
+    error "no master $name"
+}
+
+# ----------------------------------------------------------------------------
+# Slew violations by rule
+# ----------------------------------------------------------------------------
+
+# Pins over their slew limit, read from the checker's own report
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -digits 3
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+set strong_buffer sg13g2_buf_8
+set strong_master [master_of_name $strong_buffer]
+set violators [slew_violators]
+puts "last_fix: [llength $violators] pins over their slew limit: $violators"
+
+# ----------------------------------------------------------------------------
+# Nets that the ECO's last detailed route left in a marker
+# ----------------------------------------------------------------------------
+
+set report $report_dir/7_eco_drc.rpt
+if {![file exists $report]} {
+    error "no detailed-route report $report"
+}
+set handle [open $report]
+set text [read $handle]
+close $handle
+set markers [regexp -all {violation type:} $text]
+set marker_nets {}
+foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of $report not in the database"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend marker_nets $net
+    }
+}
+puts "last_fix: $markers markers in $report, [llength $marker_nets] signal nets"
+if {$markers && ![llength $marker_nets]} {
+    error "$markers markers in $report name no signal net"
+}
+
+if {![llength $violators] && !$markers} {
+    puts "last_fix: nothing to fix; the ECO database passes through"
+    save_stage 7_fix
+    exit
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# The drivers are all found before any edit, so that a buffer put in by
+# this stage is not taken for a driver in its turn.
+set drivers {}
+foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        error "slew violator $name is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        error "slew violator $name has no net"
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        error "net [get_full_name $net] of $name has no driving pin"
+    }
+    set inst_name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $drivers $inst_name]} {
+        dict set drivers $inst_name [get_full_name $net]
+    }
+}
+
+set fix_count 0
+dict for {inst_name net_name} $drivers {
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 8} {
+        $inst swapMaster $strong_master
+        puts "last_fix: $inst_name $master to $strong_buffer"
+    } else {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $strong_buffer -net [get_nets $net_name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name last_fix_$fix_count
+        puts "last_fix: $strong_buffer behind $inst_name ($master) on $net_name"
+    }
+    incr fix_count
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and new wires
+# ----------------------------------------------------------------------------
+
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::before $name]
+        && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+foreach inst [$block getInsts] {
+    if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+set rewired 0
+foreach net $marker_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+foreach inst [$block getInsts] {
+    if {[unchanged $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+}
+puts "last_fix: $fix_count slew fixes, $rewired nets lose their wires"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
+    check_antennas
+    set violations [ant::antenna_violation_count]
+    puts "last_fix: antenna round $round, $violations nets"
+    if {!$violations} break
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    check_placement
+    detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $report_dir/7_fix_antenna.rpt
+save_stage 7_fix
