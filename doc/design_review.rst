@@ -10,11 +10,14 @@ The plan was reviewed against the requirements before design work started.
 The review worked concrete cases through the plan and kept only faults that
 it could show with a failing case. Each fault and its fix is listed below
 with the test or run that covers it. The status column gives ``pass`` where
-that test passed in the sign-off bench run of the commit that the README
-names, and ``open`` where the stage that covers it has not been run yet or missed. DR-9
-and DR-10 rest on the clock-tree and global-route stages of run R1. DR-6 is
-open because one SRAM clock pin keeps only 0.504 ns of advance at global
-route.
+that test passed in run R6 (the whole sign-off run on the routed design and
+the project's own checks on it), which the README names. DR-6 rests on the
+SRAM clock advance of R6 on extracted parasitics (0.982 to 1.151 ns at the
+slow corner, 0.380 to 0.453 ns at the fast one), sign-off hold at every
+corner (worst +0.028 ns) and 2.23% of hold-buffer area. DR-9 rests on the
+routing of runs R4 to R6: global route without overflow, Metal4 closed over
+the macros, and a clean detailed route. DR-10 rests on the clock-tree stage
+report of R4, which lists all 13 pins.
 
 Findings
 ========
@@ -43,7 +46,7 @@ DR-4   serious   The root gate closes as the FIFO    Every valid bit of a stage 
 DR-5   serious   Long soft-output back-pressure      Owner flag per receive buffer, and  bench ``backpressure``          pass
                  lets a new symbol overwrite a       a symbol that meets an owned
                  buffer that is still being read.    buffer is dropped and counted.
-DR-6   serious   An SRAM clock advance of 0.6 ns     Advance of 0.9 to 1.2 ns at the     clock-tree stage report, hold   open
+DR-6   serious   An SRAM clock advance of 0.6 ns     Advance of 0.9 to 1.2 ns at the     clock-tree stage report, hold   pass
                  leaves SRAM input hold short on     slow corner, checked at the fast    at both corners, hold-buffer
                  about 800 pins.                     corner, the rest by buffers.        area script
 DR-7   serious   The listed butterfly stages add up  Write crossbar ahead of the write   RTL assertion in                pass

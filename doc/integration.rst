@@ -105,18 +105,28 @@ chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Hold ``rst_n``,
 Hand-off views
 ==============
 
-The hand-off views are listed below. ``make handoff`` writes them from the
-routed database, and has not yet produced a set, since detailed routing is
-still open.
+``make handoff`` writes the views below from the final database into
+``build/impulse_canceller/handoff``. The set of run R6 was made so.
 
-==============  ================================================
-View            Contents
-==============  ================================================
-GDS             the routed block with fill
-LEF             abstract with pins and obstructions
-Liberty         timing model, one corner a session
-netlist         routed Verilog netlist
-SPEF            parasitics, one file a corner
-SDC             functional and shift constraints
-cell list       the approved-cell script and its list
-==============  ================================================
+==================================  ================================================
+View                                Contents
+==================================  ================================================
+``impulse_canceller.gds``           the routed block with its filler cells
+``impulse_canceller.lef``           abstract with pins and obstructions
+``impulse_canceller_slow.lib``,     timing model, each corner written in a session
+``impulse_canceller_fast.lib``      of its own
+``impulse_canceller.v``             routed Verilog netlist
+``impulse_canceller_slow.spef``,    parasitics of the flow's extraction, one file a
+``impulse_canceller_fast.spef``     corner
+``impulse_canceller.sdc``,          functional and shift constraints as written;
+``impulse_canceller_shift.sdc``     the functional file sources the sign-off
+                                    command's SDC helpers
+``impulse_canceller_slow.sdc``,     the functional constraints as read at each
+``impulse_canceller_fast.sdc``      corner, helpers resolved, without the ports'
+                                    driving cell
+``approved_cells.py``,              the approved-cell script and the list it made
+``approved_cells.txt``
+==================================  ================================================
+
+The timing models are written from constraints without the ports' driving
+cell, which would otherwise count into every arc.

@@ -43,6 +43,9 @@ foreach name [list [file tail $func_sdc] boundary.sdc] {
 set ::clock_tree_built 1
 read_constraints $handoff_dir/[file tail $func_sdc]
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+# The same constraints as plain SDC, with the port budgets resolved at this
+# corner's clock arrival, for a reader without the sign-off SDC helpers
+write_sdc -no_timestamp $handoff_dir/${design}_$corner.sdc
 
 # ----------------------------------------------------------------------------
 # Corner-free views
@@ -52,4 +55,5 @@ if {$corner eq [lindex $corners 0]} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     write_verilog $handoff_dir/$design.v
     file copy -force $func_sdc $handoff_dir/$design.sdc
+    file copy -force constraints/shift.sdc $handoff_dir/${design}_shift.sdc
 }

@@ -9,8 +9,10 @@ Runs R4 and R5: clean routing and the ECO rounds
 Run R4 (commit f1170dc) rebuilt the flow from the floorplan with the
 TopMetal1 tracks at the LEF pitch, through the clock tree, routing, one
 functional and one shift ECO session, the final database and the GDS. Run
-R5 (commit 88a2b4e) added a second functional ECO session on the
-extraction of the first one's routing, and the reroute stage. Timing below is
+R5 added a second functional ECO session on the extraction of the first
+one's routing, with the ECO scripts of commit 18f3a1f and a reroute stage
+that found no marker and passed the database through (it has since been
+replaced by the last-fix stage). Timing below is
 the flow's own extraction (``flow/extract.tcl``) at the slow corner unless
 said otherwise; the sign-off lines are the tool's own.
 

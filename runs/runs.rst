@@ -18,10 +18,21 @@ P1     67d45b4     place    -1.459    -83.4     not read    not run   n/a    42,
 P2     cf7ee3d     place    +0.027    0.0       -0.667      not run   n/a    41,154     `place_2_repair.rst`_
 P3     7773064     place    +0.027    0.0       -0.675      not run   n/a    37,995     `place_3_ties.rst`_
 R1     see record  groute   -0.005    0.0       -0.295      0         579    43,968     `route_1_first.rst`_
+R2     see record  final    -1.560    -21.6     -0.062      0         235    45,423     `route_2_macro_shorts.rst`_
+R3     90e39fd     droute   not read  not read  not read    0         258    not read   `route_2_macro_shorts.rst`_
+R4     f1170dc     final    -0.307    -0.8      +0.029      0         1      44,826     `route_4_eco.rst`_
+R5     see record  final    +0.150    0.0       +0.028      0         0      44,837     `route_4_eco.rst`_
+R6     18f3a1f     final    +0.150    0.0       +0.028      0         0      44,838     `route_6_signoff.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
-iteration, which did not finish. Cells are placed instances (standard cells, ties, buffers and the nine
+iteration, which did not finish, and that of R3 its count when the run was
+stopped. From R2 on, timing of the stage "final" is the whole sign-off
+run's (extracted parasitics, worst of every corner and mode; hold at the
+fast corner), the DRC column is the router's count of markers in the final
+database, and cells are sign-off's placed cells. Only R6's sign-off run
+passed every check; R4 and R5 failed slack or electrical, and R2 several
+checks (see the records). Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -29,3 +40,6 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _place_2_repair.rst: place_2_repair.rst
 .. _place_3_ties.rst: place_3_ties.rst
 .. _route_1_first.rst: route_1_first.rst
+.. _route_2_macro_shorts.rst: route_2_macro_shorts.rst
+.. _route_4_eco.rst: route_4_eco.rst
+.. _route_6_signoff.rst: route_6_signoff.rst
