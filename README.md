@@ -37,6 +37,7 @@ script that `make signoff` runs on the final database.
 | Outline | 1.5:1 at 54% starting utilization | die 2,046.72 x 1,364.58 um (2.793 mm2), 53.91% at start, 57.2% routed | sign-off R6, own floorplan check |
 | Pin edges, macro orientation, halos | plan's floorplan | 102 items pass on the final database | own `check_floorplan.tcl` R6 |
 | Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R6, sign-off routing |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.249 ns | sign-off R6 |
 | Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R6 |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R6 |
 | Static IR drop | 3% per rail | 0.17% (ideal supplies at the TopMetal1 pins) | sign-off R6 |
@@ -57,7 +58,8 @@ script that `make signoff` runs on the final database.
 
 Closed:
 - specification, interface specification, unit interfaces, integration notes
-  and the design review table with every finding passed (`doc/`);
+  and the design review table, every finding passed but DR-12, a corrected
+  figure that needs no test (`doc/`);
 - bit-exact reference model and the self-checking testbench, passing on RTL
   and on the routed netlist;
 - RTL at full size, frozen (below);
