@@ -73,3 +73,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6600
+
+# Outline at RTL freeze: die 2,046.72 x 1,364.58 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2793000
