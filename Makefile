@@ -236,6 +236,7 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) idle-power || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
 	$(MAKE) reset-sim || status=1; \
@@ -248,6 +249,17 @@ idle-power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out $(IDLE_POWER_OUT) \
 	    -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
 	$(PYTHON) scripts/check_idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_POWER_OUT)/report.json
+
+# Idle and sustained power by clock branch and cell group. The database is
+# taken as it is, so that a report never starts a flow stage.
+.PHONY: power-breakdown
+power-breakdown:
+	CHECK_DATABASE=$(BUILD_DIR)/final.odb CHECK_BRANCHES=$(REPORTS)/clock_branches.tsv \
+	    $(OPENROAD_RUN) scripts/clock_branches.tcl > $(LOGS)/clock_branches.log 2>&1 \
+	    || { grep -E '^(FAIL|clock_branches)' $(LOGS)/clock_branches.log; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/power/instances.tsv $(IDLE_POWER_OUT)/power/instances.tsv \
+	    $(REPORTS)/clock_branches.tsv --load-report $(SIGNOFF_OUT)/report.json \
+	    --idle-report $(IDLE_POWER_OUT)/report.json --rst $(REPORTS)/power_breakdown.rst
 
 # The routed netlist holds approved cells only; floorplan, pins, layers and
 # scan chains hold on the final database, and every chain shifts.
@@ -278,11 +290,19 @@ picture: $(BUILD_DIR)/final.odb
 	    > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png
 
-# Views for the chip, each timing corner in a session of its own
+# Views for the chip: the resolved constraints of each mode, then the
+# timing model, each in a session of its own, and the model read back as
+# the chip reads it
 handoff: $(BUILD_DIR)/final.gds
+	rm -rf $(BUILD_DIR)/handoff
 	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	    for view in func shift model; do \
+	        HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view $(OPENROAD_RUN) flow/handoff.tcl \
+	            > $(LOGS)/handoff_$${view}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOGS)/handoff_$${view}_$$corner.log; exit 1; }; \
+	    done; \
+	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff_check.tcl > $(LOGS)/handoff_check_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/handoff_check_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds
 	cp $(CELLS) scripts/approved_cells.py $(BUILD_DIR)/handoff/

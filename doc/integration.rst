@@ -11,7 +11,8 @@ Impulse-noise canceller: integration notes
 ``impulse_canceller`` is a hard block with nine SRAM macros. It is placed
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
-constrain and bring up the block.
+constrain and bring up the block. Figures of the layout come from run R6
+(build at commit 18f3a1f, signed off at 1f27f2e).
 
 Clocks and resets
 =================
@@ -19,18 +20,65 @@ Clocks and resets
 The block takes three mutually asynchronous clocks and one reset for each of
 them, as listed in the next table.
 
-========  ==========  ==============  ===========================================
-Clock     Frequency   Reset           Notes
-========  ==========  ==============  ===========================================
-clk       115 MHz     rst_n           asynchronous reset, 32 cycles at least
-hclk      50 MHz      hresetn         release synchronous to hclk, 8 cycles
-fe_clk    25 MHz      fe_rst_n        asynchronous reset, 8 cycles at least
-========  ==========  ==============  ===========================================
+========  ==========  ========  ==========
+Clock     Frequency   Period    Reset
+========  ==========  ========  ==========
+clk       115 MHz     8.695 ns  rst_n
+hclk      50 MHz      20 ns     hresetn
+fe_clk    25 MHz      40 ns     fe_rst_n
+========  ==========  ========  ==========
 
-Every clock must run while its reset is asserted. ``hresetn`` must come from
-the fabric's reset controller, released on a rising edge of ``hclk``, since
-the block times it against its input delay and has no synchronizer for it.
-The resets may be applied in any order.
+Clock insertion delay
+---------------------
+
+The next table gives the insertion delay from each clock port to the clock
+pins of the block's registers in run R6, measured by
+``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
+database. Each register counts with the midpoint of its early and late
+arrival, and the clock port is driven by ``sg13g2_buf_4``.
+
+========  ======  =========  ========  ========  ========
+Clock     Corner  Registers  Mean      Least     Greatest
+========  ======  =========  ========  ========  ========
+clk       slow    4148       4.658 ns  4.383 ns  5.254 ns
+hclk      slow    101        1.302 ns  1.251 ns  1.337 ns
+fe_clk    slow    220        1.200 ns  1.175 ns  1.225 ns
+clk       fast    4148       1.915 ns  1.797 ns  2.189 ns
+hclk      fast    101        0.542 ns  0.515 ns  0.558 ns
+fe_clk    fast    220        0.493 ns  0.479 ns  0.504 ns
+========  ======  =========  ========  ========  ========
+
+The 13 SRAM clock pins hang on a branch of their own and arrive 0.98 to
+1.15 ns before the ``clk`` register mean at the slow corner, and 0.38 to
+0.45 ns before it at the fast corner (run R6). In run R6 the ``clk``
+registers spread over 0.87 ns at the slow corner, which is over the
+project's own limit of 0.6 ns, and the closure run will change every figure
+of the table. The chip's clock tree must allow for the block's insertion
+delay.
+
+Resets
+------
+
+Every reset is active low. The minimum length of each reset is given in the
+next table.
+
+=========  ===============  ====================================================
+Reset      Minimum length   Release
+=========  ===============  ====================================================
+rst_n      32 clk cycles    asynchronous, through reset synchronizers in the
+                            block
+fe_rst_n   8 fe_clk cycles  asynchronous, through reset synchronizers in the
+                            block
+hresetn    8 hclk cycles    on a rising edge of ``hclk``, from the fabric's
+                            reset controller
+=========  ===============  ====================================================
+
+The resets may be asserted at any time, alone or together, and applied and
+released in any order. Every clock must run while its reset is asserted.
+``hresetn`` is timed against its input delay and has no synchronizer in the
+block. ``rst_n`` and ``fe_rst_n`` are only bounded to 8 ns from the port into
+the block. The core is ready (BUS_STATUS.CORE_READY) a few ``hclk`` cycles
+after ``rst_n`` is released.
 
 Bring-up
 ========
@@ -75,23 +123,128 @@ scan            clk         20 ns           20 ns
 Inputs are assumed to be driven by ``sg13g2_buf_4``, and every output drives
 20 fF.
 
+In the block's constraints each budget counts from the clock arrival at a
+reference register near the mean of its clock. The hand-off set gives the
+same constraints as plain SDC, one file for each mode and corner, in which
+every port delay counts from the ideal clock edge at the block's clock port.
+A ``-max`` delay is the budget plus the late arrival at the reference
+register, and a ``-min`` delay is the budget plus its early arrival, as
+OpenSTA times them. Output delays subtract the arrival instead. The arrivals
+of run R6 are given in the next table.
+
+========  =====  ======  ==========  ==========
+Clock     Mode   Corner  Early       Late
+========  =====  ======  ==========  ==========
+clk       func   slow    4.3776 ns   4.9378 ns
+hclk      func   slow    1.2074 ns   1.3933 ns
+fe_clk    func   slow    1.1150 ns   1.2852 ns
+clk       shift  slow    4.3653 ns   4.9195 ns
+clk       func   fast    1.7926 ns   2.0382 ns
+hclk      func   fast    0.5002 ns   0.5838 ns
+fe_clk    func   fast    0.4567 ns   0.5303 ns
+clk       shift  fast    1.7865 ns   2.0336 ns
+========  =====  ======  ==========  ==========
+
+For example, the ``-max`` input delay of ``fe_data_i`` at the slow corner is
+16 + 1.2852 = 17.2852 ns, and the ``-max`` output delay of ``soft_data`` is
+3.9 - 4.9378 = -1.0378 ns. Each of the four files written from run R6's
+database was read once in a fresh OpenSTA session with the routed netlist
+and the SPEF of its corner. Each read without a warning and gave the worst
+setup and hold slack of every port within 0.1 ps of the block's own
+constraints.
+
+Timing model
+============
+
+The Liberty model of each corner gives the block's setup and hold at every
+input, its clock-to-output at every output (a table over the load) and the
+insertion delay of each clock. It is written without the ports' driving
+cell. ``flow/handoff_check.tcl`` places the model in a top whose ports are
+the block's, constrains the top with the block's resolved functional SDC and
+sets the model's port figures beside those of the routed block
+(``port_timing_slow.rpt``, ``port_timing_fast.rpt``). The largest difference
+over the ports of each interface is given in the next table, as the model's
+figure minus the flat one, from run R6's final database.
+
+==============  ==========================  ========  ========
+Interface       Figure                      Slow      Fast
+==============  ==========================  ========  ========
+sample input    input setup                 -0.165    -0.069
+sample input    input hold                  -0.131    -0.045
+sample input    longest clock-to-output     -0.053    -0.013
+sample input    shortest clock-to-output    -0.018    +0.003
+soft output     input setup                 -0.367    -0.148
+soft output     input hold                  -0.284    -0.112
+soft output     longest clock-to-output     -0.045    -0.011
+soft output     shortest clock-to-output    +0.055    +0.046
+AHB-Lite        input setup                 -0.204    -0.081
+AHB-Lite        input hold                  -0.116    -0.046
+AHB-Lite        longest clock-to-output     -0.031    -0.009
+AHB-Lite        shortest clock-to-output    +0.026    +0.020
+==============  ==========================  ========  ========
+
+Apart from the shortest clock-to-output of ``fe_ready`` at the slow corner,
+every difference makes the model optimistic. There are three causes:
+
+- OpenSTA writes the model from nominal delays and leaves out the 5% early
+  and late derates of the block's constraints. At the slow corner, models
+  written with and without them were the same file. A chip that derates the
+  block's instance like its own cells restores them on the
+  clock-to-output arcs, which are cell delays, but not on the setup and
+  hold values, which are timing checks. Setup and hold therefore fall
+  short by about 5% of the clock insertion delay and the input path, most
+  at ``soft_ready``, whose registers sit at the end of the long ``clk``
+  tree.
+- The model keeps one clock-to-output arc for each output edge, taken from
+  the slowest path, so its shortest clock-to-output exceeds the flat one.
+- The model is written with ideal edges at the block's ports, so it does not
+  see the slew of the clock port's driver. This accounts for most of the
+  difference in the longest clock-to-output.
+
+With the derates and port drivers left out on both sides, a trial at the slow
+corner on run R6's database gave the model's setup, hold and longest
+clock-to-output within 1 ps of the flat figures. The chip must add the
+differences of the table as margin at the block's ports, or time the block
+flat with its netlist, SPEF and resolved constraints.
+
 Physical
 ========
 
 Signal pins lie on the west (sample input and test), east (soft output) and
-north (AHB-Lite, ``clk`` and ``rst_n``) edges. The block routes on Metal1 to
-TopMetal1 and draws nothing on TopMetal2, which belongs to the chip. The
-supply pins are the TopMetal1 straps of VDD and VSS. The chip's TopMetal2
-straps over the block must keep 5 um between lines that are wider than 5 um
-and run side by side for more than 50 um (rule TM2.bR of the kit).
+north (AHB-Lite, ``clk`` and ``rst_n``) edges, on Metal2 along the north edge
+and on Metal3 along the others. The block routes on Metal1 to TopMetal1 and
+draws nothing on TopMetal2, which belongs to the chip. The abstract
+obstructs Metal1 to TopMetal1 over the whole block except a 29.6 um strip
+along the south edge, which holds no metal.
+
+The supply pins are the vertical TopMetal1 straps of VDD and VSS, which
+alternate every 20 um. They are given in the next table from run R6's final
+database, in um from the block's lower left corner.
+
+=====  =========  =====  ======  ===============  =====  ==================
+Net    Layer      Width  Straps  First centre     Pitch  Extent in y
+=====  =========  =====  ======  ===============  =====  ==================
+VSS    TopMetal1  2.2    50      x = 40.24        40     30.02 to 1334.56
+VDD    TopMetal1  2.2    49      x = 60.24        40     30.02 to 1334.56
+=====  =========  =====  ======  ===============  =====  ==================
+
+Seven VSS straps start at y = 29.61 and ten VDD straps end at y = 1334.97.
+The chip's TopMetal2 straps over the block must keep 5 um between lines that
+are wider than 5 um and run side by side for more than 50 um (rule TM2.bR of
+the kit).
 
 The static IR-drop limit of 3% per rail is the block's share from its
 TopMetal1 pins inward. The chip's drop down to those pins adds to it.
 
+The block contains filler cells (91,512 instances of ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` in run R6) but no metal fill on any layer. Sign-off of the
+block does not check density. Density is therefore the chip's check, after
+the chip's fill has been inserted over the block.
+
 The block is one flat level: it holds no hardened partition, only standard
 cells and the kit's SRAM macros. Sign-off therefore times it flat, and the
 project has no flat-timing script across levels. At the chip, the block's
-own Liberty model and SPEF stand for it.
+own Liberty model and SPEF stand for it, with the margins of Timing model.
 
 Test
 ====
@@ -100,33 +253,56 @@ In test mode (``test_mode`` = 1) the ``hclk`` and ``fe_clk`` trees are fed
 from ``clk``, and the reset synchronizers pass ``rst_n`` and ``fe_rst_n``
 straight through. Shift runs at 20 MHz with ``scan_en`` = 1 through eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Hold ``rst_n``,
-``fe_rst_n`` and ``hresetn`` high during shift.
+``fe_rst_n`` and ``hresetn`` high during shift. The test pins are listed in
+the next table.
+
+===========  ===  ====  ==========  =====  ====================================
+Pin          Dir  Bits  Functional  Shift  Notes
+===========  ===  ====  ==========  =====  ====================================
+test_mode    in   1     0           1      selects ``clk`` at the clock
+                                           multiplexers and bypasses the reset
+                                           synchronizers
+scan_en      in   1     0           1      shift enable, ORed into every clock
+                                           gate
+scan_in      in   8     any level   data   chain inputs, timed against ``clk``
+scan_out     out  8     chain ends  data   chain outputs, timed against ``clk``
+===========  ===  ====  ==========  =====  ====================================
+
+In functional operation ``scan_in`` and ``scan_out`` carry no data, and the
+block only bounds their paths to 8 ns.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views below from the final database into
-``build/impulse_canceller/handoff``. The set of run R6 was made so.
+``build/impulse_canceller/handoff``. Each timing corner is written in
+sessions of its own, one for each mode's constraints and one for the model.
 
-==================================  ================================================
-View                                Contents
-==================================  ================================================
-``impulse_canceller.gds``           the routed block with its filler cells
-``impulse_canceller.lef``           abstract with pins and obstructions
-``impulse_canceller_slow.lib``,     timing model, each corner written in a session
-``impulse_canceller_fast.lib``      of its own
-``impulse_canceller.v``             routed Verilog netlist
-``impulse_canceller_slow.spef``,    parasitics of the flow's extraction, one file a
-``impulse_canceller_fast.spef``     corner
-``impulse_canceller.sdc``,          functional and shift constraints as written;
-``impulse_canceller_shift.sdc``     the functional file sources the sign-off
-                                    command's SDC helpers
-``impulse_canceller_slow.sdc``,     the functional constraints as read at each
-``impulse_canceller_fast.sdc``      corner, helpers resolved, without the ports'
-                                    driving cell
-``approved_cells.py``,              the approved-cell script and the list it made
-``approved_cells.txt``
-==================================  ================================================
+======================================  ==============================================
+View                                    Contents
+======================================  ==============================================
+``impulse_canceller.gds``               the routed block with its filler cells
+``impulse_canceller.lef``               abstract with pins and obstructions
+``impulse_canceller.v``                 routed Verilog netlist
+``impulse_canceller_slow.lib``,         timing model, written without the ports'
+``impulse_canceller_fast.lib``          driving cell
+``impulse_canceller_slow.spef``,        parasitics of the flow's extraction
+``impulse_canceller_fast.spef``
+``impulse_canceller_func_slow.sdc``,    functional constraints, plain SDC with the
+``impulse_canceller_func_fast.sdc``     corner's clock arrival resolved
+``impulse_canceller_shift_slow.sdc``,   shift constraints, plain SDC with the
+``impulse_canceller_shift_fast.sdc``    corner's clock arrival resolved
+``port_timing_slow.rpt``,               the model's port figures beside the routed
+``port_timing_fast.rpt``                block's
+``approved_cells.py``,                  the approved-cell script and the list it
+``approved_cells.txt``                  made
+======================================  ==============================================
 
-The timing models are written from constraints without the ports' driving
-cell, which would otherwise count into every arc.
+The project's own constraints (``constraints/func.sdc`` and ``shift.sdc``,
+which read ``boundary.sdc``) are not part of the set, since they source the
+sign-off command's SDC file. Run R6's hand-off folder still holds the earlier
+set, whose constraint files source that file or name internal reference
+pins. The set above was written from run R6's final database by the
+hand-off scripts of this revision, in a build folder of its own, and the
+figures of Timing budgets and Timing model come from it. The closure run will
+write it with ``make handoff``.

@@ -21,6 +21,29 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# get_pins matches none of a list of names that hold escaped brackets, so
+# every name is looked up on its own.
+proc pins_of {names} {
+    set pins {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no pin $name"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
 # ----------------------------------------------------------------------------
 # Test enables
 # ----------------------------------------------------------------------------
@@ -31,6 +54,137 @@ proc iterm_name {iterm} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $func_sdc
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A unit gate drives up to 1,500 registers spread over a band, and the
+# subtree that the builder hangs below a drive-1 gate was the deepest and
+# widest of the block. Each gate with more than gate_cluster_size loads is
+# cloned, one clone for each cluster of nearby loads, placed at the
+# cluster's centre, so that every clone drives a short local subtree.
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc location_of {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+# Loads on either side of the middle macro row never share a cluster.
+proc middle_row {} {
+    set bottom ""
+    set top ""
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] || [wrapper_of [$inst getName]] ni $::middle_row_macros} continue
+        set box [$inst getBBox]
+        set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+        set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+    }
+    if {$bottom eq ""} {
+        error "no middle macro row"
+    }
+    return [list $bottom $top]
+}
+lassign [middle_row] row_bottom row_top
+set row_centre [expr {($row_bottom + $row_top) / 2}]
+
+proc band_of {iterm} {
+    lassign [location_of $iterm] x y
+    return [expr {$y < $::row_centre ? "B1" : "B2"}]
+}
+
+proc split_by_band {loads size} {
+    set bands {}
+    foreach iterm $loads {
+        dict lappend bands [band_of $iterm] $iterm
+    }
+    set clusters {}
+    dict for {band members} $bands {
+        lappend clusters {*}[split_loads $members $size]
+    }
+    return $clusters
+}
+
+# Halves a list of loads across its longer side until each part is small
+# enough
+proc split_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set points {}
+    foreach iterm $loads {
+        lappend points [list {*}[location_of $iterm] $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc centre_of {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [location_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+set gate_master [master_of sg13g2_lgcp_1]
+set clone_count 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master || [$gate getName] eq $root_gate} continue
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
+    set clusters [split_by_band $loads $gate_cluster_size]
+    $gate setLocation {*}[centre_of [lindex $clusters 0]]
+    if {[llength $clusters] == 1} continue
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+        set net [odb::dbNet_create $block "[$gate getName]_clone_${index}_gclk"]
+        $net setSigType CLOCK
+        [$clone findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        [$clone findITerm GATE] connect [[$gate findITerm GATE] getNet]
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $cluster {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation {*}[centre_of $cluster]
+        $clone setPlacementStatus PLACED
+        incr index
+        incr clone_count
+    }
+    puts [format "clock gate %s: %d loads in %d clusters" [$gate getName] [llength $loads] [llength $clusters]]
+}
+puts "clock gate clones: $clone_count"
+
+detailed_placement
+
+# After the trees are built the root gate hangs on the port's net
+# directly, beside the ungated registers' tree rather than at its leaf.
+set clock_port [$block findBTerm clk]
+set root_inst [$block findInst $root_gate]
+set port_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set inset [expr {round(10 * $dbu)}]
+set port_x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, [$port_box xMin]))}]
+set port_y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, [$port_box yMin]))}]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -58,6 +212,24 @@ foreach inst [$block getInsts] {
 }
 if {[llength $sram_pins] != $sram_clock_count} {
     error "found [llength $sram_pins] SRAM clock pins, expected $sram_clock_count"
+}
+
+# ----------------------------------------------------------------------------
+# Band roots
+# ----------------------------------------------------------------------------
+
+# The builder clusters sinks by distance alone and joined gates on both
+# sides of the middle macro row under one leaf, whose wire then crossed a
+# bank. Each band's gates and registers get a root buffer of their own, at
+# their centre, below which the builder builds a tree for that band alone.
+set band_loads {}
+foreach iterm [input_loads $gated_net] {
+    dict lappend band_loads [band_of $iterm] $iterm
+}
+dict for {band members} $band_loads {
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$gated_net getName]] \
+        -load_pins [pins_of [lmap iterm $members {iterm_name $iterm}]] \
+        -location [lmap value [centre_of $members] {expr {double($value) / $dbu}}] -buffer_name clock_band_$band
 }
 
 # ----------------------------------------------------------------------------
@@ -99,18 +271,55 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 delete_clock [get_clocks sram_branch]
 
-# The weak root gate drives only the register tree's root buffer, which
-# the builder places beside it; the SRAM branch leaves from that buffer.
-set tree_roots {}
-foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend tree_roots [$iterm getInst]
+# The root gate moves from its leaf of the ungated tree to the port's net.
+set port_net [$clock_port getNet]
+set root_clock [$root_inst findITerm CLK]
+set leaf_net [$root_clock getNet]
+if {$leaf_net ne $port_net} {
+    $root_clock disconnect
+    $root_clock connect $port_net
+    # A tree buffer left without loads goes, and so on up its branch.
+    while {$leaf_net ne $port_net && ![llength [input_loads $leaf_net]]} {
+        set driver [[$leaf_net getFirstOutput] getInst]
+        set upper [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+        set leaf_net $upper
     }
 }
+
+# The ungated registers' tree gets a root buffer of its own by the port,
+# so that their shared delay chain sits ahead of them alone.
+set ungated_loads [lsearch -all -inline -not -exact [input_loads $port_net] $root_clock]
+insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$port_net getName]] \
+    -load_pins [pins_of [lmap iterm $ungated_loads {iterm_name $iterm}]] \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] -buffer_name ungated_clock_root
+set ungated_root [driver_of [lindex $ungated_loads 0]]
+
+# The builder moved the root gate to the middle of its tree; the core
+# tree's root, the register tree's root and the SRAM branch's root sit
+# beside it.
+lassign [$root_inst getLocation] gate_x gate_y
+$sram_root setLocation $gate_x $gate_y
+
+# The weak root gate drives only the register tree's root buffer, which
+# the builder places beside it; the SRAM branch leaves from that buffer.
+set root_loads [input_loads $gated_net]
+puts "root gate loads: [lmap iterm $root_loads {iterm_name $iterm}]"
+if {[llength $root_loads] > 1} {
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$gated_net getName]] \
+        -load_pins [pins_of [lmap iterm $root_loads {iterm_name $iterm}]] \
+        -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] -buffer_name clock_core_root
+}
+set tree_roots [lmap iterm [input_loads $gated_net] {$iterm getInst}]
 if {[llength $tree_roots] != 1} {
     error "the root gate drives [llength $tree_roots] tree roots, expected 1"
 }
-[$sram_root findITerm A] connect [[[lindex $tree_roots 0] findITerm X] getNet]
+set core_net [[[lindex $tree_roots 0] findITerm X] getNet]
+insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$core_net getName]] \
+    -load_pins [pins_of [lmap iterm [input_loads $core_net] {iterm_name $iterm}]] \
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] -buffer_name register_clock_root
+[$sram_root findITerm A] connect $core_net
 
 # The branch ends in long wires, too slow for the SRAM clock pins'
 # transition limit, so each pin gets a buffer of its own beside it.
@@ -131,8 +340,13 @@ foreach iterm $sram_pins {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock_pin_$index
     incr index
 }
+# The test inputs hang behind the ungated root, so that its chain serves
+# them as well.
 foreach test_input $test_inputs {
     lassign $test_input iterm net
+    if {$net eq $port_net} {
+        set net [[$ungated_root findITerm X] getNet]
+    }
     $iterm connect $net
 }
 
@@ -224,15 +438,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # The top of an H-tree can branch wider than the Liberty fanout limit;
 # such loads are split over buffers of their own.
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf_|sram_clock|clock_)} [$inst getName]]} continue
@@ -258,7 +463,7 @@ foreach inst [$block getInsts] {
             incr sum_y $y
         }
         set location [list [expr {double($sum_x) / [llength $chunk] / $dbu}] [expr {double($sum_y) / [llength $chunk] / $dbu}]]
-        insert_buffer -buffer_cell $split_buffer -net [get_nets [$net getName]] -load_pins [get_pins $names] \
+        insert_buffer -buffer_cell $split_buffer -net [get_nets [$net getName]] -load_pins [pins_of $names] \
             -location $location -buffer_name [$inst getName]_split_$index
         incr index
     }
@@ -273,14 +478,6 @@ update_parasitics
 # lies below the root gate or the port, at the topmost tree buffer that
 # feeds registers alone, or at its own clock pin. Buffer chains ahead of those points bring each
 # group's mean up to the latest group's; no delay cell is approved.
-proc driver_of {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    set driver [$net getFirstOutput]
-    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-}
 
 proc is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
@@ -342,7 +539,7 @@ foreach clock {clk hclk fe_clk} {
 }
 set index 0
 dict for {net names} $direct {
-    insert_buffer -buffer_cell $balance_buffer -net [get_nets $net] -load_pins [get_pins $names] \
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets $net] -load_pins [pins_of $names] \
         -buffer_name clock_direct_$index
     incr index
 }
@@ -367,10 +564,65 @@ proc latest_group {groups} {
     return $latest
 }
 
+set ungated_delay 0
+
+# Whether a balance point lies behind the root gate
+proc behind_root_gate {point} {
+    set inst [driver_of $point]
+    while {$inst ne "NULL"} {
+        if {[$inst getName] eq $::root_gate} {
+            return 1
+        }
+        if {[is_buffer $inst]} {
+            set inst [driver_of [$inst findITerm A]]
+        } elseif {[[$inst getMaster] getName] eq "sg13g2_lgcp_1"} {
+            set inst [driver_of [$inst findITerm CLK]]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
+# The ungated registers of clk share one chain at the root of their tree,
+# as long as the earliest of them needs; each group then gets the rest.
+proc delay_ungated_tree {groups latest} {
+    set ungated_latest ""
+    dict for {point times} $groups {
+        if {[behind_root_gate $point]} continue
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$ungated_latest eq "" || $mean > $ungated_latest} {
+            set ungated_latest $mean
+        }
+    }
+    if {$ungated_latest eq ""} {
+        return 0
+    }
+    # One step short, since a buffer here is slower than the step
+    set count [expr {max(0, int(($latest - $ungated_latest) / $::latency_step) - 1)}]
+    set loads [list [$::ungated_root findITerm A]]
+    lassign [$::root_inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::balance_buffer -net [get_nets [[[lindex $loads 0] getNet] getName]] \
+            -load_pins [pins_of [lmap iterm $loads {iterm_name $iterm}]] \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+            -buffer_name ungated_clock_delay_$::ungated_delay
+        set loads [list [[driver_of [lindex $loads 0]] findITerm A]]
+        incr ::ungated_delay
+    }
+    puts [format "clk ungated tree: %d buffers for %.3f ns" $count [expr {$latest - $ungated_latest}]]
+    update_parasitics
+    return $count
+}
+
 proc balance_clock {clock handle} {
     for {set pass 0} {$pass < 4} {incr pass} {
         set groups [register_groups $clock]
         set latest [latest_group $groups]
+        if {$clock eq "clk" && $pass == 0 && [delay_ungated_tree $groups $latest]} {
+            set groups [register_groups $clock]
+            set latest [latest_group $groups]
+        }
         set inserted 0
         dict for {point times} $groups {
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -383,8 +635,17 @@ proc balance_clock {clock handle} {
             lassign [[$point getInst] getLocation] x y
             set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
             for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $::balance_buffer -net [get_nets [[$point getNet] getName]] \
-                    -load_pins [get_pins [iterm_name $point]] -location $location \
+                # A gated group's chain goes behind its gate, where it stops
+                # with the gate.
+                if {[is_gate [$point getInst]]} {
+                    set net [[[$point getInst] findITerm GCLK] getNet]
+                    set loads [input_loads $net]
+                } else {
+                    set net [$point getNet]
+                    set loads [list $point]
+                }
+                insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$net getName]] \
+                    -load_pins [pins_of [lmap iterm $loads {iterm_name $iterm}]] -location $location \
                     -buffer_name clock_latency_$::latency_count
                 incr ::latency_count
                 incr inserted
@@ -430,7 +691,7 @@ proc delay_register_tree {count} {
         foreach iterm $::heads {
             lappend loads [iterm_name $iterm]
         }
-        insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$::tap getName]] -load_pins [get_pins $loads] \
+        insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$::tap getName]] -load_pins [pins_of $loads] \
             -location $::tree_location -buffer_name register_clock_delay_$::register_delay
         incr ::register_delay
         set ::heads [list [[driver_of [lindex $::heads 0]] findITerm A]]
@@ -504,7 +765,7 @@ while 1 {
             lassign [[$iterm getInst] getLocation] load_x load_y
         }
     }
-    insert_buffer -buffer_cell $balance_buffer -net [get_nets [$sram_net getName]] -load_pins [get_pins $loads] \
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets [$sram_net getName]] -load_pins [pins_of $loads] \
         -location [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]] \
         -buffer_name sram_clock_delay_$balance_count
     incr balance_count

@@ -59,29 +59,32 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The die is die_aspect times as wide as tall and adds core_margin on each
-# side, so its height h solves (a*h - 2m) * (h - 2m) = core area.
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $die_aspect
-set m $core_margin
-set die_height [expr {(($a + 1) * 2 * $m + sqrt(pow(($a + 1) * 2 * $m, 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-
 foreach lib [[ord::get_db] getLibs] {
     if {[set site_object [$lib findSite $site]] ne "NULL"} break
 }
 set site_width  [microns [$site_object getWidth]]
 set row_height  [microns [$site_object getHeight]]
 
-# The core's corner sits on the site grid of the die, and the tracks start
-# on that grid too, where the cells' pins lie.
-set margin_x    [expr {ceil($m / $site_width) * $site_width}]
-set margin_y    [expr {ceil($m / $row_height) * $row_height}]
-# The height snaps to whole rows first; the width then follows the aspect
-# to within a site.
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set core_width  [expr {round(($a * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
+# The outline is fixed since RTL freeze. The core's corner sits on the site
+# grid of the die, and the tracks start on that grid too, where the cells'
+# pins lie.
+set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "core size $size um is not a whole number of $step um steps"
+    }
+}
+
+# Starting utilization of the synthesized netlist in the fixed core
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um)" \
+    [expr {100 * $start_utilization}] $cell_area $macro_area $core_width $core_height]
+if {$start_utilization < [lindex $start_utilization_window 0] || $start_utilization > [lindex $start_utilization_window 1]} {
+    error [format "starting utilization %.1f %% is outside %s" [expr {100 * $start_utilization}] $start_utilization_window]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

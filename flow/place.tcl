@@ -9,6 +9,117 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Transform engine fence
+# ----------------------------------------------------------------------------
+
+# Left free, global placement split the engine's datapath across the middle
+# macro row. Its registers, and the logic whose outputs reach only them and
+# the banks, are fenced into band B1 between the four banks. The fence holds
+# for global placement alone and is removed before repair, so that new
+# buffers legalize where they are inserted.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+proc matches_any {name patterns} {
+    set name [string map {\\ {}} $name]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Marks every combinational cell in the fan-in of the given sinks' inputs
+proc mark_fanin {sinks mark} {
+    upvar #0 $mark cone
+    set queue {}
+    foreach inst $sinks {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[is_sequential $inst] || [info exists cone([$inst getName])]} continue
+        set cone([$inst getName]) 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+}
+
+set engine_sinks {}
+set other_sinks {}
+foreach inst [$block getInsts] {
+    if {![is_sequential $inst]} continue
+    if {[matches_any [$inst getName] $engine_fence_cells]} {
+        lappend engine_sinks $inst
+    } else {
+        lappend other_sinks $inst
+    }
+}
+array unset engine_cone
+array unset other_cone
+mark_fanin $engine_sinks engine_cone
+mark_fanin $other_sinks other_cone
+# Output ports count as other sinks.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![is_sequential [$driver getInst]]} {
+        mark_fanin [list [$driver getInst]] other_cone
+        set other_cone([[$driver getInst] getName]) 1
+    }
+}
+
+proc bank_box {name} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [wrapper_of [$inst getName]] eq $name} {
+            return [$inst getBBox]
+        }
+    }
+    error "no bank $name"
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set fence_x0 [[bank_box [lindex $engine_fence_banks 0]] xMin]
+set fence_x1 [[bank_box [lindex $engine_fence_banks 1]] xMax]
+set fence_y0 [expr {[[bank_box [lindex $engine_fence_banks 0]] yMax] + $halo}]
+set fence_y1 [expr {[[bank_box [lindex $engine_fence_banks 2]] yMin] - $halo}]
+
+set region [odb::dbRegion_create $block engine_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+set group [odb::dbGroup_create $region engine_fence]
+set fenced 0
+set fenced_area 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[matches_any $name $engine_fence_cells] && [is_sequential $inst]
+        || [info exists engine_cone($name)] && ![info exists other_cone($name)]} {
+        $group addInst $inst
+        incr fenced
+        set master [$inst getMaster]
+        set fenced_area [expr {$fenced_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+puts [format "engine fence: %d cells, %.0f um2 in %.1f x %.1f um (%.1f %%)" $fenced $fenced_area \
+    [expr {($fence_x1 - $fence_x0) / double($dbu)}] [expr {($fence_y1 - $fence_y0) / double($dbu)}] \
+    [expr {100 * $fenced_area * $dbu * $dbu / double($fence_x1 - $fence_x0) / ($fence_y1 - $fence_y0)}]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -19,6 +130,12 @@ if {$timing_driven} {
     lappend placement_args -timing_driven -keep_resize_below_overflow 0
 }
 global_placement {*}$placement_args
+
+foreach inst [$group getInsts] {
+    $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # ----------------------------------------------------------------------------
 # Tie cells

@@ -69,9 +69,12 @@ set scan_flop           sg13g2_sdfrbpq_2
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_utilization  0.54
-set die_aspect        1.5
+# The outline of RTL freeze (54% starting utilization). A synthesized
+# netlist outside the window no longer fits the fixed floorplan.
+set die_width         2046.72
+set die_height        1364.58
 set core_margin       30.0
+set start_utilization_window {0.50 0.58}
 set site              CoreSite
 
 # Macros keep macro_channel between them and a halo all round. Channels
@@ -116,6 +119,14 @@ set macro_strap_pitch     20.0
 # ----------------------------------------------------------------------------
 
 set place_density         0.62
+
+# The transform engine is fenced into band B1 for global placement: its
+# registers and the banks name the sinks whose own fan-in logic goes along.
+# The fence runs from the first bank's west edge to the second's east edge,
+# and from the first's top to the third's bottom, less the halo.
+set engine_fence_cells    {u_fft_engine.* u_fft_bank*}
+set engine_fence_banks    {u_fft_bank2 u_fft_bank3 u_fft_bank0}
+
 set timing_driven         1
 set place_repair_timing   1
 set port_buffer           sg13g2_buf_2
@@ -140,6 +151,10 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
 set cts_cluster_size      8
 set cts_cluster_diameter  60
+# Unit clock gates are cloned per cluster of at most gate_cluster_size
+# loads, never across the middle macro row.
+set gate_cluster_size     64
+set middle_row_macros     {u_fft_bank0 u_fft_bank1 u_channel_memory}
 set cts_buffer_distance   200
 set split_buffer          sg13g2_buf_8
 set clock_wire_limit      300

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # The specification's targets
-set spec_utilization   0.54
-set spec_aspect        1.5
+set spec_die           {2046.72 1364.58}
+set spec_die_area      2793000.0
+set spec_utilization   {0.50 0.58}
 set spec_margin        30.0
 set spec_macros        9
 set spec_chains        8
@@ -15,8 +16,6 @@ set spec_orientations  {R0 MX MY R180}
 set spec_north_gap     {u_rx_buffer0 u_residual_buffer}
 
 # Tolerances of the checks
-set utilization_tolerance  0.005
-set aspect_tolerance       0.002
 set margin_tolerance       0.5
 
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
@@ -64,8 +63,7 @@ proc grow {box distance} {
 # Settings
 # ----------------------------------------------------------------------------
 
-check settings/utilization [expr {$core_utilization == $spec_utilization}] "core_utilization $core_utilization"
-check settings/aspect      [expr {$die_aspect == $spec_aspect}]             "die_aspect $die_aspect"
+check settings/outline    [expr {[list $die_width $die_height] eq $spec_die}] "die $die_width x $die_height um"
 check settings/margin      [expr {$core_margin == $spec_margin}]            "core_margin $core_margin"
 check settings/chains      [expr {$scan_chains == $spec_chains}]            "scan_chains $scan_chains"
 check settings/layers      [expr {$min_routing_layer eq $spec_bottom_layer && $max_routing_layer eq $spec_top_layer}] \
@@ -100,12 +98,15 @@ if {$synth_area eq ""} {
 } else {
     set core_area [expr {[microns [expr {$cx1 - $cx0}]] * [microns [expr {$cy1 - $cy0}]]}]
     set utilization [expr {($synth_area + $macro_area) / $core_area}]
-    check utilization [expr {abs($utilization - $spec_utilization) <= $utilization_tolerance}] \
-        [format "%.4f from %.0f um2 of cells and %.0f um2 of macros" $utilization $synth_area $macro_area]
+    lassign $spec_utilization least most
+    check utilization [expr {$utilization >= $least && $utilization <= $most}] \
+        [format "%.4f at the start from %.0f um2 of cells and %.0f um2 of macros" $utilization $synth_area $macro_area]
 }
 
-set aspect [expr {double($dx1 - $dx0) / ($dy1 - $dy0)}]
-check die/aspect [expr {abs($aspect - $spec_aspect) <= $aspect_tolerance}] [format "%.4f" $aspect]
+set die_size [list [format %.2f [microns [expr {$dx1 - $dx0}]]] [format %.2f [microns [expr {$dy1 - $dy0}]]]]
+set die_area [expr {[microns [expr {$dx1 - $dx0}]] * [microns [expr {$dy1 - $dy0}]]}]
+check die/outline [expr {$die_size eq $spec_die && $die_area <= $spec_die_area}] \
+    [format "%s x %s um, %.0f um2" {*}$die_size $die_area]
 
 set margins [list [microns [expr {$cx0 - $dx0}]] [microns [expr {$cy0 - $dy0}]] \
                   [microns [expr {$dx1 - $cx1}]] [microns [expr {$dy1 - $cy1}]]]

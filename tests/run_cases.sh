@@ -58,6 +58,23 @@ done
 expect_failure "power/idle_report_high" "$out/idle_report_high.log" '^FAIL idle_to_load_pct' \
     $PYTHON scripts/check_idle_power.py "$cases"/power/load_report.json "$cases"/power/idle_report_high.json
 
+# Power breakdown
+expect_failure "power/breakdown_total" "$out/breakdown_total.log" '^FAIL idle: the groups sum' \
+    $PYTHON scripts/power_breakdown.py "$cases"/power/breakdown_instances.tsv "$cases"/power/breakdown_instances.tsv \
+    "$cases"/power/breakdown_branches.tsv --load-report "$cases"/power/breakdown_report.json \
+    --idle-report "$cases"/power/breakdown_report_high.json
+
+# Clock branches
+bad=$out/clock_buffer_dangling.odb
+if CASE_GOOD="$good" CASE_FILE="$cases"/power/clock_buffer_dangling.tcl CASE_BAD="$bad" $OPENROAD tests/case_wrapper.tcl > "$out/clock_buffer_dangling.build.log" 2>&1; then
+    expect_failure "power/clock_buffer_dangling" "$out/clock_buffer_dangling.log" '^FAIL  dangling_clock_buffer ' \
+        env CHECK_DATABASE="$bad" CHECK_BRANCHES="$out/clock_buffer_dangling.tsv" $OPENROAD scripts/clock_branches.tcl
+else
+    echo "FAIL  power/clock_buffer_dangling: the bad database could not be built"
+    failed=1
+fi
+rm -f "$bad" "$bad.env"
+
 # Scan shift simulation
 for case in "$cases"/scan_sim/*.tcl; do
     name=$(basename "$case" .tcl)

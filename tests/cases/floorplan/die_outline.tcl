@@ -1,8 +1,8 @@
 # ============================================================================
-# die_aspect.tcl  Die stretched to a square
+# die_outline.tcl  Die stretched to a square
 # ============================================================================
 
-# expect: die/aspect
+# expect: die/outline
 
 set die [$block getDieArea]
 $block setDieArea [odb::Rect case_die [$die xMin] [$die yMin] [$die xMax] [$die xMax]]
