@@ -277,7 +277,9 @@ workload        Back-to-back symbols at the real sample rate with impulses, a
                 last data sample taken to its last soft word taken.
 idle            Enabled, no symbols, for the idle power figure.
 registers       Registers and windows, access errors, collisions with the
-                decision pass, a write in the first cycle after ``hresetn``.
+                decision pass, a write in the first cycle after ``hresetn``,
+                then pipelined window and register transfers mixed with a
+                second slave's wait states and IDLE cycles.
 backpressure    ``soft_ready`` toggling, then held low long enough to force an
                 overrun. Every symbol that is output is correct.
 reset_core      ``rst_n`` alone mid-symbol, with a window access pending and

@@ -440,9 +440,10 @@ Clock gating and power
 ======================
 
 The core clock is gated near its root by one ``clock_gate``, ``u_root_gate``.
-An always-on group of about 150 flip-flops sits ahead of it: the FIFO's read
-side and symbol assembly, the synchronizers, the receive-buffer full flags
-that wake the sequencer, and the window request. The root gate opens when any
+An always-on group of 78 flip-flops sits ahead of it (103 with the FIFO's
+read-data register, which has a gate of its own): the FIFO's read side and
+symbol assembly, the synchronizers, the receive-buffer full flags that wake
+the sequencer, and the window request. The root gate opens when any
 of the following holds:
 
 - the sequencer is busy, or a receive buffer is full and waiting;
@@ -468,21 +469,39 @@ symbols arriving) rests on this gating. When idle, only the always-on group,
 the clock tree up to the root gate and the ``hclk`` and ``fe_clk`` domains
 are clocked.
 
+The clock tree is built so that as little as possible of it runs when idle.
+The root gate hangs on the ``clk`` port's net beside the always-on group's
+tree, not at one of its leaves. The always-on group has one root buffer by
+the port, and a single delay chain ahead of it brings the group to the
+register mean. The test inputs of the ``hclk`` and ``fe_clk`` multiplexers
+hang behind the same chain. Below the root gate, the core tree splits into
+the SRAM branch and the register tree, and the register tree into one root
+buffer for each logic band, so that no tree wire crosses the middle macro
+row. A unit gate with more than 64 registers is cloned in the layout, one
+clone for each cluster of up to 64 nearby registers on one side of the
+middle row. Each clone has the unit's enable and drives a short local
+subtree. The delay that balances a gated group against the latest one is
+inserted behind its gate, where it stops with the gate. The clones and
+chains are layout changes only, and the netlist stays equivalent to the
+RTL.
+
 Floorplan
 =========
 
-The die is 1.5 times as wide as it is tall. Its core is sized so that the
-synthesized standard cells (scan flip-flops included) and the macros fill 54%
-of it, and the die adds a margin of 30 um on each side. With the plan's
-610,000 um2 of cells and 789,637 um2 of macros, the core is 1,987 by 1,305 um
-and the die 2,047 by 1,365 um. The flow derives the size from the synthesized
-area and states it in its report.
+The die is 2,046.72 by 1,364.58 um (2,792,913 um2), 1.5 times as wide as it
+is tall, with a core of 1,986.24 by 1,304.10 um and a margin of 30.24 um on
+each side. The outline was set at RTL freeze so that the synthesized standard
+cells (606,703 um2, scan flip-flops included) and the macros (789,637 um2)
+fill 54% of the core, and it has been fixed since. The flow checks that a
+synthesized netlist gives a starting utilization between 50% and 58% in it.
 
 The floorplan is three macro rows with two logic bands. Every macro faces its
 pins, which lie on Metal2 along its bottom edge, to the band that uses them.
 Macros keep R0 or MX orientation. Band B1 holds the transform datapath between
-the four banks and, east of it, the equalizer between the channel and tone
-memories, next to the soft-output pins on the east edge. Band B2 holds the
+the four banks, fenced there for global placement, and, east of it, the
+equalizer between the channel and tone memories, next to the soft-output pins
+on the east edge. The equalizer is larger than the space beside its memories
+and continues into the east end of band B2. Band B2 holds the
 sample input next to the west-edge pins, the impulse detector between the
 three 256x64 buffers, the sequencer, and the AHB slave under the north-edge
 pin gap. Traffic between the bands (load pass, cancel stream and residual

@@ -43,8 +43,12 @@ module impulse_canceller_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  // Single slave on the bus
-  assign hready = hreadyout;
+  // hready follows the slave in data phase, this block or a second slave
+  // that the bench models
+  bit   other_phase = 0;
+  logic other_ready = 1'b1;
+
+  assign hready = other_phase ? other_ready : hreadyout;
 
   impulse_canceller dut (
     .clk        (clk),
@@ -481,6 +485,9 @@ module impulse_canceller_tb;
     bit          write;
     logic [31:0] wdata;
     logic [2:0]  size;
+    bit          other;
+    int          stretch;
+    int          idle_cycles;
   } bus_request_t;
 
   localparam int BUS_SLOTS = 4096;
@@ -491,6 +498,7 @@ module impulse_canceller_tb;
   bit           bus_address_valid = 0;
   bit           bus_data_valid = 0;
   int           bus_waits = 0;
+  int           bus_other_waits = 0;
   bit           bus_error_first = 0;
   int           bus_next_id = 0;
   int           bus_reset_cycles = 0;
@@ -507,6 +515,7 @@ module impulse_canceller_tb;
   longint       bus_accept_core[BUS_SLOTS];
   longint       bus_release_cycle = 0;
   bit           bus_reset_seen = 0;
+  int           bus_cases[string];
 
   initial begin
     for (int i = 0; i < BUS_SLOTS; i++) begin
@@ -556,6 +565,7 @@ module impulse_canceller_tb;
   function automatic void bus_step();
     bit ready;
     bit response;
+    bit presenting;
     logic [31:0] data;
 
     // Bus reset, released synchronously to hclk
@@ -573,47 +583,74 @@ module impulse_canceller_tb;
       bus_reset_seen = 1;
       hsel = 1'b0;
       htrans = 2'b00;
+      other_phase = 0;
       return;
     end
     bus_reset_seen = 0;
 
-    // Address phase of the next request
+    // Address phase of the next request, after its IDLE cycles
     if (!bus_address_valid && bus_queue.size() > 0) begin
       bus_address = bus_queue.pop_front();
       bus_address_valid = 1;
     end
-    hsel = bus_address_valid;
-    htrans = bus_address_valid ? 2'b10 : 2'b00;
-    haddr = bus_address_valid ? bus_address.addr : 13'(rng.next());
-    hwrite = bus_address_valid ? bus_address.write : 1'b0;
-    hsize = bus_address_valid ? bus_address.size : 3'd2;
+    presenting = bus_address_valid && bus_address.idle_cycles == 0;
+    if (bus_address_valid && !presenting) begin
+      hsel = rng.below(2) == 0;
+      htrans = 2'b00;
+      haddr = 13'(rng.next());
+      hwrite = rng.below(2) == 0;
+      hsize = 3'(rng.next());
+      bus_address.idle_cycles--;
+    end else begin
+      hsel = presenting && !bus_address.other;
+      htrans = presenting ? 2'b10 : 2'b00;
+      haddr = (presenting && !bus_address.other) ? bus_address.addr : 13'(rng.next());
+      hwrite = presenting ? bus_address.write : 1'b0;
+      hsize = presenting ? bus_address.size : 3'd2;
+    end
     hwdata = (bus_data_valid && bus_data.write) ? bus_data.wdata : rng.next();
 
-    ready = hreadyout;
-    response = hresp;
-    data = hrdata;
+    // Second slave's data phase; this block must stay idle through it
+    other_phase = bus_data_valid && bus_data.other;
+    if (other_phase) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b during another slave's data phase", hreadyout, hresp));
+      other_ready = bus_other_waits == 0;
+      if (bus_other_waits > 0)
+        bus_other_waits--;
+      ready = other_ready;
+      response = 1'b0;
+      data = '0;
+    end else begin
+      ready = hreadyout;
+      response = hresp;
+      data = hrdata;
+    end
+    count_bus_case(ready, presenting);
+
     if (ready) begin
       if (response && !bus_error_first)
         fail("ERROR response without its first cycle");
       if (!response && bus_error_first)
         fail("ERROR response not held for its second cycle");
       if (bus_data_valid) begin
-        if ((bus_data.addr == ADDR_ID || bus_data.addr == ADDR_BUS_STATUS) && bus_data.size == 3'd2
-            && bus_waits > 0)
+        if (!bus_data.other && (bus_data.addr == ADDR_ID || bus_data.addr == ADDR_BUS_STATUS)
+            && bus_data.size == 3'd2 && bus_waits > 0)
           fail($sformatf("wait states on an access to %03h", bus_data.addr));
         bus_wait_states[bus_data.id % BUS_SLOTS] = bus_waits;
         bus_finish(bus_data.id, response, 0, data);
       end else if (response) begin
         fail("ERROR response with no transfer");
       end
-      bus_data = bus_address;
-      bus_data_valid = bus_address_valid;
-      if (bus_address_valid) begin
+      bus_data_valid = presenting;
+      if (presenting) begin
+        bus_data = bus_address;
         bus_accepted[bus_address.id % BUS_SLOTS] = 1;
         bus_accept_cycle[bus_address.id % BUS_SLOTS] = hclk_cycle + 1;
         bus_accept_core[bus_address.id % BUS_SLOTS] = clk_cycle;
+        bus_other_waits = bus_address.other ? bus_address.stretch : 0;
+        bus_address_valid = 0;
       end
-      bus_address_valid = 0;
       bus_waits = 0;
       bus_error_first = 0;
     end else begin
@@ -641,6 +678,9 @@ module impulse_canceller_tb;
     request.write = write;
     request.wdata = wdata;
     request.size = size;
+    request.other = 0;
+    request.stretch = 0;
+    request.idle_cycles = 0;
     slot = request.id % BUS_SLOTS;
     bus_done[slot] = 0;
     bus_accepted[slot] = 0;
@@ -648,6 +688,45 @@ module impulse_canceller_tb;
     bus_lost[slot] = 0;
     bus_queue.push_back(request);
     return request.id;
+  endfunction
+
+  // Transfer to the second slave, which the block sees with hsel low; that
+  // slave holds hready low for 'stretch' cycles of its data phase
+  function automatic int bus_post_other(int stretch, bit write);
+    int id;
+    id = bus_post('0, write, rng.next());
+    bus_queue[bus_queue.size() - 1].other = 1;
+    bus_queue[bus_queue.size() - 1].stretch = stretch;
+    return id;
+  endfunction
+
+  // The address phase of the last request posted follows IDLE cycles with a
+  // random address, hsel and control
+  function automatic void bus_lead_idle(int cycles);
+    bus_queue[bus_queue.size() - 1].idle_cycles = cycles;
+  endfunction
+
+  function automatic bit window_address(logic [12:0] addr);
+    return addr[12:11] == 2'd1 || addr[12:11] == 2'd2;
+  endfunction
+
+  // Bus situations around window accesses, counted once per hclk cycle
+  function automatic void count_bus_case(bit ready, bit presenting);
+    string name;
+    name = "";
+    if (bus_data_valid && !bus_data.other && !ready && window_address(bus_data.addr)
+        && presenting && !bus_address.other)
+      name = window_address(bus_address.addr) ? "window after window in wait states"
+           : "register after window in wait states";
+    else if (other_phase && !ready && presenting && !bus_address.other)
+      name = window_address(bus_address.addr) ? "window held while another slave waits"
+           : "register held while another slave waits";
+    else if (other_phase && !ready && bus_address_valid && !presenting)
+      name = hsel ? "IDLE selected while another slave waits" : "IDLE unselected while another slave waits";
+    else if (ready && bus_address_valid && !presenting && hsel)
+      name = "IDLE transfer to the block";
+    if (name != "")
+      bus_cases[name] = bus_cases.exists(name) ? bus_cases[name] + 1 : 1;
   endfunction
 
   task automatic bus_wait(int id);
@@ -1256,6 +1335,117 @@ module impulse_canceller_tb;
     setup.set_tone_word(j, new_word);
   endfunction
 
+  // Window and register transfers back to back, mixed with transfers to the
+  // second slave and with IDLE cycles. Writes go to carriers that are off and
+  // to spare tone words.
+  task automatic pipelined_traffic(int count);
+    logic [31:0] contents[logic [12:0]];
+    logic [12:0] read_addr[$];
+    logic [31:0] read_expected[$];
+    int          read_ids[$];
+    int          ids[$];
+    int          carriers[$];
+    string       needed[$];
+    logic [12:0] addr[$];
+    logic [31:0] data[$];
+
+    for (int k = 0; k < POINTS; k++)
+      if (!setup.active(k))
+        carriers.push_back(k);
+    contents[ADDR_ALPHA] = {24'h0, setup.alpha};
+    contents[ADDR_ID] = 32'h4943_0100 | 32'(transform_width);
+    contents[ADDR_BUS_STATUS] = 32'h1;
+    bus_cases.delete();
+
+    for (int i = 0; i < count; i++) begin
+      int          kind;
+      int          k;
+      logic [12:0] target;
+      logic [31:0] value;
+
+      if (rng.below(2) == 0)
+        ids.push_back(bus_post_other(rng.below(7), rng.below(2) == 0));
+
+      kind = rng.below(8);
+      value = rng.next();
+      case (kind)
+        0, 1: begin
+          k = carriers[rng.below(carriers.size())];
+          target = channel_address(k);
+          ids.push_back(bus_post(target, 1, value));
+          contents[target] = value;
+          setup.set_channel_word(k, value);
+        end
+        2: begin
+          target = tone_address(64 + rng.below(192));
+          ids.push_back(bus_post(target, 1, value));
+          contents[target] = {16'h0, value[15:0]};
+        end
+        3: begin
+          ids.push_back(bus_post(ADDR_ALPHA, 1, value));
+          contents[ADDR_ALPHA] = {24'h0, value[7:0]};
+        end
+        default: begin
+          if (kind == 4) begin
+            k = carriers[rng.below(carriers.size())];
+            target = channel_address(k);
+            contents[target] = setup.channel_word(k);
+          end else begin
+            int pick;
+            pick = rng.below(contents.size());
+            void'(contents.first(target));
+            repeat (pick)
+              void'(contents.next(target));
+          end
+          ids.push_back(bus_post(target, 0));
+          read_ids.push_back(ids[ids.size() - 1]);
+          read_addr.push_back(target);
+          read_expected.push_back(contents[target]);
+        end
+      endcase
+      if (rng.below(3) == 0)
+        bus_lead_idle(1 + rng.below(4));
+    end
+
+    foreach (ids[i]) begin
+      bus_wait(ids[i]);
+      if (!bus_ok(ids[i]))
+        fail("pipelined transfer ended with ERROR");
+    end
+    foreach (read_ids[i])
+      if (bus_value(read_ids[i]) !== read_expected[i])
+        fail($sformatf("pipelined read of %04h: expected %08h, got %08h", read_addr[i],
+                       read_expected[i], bus_value(read_ids[i])));
+
+    // Bus situations reached
+    needed = '{"window after window in wait states", "register after window in wait states",
+               "window held while another slave waits", "register held while another slave waits",
+               "IDLE selected while another slave waits", "IDLE unselected while another slave waits",
+               "IDLE transfer to the block"};
+    foreach (needed[i])
+      if (!bus_cases.exists(needed[i]))
+        fail($sformatf("pipelined traffic: no cycle with %s", needed[i]));
+    foreach (bus_cases[name])
+      note($sformatf("pipelined traffic: %0d cycles with %s", bus_cases[name], name));
+
+    // Channel words and written tone words read back
+    for (int k = 0; k < POINTS; k++)
+      addr.push_back(channel_address(k));
+    foreach (contents[target])
+      if (target[12:11] == 2'd2)
+        addr.push_back(target);
+    read_batch(addr, data);
+    foreach (addr[i]) begin
+      logic [31:0] expected;
+      expected = (addr[i][12:11] == 2'd1) ? setup.channel_word((int'(addr[i]) - int'(ADDR_CHANNEL)) / 4)
+                                          : contents[addr[i]];
+      if (data[i] !== expected)
+        fail($sformatf("word at %04h reads %08h after pipelined traffic, expected %08h", addr[i],
+                       data[i], expected));
+    end
+    expect_register(ADDR_ALPHA, contents[ADDR_ALPHA], 32'hFFFF_FFFF, "ALPHA after pipelined traffic");
+  endtask
+
   task automatic run_registers();
     logic [12:0] addr[$];
     logic [31:0] data[$];
@@ -1531,6 +1721,9 @@ module impulse_canceller_tb;
       note($sformatf("SHIFTS %08h ALPHA %02h: impulses %0d and %0d", setup.shifts_word(), setup.alpha,
                      symbol.result.impulse_count[0], symbol.result.impulse_count[1]));
     end
+
+    // Pipelined traffic with a second slave
+    pipelined_traffic(160);
   endtask
 
   // --------------------------------------------------------------------------
