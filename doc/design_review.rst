@@ -100,3 +100,142 @@ DR-15  serious   ``rst_n`` asserted near an SRAM     ``rst_n`` makes the channel
                  words, and software does not know.  until software has reloaded both    RUN is set
                                                      memories and set it.
 =====  ========  ==================================  ==================================  ==============================  ==========
+
+Review of the changed clock plan
+================================
+
+The clock plan was changed after run R6. The root gate now hangs on the
+``clk`` port's net, the always-on group has one shared delay chain with the
+test inputs of both clock multiplexers behind it, the register tree has one
+root buffer for each band, unit gates are cloned by clusters of up to 64
+registers, and balance chains sit behind the gates. This review was made of
+the plan and of the flow's clock-tree script. No flow stage was run for it.
+Its figures come from the clock-tree stage of the build made with the changed
+script (placement estimates, slow corner), read from that stage's log and
+reports and from its database in separate timing sessions with the functional
+constraints.
+
+No fault was found in the function of the clones (each takes its gate's
+enable ORed with ``scan_en``, so it is open in shift and follows the enable in
+capture), in the resets, in the declared crossings or in hold at the fast
+corner (+0.032 ns after 182 hold buffers, 0.19% of the cell area). The cases
+that were found are listed in the next table. None has been fixed yet.
+
+=====  ========  ==================================  ==================================  ==============================  ==========
+Id     Severity  Failing case                        Fix                                 Test or run                     Status
+=====  ========  ==================================  ==================================  ==============================  ==========
+DR-16  serious   With the chains behind the gates,   Each gated group's chain goes back  setup at the ``GATE`` pins in   open
+                 every unit gate and clone takes     in front of its gate's ``CLK``,     sign-off timing (func, slow),
+                 its clock at a band root, 2.0 ns    shared with the clones. Behind the  clock-tree stage log
+                 before the registers that launch    root gate it still stops when
+                 its enable (2.08 against 4.10 ns    idle. The clones of each band get
+                 at slow). The impulse detector's    their own copy of the enable OR,
+                 enable reaches its 17 clones        placed among them, and the root
+                 through two drive-1 buffers that    gate's OR is placed beside it with
+                 add 1.5 ns. Before repair the       buffered inputs. The stage fails
+                 worst endpoint of the block is a    on clock-gating setup slack under
+                 clone's ``GATE`` (-1.71 ns), and    0.3 ns.
+                 after it clone ``GATE`` pins are
+                 15 of the 83 endpoints within 0.5
+                 ns of failing (worst +0.17 ns),
+                 before routing. The root gate sees
+                 its clock 3.3 ns before the
+                 registers of its enable and keeps
+                 +0.69 ns through a drive-1 NOR
+                 with 1.6 ns of transition. A late
+                 enable cuts the gated pulse short.
+DR-17  serious   The builder skips ``clk_core`` and  The band nets and every gate's      ``report_check_types            open
+                 both band-root nets (CTS-0105, net  output net are named in             -max_fanout`` at the
+                 already has a clock buffer), so no  ``clock_tree_synthesis              clock-tree stage, sign-off
+                 tree is built below                 -clk_nets``, or the split covers    electrical check
+                 ``clock_band_B1`` and               every buffer on a clock net and
+                 ``clock_band_B2``. Wire repair and  runs after wire repair. The stage
+                 the split by x order make that      fails on a clock net above fanout
+                 level, and the split leaves out     8.
+                 the wire-repair buffers. Two clock
+                 nets below ``clock_band_B2`` keep
+                 12 and 11 loads against the fanout
+                 limit of 8, which sign-off applies
+                 to clocks too.
+DR-18  minor     The shared chain is placed at the   The chain is placed beside          length of every clock net at    open
+                 root gate, which the builder put    ``ungated_clock_root``, and wire    the clock-tree stage, idle
+                 at (1,203, 707) um above            repair runs again after the last    power run
+                 ``u_fft_bank1``. The port's net     insertion.
+                 runs 910 um to the chain's head,
+                 and the chain's last
+                 ``sg13g2_buf_4`` drives 863 um
+                 back to ``ungated_clock_root``
+                 beside the port. Both wires are
+                 made after wire repair, exceed its
+                 limit of 300 um and toggle when
+                 idle.
+DR-19  minor     The plan says no tree wire crosses  The roots are placed at the north   a check that lists the clock    open
+                 the middle macro row. The root      end of the 124 um channel between   nets routed across the middle
+                 gate, ``clock_core_root``,          ``u_fft_bank1`` and                 row
+                 ``register_clock_root`` and         ``u_channel_memory``, and the B1
+                 ``sram_clock_root`` sit at y = 707  feed runs down the channel. The
+                 to 722 um in the halo above         plan names the crossings that
+                 ``u_fft_bank1``, so the feed to     remain: that feed, the SRAM branch
+                 ``clock_band_B1``, from (1,222,     and the enable nets.
+                 707) to (1,134, 525) um, crosses
+                 that bank, where only TopMetal1
+                 carries north-south wires. The
+                 enables of the cloned equalizer
+                 and sequencer gates cross the row
+                 too.
+DR-20  minor     The script clones every gate below  A cluster is also split when its    a line for each clone in the    open
+                 the root gate whose registers lie   diameter exceeds a limit (200 um,   stage log with its loads and
+                 in both bands, however few (the     say), and the plan states the rule  diameter
+                 sequencer's gate, 23 registers),    as the script applies it.
+                 and it forms clusters by count,
+                 not by distance. The 18
+                 impulse-detector registers in band
+                 B1 share one clone with 609 um of
+                 average sink wire, and the
+                 uncloned read gate of receive port
+                 0 has 481 um for 48 registers.
+DR-21  minor     Behind the shared chain, the        The test inputs are taken from the  test-input lines of the stage   open
+                 chains on the test inputs can only  chain at the tap that leaves each   log, shift hold at both
+                 add delay. In shift the ``fe_clk``  test-input chain at least two       corners in sign-off
+                 registers already arrive 0.005 ns   buffers, and the stage fails when
+                 after the ``clk`` mean with no      a test input would need a negative
+                 buffer, so a deeper ``fe_clk`` or   count.
+                 ``hclk`` tree leaves them late
+                 with nothing to trim. Capture
+                 (``test_mode`` 1, ``scan_en`` 0)
+                 is no sign-off mode, so hold
+                 between the trees in capture is
+                 not timed.
+DR-22  minor     The chains behind the unit gates    The plan lists what toggles when    idle power run,                 open
+                 save nothing when idle, since       idle: the port's net, three         ``check_idle_power.py``, power
+                 every unit gate is behind the       repeaters and the root gate's       breakdown by clock branch
+                 closed root gate. They lower only   ``CLK``, the shared chain and its
+                 the load figure, the denominator    wires, the always-on tree, the
+                 of the idle-to-load ratio (R6:      test inputs with their chains, and
+                 14.74% against 15%). The idle       the ``hclk`` and ``fe_clk`` trees.
+                 saving comes from the shared        The ratio is measured on the next
+                 chain: the free-running part of     routed build.
+                 ``clk`` is 93 buffers (54 in
+                 chains) and 9,152 um of wire,
+                 against 559 cells on the
+                 free-running ``clk`` branches of
+                 R6. The ratio of the new tree is
+                 not measured.
+DR-23  minor     The stage checks the SRAM advance   The report gives the advance with   clock-tree stage report,        open
+                 on global-route parasitics (0.992   the parasitics of the check and     ``check_clock_tree.tcl`` on
+                 to 1.099 ns at slow) but writes     names them.                         the routed design, which
+                 its clock-tree report on placement                                      decides
+                 estimates, where 6 of the 13 pins
+                 show 1.54 to 1.81 ns, outside 0.9
+                 to 1.2 ns.
+DR-24  minor     Sign-off sees DR-16 in setup at     ``check_clock_tree.tcl`` also       the extended check on the       open
+                 the gate pins and DR-17 in fanout   fails on a clock net above fanout   clock-tree stage and routed
+                 on clocks. Equivalence takes the    8 or the wire limit, a clone        databases
+                 clones as enables of their          cluster across the middle row or
+                 registers, and structure and        above 64 registers, gating setup
+                 crossings see nothing new. No       under the margin, and a shift-mode
+                 check sees DR-18 to DR-21, and      mean of the ``hclk`` or ``fe_clk``
+                 ``check_clock_tree.tcl`` measures   registers more than 0.1 ns from
+                 skew, SRAM advance and hold-buffer  the ``clk`` mean. Each item is
+                 area in the functional mode only.   seen to fail once on a bad input.
+=====  ========  ==================================  ==================================  ==============================  ==========

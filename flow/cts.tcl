@@ -21,6 +21,10 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
 # get_pins matches none of a list of names that hold escaped brackets, so
 # every name is looked up on its own.
 proc pins_of {names} {
@@ -439,9 +443,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # The top of an H-tree can branch wider than the Liberty fanout limit;
 # such loads are split over buffers of their own.
 
+# Wire repair buffers count too, so every buffer on a clock net is taken.
+proc clock_nets {} {
+    set queue {}
+    foreach name {clk hclk fe_clk} {
+        lappend queue [[$::block findBTerm $name] getNet]
+    }
+    set found [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [input_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && [$master getName] ne "sg13g2_lgcp_1")} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+set tree_nets [clock_nets]
+
 foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|sram_clock|clock_)} [$inst getName]]} continue
+    if {![is_buffer $inst]} continue
     set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || ![dict exists $tree_nets $net]} continue
     set loads [input_loads $net]
     if {[llength $loads] <= $cts_cluster_size} continue
     set ordered {}
@@ -479,9 +510,6 @@ update_parasitics
 # feeds registers alone, or at its own clock pin. Buffer chains ahead of those points bring each
 # group's mean up to the latest group's; no delay cell is approved.
 
-proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
 
 proc is_gate {inst} {
     return [expr {[[$inst getMaster] getName] eq "sg13g2_lgcp_1" && [$inst getName] ne $::root_gate}]
