@@ -111,22 +111,31 @@ foreach name $violators {
     if {$driver eq ""} {
         error "net [get_full_name $net] of $name has no driving pin"
     }
-    set inst_name [get_full_name [get_cells -of_objects $driver]]
+    # The database's names keep the escapes of bit indices that the
+    # timer's full names drop, so the objects are taken across directly.
+    set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
     if {![dict exists $drivers $inst_name]} {
-        dict set drivers $inst_name [get_full_name $net]
+        dict set drivers $inst_name [[sta::sta_to_db_net $net] getName]
     }
 }
 
 set fix_count 0
 dict for {inst_name net_name} $drivers {
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "no instance $inst_name"
+    }
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 8} {
         $inst swapMaster $strong_master
         puts "last_fix: $inst_name $master to $strong_buffer"
     } else {
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell $strong_buffer -net [get_nets $net_name] \
+        set sta_net [sta::find_net $net_name]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+            error "no net $net_name"
+        }
+        insert_buffer -buffer_cell $strong_buffer -net $sta_net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name last_fix_$fix_count
         puts "last_fix: $strong_buffer behind $inst_name ($master) on $net_name"

@@ -38,7 +38,7 @@ report_worst_slack -max
 
 proc arrival {pin} {
     set time [get_property $pin arrival_max_rise]
-    if {[catch {expr {$time < 1e6}} finite] || !$finite} {
+    if {[catch {expr {abs($time) < 1e6}} finite] || !$finite} {
         return ""
     }
     return $time
