@@ -628,8 +628,10 @@ proc delay_ungated_tree {groups latest} {
     }
     # One step short, since a buffer here is slower than the step
     set count [expr {max(0, int(($latest - $ungated_latest) / $::latency_step) - 1)}]
+    # The chain sits by the ungated root at the port, so that neither the
+    # port's net nor the chain runs to the middle of the die.
     set loads [list [$::ungated_root findITerm A]]
-    lassign [$::root_inst getLocation] x y
+    lassign [$::ungated_root getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $::balance_buffer -net [get_nets [[[lindex $loads 0] getNet] getName]] \
             -load_pins [pins_of [lmap iterm $loads {iterm_name $iterm}]] \
