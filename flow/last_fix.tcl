@@ -1,12 +1,13 @@
 # ============================================================================
-# last_fix.tcl  Last slew fixes and new wires on the routed ECO database
+# last_fix.tcl  Last slew and load fixes, new wires on the ECO database
 # ============================================================================
 
 # The ECO stage's resizer models the nets that it changes without wires, so
 # a few long nets keep a slew over the Liberty limit once routed (run R5:
 # nine pins at the slow corner, on nets that cross u_fft_bank1 or run to an
-# SRAM input). On the extraction of the ECO database, the driver of each
-# net with a pin over its limit becomes sg13g2_buf_8 where it is a weaker
+# SRAM input), and an SRAM output can drive a long net over its capacitance
+# limit (run R7). On the extraction of the ECO database, the driver of each
+# net with a pin over its slew or capacitance limit becomes sg13g2_buf_8 where it is a weaker
 # buffer, and gets an sg13g2_buf_8 beside it otherwise. The nets that the
 # ECO's last detailed route left in a marker are routed anew as well. New
 # and changed cells alone are legalized, their nets lose their wires, and
@@ -34,10 +35,11 @@ proc master_of_name {name} {
 # Slew violations by rule
 # ----------------------------------------------------------------------------
 
-# Pins over their slew limit, read from the checker's own report
-proc slew_violators {} {
+# Pins over their slew or capacitance limit, read from the checker's own
+# report
+proc violators {check} {
     utl::teeStringBegin
-    report_check_types -max_slew -violators -digits 3
+    report_check_types $check -violators -digits 3
     set text [utl::teeStringEnd]
     set pins {}
     foreach line [split $text "\n"] {
@@ -50,8 +52,11 @@ proc slew_violators {} {
 
 set strong_buffer sg13g2_buf_8
 set strong_master [master_of_name $strong_buffer]
-set violators [slew_violators]
+set violators [violators -max_slew]
 puts "last_fix: [llength $violators] pins over their slew limit: $violators"
+set cap_violators [violators -max_capacitance]
+puts "last_fix: [llength $cap_violators] pins over their capacitance limit: $cap_violators"
+lappend violators {*}$cap_violators
 
 # ----------------------------------------------------------------------------
 # Nets that the ECO's last detailed route left in a marker
@@ -98,6 +103,7 @@ global_route -start_incremental
 # The drivers are all found before any edit, so that a buffer put in by
 # this stage is not taken for a driver in its turn.
 set drivers {}
+set driver_pins {}
 foreach name $violators {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -116,6 +122,8 @@ foreach name $violators {
     set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
     if {![dict exists $drivers $inst_name]} {
         dict set drivers $inst_name [[sta::sta_to_db_net $net] getName]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
+        dict set driver_pins $inst_name [list $pin_x $pin_y]
     }
 }
 
@@ -130,7 +138,9 @@ dict for {inst_name net_name} $drivers {
         $inst swapMaster $strong_master
         puts "last_fix: $inst_name $master to $strong_buffer"
     } else {
-        lassign [$inst getLocation] x y
+        # The buffer sits at the driving pin, so that a macro output drives
+        # a short wire alone.
+        lassign [dict get $driver_pins $inst_name] x y
         set sta_net [sta::find_net $net_name]
         if {$sta_net eq "NULL" || $sta_net eq ""} {
             error "no net $net_name"
