@@ -1,5 +1,5 @@
 # ============================================================================
-# unit_bands.tcl  Flip-flops of each unit by floorplan band
+# unit_bands.tcl  Flip-flops and clock gates of each unit by band
 # ============================================================================
 
 # Band B1 lies below the middle macro row, the channel across that row and
