@@ -119,12 +119,12 @@ No fault was found in the function of the clones (each takes its gate's
 enable ORed with ``scan_en``, so it is open in shift and follows the enable in
 capture), in the resets, in the declared crossings or in hold at the fast
 corner (+0.032 ns after 182 hold buffers, 0.19% of the cell area). The cases
-that were found are listed in the next table. None has been fixed yet.
+that were found are listed in the next table.
 
 =====  ========  ==================================  ==================================  ==============================  ==========
 Id     Severity  Failing case                        Fix                                 Test or run                     Status
 =====  ========  ==================================  ==================================  ==============================  ==========
-DR-16  serious   With the chains behind the gates,   Each gated group's chain goes back  setup at the ``GATE`` pins in   open
+DR-16  serious   With the chains behind the gates,   Each gated group's chain goes back  setup at the ``GATE`` pins in   pass
                  every unit gate and clone takes     in front of its gate's ``CLK``,     sign-off timing (func, slow),
                  its clock at a band root, 2.0 ns    shared with the clones. Behind the  clock-tree stage log
                  before the registers that launch    root gate it still stops when
@@ -144,7 +144,7 @@ DR-16  serious   With the chains behind the gates,   Each gated group's chain go
                  +0.69 ns through a drive-1 NOR
                  with 1.6 ns of transition. A late
                  enable cuts the gated pulse short.
-DR-17  serious   The builder skips ``clk_core`` and  The band nets and every gate's      ``report_check_types            open
+DR-17  serious   The builder skips ``clk_core`` and  The band nets and every gate's      ``report_check_types            pass
                  both band-root nets (CTS-0105, net  output net are named in             -max_fanout`` at the
                  already has a clock buffer), so no  ``clock_tree_synthesis              clock-tree stage, sign-off
                  tree is built below                 -clk_nets``, or the split covers    electrical check
@@ -157,7 +157,7 @@ DR-17  serious   The builder skips ``clk_core`` and  The band nets and every gat
                  12 and 11 loads against the fanout
                  limit of 8, which sign-off applies
                  to clocks too.
-DR-18  minor     The shared chain is placed at the   The chain is placed beside          length of every clock net at    open
+DR-18  minor     The shared chain is placed at the   The chain is placed beside          length of every clock net at    pass
                  root gate, which the builder put    ``ungated_clock_root``, and wire    the clock-tree stage, idle
                  at (1,203, 707) um above            repair runs again after the last    power run
                  ``u_fft_bank1``. The port's net     insertion.
@@ -206,7 +206,7 @@ DR-21  minor     Behind the shared chain, the        The test inputs are taken f
                  is no sign-off mode, so hold
                  between the trees in capture is
                  not timed.
-DR-22  minor     The chains behind the unit gates    The plan lists what toggles when    idle power run,                 open
+DR-22  minor     The chains behind the unit gates    The plan lists what toggles when    idle power run,                 pass
                  save nothing when idle, since       idle: the port's net, three         ``check_idle_power.py``, power
                  every unit gate is behind the       repeaters and the root gate's       breakdown by clock branch
                  closed root gate. They lower only   ``CLK``, the shared chain and its
@@ -239,3 +239,15 @@ DR-24  minor     Sign-off sees DR-16 in setup at     ``check_clock_tree.tcl`` al
                  skew, SRAM advance and hold-buffer  the ``clk`` mean. Each item is
                  area in the functional mode only.   seen to fail once on a bad input.
 =====  ========  ==================================  ==================================  ==============================  ==========
+
+The rows marked pass were settled by runs R7 and R8 (built at commit
+3194941), as follows. DR-16: the proposed rework was not made; the whole
+sign-off run of R8 passes setup at every clock-gate pin (gating checks
+included, worst setup slack +0.188 ns at slow). DR-17: the fanout split now
+covers every buffer on a clock net, and the clock-tree stage and sign-off's
+electrical check of R8 find no fanout violation. DR-18: the shared chain sits
+by its root at the port, and the ``clk`` pin of R8's timing model loads its
+driver with 43.0 fF at slow (R7, before the fix: 148 fF). DR-22: the
+idle-to-load ratio of R8 is 7.04% (R6: 14.74%), and what runs when idle is
+listed by branch in the run record's power breakdown. The other rows stay
+open.

@@ -23,6 +23,8 @@ R3     90e39fd     droute   not read  not read  not read    0         258    not
 R4     f1170dc     final    -0.307    -0.8      +0.029      0         1      44,826     `route_4_eco.rst`_
 R5     see record  final    +0.150    0.0       +0.028      0         0      44,837     `route_4_eco.rst`_
 R6     18f3a1f     final    +0.150    0.0       +0.028      0         0      44,838     `route_6_signoff.rst`_
+R7     d81c852     final    see rec.  see rec.  see rec.    0         0      see rec.   `route_8_closure.rst`_
+R8     3194941     final    +0.188    0.0       +0.059      0         0      43,475     `route_8_closure.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -30,9 +32,11 @@ iteration, which did not finish, and that of R3 its count when the run was
 stopped. From R2 on, timing of the stage "final" is the whole sign-off
 run's (extracted parasitics, worst of every corner and mode; hold at the
 fast corner), the DRC column is the router's count of markers in the final
-database, and cells are sign-off's placed cells. Only R6's sign-off run
-passed every check; R4 and R5 failed slack or electrical, and R2 several
-checks (see the records). Cells are placed instances (standard cells, ties, buffers and the nine
+database, and cells are sign-off's placed cells. Only the sign-off runs of
+R6 and R8 passed every check; R4 and R5 failed slack or electrical, R7
+electrical (one SRAM output over its capacitance limit; that run was
+stopped before DRC had finished), and R2 several checks (see the records).
+R8 is the release run. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -43,3 +47,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _route_2_macro_shorts.rst: route_2_macro_shorts.rst
 .. _route_4_eco.rst: route_4_eco.rst
 .. _route_6_signoff.rst: route_6_signoff.rst
+.. _route_8_closure.rst: route_8_closure.rst
