@@ -11,8 +11,10 @@ Impulse-noise canceller: integration notes
 ``impulse_canceller`` is a hard block with nine SRAM macros. It is placed
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
-constrain and bring up the block. Figures of the layout come from run R6
-(build at commit 18f3a1f, signed off at 1f27f2e).
+constrain and bring up the block. Figures of the layout come from run R8
+(build at commit 3194941), which is signed off. Its whole sign-off run ended
+in SIGNOFF PASS, and the project's own checks (``make signoff``) passed as
+well.
 
 Clocks and resets
 =================
@@ -32,7 +34,7 @@ Clock insertion delay
 ---------------------
 
 The next table gives the insertion delay from each clock port to the clock
-pins of the block's registers in run R6, measured by
+pins of the block's registers in run R8, measured by
 ``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
 database. Each register counts with the midpoint of its early and late
 arrival, and the clock port is driven by ``sg13g2_buf_4``.
@@ -40,21 +42,28 @@ arrival, and the clock port is driven by ``sg13g2_buf_4``.
 ========  ======  =========  ========  ========  ========
 Clock     Corner  Registers  Mean      Least     Greatest
 ========  ======  =========  ========  ========  ========
-clk       slow    4148       4.658 ns  4.383 ns  5.254 ns
-hclk      slow    101        1.302 ns  1.251 ns  1.337 ns
-fe_clk    slow    220        1.200 ns  1.175 ns  1.225 ns
-clk       fast    4148       1.915 ns  1.797 ns  2.189 ns
-hclk      fast    101        0.542 ns  0.515 ns  0.558 ns
-fe_clk    fast    220        0.493 ns  0.479 ns  0.504 ns
+clk       slow    4148       3.805 ns  3.614 ns  4.176 ns
+hclk      slow    101        1.272 ns  1.210 ns  1.357 ns
+fe_clk    slow    220        1.164 ns  1.145 ns  1.189 ns
+clk       fast    4148       1.577 ns  1.497 ns  1.703 ns
+hclk      fast    101        0.530 ns  0.506 ns  0.566 ns
+fe_clk    fast    220        0.484 ns  0.475 ns  0.492 ns
 ========  ======  =========  ========  ========  ========
 
-The 13 SRAM clock pins hang on a branch of their own and arrive 0.98 to
-1.15 ns before the ``clk`` register mean at the slow corner, and 0.38 to
-0.45 ns before it at the fast corner (run R6). In run R6 the ``clk``
-registers spread over 0.87 ns at the slow corner, which is over the
-project's own limit of 0.6 ns, and the closure run will change every figure
-of the table. The chip's clock tree must allow for the block's insertion
-delay.
+The 13 SRAM clock pins hang on a branch of their own and arrive 0.96 to
+1.11 ns before the ``clk`` register mean at the slow corner, and 0.43 to
+0.46 ns before it at the fast corner. The ``clk`` registers spread over
+0.562 ns at the slow corner and 0.206 ns at the fast corner, within the
+project's limit of 0.6 ns. The chip's clock tree must allow for the block's
+insertion delay.
+
+The ``clk`` pin loads its driver with 43.0 fF at the slow corner and 35.8 fF
+at the fast corner, close to run R6 (34.6 fF and 29.9 fF). Most of it is wire
+inside the block, to the head of the always-on delay chain beside the port
+and to the first buffer towards the root gate. Driven by ``sg13g2_buf_4`` as
+above, the edge at the pin has a slew of 0.09 ns at the slow corner and
+0.03 ns at the fast corner, and the insertion delays of the table include
+its effect.
 
 Resets
 ------
@@ -130,25 +139,25 @@ every port delay counts from the ideal clock edge at the block's clock port.
 A ``-max`` delay is the budget plus the late arrival at the reference
 register, and a ``-min`` delay is the budget plus its early arrival, as
 OpenSTA times them. Output delays subtract the arrival instead. The arrivals
-of run R6 are given in the next table.
+of run R8 are given in the next table.
 
 ========  =====  ======  ==========  ==========
 Clock     Mode   Corner  Early       Late
 ========  =====  ======  ==========  ==========
-clk       func   slow    4.3776 ns   4.9378 ns
-hclk      func   slow    1.2074 ns   1.3933 ns
-fe_clk    func   slow    1.1150 ns   1.2852 ns
-clk       shift  slow    4.3653 ns   4.9195 ns
-clk       func   fast    1.7926 ns   2.0382 ns
-hclk      func   fast    0.5002 ns   0.5838 ns
-fe_clk    func   fast    0.4567 ns   0.5303 ns
-clk       shift  fast    1.7865 ns   2.0336 ns
+clk       func   slow    3.5692 ns   4.0404 ns
+hclk      func   slow    1.1952 ns   1.3573 ns
+fe_clk    func   slow    1.0809 ns   1.2477 ns
+clk       shift  slow    3.5567 ns   4.0098 ns
+clk       func   fast    1.4771 ns   1.6775 ns
+hclk      func   fast    0.4957 ns   0.5647 ns
+fe_clk    func   fast    0.4462 ns   0.5211 ns
+clk       shift  fast    1.4684 ns   1.6694 ns
 ========  =====  ======  ==========  ==========
 
 For example, the ``-max`` input delay of ``fe_data_i`` at the slow corner is
-16 + 1.2852 = 17.2852 ns, and the ``-max`` output delay of ``soft_data`` is
-3.9 - 4.9378 = -1.0378 ns. Each of the four files written from run R6's
-database was read once in a fresh OpenSTA session with the routed netlist
+16 + 1.2477 = 17.2477 ns, and the ``-max`` output delay of ``soft_data`` is
+3.9 - 4.0404 = -0.1404 ns. Each of the four files written from run R8's
+database was read once in a fresh timing session with the hand-off netlist
 and the SPEF of its corner. Each read without a warning and gave the worst
 setup and hold slack of every port within 0.1 ps of the block's own
 constraints.
@@ -164,23 +173,23 @@ the block's, constrains the top with the block's resolved functional SDC and
 sets the model's port figures beside those of the routed block
 (``port_timing_slow.rpt``, ``port_timing_fast.rpt``). The largest difference
 over the ports of each interface is given in the next table, as the model's
-figure minus the flat one, from run R6's final database.
+figure minus the flat one, from run R8's final database.
 
 ==============  ==========================  ========  ========
 Interface       Figure                      Slow      Fast
 ==============  ==========================  ========  ========
-sample input    input setup                 -0.165    -0.069
-sample input    input hold                  -0.131    -0.045
-sample input    longest clock-to-output     -0.053    -0.013
-sample input    shortest clock-to-output    -0.018    +0.003
-soft output     input setup                 -0.367    -0.148
-soft output     input hold                  -0.284    -0.112
-soft output     longest clock-to-output     -0.045    -0.011
-soft output     shortest clock-to-output    +0.055    +0.046
-AHB-Lite        input setup                 -0.204    -0.081
-AHB-Lite        input hold                  -0.116    -0.046
-AHB-Lite        longest clock-to-output     -0.031    -0.009
-AHB-Lite        shortest clock-to-output    +0.026    +0.020
+sample input    input setup                 -0.165    -0.068
+sample input    input hold                  -0.112    -0.041
+sample input    longest clock-to-output     -0.042    -0.012
+sample input    shortest clock-to-output    -0.008    +0.005
+soft output     input setup                 -0.308    -0.127
+soft output     input hold                  -0.237    -0.090
+soft output     longest clock-to-output     -0.050    -0.010
+soft output     shortest clock-to-output    +0.042    +0.043
+AHB-Lite        input setup                 -0.189    -0.075
+AHB-Lite        input hold                  -0.123    -0.047
+AHB-Lite        longest clock-to-output     -0.033    -0.010
+AHB-Lite        shortest clock-to-output    +0.021    +0.018
 ==============  ==========================  ========  ========
 
 Apart from the shortest clock-to-output of ``fe_ready`` at the slow corner,
@@ -199,13 +208,23 @@ every difference makes the model optimistic. There are three causes:
   the slowest path, so its shortest clock-to-output exceeds the flat one.
 - The model is written with ideal edges at the block's ports, so it does not
   see the slew of the clock port's driver. This accounts for most of the
-  difference in the longest clock-to-output.
+  difference in the longest clock-to-output. It is largest at the soft
+  output at the slow corner, since the ``clk`` pin carries the heaviest
+  load of the three clock pins and slows the driver's edge most.
 
 With the derates and port drivers left out on both sides, a trial at the slow
-corner on run R6's database gave the model's setup, hold and longest
-clock-to-output within 1 ps of the flat figures. The chip must add the
-differences of the table as margin at the block's ports, or time the block
-flat with its netlist, SPEF and resolved constraints.
+corner on run R8's database gave the model's setup and hold within 1 ps of
+the flat figures. Its longest clock-to-output was up to 28 ps above the flat
+one, about the delay that the model's own output pin capacitance adds to the
+load. The chip must add the differences of the table as margin at the
+block's ports, or time the block flat with its netlist, SPEF and resolved
+constraints.
+
+The SPEF files of the set are the flow's extraction, with the capacitance
+scaled by 1.12 at the slow corner and by 0.88 at the fast corner. Timed flat
+on them, run R8 misses setup at the slow corner by up to 34 ps on three
+``clk`` paths inside the transform engine, while sign-off, on its own
+extraction, gives the worst of them a slack of +0.188 ns.
 
 Physical
 ========
@@ -218,8 +237,9 @@ obstructs Metal1 to TopMetal1 over the whole block except a 29.6 um strip
 along the south edge, which holds no metal.
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS, which
-alternate every 20 um. They are given in the next table from run R6's final
-database, in um from the block's lower left corner.
+alternate every 20 um. They are given in the next table from run R8's final
+database, in um from the block's lower left corner, and have not changed
+since run R6.
 
 =====  =========  =====  ======  ===============  =====  ==================
 Net    Layer      Width  Straps  First centre     Pitch  Extent in y
@@ -236,8 +256,8 @@ the kit).
 The static IR-drop limit of 3% per rail is the block's share from its
 TopMetal1 pins inward. The chip's drop down to those pins adds to it.
 
-The block contains filler cells (91,512 instances of ``sg13g2_fill_1`` to
-``sg13g2_fill_8`` in run R6) but no metal fill on any layer. Sign-off of the
+The block contains filler cells (89,798 instances of ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` in run R8) but no metal fill on any layer. Sign-off of the
 block does not check density. Density is therefore the chip's check, after
 the chip's fill has been inserted over the block.
 
@@ -300,9 +320,6 @@ View                                    Contents
 
 The project's own constraints (``constraints/func.sdc`` and ``shift.sdc``,
 which read ``boundary.sdc``) are not part of the set, since they source the
-sign-off command's SDC file. Run R6's hand-off folder still holds the earlier
-set, whose constraint files source that file or name internal reference
-pins. The set above was written from run R6's final database by the
-hand-off scripts of this revision, in a build folder of its own, and the
-figures of Timing budgets and Timing model come from it. The closure run will
-write it with ``make handoff``.
+sign-off command's SDC file. The set above was written by ``make handoff``
+from run R8's final database, and the figures of Timing budgets and Timing
+model come from it.

@@ -7,7 +7,8 @@ Release 1.0: release run
 ==========================
 
 Release 1.0 is run R8: ``make gds`` at commit 3194941 from a clean checkout,
-then ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff``, and
+then, in the same checkout moved on to commit ee9b903 during the build (it
+empties ``signoff/pending`` and changes a report script's title only), ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff``, and
 ``signoff run signoff/impulse_canceller.toml --release`` on the same build,
 with its own output folder. The own checks of ``make signoff`` and the
 figures of the build are in ``route_8_closure.rst``, and the layout picture

@@ -88,6 +88,11 @@ Open, none of which is on the pending list:
 - The timing model is optimistic at the inputs by up to 0.31 ns at slow,
   since `write_timing_model` ignores the timing derates; the integration
   notes give the margins that the chip must add.
+- Timed flat with the hand-off netlist, SPEF and resolved SDC, R8 misses
+  setup at slow by 34 ps on three transform-engine paths, as the flow's own
+  final report does; sign-off's own extraction gives the same path +0.188 ns.
+  The delivered SPEF is the flow's extraction, which reads that much more
+  pessimistic; the integration notes say so.
 - Mutant survivors 93 and 109 remain; `doc/verification.rst` shows why
   neither can be killed by legal traffic or at the ports.
 - Scan: the shift-mode reset paths and the hold cut on functional outputs in
@@ -97,7 +102,9 @@ Open, none of which is on the pending list:
 ## Release 1.0
 
 Release 1.0 is run R8, built by `make gds` at commit 3194941 from a clean
-checkout. On that build `make signoff` passes (the whole sign-off run and
+checkout. In the same checkout, moved on to commit ee9b903 (which only
+empties `signoff/pending` and relabels a report script) while the build ran,
+`make signoff` passes (the whole sign-off run and
 every own check), `make handoff` writes and reads back the hand-off set, and
 `signoff run signoff/impulse_canceller.toml --release` ends
 `SIGNOFF PASS impulse_canceller: 30 passed` (frozen, rebuilt, levels and
