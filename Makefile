@@ -50,7 +50,7 @@ endef
 # sections leave it alone.
 settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/settings.tcl | sha256sum | cut -c1-64)
 
-OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
+OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/boundary.sdc
 
 $(BUILD_DIR)/keys/cells: FORCE
 	$(call write_key,scripts/approved_cells.py $(SLOW_LIBERTY),)
@@ -112,7 +112,7 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
 
 check-constraints: $(BUILD_DIR)/4_place.odb
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	    CHECK_DATABASE=$< CHECK_SDC=constraints/$$mode.sdc $(OPENROAD_RUN) \
 	        scripts/check_constraints.tcl > $(LOGS)/check_$$mode.log 2>&1 || { tail -20 $(LOGS)/check_$$mode.log; exit 1; }; \
 	    grep -h '^check_constraints' $(LOGS)/check_$$mode.log; \
@@ -197,8 +197,10 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/keys/eco $(BUILD_DIR)/6_route.odb
 	$(call extract,7_1_eco)
 	$(call eco_session,func,7_1_eco,7_2_eco)
 	$(call extract,7_2_eco)
-	$(call eco_session,shift,7_2_eco,7_eco)
-	@grep -h -e '^eco' $(LOGS)/eco_7_1_eco.log $(LOGS)/eco_7_2_eco.log $(LOGS)/eco_7_eco.log
+	$(call eco_session,capture,7_2_eco,7_3_eco)
+	$(call extract,7_3_eco)
+	$(call eco_session,shift,7_3_eco,7_eco)
+	@grep -h -e '^eco' $(LOGS)/eco_7_1_eco.log $(LOGS)/eco_7_2_eco.log $(LOGS)/eco_7_3_eco.log $(LOGS)/eco_7_eco.log
 
 # Last slew fixes by rule and new wires for the ECO's leftover markers
 fix: $(BUILD_DIR)/7_fix.odb

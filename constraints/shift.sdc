@@ -16,6 +16,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Every flip-flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets
+# The tester holds all three resets inactive through shift and capture
+# (interface specification, test section), and the scan-shift simulation
+# asserts it.
+set_case_analysis 1 [get_ports {rst_n fe_rst_n hresetn}]
+
 source [file join [file dirname [info script]] boundary.sdc]
 source /opt/signoff/sdc.tcl
 
@@ -28,11 +34,11 @@ set_output_delay {*}[at_mean_arrival clk] -min 0.0  [get_ports scan_out*]
 # Functional ports
 set functional_inputs [get_ports {
     fe_valid fe_first fe_data_i* fe_data_q* soft_ready
-    hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready
+    hsel haddr* htrans* hwrite hsize* hwdata* hready
 }]
 set functional_outputs [get_ports {fe_ready soft_valid soft_data* hreadyout hresp hrdata* irq}]
 # While shifting, the functional inputs reach only flop inputs that the scan
-# enable deselects, and hresetn is held high, so their delay is only bounded.
+# enable deselects, so their delay is only bounded.
 set_max_delay 8.0 -ignore_clock_latency -from $functional_inputs
 # They hold no value against the scan clock.
 set_false_path -hold -from $functional_inputs

@@ -430,11 +430,19 @@ request/acknowledge handshake with held data. Every crossing and asynchronous
 input is bounded by ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns
 with its hold check cut.
 
-The sign-off modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1, the scan clock enters on ``clk`` at 50 ns (20 MHz), and the
-``clock_mux`` instances at the roots of the ``hclk`` and ``fe_clk`` trees
-select ``clk``, so the shift constraints have one clock, ``clk``. The
-``reset_sync`` instances pass their reset input straight through in test mode.
+The sign-off modes are ``func``, ``shift`` and ``capture``. In both test
+modes ``test_mode`` is 1, the test clock enters on ``clk`` at 50 ns (20 MHz),
+and the ``clock_mux`` instances at the roots of the ``hclk`` and ``fe_clk``
+trees select ``clk``, so the test constraints have one clock, ``clk``, and
+every path between the three trees is timed as a path within one clock.
+``scan_en`` is 1 in ``shift`` and 0 in ``capture``, where every flip-flop
+takes its functional input and every clock gate follows its functional
+enable. The ``reset_sync`` instances pass their reset input straight through
+in test mode. The tester holds ``rst_n``, ``fe_rst_n`` and ``hresetn``
+inactive through shift and capture, so both test modes set them to 1 by case
+analysis, and the scan-shift simulation asserts it. In ``capture`` the tester
+applies the functional inputs and strobes the outputs within 20 ns of the
+test clock, the budget of the scan ports in ``shift``.
 
 Clock gating and power
 ======================
@@ -474,13 +482,22 @@ The root gate hangs on the ``clk`` port's net beside the always-on group's
 tree, not at one of its leaves. The always-on group has one root buffer by
 the port, and a single delay chain ahead of it brings the group to the
 register mean. The test inputs of the ``hclk`` and ``fe_clk`` multiplexers
-hang behind the same chain. Below the root gate, the core tree splits into
-the SRAM branch and the register tree, and the register tree into one root
-buffer for each logic band, so that no tree wire crosses the middle macro
-row. A unit gate with more than 64 registers is cloned in the layout, one
-clone for each cluster of up to 64 nearby registers on one side of the
-middle row. Each clone has the unit's enable and drives a short local
-subtree. The delay that balances a gated group against the latest one is
+hang behind the same chain, each with a chain of its own that brings its
+registers to the ``clk`` mean in test mode. A chain can only add delay, so
+the clock-tree stage fails when those registers arrive more than 0.1 ns
+after the ``clk`` mean with no buffer. Below the root gate, the core tree
+splits into the SRAM branch and the register tree, and the register tree
+into one root buffer for each logic band. The root gate and the root buffers
+of the core tree, the register tree and the SRAM branch sit at the north end
+of the 124 um channel between ``u_fft_bank1`` and ``u_channel_memory``, so
+that the feed to band B1 runs down the channel. The wires that cross the
+middle macro row are that feed, the SRAM branch to the banks south of the
+row, and the enables of the cloned gates. A unit gate with more than 64
+registers is cloned in the layout, one clone for each cluster of up to 64
+nearby registers on one side of the middle row. Clusters are formed by
+count, halving the longer side of their bounding box, and the stage log
+gives each one's diameter. Each clone has the unit's enable and drives a
+short local subtree. The delay that balances a gated group against the latest one is
 inserted behind its gate, where it stops with the gate. The clones and
 chains are layout changes only, and the netlist stays equivalent to the
 RTL.
@@ -518,6 +535,28 @@ only crossings that detailed routing can place. The power grid is Metal1 rails, 
 and TopMetal1 straps that are the block's supply pins, with Metal5 macro
 straps crossing each SRAM's Metal4 supply pins. Static IR drop is at most 3%
 per rail, fed from the TopMetal1 pins.
+
+Timing closure
+==============
+
+Every stage times the block at the slow corner (1.08 V, 125 C, maximum RC)
+and the fast corner (1.32 V, -40 C, minimum RC) with the kit's own Liberty,
+revision 0.1.4 of the standard cells. The routed block is timed on its
+extraction with the kit's pattern rules, with 20 ohm per Via1 to Via4 cut
+and the capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off
+extracts the same database with the same rules, cut resistances and
+factors, and the two extractions of release 1.0 agree net by net. Sign-off
+reads an earlier revision of the standard-cell Liberty (0.1.3), whose
+slack at slow is 0 to 0.36 ns better on the 2,000 worst endpoints (0.11 ns
+on average) and at fast 0 to 0.05 ns better for hold. The flow therefore
+closes on the kit's revision, which is the one that a chip receiving the
+block times it with, and sign-off then lies above it.
+
+The routed ECO repairs setup to a margin of 0.05 ns, because rerouting the
+repaired nets lost up to 0.034 ns in release 1.0, and hold to 0.03 ns. It
+times ``func`` twice, then ``capture`` and ``shift`` for hold. The flow's
+final report and sign-off are compared on the same Liberty and parasitics,
+where they must agree within 5 ps.
 
 Scan
 ====

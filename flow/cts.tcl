@@ -118,8 +118,23 @@ proc split_by_band {loads size} {
     return $clusters
 }
 
+# Longer side of the loads' bounding box, in microns
+proc diameter_of {loads} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [location_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
 # Halves a list of loads across its longer side until each part is small
-# enough
+# enough. A limit on the diameter as well split off stray registers, down
+# to clones with a single load, so the stage log gives each cluster's
+# diameter instead.
 proc split_loads {loads size} {
     if {[llength $loads] <= $size} {
         return [list $loads]
@@ -156,6 +171,8 @@ foreach gate [$block getInsts] {
     set loads [input_loads [[$gate findITerm GCLK] getNet]]
     set clusters [split_by_band $loads $gate_cluster_size]
     $gate setLocation {*}[centre_of [lindex $clusters 0]]
+    puts [format "clock gate %s: %d loads, %.0f um across" [$gate getName] \
+        [llength [lindex $clusters 0]] [diameter_of [lindex $clusters 0]]]
     if {[llength $clusters] == 1} continue
     set index 0
     foreach cluster [lrange $clusters 1 end] {
@@ -171,6 +188,8 @@ foreach gate [$block getInsts] {
         }
         $clone setLocation {*}[centre_of $cluster]
         $clone setPlacementStatus PLACED
+        puts [format "clock gate %s: %d loads, %.0f um across" [$clone getName] \
+            [llength $cluster] [diameter_of $cluster]]
         incr index
         incr clone_count
     }
@@ -300,10 +319,38 @@ insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$port_net getName]] 
     -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]] -buffer_name ungated_clock_root
 set ungated_root [driver_of [lindex $ungated_loads 0]]
 
-# The builder moved the root gate to the middle of its tree; the core
+# The builder moved the root gate to the middle of its tree, which may lie
+# over the middle macro row, where only TopMetal1 runs north to south. The
+# gate goes to the north end of the channel between the row's macros that
+# lies nearest, so that the feed to band B1 runs down the channel. The core
 # tree's root, the register tree's root and the SRAM branch's root sit
 # beside it.
+proc middle_channel {near_x} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] || [wrapper_of [$inst getName]] ni $::middle_row_macros} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    set best ""
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        set x [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+        set y [expr {max([lindex $left 2], [lindex $right 2]) + round(($::macro_halo + 2.0) * $::dbu)}]
+        if {$best eq "" || abs($x - $near_x) < abs([lindex $best 0] - $near_x)} {
+            set best [list $x $y]
+        }
+    }
+    if {$best eq ""} {
+        error "no channel in the middle macro row"
+    }
+    return $best
+}
 lassign [$root_inst getLocation] gate_x gate_y
+lassign [middle_channel $gate_x] gate_x gate_y
+$root_inst setLocation $gate_x $gate_y
+puts [format "root gate at the channel's north end: (%.1f, %.1f) um" \
+    [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
 $sram_root setLocation $gate_x $gate_y
 
 # The weak root gate drives only the register tree's root buffer, which
@@ -763,6 +810,12 @@ foreach name $test_clock_muxes clock {hclk fe_clk} {
     set test [get_property [get_pins $name/A1] arrival_max_rise]
     set shift_mean [expr {[mean_clock_arrival $clock slow] - $functional + $test}]
     set count [expr {round(($clk_mean - $shift_mean) / $latency_step)}]
+    # A chain can only add delay, so registers that arrive late in shift
+    # and capture with no buffer point at a tree that needs rework.
+    if {$shift_mean - $clk_mean > $test_input_tolerance} {
+        error [format "%s registers arrive %.3f ns after the clk mean in test mode with no buffer on %s" \
+            $clock [expr {$shift_mean - $clk_mean}] $name]
+    }
     lassign [$mux getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $balance_buffer -net [get_nets [[[$mux findITerm A1] getNet] getName]] \
@@ -800,6 +853,10 @@ while 1 {
         -buffer_name sram_clock_delay_$balance_count
     incr balance_count
     update_parasitics
+}
+set routed_advance {}
+foreach corner $corners {
+    dict set routed_advance $corner [sram_advance $corner]
 }
 global_route -end_incremental
 if {$least < $sram_advance_min || $most > $sram_advance_max} {
@@ -840,8 +897,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Latency spread over each clock's registers, the SRAMs left out
+# Latency spread over each clock's registers, the SRAMs left out, on
+# placement estimates
 set handle [open $report_dir/clock_tree.rpt w]
+puts $handle "Register clock arrival after timing repair, placement estimates:"
 puts $handle [format "%-8s %-8s %10s %10s %10s %10s" clock corner "mean ns" "min ns" "max ns" "skew ns"]
 foreach clock {clk hclk fe_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -857,6 +916,13 @@ foreach clock {clk hclk fe_clk} {
     }
 }
 puts $handle ""
+puts $handle "SRAM clock advance, global-route parasitics (the stage's window check):"
+foreach corner $corners {
+    lassign [dict get $routed_advance $corner] least most
+    puts $handle [format "  %-6s %.3f to %.3f ns" $corner $least $most]
+}
+puts $handle ""
+puts $handle "SRAM clock pins after timing repair, placement estimates:"
 puts $handle [format "%-44s %10s %10s %10s %10s" "SRAM clock pin" "slow ns" "advance" "fast ns" "advance"]
 set slow_mean [mean_clock_arrival clk slow]
 set fast_mean [mean_clock_arrival clk fast]

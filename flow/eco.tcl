@@ -13,19 +13,23 @@
 # repair under the functional constraints. It runs twice, the second time on
 # the extraction of the first one's routing, since rerouted nets and antenna
 # diodes move slews and slack.
+# ECO_MODE=capture: hold repair under the scan-capture constraints, where
+# the test clock drives all three trees and paths between them are timed.
 # ECO_MODE=shift: hold repair of the scan paths under the shift constraints,
 # which the functional ones hold still.
 # ECO_IN and ECO_OUT name the databases (make: 6_route to 7_1_eco to 7_2_eco
-# under func, 7_2_eco to 7_eco under shift).
+# under func, 7_2_eco to 7_3_eco under capture, 7_3_eco to 7_eco under
+# shift).
 source flow/load.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 switch $eco_mode {
-    func  { }
-    shift { set func_sdc constraints/shift.sdc }
-    default { error "ECO_MODE $eco_mode is neither func nor shift" }
+    func    { }
+    shift   { set func_sdc constraints/shift.sdc }
+    capture { set func_sdc constraints/capture.sdc }
+    default { error "ECO_MODE $eco_mode is none of func, shift and capture" }
 }
 open_stage $build_dir/$eco_in.odb
 
@@ -176,7 +180,7 @@ if {$eco_mode eq "func"} {
         }
     }
     repair_design -slew_margin $eco_slew_margin
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 

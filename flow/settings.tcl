@@ -160,6 +160,9 @@ set split_buffer          sg13g2_buf_8
 set clock_wire_limit      300
 set clock_weak_buffers    {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_buf_4}
 set test_clock_muxes      {u_hclk_mux.u_cell u_fe_clk_mux.u_cell}
+# Test-mode lateness of the hclk and fe_clk registers that a chain on
+# their test input cannot trim
+set test_input_tolerance  0.1
 
 # The SRAM clock pins form their own branch off the root gate, clocked
 # sram_advance ns ahead of the register mean at the slow corner.
@@ -219,3 +222,8 @@ set eco_trim_buffer       sg13g2_buf_4
 # on the slow limits covers it.
 set eco_slew_margin       20
 set eco_antenna_rounds    3
+# The flow times the kit's own Liberty, whose slack lies 0 to 0.36 ns
+# below that of the earlier revision that sign-off reads. The ECO repairs
+# setup to eco_setup_margin on it, since rerouting the repaired nets lost
+# up to 0.034 ns.
+set eco_setup_margin      0.05

@@ -38,6 +38,13 @@ modes = ["shift"]
 period_ns = 50.0                   # 20 MHz scan shift
 uncertainty_ns = [0.05, 1.5]
 
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0                   # 20 MHz scan capture, on the shift clock
+uncertainty_ns = [0.05, 1.5]
+optional = true
+
 # Port budgets
 [[timing.port]]
 name = ["fe_valid", "fe_ready", "fe_first", "fe_data_*"]
@@ -65,7 +72,7 @@ output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

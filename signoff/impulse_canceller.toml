@@ -51,9 +51,23 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+
+# Capture: the specification gives the test clock but no port budget, so
+# the tester's budget is that of the scan ports in shift.
+[[timing.port]]
+name = ["fe_valid", "fe_ready", "fe_first", "fe_data_*", "soft_*",
+        "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready",
+        "hreadyout", "hresp", "hrdata*", "irq", "scan_in*", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
