@@ -17,11 +17,25 @@ foreach {layer ohms} $cut_resistance {
     $cut setResistance $ohms
 }
 
+# One nominal extraction; each corner's file scales it by its capacitance
+# unit. A second extraction and adjust_rc in the same session gave the
+# fast corner 0.88 / 1.12 of the nominal capacitance instead of 0.88.
 define_process_corner -ext_model_index 0 extraction
+extract_parasitics -ext_model_file $extraction_rules
+set nominal $::env(EXTRACT_PREFIX)_nominal.spef
+write_spef $nominal
+set handle [open $nominal]
+set text [read $handle]
+close $handle
+file delete $nominal
+if {[set unit [string first "*C_UNIT 1 PF" $text]] < 0} {
+    error "no *C_UNIT 1 PF line in the extraction"
+}
 foreach corner $corners {
     set factor [dict get $extraction_cap_factor $corner]
-    extract_parasitics -ext_model_file $extraction_rules
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $::env(EXTRACT_PREFIX)_$corner.spef
-    puts "extract: $corner, capacitance x $factor, $::env(EXTRACT_PREFIX)_$corner.spef"
+    set path $::env(EXTRACT_PREFIX)_$corner.spef
+    set handle [open $path w]
+    puts -nonewline $handle [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $factor PF"]
+    close $handle
+    puts "extract: $corner, capacitance x $factor, $path"
 }
