@@ -281,7 +281,7 @@ check-clock-tree: $(BUILD_DIR)/final.odb
 	        $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
 	        > $(LOGS)/check_clock_tree_$$corner.log 2>&1 \
 	        || { grep -hE '^(FAIL|Error)' $(LOGS)/check_clock_tree_$$corner.log; status=1; }; \
-	    grep -hE '^(clk|hclk|fe_clk|hold buffers|check_clock_tree)' $(LOGS)/check_clock_tree_$$corner.log; \
+	    grep -hE '^(clk|hclk|fe_clk|hold buffers|clock gates|clock nets|row crossings|check_clock_tree)' $(LOGS)/check_clock_tree_$$corner.log; \
 	done; \
 	exit $$status
 
@@ -292,23 +292,52 @@ picture: $(BUILD_DIR)/final.odb
 	    > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png
 
-# Views for the chip: the resolved constraints of each mode, then the
-# timing model, each in a session of its own, and the model read back as
-# the chip reads it
-handoff: $(BUILD_DIR)/final.gds
-	rm -rf $(BUILD_DIR)/handoff
+# Views for the chip, one corner at a time: the resolved constraints of
+# each mode and OpenSTA's raw timing model, each in a session of its own,
+# then the late and early models with the block's derates, read back once
+# for their margins and once more as the chip reads them, with the
+# abstract's pins. The database is taken as it is, so that the views never
+# start a flow stage. Both corners are checked before the target fails.
+HANDOFF_MODES   := func shift $(if $(wildcard constraints/capture.sdc),capture)
+HANDOFF_MODEL   := $(BUILD_DIR)/handoff_model
+
+handoff:
+	@for file in final.odb final.gds final_slow.spef final_fast.spef; do \
+	    test -f $(BUILD_DIR)/$$file || { echo "handoff: no $(BUILD_DIR)/$$file"; exit 1; }; \
+	done
+	rm -rf $(BUILD_DIR)/handoff $(HANDOFF_MODEL) $(BUILD_DIR)/handoff_check
+	@mkdir -p $(LOGS) $(REPORTS)
+	status=0; \
 	for corner in slow fast; do \
-	    for view in func shift model; do \
+	    for view in $(HANDOFF_MODES) model; do \
 	        HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view $(OPENROAD_RUN) flow/handoff.tcl \
 	            > $(LOGS)/handoff_$${view}_$$corner.log 2>&1 \
 	            || { tail -20 $(LOGS)/handoff_$${view}_$$corner.log; exit 1; }; \
 	    done; \
+	    raw=$(HANDOFF_MODEL)/$(DESIGN)_$${corner}_raw.lib; \
+	    sdc=$(BUILD_DIR)/handoff/$(DESIGN)_func_$$corner.sdc; \
+	    $(PYTHON) scripts/model_margin.py $$raw --sdc $$sdc --late $(HANDOFF_MODEL)/$(DESIGN)_$$corner.lib \
+	        --early $(HANDOFF_MODEL)/$(DESIGN)_$${corner}_early.lib || exit 1; \
+	    HANDOFF_CORNER=$$corner HANDOFF_MEASURE=1 $(OPENROAD_RUN) flow/handoff_check.tcl \
+	        > $(LOGS)/handoff_measure_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/handoff_measure_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/model_margin.py $$raw --sdc $$sdc --readback $(HANDOFF_MODEL)/readback_$$corner.txt \
+	        --late $(BUILD_DIR)/handoff/$(DESIGN)_$$corner.lib \
+	        --early $(BUILD_DIR)/handoff/$(DESIGN)_$${corner}_early.lib || exit 1; \
 	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff_check.tcl > $(LOGS)/handoff_check_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_check_$$corner.log; exit 1; }; \
-	done
+	        || status=1; \
+	    grep -hE '^(FAIL|handoff_check|Error)' $(LOGS)/handoff_check_$$corner.log; \
+	done; \
+	exit $$status
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds
 	cp $(CELLS) scripts/approved_cells.py $(BUILD_DIR)/handoff/
 	ls -l $(BUILD_DIR)/handoff
+
+# The hand-off check must fail on each bad input under tests/cases/handoff,
+# after make handoff.
+.PHONY: test-handoff-checks
+test-handoff-checks:
+	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tests/cases/handoff/run_cases.sh
 
 # The clock-tree check must fail on each bad input under tests/cases/clock_tree.
 test-clock-tree-checks: $(BUILD_DIR)/5_cts.odb
@@ -329,3 +358,53 @@ scan-sim:
 
 reset-sim:
 	BUILD_DIR=$(BUILD_DIR) PYTHON=$(PYTHON) scripts/reset_sim.sh
+
+# ----------------------------------------------------------------------------
+# Correlation with sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's extraction and timing of the final database against the
+# sign-off run in CORRELATE_SIGNOFF. Every input must exist already, so
+# that the target never starts a flow stage or a sign-off run. An older
+# run is timed with its own constraints, which CORRELATE_CONSTRAINTS names.
+CORRELATE_SIGNOFF     ?= $(SIGNOFF_OUT)
+CORRELATE_CONSTRAINTS ?= constraints
+CORRELATE_OUT         := $(BUILD_DIR)/correlation
+CORRELATE_COUNT       ?= 2000
+CORRELATE_MODES       := func shift $(if $(wildcard $(CORRELATE_CONSTRAINTS)/capture.sdc),capture)
+CORRELATE_CORNERS     := $(foreach corner,slow fast,$(corner):$(shell sed -n 's/^set stdcell_corner($(corner)) *//p' flow/settings.tcl))
+
+.PHONY: correlate
+correlate:
+	@for file in $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
+	    $(CORRELATE_SIGNOFF)/report.json $(foreach pair,$(CORRELATE_CORNERS),$(CORRELATE_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
+	    [ -f $$file ] || { echo "correlate: FAIL, no $$file"; exit 1; }; \
+	done
+	rm -rf $(CORRELATE_OUT)
+	@mkdir -p $(CORRELATE_OUT) $(LOGS) $(REPORTS)
+	@status=0; \
+	for pair in $(CORRELATE_CORNERS); do \
+	    corner=$${pair%%:*}; library=$${pair#*:}; \
+	    $(PYTHON) scripts/compare_extraction.py $(BUILD_DIR)/final_$$corner.spef \
+	        $(CORRELATE_SIGNOFF)/parasitics/$$library.spef --summary $(CORRELATE_OUT)/extraction_$$corner.json \
+	        > $(LOGS)/compare_extraction_$$corner.log 2>&1 || status=1; \
+	    echo "$$corner: $$(tail -1 $(LOGS)/compare_extraction_$$corner.log)"; \
+	    for views in kit signoff; do \
+	        for mode in $(CORRELATE_MODES); do \
+	            name=$${mode}_$${corner}_$$views; \
+	            CORRELATE_DATABASE=$(BUILD_DIR)/final.odb CORRELATE_SPEF=$(BUILD_DIR)/final_$$corner.spef \
+	                CORRELATE_CORNER=$$corner CORRELATE_VIEWS=$$views CORRELATE_MODE=$$mode \
+	                CORRELATE_CONSTRAINTS=$(CORRELATE_CONSTRAINTS) \
+	                CORRELATE_COUNT=$(CORRELATE_COUNT) CORRELATE_OUT=$(CORRELATE_OUT)/$$name.tsv \
+	                $(OPENROAD_RUN) scripts/correlate_timing.tcl > $(LOGS)/correlate_$$name.log 2>&1 \
+	                || { tail -5 $(LOGS)/correlate_$$name.log; status=1; }; \
+	            grep -h '^correlate_timing: .* endpoints' $(LOGS)/correlate_$$name.log; \
+	        done; \
+	    done; \
+	done; \
+	$(PYTHON) scripts/correlate_timing.py $(CORRELATE_OUT)/*.tsv --signoff-report $(CORRELATE_SIGNOFF)/report.json \
+	    --constraints $(CORRELATE_CONSTRAINTS) \
+	    $(foreach pair,$(CORRELATE_CORNERS),--extraction $(firstword $(subst :, ,$(pair)))=$(CORRELATE_OUT)/extraction_$(firstword $(subst :, ,$(pair))).json) \
+	    --rst $(REPORTS)/correlation.rst || status=1; \
+	echo "make correlate: $$( [ $$status = 0 ] && echo PASS || echo FAIL ), $(REPORTS)/correlation.rst"; \
+	exit $$status

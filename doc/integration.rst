@@ -165,60 +165,144 @@ constraints.
 Timing model
 ============
 
-The Liberty model of each corner gives the block's setup and hold at every
-input, its clock-to-output at every output (a table over the load) and the
-insertion delay of each clock. It is written without the ports' driving
-cell. ``flow/handoff_check.tcl`` places the model in a top whose ports are
-the block's, constrains the top with the block's resolved functional SDC and
-sets the model's port figures beside those of the routed block
-(``port_timing_slow.rpt``, ``port_timing_fast.rpt``). The largest difference
-over the ports of each interface is given in the next table, as the model's
-figure minus the flat one, from run R8's final database.
+Each corner has two Liberty models of the block, as listed in the next
+table. Both give the setup and hold at every input, a clock-to-output table
+over the load at every output and the insertion delay of each clock. They
+differ only in the clock-to-output, which is the longest in the late model
+and the shortest in the early one.
+
+======================================  ==========  ==========================
+Model                                   Analysis    Clock-to-output
+======================================  ==========  ==========================
+``impulse_canceller_slow.lib``,         max         longest, late derate
+``impulse_canceller_fast.lib``
+``impulse_canceller_slow_early.lib``,   min         shortest, early derate
+``impulse_canceller_fast_early.lib``
+======================================  ==========  ==========================
+
+The chip must read the late model for max and the early model for min
+analysis (in OpenSTA ``read_liberty -max`` and ``read_liberty -min`` of the
+same corner). A chip that reads the late model alone times its hold paths
+from the block's outputs with the longest clock-to-output, which exceeds the
+shortest by up to 0.58 ns at the slow corner (``soft_valid``).
+
+The models carry the block's own 5% derates. The chip need not derate the
+block's instance, and a derate there only adds pessimism.
+
+Making the models
+-----------------
+
+OpenSTA's ``write_timing_model`` alone does not give a safe model, for
+three reasons. It sets every derate aside while it writes, it keeps one
+clock-to-output arc for each output edge, taken from the slowest path, and
+it counts the ports' driving cells into every arc if the constraints set
+them (by up to 0.1 ns at the slow corner). ``make handoff`` therefore writes the models of each
+corner in five steps:
+
+1. ``flow/handoff.tcl`` writes OpenSTA's raw model from the routed database
+   with the flow's extraction, under the resolved functional constraints
+   less their ``set_driving_cell`` lines.
+2. ``scripts/model_margin.py`` scales the clock-to-output and insertion delay
+   tables of the raw model by the derates of the resolved constraints (1.05
+   in the late model, 0.95 in the early one) and writes both models.
+3. ``flow/handoff_check.tcl`` reads both back in a chip top and writes every
+   port figure for each data or output edge, in each environment of the
+   next table.
+4. ``scripts/model_margin.py`` writes the models again. Each table whose
+   figure reads back optimistic is moved by the largest shortfall over the
+   environments, rounded up to the next ps: a setup, hold or longest
+   clock-to-output is raised, a shortest clock-to-output lowered. The other
+   tables stay as in step 2. The header of each model names the script, the
+   derates and the largest margin.
+5. ``flow/handoff_check.tcl`` reads the final models back and fails if any
+   figure is optimistic by more than 5 ps in any environment.
+
+The environments set the driver of every data input and the load of every
+output, as given in the next table. The first is that of the block's
+constraints.
+
+=================  ========
+Input driver       Load
+=================  ========
+``sg13g2_buf_4``   20 fF
+``sg13g2_buf_16``  5 fF
+``sg13g2_buf_2``   100 fF
+``sg13g2_buf_1``   300 fF
+=================  ========
+
+The chip top of the read-back has ports with the block's names. It is
+constrained by the block's resolved functional SDC, and the block instance
+takes no derate of its own. A figure counts in ns from the ideal clock edge
+at the block's clock port. The flat figure is the routed block's, timed with
+the flow's extraction under ``constraints/func.sdc`` and its derates, in the
+same environment.
+
+The margins of step 4 are given in the next table, as the largest over the
+ports and edges of each interface. They show what OpenSTA's model misses.
+Setup and hold lack the derates on the input path and the clock insertion
+delay, most at ``soft_ready``, whose registers sit at the end of the long
+``clk`` tree. The raw model is written with an ideal edge at the clock port,
+without the slew of the clock port's driver, and its clock-to-output grows
+faster with the load than the flat one. Its shortest clock-to-output comes
+from the slowest path. The slow input edge of ``sg13g2_buf_1`` sets most
+setup margins, the fast one of ``sg13g2_buf_16`` most hold margins, and the
+5 fF load the margins of the longest clock-to-output.
 
 ==============  ==========================  ========  ========
 Interface       Figure                      Slow      Fast
 ==============  ==========================  ========  ========
-sample input    input setup                 -0.165    -0.068
-sample input    input hold                  -0.112    -0.041
-sample input    longest clock-to-output     -0.042    -0.012
-sample input    shortest clock-to-output    -0.008    +0.005
-soft output     input setup                 -0.308    -0.127
-soft output     input hold                  -0.237    -0.090
-soft output     longest clock-to-output     -0.050    -0.010
-soft output     shortest clock-to-output    +0.042    +0.043
-AHB-Lite        input setup                 -0.189    -0.075
-AHB-Lite        input hold                  -0.123    -0.047
-AHB-Lite        longest clock-to-output     -0.033    -0.010
-AHB-Lite        shortest clock-to-output    +0.021    +0.018
+sample input    input setup                 0.186 ns  0.073 ns
+sample input    input hold                  0.123 ns  0.044 ns
+sample input    longest clock-to-output     0.081 ns  0.027 ns
+sample input    shortest clock-to-output    0.009 ns  0.011 ns
+soft output     input setup                 0.327 ns  0.132 ns
+soft output     input hold                  0.244 ns  0.093 ns
+soft output     longest clock-to-output     0.093 ns  0.029 ns
+soft output     shortest clock-to-output    0.067 ns  0.050 ns
+AHB-Lite        input setup                 0.212 ns  0.077 ns
+AHB-Lite        input hold                  0.134 ns  0.051 ns
+AHB-Lite        longest clock-to-output     0.071 ns  0.026 ns
+AHB-Lite        shortest clock-to-output    0.036 ns  0.022 ns
 ==============  ==========================  ========  ========
 
-Apart from the shortest clock-to-output of ``fe_ready`` at the slow corner,
-every difference makes the model optimistic. There are three causes:
+With the margins, no figure of run R8's models reads back optimistic in any
+environment at either corner (``model_readback.rst``, and every port in
+``port_timing_slow.rpt`` and ``port_timing_fast.rpt``). The price is some
+pessimism in the block's own environment, given in the next table as the
+largest over all ports. Over all four environments it reaches 66 ps at the
+slow corner and 25 ps at the fast corner, both at the longest
+clock-to-output of ``soft_data[18]``.
 
-- OpenSTA writes the model from nominal delays and leaves out the 5% early
-  and late derates of the block's constraints. At the slow corner, models
-  written with and without them were the same file. A chip that derates the
-  block's instance like its own cells restores them on the
-  clock-to-output arcs, which are cell delays, but not on the setup and
-  hold values, which are timing checks. Setup and hold therefore fall
-  short by about 5% of the clock insertion delay and the input path, most
-  at ``soft_ready``, whose registers sit at the end of the long ``clk``
-  tree.
-- The model keeps one clock-to-output arc for each output edge, taken from
-  the slowest path, so its shortest clock-to-output exceeds the flat one.
-- The model is written with ideal edges at the block's ports, so it does not
-  see the slew of the clock port's driver. This accounts for most of the
-  difference in the longest clock-to-output. It is largest at the soft
-  output at the slow corner, since the ``clk`` pin carries the heaviest
-  load of the three clock pins and slows the driver's edge most.
+==========================  ========  ========
+Figure                      Slow      Fast
+==========================  ========  ========
+input setup                 26 ps     6 ps
+input hold                  11 ps     3 ps
+longest clock-to-output     43 ps     18 ps
+shortest clock-to-output    26 ps     8 ps
+==========================  ========  ========
 
-With the derates and port drivers left out on both sides, a trial at the slow
-corner on run R8's database gave the model's setup and hold within 1 ps of
-the flat figures. Its longest clock-to-output was up to 28 ps above the flat
-one, about the delay that the model's own output pin capacitance adds to the
-load. The chip must add the differences of the table as margin at the
-block's ports, or time the block flat with its netlist, SPEF and resolved
-constraints.
+The check fails on each bad input under ``tests/cases/handoff`` (``make
+test-handoff-checks``): an arc of either model made 50 ps optimistic for
+setup, hold and each clock-to-output, and two spoilt abstracts (see
+Physical). Release 1.0's model, OpenSTA's alone, read back the same way for
+both max and min analysis at the slow corner, is optimistic in every one of
+its 2376 figures, by up to 0.33 ns.
+
+The models have the following limits:
+
+- The ports that the functional constraints only bound by a path delay
+  (``scan_in``, ``scan_out``, ``rst_n`` and ``fe_rst_n``) are not compared.
+  Their arcs stay as OpenSTA writes them and count the clock insertion delay
+  like every other arc, so the chip cannot check the 8 ns bounds of these
+  ports through the model.
+- Setup and hold are single values. The check finds them safe for inputs
+  driven by ``sg13g2_buf_16`` to ``sg13g2_buf_1``, and the clock-to-output
+  for loads of 5 to 300 fF, at the four points of the table above only. A
+  weaker driver or a heavier load is not covered.
+- The models stand for functional operation. Scan shift and capture are
+  timed with the netlist, the SPEF and the resolved constraints of those
+  modes.
 
 The SPEF files of the set are the flow's extraction, with the capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner. Timed flat
@@ -232,9 +316,32 @@ Physical
 Signal pins lie on the west (sample input and test), east (soft output) and
 north (AHB-Lite, ``clk`` and ``rst_n``) edges, on Metal2 along the north edge
 and on Metal3 along the others. The block routes on Metal1 to TopMetal1 and
-draws nothing on TopMetal2, which belongs to the chip. The abstract
-obstructs Metal1 to TopMetal1 over the whole block except a 29.6 um strip
-along the south edge, which holds no metal.
+draws nothing on TopMetal2, which belongs to the chip.
+
+The abstract obstructs each layer from Metal1 to TopMetal1 with the bounding
+box of all the block's shapes, as OpenROAD's ``write_abstract_lef`` writes it
+with ``-bloat_occupied_layers``. The signal pins reach the west, east and
+north edges, so the box reaches them too. The south edge has no pins, and
+nothing of the block lies below the ends of the VSS straps at y = 29.61 um,
+so a 29.61 um strip along the south edge is left open on every layer. The
+strip holds no metal of the block, and the chip may route through it. The
+margins along the other edges hold nothing but the pins and their wires
+either, since the core starts 30.24 um in from every edge, but they stay
+obstructed.
+
+That box also covers every pin on its own layer. ``flow/handoff.tcl``
+therefore cuts each pin out of the obstruction on its layer, with the
+layer's minimum spacing around it (0.21 um on Metal2 and Metal3, 1.64 um on
+TopMetal1). The chip can then land a wire on a signal pin from outside the
+block and drop vias onto the supply straps from TopMetal2. The read-back
+session checks this on the abstract as the chip reads it and writes
+``pin_access.rpt``. A signal pin must touch the block's edge with no
+obstruction within the spacing on its layer. Every strap of a supply pin
+must have no obstruction within the spacing on TopMetal1 and none over it on
+TopMetal2. All 173 signal pins and both supply pins of run R8's abstract
+pass. The check fails on an abstract with an obstruction over the ``hsel``
+pin and on one with the whole TopMetal1 obstructed. Release 1.0's abstract,
+which obstructs every pin, fails on all 175.
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS, which
 alternate every 20 um. They are given in the next table from run R8's final

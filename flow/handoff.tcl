@@ -5,15 +5,18 @@
 # One corner a session: with several loaded, a timing model mixes their
 # clock-to-output delays. One constraint set a session too, since OpenSTA
 # can drop neither a driving cell nor a delay with a reference pin once
-# read. The model session reads what the func session of its corner wrote.
+# read. A constraint view is named after its file in constraints/. The
+# model session reads what the func session of its corner wrote.
 source flow/load.tcl
+source scripts/port_figures.tcl
 set corner $::env(HANDOFF_CORNER)
 set view   $::env(HANDOFF_VIEW)
-if {$view ni {func shift model}} {
-    error "HANDOFF_VIEW is $view, not func, shift or model"
+if {$view ne "model" && ![file exists constraints/$view.sdc]} {
+    error "HANDOFF_VIEW is $view: neither model nor a mode with constraints/$view.sdc"
 }
 set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
+set model_dir   $build_dir/handoff_model
+file mkdir $handoff_dir $model_dir
 
 read_db $build_dir/final.odb
 define_corners $corner
@@ -84,43 +87,137 @@ proc write_resolved_sdc {path source} {
     puts "handoff: $count port delays resolved into [file tail $path]"
 }
 
-# Setup and hold of an input port, clock-to-output of an output port, in ns
-# from the ideal clock edge at the clock port, one line each
-proc port_figures {port} {
-    set name [get_full_name $port]
-    if {[get_property $port direction] eq "input"} {
-        set figures {max setup min hold}
-    } else {
-        set figures {max clock_to_output_max min clock_to_output_min}
-    }
-    set lines {}
-    foreach {side figure} $figures {
-        if {[get_property $port direction] eq "input"} {
-            set end [lindex [find_timing_paths -from $port -path_delay $side] 0]
-        } else {
-            set end [lindex [find_timing_paths -to $port -path_delay $side] 0]
+# ----------------------------------------------------------------------------
+# Obstructions
+# ----------------------------------------------------------------------------
+
+# Rectangles that cover outer less every keep-out, cut into vertical slabs
+# and merged again across slabs of the same extent. Coordinates in database
+# units, {x1 y1 x2 y2} each.
+proc uncovered_rects {outer keepouts} {
+    lassign $outer left bottom right top
+    set xs [list $left $right]
+    foreach box $keepouts {
+        foreach x [list [lindex $box 0] [lindex $box 2]] {
+            if {$x > $left && $x < $right} {
+                lappend xs $x
+            }
         }
-        # A port that reaches no register, such as an unused bus bit,
-        # has no figure.
-        if {$end eq "" || [$end is_unconstrained]} {
-            lappend lines [format "%-14s %-7s %-20s %8s" $name - $figure none]
+    }
+    set xs [lsort -integer -unique $xs]
+
+    set rects {}
+    set open {}
+    foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+        set spans {}
+        foreach box $keepouts {
+            lassign $box bx1 by1 bx2 by2
+            if {$bx1 <= $x1 && $bx2 >= $x2 && $by2 > $bottom && $by1 < $top} {
+                lappend spans [list [expr {max($by1, $bottom)}] [expr {min($by2, $top)}]]
+            }
+        }
+        set free {}
+        set y $bottom
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y1 y2
+            if {$y1 > $y} {
+                lappend free [list $y $y1]
+            }
+            set y [expr {max($y, $y2)}]
+        }
+        if {$y < $top} {
+            lappend free [list $y $top]
+        }
+
+        # A span that continues from the slab before widens its rectangle.
+        set next {}
+        foreach span $free {
+            if {[dict exists $open $span]} {
+                dict set next $span [dict get $open $span]
+            } else {
+                dict set next $span $x1
+            }
+        }
+        dict for {span start} $open {
+            if {![dict exists $next $span]} {
+                lappend rects [list $start [lindex $span 0] $x1 [lindex $span 1]]
+            }
+        }
+        set open $next
+    }
+    dict for {span start} $open {
+        lappend rects [list $start [lindex $span 0] $right [lindex $span 1]]
+    }
+    return $rects
+}
+
+# write_abstract_lef -bloat_occupied_layers covers each layer that the block
+# uses with one rectangle, the bounding box of all its shapes, pins
+# included. That box also covers every pin on its own layer. Each pin is
+# cut out of its layer's obstruction with the layer's spacing around it, so
+# that the chip can land a wire on a signal pin from outside the block and
+# a via on a supply strap from the layer above.
+proc write_abstract {path} {
+    set raw [file rootname $path].raw.lef
+    write_abstract_lef -bloat_occupied_layers $raw
+    set handle [open $raw]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    file delete $raw
+
+    # Pin shapes as the abstract gives them, each grown by its layer's spacing
+    set tech [ord::get_db_tech]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set keepouts {}
+    set in_pin 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN (\S+)} $line]} {
+            set in_pin 1
+        } elseif {$in_pin && [regexp {^\s*END \S+\s*$} $line]} {
+            set in_pin 0
+        } elseif {$in_pin && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+            set space [[$tech findLayer $layer] getSpacing]
+        } elseif {$in_pin && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            dict lappend keepouts $layer [list \
+                [expr {round($x1 * $units) - $space}] [expr {round($y1 * $units) - $space}] \
+                [expr {round($x2 * $units) + $space}] [expr {round($y2 * $units) + $space}]]
+        }
+    }
+
+    set target [open $path w]
+    set in_obstruction 0
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+            set rect_count 0
+        } elseif {$in_obstruction} {
+            if {![regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+                error "unexpected obstruction line in $raw: $line"
+            }
+            if {[incr rect_count] > 1} {
+                error "$raw: more than one obstruction rectangle on $layer"
+            }
+            set outer {}
+            foreach value [list $x1 $y1 $x2 $y2] {
+                lappend outer [expr {round($value * $units)}]
+            }
+            set cut [expr {[dict exists $keepouts $layer] ? [dict get $keepouts $layer] : {}}]
+            foreach rect [uncovered_rects $outer $cut] {
+                set microns {}
+                foreach value $rect {
+                    lappend microns [format %.3f [expr {double($value) / $units}]]
+                }
+                puts $target "      RECT  [join $microns] ;"
+            }
             continue
         }
-        if {[$end is_path_delay]} {
-            error "$name is bounded by a path delay, not timed against a clock"
-        }
-        set path [$end path]
-        set through [expr {[$path arrival] - [[$path start_path] arrival]}]
-        set clock_delay [$end target_clk_delay]
-        switch $figure {
-            setup   { set value [expr {[$end margin] - $clock_delay + $through}] }
-            hold    { set value [expr {[$end margin] + $clock_delay - $through}] }
-            default { set value [$path arrival] }
-        }
-        lappend lines [format "%-14s %-7s %-20s %8.3f" $name \
-            [get_name [$end target_clk]] $figure [sta::time_sta_ui $value]]
+        puts $target $line
     }
-    return $lines
+    close $target
 }
 
 # ----------------------------------------------------------------------------
@@ -129,43 +226,36 @@ proc port_figures {port} {
 
 # The flow's extraction of the final database for the corner, read ahead of
 # the constraints as sign-off does
-if {$view in {func shift}} {
+if {$view ne "model"} {
     read_spef $build_dir/final_$corner.spef
-    set source [expr {$view eq "func" ? $func_sdc : "constraints/shift.sdc"}]
+    set source constraints/$view.sdc
     set ::clock_tree_built 1
     read_constraints $source
     write_resolved_sdc $handoff_dir/${design}_${view}_$corner.sdc $source
 }
 
-# Flat figures of the ports with a budget, which handoff_check.tcl sets
-# beside the model's
+# Flat figures of every data port, which handoff_check.tcl sets beside the
+# model's
 if {$view eq "func"} {
     set handle [open $report_dir/port_timing_flat_$corner.txt w]
-    foreach port [get_ports {
-        fe_valid fe_first fe_data_i* fe_data_q* fe_ready soft_*
-        hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq
-    }] {
-        foreach line [port_figures $port] {
-            puts $handle $line
-        }
+    foreach record [environment_figures] {
+        puts $handle [format "%-12s %-14s %-20s %-4s %-7s %s" {*}$record]
     }
     close $handle
 }
 
 # ----------------------------------------------------------------------------
-# Timing model and parasitics
+# Timing model, parasitics and abstract
 # ----------------------------------------------------------------------------
 
+# The model is written without the ports' driving cell, which OpenSTA
+# would count into every arc. OpenSTA also leaves the derates out of it
+# whatever the constraints say: scripts/model_margin.py adds them and the
+# margins that the read-back finds, to the raw model written here.
 if {$view eq "model"} {
     file copy -force $build_dir/final_$corner.spef $handoff_dir/${design}_$corner.spef
     read_spef $handoff_dir/${design}_$corner.spef
 
-    # The model is written without the ports' driving cell, which would
-    # otherwise count into every arc. OpenSTA leaves the derates out of it
-    # whatever the constraints say, and the integration notes give the
-    # margins that follow.
-    set model_dir $build_dir/handoff_model
-    file mkdir $model_dir
     set source [open $handoff_dir/${design}_func_$corner.sdc]
     set target [open $model_dir/${design}_func_$corner.sdc w]
     foreach line [split [read $source] "\n"] {
@@ -176,10 +266,11 @@ if {$view eq "model"} {
     close $source
     close $target
     read_constraints $model_dir/${design}_func_$corner.sdc
-    write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design \
+        $model_dir/${design}_${corner}_raw.lib
 
     if {$corner eq [lindex $corners 0]} {
-        write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+        write_abstract $handoff_dir/$design.lef
         write_verilog $handoff_dir/$design.v
     }
 }

@@ -1,21 +1,42 @@
 # ============================================================================
-# handoff_check.tcl  Timing model read back at a chip top
+# handoff_check.tcl  Timing model and abstract read back at a chip top
 # ============================================================================
 
-# One corner a session, after the views of handoff.tcl
+# One corner a session, after the views of handoff.tcl. HANDOFF_MEASURE=1
+# reads back the models of handoff_model/ and only writes the table that
+# scripts/model_margin.py takes; otherwise the session checks the models and
+# the abstract of the hand-off set and fails on an optimistic figure or an
+# unreachable pin. HANDOFF_MODELS, HANDOFF_LEF and HANDOFF_REPORTS point the
+# check at other views, as the bad inputs under tests/cases/handoff do.
 source flow/load.tcl
-set corner $::env(HANDOFF_CORNER)
+source scripts/port_figures.tcl
+set corner  $::env(HANDOFF_CORNER)
+set measure [expr {[info exists ::env(HANDOFF_MEASURE)] && $::env(HANDOFF_MEASURE)}]
 set handoff_dir $build_dir/handoff
-set top_dir $build_dir/handoff_check
+set model_dir   [expr {$measure ? "$build_dir/handoff_model" : $handoff_dir}]
+if {[info exists ::env(HANDOFF_MODELS)]} {
+    set model_dir $::env(HANDOFF_MODELS)
+}
+set block_lef   [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$handoff_dir/$design.lef"}]
+if {[info exists ::env(HANDOFF_REPORTS)]} {
+    set check_dir $::env(HANDOFF_REPORTS)
+    set top_dir   $check_dir/chip_top
+} else {
+    set check_dir $model_dir
+    set top_dir   $build_dir/handoff_check
+}
 file mkdir $top_dir
 
-set block_lef   $handoff_dir/$design.lef
-set block_model $handoff_dir/${design}_$corner.lib
+# A model may be optimistic by this much, in ns, before the check fails.
+set tolerance 0.005
+
+set late_model  $model_dir/${design}_$corner.lib
+set early_model $model_dir/${design}_${corner}_early.lib
 set block_sdc   $handoff_dir/${design}_func_$corner.sdc
 set flat_table  $report_dir/port_timing_flat_$corner.txt
-foreach path [list $block_lef $block_model $block_sdc $flat_table] {
+foreach path [list $block_lef $late_model $early_model $block_sdc $flat_table] {
     if {![file exists $path]} {
-        error "missing $path: run flow/handoff.tcl for the $corner corner first"
+        error "missing $path: run flow/handoff.tcl and scripts/model_margin.py for the $corner corner first"
     }
 }
 
@@ -24,7 +45,8 @@ read_lef $stdcell_lef
 read_lef $block_lef
 define_corners $corner
 read_liberty $stdcell_dir/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
-read_liberty $block_model
+read_liberty -max $late_model
+read_liberty -min $early_model
 
 # ----------------------------------------------------------------------------
 # Top
@@ -90,139 +112,361 @@ close $source
 close $target
 read_constraints $top_sdc
 
+# The models carry the block's derates already; the block instance takes
+# none of the chip's, which would only add pessimism.
+set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+set_timing_derate -cell_delay -late  1.0 [get_cells u_block]
+
 # ----------------------------------------------------------------------------
 # Port figures
 # ----------------------------------------------------------------------------
 
-# Setup and hold of an input port, clock-to-output of an output port, in ns
-# from the ideal clock edge at the clock port, as handoff.tcl finds them
-proc port_figures {port} {
-    set name [get_full_name $port]
-    if {[get_property $port direction] eq "input"} {
-        set figures {max setup min hold}
-    } else {
-        set figures {max clock_to_output_max min clock_to_output_min}
-    }
-    set values {}
-    foreach {side figure} $figures {
-        if {[get_property $port direction] eq "input"} {
-            set end [lindex [find_timing_paths -from $port -path_delay $side] 0]
-        } else {
-            set end [lindex [find_timing_paths -to $port -path_delay $side] 0]
-        }
-        if {$end eq "" || [$end is_unconstrained]} {
-            dict set values $figure none
-            continue
-        }
-        if {[$end is_path_delay]} {
-            error "$name is bounded by a path delay, not timed against a clock"
-        }
-        set path [$end path]
-        set through [expr {[$path arrival] - [[$path start_path] arrival]}]
-        set clock_delay [$end target_clk_delay]
-        switch $figure {
-            setup   { set value [expr {[$end margin] - $clock_delay + $through}] }
-            hold    { set value [expr {[$end margin] + $clock_delay - $through}] }
-            default { set value [$path arrival] }
-        }
-        dict set values $figure [format %.3f [sta::time_sta_ui $value]]
-    }
-    return $values
+# How far a model figure is optimistic: a setup, hold or longest
+# clock-to-output below the flat one, a shortest clock-to-output above it
+proc shortfall {figure model flat} {
+    set difference [expr {$model - $flat}]
+    return [expr {$figure eq "clock_to_output_min" ? $difference : -$difference}]
 }
 
 set model {}
+foreach record [environment_figures] {
+    lassign $record environment name figure edge clock value
+    dict set model [list $environment $name $figure $edge] [list $clock $value]
+}
+
 set rows {}
 set handle [open $flat_table]
 foreach line [split [string trim [read $handle]] "\n"] {
-    if {[llength $line] != 4} {
+    if {[llength $line] != 6} {
         error "$flat_table: unexpected line: $line"
     }
-    lassign $line name clock figure flat
-    set port [get_ports -quiet $name]
-    if {$port eq ""} {
-        error "$flat_table: the model has no port $name"
+    lassign $line environment name figure edge clock flat
+    set key [list $environment $name $figure $edge]
+    if {![dict exists $model $key]} {
+        error "$flat_table: the model has no $figure figure of $name for $environment"
     }
-    if {![dict exists $model $name]} {
-        dict set model $name [port_figures $port]
-    }
-    set value [dict get $model $name $figure]
-    if {$value eq "none" || $flat eq "none"} {
-        set difference [expr {$value eq $flat ? "-" : "missing"}]
+    lassign [dict get $model $key] model_clock value
+    # A path that the constraints only bound is compared on neither side,
+    # even where the model keeps no arc for it.
+    if {"bounded" in [list $value $flat]} {
+        set result bounded
+        set difference -
+    } elseif {"none" in [list $value $flat]} {
+        set result [expr {$value eq $flat ? "none" : "missing"}]
+        set difference -
     } else {
-        set difference [format %.3f [expr {$value - $flat}]]
+        if {$model_clock ne $clock} {
+            error "$name $figure $edge: the model times it against $model_clock, the block against $clock"
+        }
+        set difference [format %.4f [expr {$value - $flat}]]
+        set result [expr {[shortfall $figure $value $flat] > $tolerance ? "optimistic" : "ok"}]
     }
-    lappend rows [list $name $clock $figure $value $flat $difference]
+    lappend rows [list $environment $name $figure $edge $clock $value $flat $difference $result]
 }
 close $handle
+if {![llength $rows]} {
+    error "$flat_table holds no figures"
+}
+if {[dict size $model] != [llength $rows]} {
+    error "the model has [dict size $model] figures, $flat_table [llength $rows]"
+}
+
+# The measuring pass hands its table to scripts/model_margin.py.
+if {$measure} {
+    set path $check_dir/readback_$corner.txt
+    set handle [open $path w]
+    puts $handle "# environment port figure edge clock model flat, read back at the $corner corner"
+    foreach row $rows {
+        puts $handle [format "%-12s %-14s %-20s %-4s %-7s %8s %8s" {*}[lrange $row 0 6]]
+    }
+    close $handle
+    puts "handoff_check: [llength $rows] figures of [file tail $late_model] and [file tail $early_model] read back into [file tail $path]"
+    foreach row $rows {
+        if {[lindex $row end] eq "missing"} {
+            error "[join [lrange $row 0 3]]: a figure on one side only"
+        }
+    }
+    exit
+}
 
 # ----------------------------------------------------------------------------
-# Table
+# Port table
 # ----------------------------------------------------------------------------
 
 proc interface {name} {
-    if {[string match fe_* $name]} {
-        return "sample input"
-    } elseif {[string match soft_* $name]} {
-        return "soft output"
+    switch -glob $name {
+        fe_rst_n - rst_n { return reset }
+        fe_*             { return "sample input" }
+        soft_*           { return "soft output" }
+        scan_*           { return scan }
+        test_mode        { return test }
     }
-    return "AHB-Lite"
+    return AHB-Lite
 }
 
-set samples {
-    fe_valid fe_first fe_data_i[0] fe_data_q[11] fe_ready
-    soft_ready soft_valid soft_data[0] soft_data[31]
-    hresetn hsel haddr[0] hwrite hwdata[0] hready hrdata[0] hreadyout hresp irq
-}
-set row_format "%-14s %-7s %-20s %8s %8s %8s"
-set path $handoff_dir/port_timing_$corner.rpt
-set handle [open $path w]
 set rule "# [string repeat = 76]"
+set row_format "%-12s %-14s %-20s %-4s %-7s %8s %8s %8s  %s"
+set path $check_dir/port_timing_$corner.rpt
+set handle [open $path w]
 puts $handle $rule
 puts $handle "# [file tail $path]  Model port timing beside the routed block"
 puts $handle $rule
-puts $handle "# Written by flow/handoff_check.tcl. Model: [file tail $block_model] in a"
-puts $handle "# chip top under [file tail $block_sdc]. Flat: the routed block with the"
-puts $handle "# flow's extraction under [file tail $func_sdc], from flow/handoff.tcl."
-puts $handle "# Times in ns from the ideal clock edge at the block's clock port. Input"
-puts $handle "# figures count from the input of the assumed driver (sg13g2_buf_4). The"
-puts $handle "# top derates the model's arcs as it derates any cell. Diff is model minus"
-puts $handle "# flat."
+puts $handle "# Written by flow/handoff_check.tcl. Model: [file tail $late_model] (max)"
+puts $handle "# and [file tail $early_model] (min) in a chip top under"
+puts $handle "# [file tail $block_sdc], with no derate on the block instance."
+puts $handle "# Flat: the routed block with the flow's extraction under [file tail $func_sdc]."
+puts $handle "# Times in ns from the ideal clock edge at the block's clock port. Inputs"
+puts $handle "# count from the input of their driver, and outputs drive the load, of"
+puts $handle "# each environment (Driver/load, pF); the constraints' own is buf_4/0.020."
+puts $handle "# Edge is the data edge at an input and the output edge at an output. Diff"
+puts $handle "# is model minus flat; a figure more than [format %.3f $tolerance] ns optimistic fails."
 puts $handle ""
-puts $handle [format $row_format Port Clock Figure Model Flat Diff]
+puts $handle [format $row_format Driver/load Port Figure Edge Clock Model Flat Diff Result]
 foreach row $rows {
-    if {[lindex $row 0] in $samples} {
-        puts $handle [format $row_format {*}$row]
-    }
-}
-
-# Largest difference over every port of each interface
-set worst {}
-foreach row $rows {
-    lassign $row name clock figure value flat difference
-    set key [list [interface $name] $figure]
-    if {![dict exists $worst $key]} {
-        dict set worst $key [list 0 0.000 -]
-    }
-    lassign [dict get $worst $key] count largest where
-    incr count
-    if {$difference eq "missing"} {
-        set largest missing
-        set where $name
-    } elseif {$difference ne "-" && $largest ne "missing" && abs($difference) > abs($largest)} {
-        set largest $difference
-        set where $name
-    }
-    dict set worst $key [list $count $largest $where]
-}
-puts $handle ""
-puts $handle [format "%-14s %-20s %6s %8s  %s" Interface Figure Ports Largest Port]
-dict for {key entry} $worst {
-    puts $handle [format "%-14s %-20s %6s %8s  %s" {*}$key {*}$entry]
+    puts $handle [format $row_format {*}$row]
 }
 close $handle
-puts "handoff_check: [llength $rows] port figures of the model against the flat block in [file tail $path]"
+
+# Most optimistic figure of each interface
+set worst {}
+set uncompared {}
 foreach row $rows {
-    if {[lindex $row end] eq "missing"} {
-        error "[lindex $row 0] [lindex $row 2]: a figure on one side only"
+    lassign $row environment name figure edge clock value flat difference result
+    set group [interface $name]
+    if {$result in {none bounded}} {
+        if {$result eq "bounded"} {
+            dict set uncompared $name $group
+        }
+        continue
     }
+    set key [list $group $figure]
+    set excess [shortfall $figure $value $flat]
+    if {![dict exists $worst $key]} {
+        dict set worst $key [list {} -1e9 $row]
+    }
+    lassign [dict get $worst $key] names largest worst_row
+    if {$name ni $names} {
+        lappend names $name
+    }
+    if {$excess > $largest} {
+        set largest $excess
+        set worst_row $row
+    }
+    dict set worst $key [list $names $largest $worst_row]
+}
+
+set summary {}
+foreach group {"sample input" "soft output" AHB-Lite scan reset test} {
+    foreach figure {setup hold clock_to_output_max clock_to_output_min} {
+        if {![dict exists $worst [list $group $figure]]} {
+            continue
+        }
+        lassign [dict get $worst [list $group $figure]] names largest row
+        lassign $row environment name figure edge clock value flat difference result
+        lappend summary [list $group $figure [llength $names] "$name $edge" $environment \
+            $value $flat $difference $result]
+    }
+}
+set handle [open $top_dir/readback_summary_$corner.txt w]
+puts $handle [list $summary [lsort [dict keys $uncompared]]]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Read-back table of both corners
+# ----------------------------------------------------------------------------
+
+set path $check_dir/model_readback.rst
+set handle [open $path w]
+puts $handle ".. [string repeat = 76]"
+puts $handle ".. [file tail $path]  Timing models read back beside the flat block"
+puts $handle ".. [string repeat = 76]"
+puts $handle ""
+puts $handle "Timing model read-back"
+puts $handle "======================"
+puts $handle ""
+puts $handle "Written by ``flow/handoff_check.tcl``. Each corner's late model (max"
+puts $handle "analysis) and early model (min analysis) stand for the block in a chip top"
+puts $handle "constrained by the block's resolved functional SDC, with no derate on the"
+puts $handle "block instance. Every figure is found with each driver of the inputs and"
+puts $handle "load of the outputs (Driver/load, in pF) of the next table, the first being"
+puts $handle "that of the block's constraints."
+puts $handle ""
+puts $handle "=============  ========"
+puts $handle "Driver         Load"
+puts $handle "=============  ========"
+foreach {driver load} $port_environments {
+    puts $handle [format "%-13s  %s" $driver $load]
+}
+puts $handle "=============  ========"
+puts $handle ""
+puts $handle "Each row of a corner's table gives the most optimistic port and"
+puts $handle "environment of an interface for one figure, in ns from the ideal clock"
+puts $handle "edge at the clock port. Diff is the model's figure minus the flat"
+puts $handle "block's. A setup, hold or longest clock-to-output more than [format %.3f $tolerance] ns"
+puts $handle "below the flat figure, or a shortest clock-to-output more than [format %.3f $tolerance] ns"
+puts $handle "above it, fails."
+foreach table_corner $corners {
+    set part $top_dir/readback_summary_$table_corner.txt
+    puts $handle ""
+    puts $handle "[string totitle $table_corner] corner"
+    puts $handle [string repeat - [string length "$table_corner corner"]]
+    puts $handle ""
+    if {![file exists $part]} {
+        puts $handle "Not read back in this run."
+        continue
+    }
+    set part_handle [open $part]
+    lassign [read $part_handle] table_rows table_uncompared
+    close $part_handle
+    set columns {14 20 5 20 12 8 8 8 10}
+    set border [join [lmap width $columns {string repeat = $width}] "  "]
+    set cell_format [join [lmap width $columns {string cat %- $width s}] "  "]
+    puts $handle "The figures of the $table_corner corner are given in the next table."
+    puts $handle ""
+    puts $handle $border
+    puts $handle [string trimright [format $cell_format Interface Figure Ports "Port, edge" Driver/load \
+        Model Flat Diff Result]]
+    puts $handle $border
+    foreach row $table_rows {
+        puts $handle [string trimright [format $cell_format {*}$row]]
+    }
+    puts $handle $border
+    if {[llength $table_uncompared]} {
+        puts $handle ""
+        set text "Not compared, since the functional constraints only bound them by a\
+            path delay: [join $table_uncompared {, }]."
+        set line ""
+        foreach word $text {
+            if {[string length "$line $word"] > 76} {
+                puts $handle $line
+                set line $word
+            } else {
+                set line [string trim "$line $word"]
+            }
+        }
+        puts $handle $line
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Pin access
+# ----------------------------------------------------------------------------
+
+# A signal pin is reached from outside the block by a wire on its own layer:
+# it must touch the block's edge with no obstruction within the layer's
+# spacing. A supply pin is reached by vias from the routing layer above: no
+# obstruction on its own layer within spacing, and none over it on the
+# layer above. Every shape of a supply pin must be reachable, at least one
+# of a signal pin.
+proc gap {box other} {
+    return [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax],
+                      [$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+}
+
+proc obstructed {master layer box space} {
+    foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] eq $layer && [gap $box $obstruction] < $space} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set width  [$master getWidth]
+set height [$master getHeight]
+set units  [[ord::get_db_tech] getDbUnitsPerMicron]
+set access_rows {}
+set unreachable {}
+foreach mterm [$master getMTerms] {
+    set name   [$mterm getName]
+    set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+    set shapes 0
+    set reached 0
+    set layers {}
+    set sides {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                continue
+            }
+            incr shapes
+            if {[$layer getName] ni $layers} {
+                lappend layers [$layer getName]
+            }
+            if {[obstructed $master $layer $box [$layer getSpacing]]} {
+                continue
+            }
+            set side {}
+            if {[$box xMin] == 0}       { lappend side west }
+            if {[$box xMax] == $width}  { lappend side east }
+            if {[$box yMin] == 0}       { lappend side south }
+            if {[$box yMax] == $height} { lappend side north }
+            set cut [$layer getUpperLayer]
+            set above [expr {$cut eq "NULL" ? "NULL" : [$cut getUpperLayer]}]
+            if {![llength $side] && $above ne "NULL" && ![obstructed $master $above $box 0]} {
+                set side "from [$above getName]"
+            }
+            if {[llength $side]} {
+                incr reached
+                if {[join $side] ni $sides} {
+                    lappend sides [join $side]
+                }
+            }
+        }
+    }
+    set needed [expr {$supply ? $shapes : 1}]
+    set result [expr {$shapes > 0 && $reached >= $needed ? "ok" : "unreachable"}]
+    if {$result ne "ok"} {
+        lappend unreachable $name
+    }
+    lappend access_rows [list $name [expr {$supply ? [string tolower [$mterm getSigType]] : "signal"}] \
+        [join $layers ,] "$reached/$shapes" [expr {[llength $sides] ? [join $sides ,] : "-"}] $result]
+}
+
+set path $check_dir/pin_access.rpt
+set handle [open $path w]
+puts $handle $rule
+puts $handle "# [file tail $path]  Pins of the abstract reached from outside the block"
+puts $handle $rule
+puts $handle "# Written by flow/handoff_check.tcl from [file tail $block_lef]. Shapes: those"
+puts $handle "# reached of all the pin's shapes. A signal pin needs one shape on the block's"
+puts $handle "# edge, a supply pin every shape reached from the layer above, with no"
+puts $handle "# obstruction within the layer's spacing."
+puts $handle ""
+set access_format "%-14s %-7s %-10s %8s  %-16s %s"
+puts $handle [format $access_format Pin Use Layer Shapes Access Result]
+foreach row $access_rows {
+    puts $handle [format $access_format {*}$row]
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set failures 0
+foreach row $rows {
+    lassign $row environment name figure edge clock value flat difference result
+    if {$result in {optimistic missing}} {
+        puts [format "FAIL  %s %s %s at %s: model %s, flat %s, %s" $name $figure $edge $environment $value $flat \
+            [expr {$result eq "missing" ? "a figure on one side only" : "optimistic by more than $tolerance ns"}]]
+        incr failures
+    }
+}
+foreach name $unreachable {
+    puts "FAIL  pin $name: not reachable from outside the block"
+    incr failures
+}
+if {![llength $access_rows]} {
+    puts "FAIL  [file tail $block_lef]: no pins"
+    incr failures
+}
+set compared [llength [lsearch -all -regexp -index end $rows {^(ok|optimistic)$}]]
+puts [format "handoff_check: %s, %d port figures compared at the %s corner, %d pins of %d reachable" \
+    [expr {$failures ? "FAIL" : "PASS"}] $compared $corner \
+    [expr {[llength $access_rows] - [llength $unreachable]}] [llength $access_rows]]
+if {$failures} {
+    error "handoff_check: $failures failures"
 }
