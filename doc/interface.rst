@@ -261,6 +261,36 @@ The core is ready (BUS_STATUS.CORE_READY) a few ``hclk`` cycles after
 ``hresetn`` rises is served, with wait states if a handshake is still
 returning to idle.
 
+Test mode and scan
+==================
+
+The modes set by ``test_mode`` and ``scan_en`` are given in the next table.
+
+==========  =========  =======  ==================================================
+Mode        test_mode  scan_en  Behaviour
+==========  =========  =======  ==================================================
+functional  0          0        as specified in the sections above
+capture     1          0        the ``hclk`` and ``fe_clk`` domains are clocked
+                                from ``clk``, every flip-flop takes its functional
+                                input, and the reset synchronizers are bypassed
+shift       1          1        the eight scan chains shift on ``clk``, each from
+                                ``scan_in[i]`` to ``scan_out[i]``
+==========  =========  =======  ==================================================
+
+Every flip-flop lies on one of the chains, and the chain lengths differ by at
+most one. The test clock runs at up to 20 MHz (50 ns period). ``scan_in`` is
+sampled and ``scan_out`` changes at the rising edge of ``clk``.
+
+During a scan test the tester must hold ``rst_n``, ``hresetn`` and
+``fe_rst_n`` inactive (high) throughout shift and capture, from before the
+first shift edge of a pattern to after its last. The timing of both test
+modes relies on this and treats the resets as constant.
+
+The functional outputs (``fe_ready``, ``soft_valid``, ``soft_data``,
+``hreadyout``, ``hresp``, ``hrdata`` and ``irq``) are undefined in shift mode,
+because the flip-flops that drive them are shifting. Only ``scan_out`` may be
+compared there.
+
 Verification
 ============
 

@@ -72,8 +72,9 @@ resync          Misplaced ``fe_first`` in both buffers and symbols without a
                 guard. Checks abandon and overrun counts and resynchronization.
 wake            A symbol and a window read, each from idle with the root gate
                 closed.
-detector        Residuals at the impulse threshold, ALPHA 0 and the estimate
-                at the sat16 limit.
+detector        A faint symbol whose 16-QAM threshold is E shifted right by
+                eF, then residuals at the impulse threshold, ALPHA 0 and the
+                estimate at the sat16 limit.
 test_mode       ``test_mode`` at 1 with ``hclk`` and ``fe_clk`` held low. Bus
                 transfers and samples run on ``clk``, and each reset is
                 applied alone.
@@ -178,3 +179,26 @@ reset cuts short does not resume with the old index. The reset value of
 ``output_index`` is therefore never read and reaches no output, and no test
 at the ports can catch the mutant. The sign-off proof did not decide it within
 its time limit.
+
+Mutant 103
+----------
+
+Mutant 103 (``rtl/equalizer.sv`` line 132, ``start`` stuck at 0 in the load
+of ``energy_right_amount``) keeps the right-shift amount of the 16-QAM
+threshold at 0. Whenever ENERGY_SHIFT is below eF, the threshold becomes
+``rsh(E, 1)`` instead of ``rsh(E, eF - ENERGY_SHIFT)``, which differs once
+the difference is 2 or more. A realistic channel sets ENERGY_SHIFT well above
+eF, so only the register extremes of the registers run (ENERGY_SHIFT 0 with
+SOFT_SHIFT 31) reached the case, and they caught the mutant by one decision
+byte at 794 us.
+
+The detector run therefore begins with a faint symbol. Its channel words are
+1, j, -1 or -j with E at 255, its gain is 2^7, ENERGY_SHIFT is 0 and
+SOFT_SHIFT is 2. At eF = 2 the threshold of 64 lies midway between the inner
+(32) and outer (96) points, and every 16-QAM soft word depends on it. Before
+the symbol is sent, the bench requires that eF exceeds ENERGY_SHIFT by at
+least 2, that no sample is an impulse and that 98% of the model's decisions
+are right. On a copy of the RTL with the mutant built in, the detector run
+fails within the first eight soft words of the faint symbol, 128 us into the
+run, for seeds 1 to 4. It passes on the RTL, and the whole bench passes. The
+mutants check has not been run again with this test.

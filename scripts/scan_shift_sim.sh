@@ -9,6 +9,7 @@ database=${SCAN_DATABASE:-$build/4_place.odb}
 report=${SCAN_REPORT:-$build/reports/scan_chains.rpt}
 out=${SCAN_OUT:-$build/scan_sim}
 timeout=${SCAN_TIMEOUT:-1200}
+patch_file=${SCAN_PATCH:-}
 openroad=${OPENROAD:-openroad -no_init -no_splash -threads 4 -exit}
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -19,7 +20,7 @@ fail() {
     exit 1
 }
 
-for tool in ${openroad%% *} yosys iverilog vvp timeout; do
+for tool in ${openroad%% *} yosys iverilog vvp timeout patch; do
     command -v "$tool" > /dev/null || fail "no $tool"
 done
 for file in "$database" "$report" "$liberty" tests/scan_shift_tb.sv; do
@@ -27,6 +28,15 @@ for file in "$database" "$report" "$liberty" tests/scan_shift_tb.sv; do
 done
 mkdir -p "$out"
 rm -f "$out"/netlist.v "$out"/cells.v "$out"/macros.v "$out"/scan_sim.vvp "$out"/scan_sim.log
+
+# Testbench, patched under the output folder for a bad-input run
+rm -rf "$out/source"
+mkdir -p "$out/source/tests"
+cp tests/scan_shift_tb.sv "$out/source/tests/"
+if [ -n "$patch_file" ]; then
+    [ -f "$patch_file" ] || fail "no $patch_file"
+    patch -p0 -d "$out/source" < "$patch_file" > "$out/patch.log" 2>&1 || fail "$patch_file does not apply, see $out/patch.log"
+fi
 
 # Chain lengths
 lengths=()
@@ -71,15 +81,15 @@ endmodule
 EOF
 
 # Simulation
-iverilog -g2012 -o "$out/scan_sim.vvp" -s scan_shift_tb tests/scan_shift_tb.sv \
+iverilog -g2012 -o "$out/scan_sim.vvp" -s scan_shift_tb "$out/source/tests/scan_shift_tb.sv" \
     "$out/netlist.v" "$out/cells.v" "$out/macros.v" "$out/clock_gate_cell.v" \
     > "$out/compile.log" 2>&1 || { tail -5 "$out/compile.log"; fail "iverilog, see $out/compile.log"; }
 timeout "$timeout" vvp -n "$out/scan_sim.vvp" "${plusargs[@]}" > "$out/scan_sim.log" 2>&1
 status=$?
-grep '^scan_shift_tb: chain' "$out/scan_sim.log"
+grep '^scan_shift_tb: \(chain\|reset\|outputs\)' "$out/scan_sim.log"
 [ "$status" -eq 124 ] && fail "simulation timed out after $timeout s"
 [ "$status" -eq 0 ] || fail "vvp exit $status, see $out/scan_sim.log"
 summary=$(grep '^scan_shift_tb: \(PASS\|FAIL\)' "$out/scan_sim.log")
 [ -n "$summary" ] || fail "no result in $out/scan_sim.log"
 [[ $summary == "scan_shift_tb: PASS"* ]] || fail "${summary#scan_shift_tb: FAIL }"
-echo "scan_shift_sim: PASS ${summary#scan_shift_tb: PASS }, lengths ${lengths[*]}, $database ($(($(date +%s) - start)) s)"
+echo "scan_shift_sim: PASS ${summary#scan_shift_tb: PASS }, lengths ${lengths[*]}, $database${patch_file:+, patched with $patch_file} ($(($(date +%s) - start)) s)"

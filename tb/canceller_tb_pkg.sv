@@ -224,6 +224,26 @@ package canceller_tb_pkg;
       alpha = 'h40;
     endfunction
 
+    // Faint channel: H is 1, j, -1 or -j at a gain G of 2^7. The threshold
+    // rule E * 2^ENERGY_SHIFT = 2 * G * |H|^2 = 256 then takes ENERGY_SHIFT 0
+    // and E at its top of 255, and SOFT_SHIFT 2 puts an outer point at 96.
+    // ALPHA 255 keeps every sample of a faint symbol below the impulse
+    // threshold.
+    function void build_faint(random_source rng);
+      gain_exponent = 7;
+      for (int k = 0; k < POINTS; k++) begin
+        int phase;
+        phase = rng.below(4);
+        channel_re[k] = (phase == 0) ? 1 : (phase == 2) ? -1 : 0;
+        channel_im[k] = (phase == 1) ? 1 : (phase == 3) ? -1 : 0;
+        energy[k] = 255;
+      end
+      energy_shift = 0;
+      soft_shift = 2;
+      residual_shift = gain_exponent - 9;
+      alpha = 'hFF;
+    endfunction
+
     function void apply(canceller_model model);
       for (int k = 0; k < POINTS; k++) begin
         model.mode[k] = mode[k];

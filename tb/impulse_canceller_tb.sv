@@ -2214,7 +2214,8 @@ module impulse_canceller_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // detector: residuals at the impulse threshold and at the sat16 limit
+  // detector: slicer threshold of a faint symbol, residuals at the impulse
+  // threshold and at the sat16 limit
   // --------------------------------------------------------------------------
 
   // One symbol with the registers given, from idle, checked in full
@@ -2269,13 +2270,46 @@ module impulse_canceller_tb;
     return symbol;
   endfunction
 
+  // A faint symbol without noise or impulses, whose 16-QAM threshold is E
+  // shifted right by eF - ENERGY_SHIFT, 2 or more at W = 12. The threshold
+  // lies midway between inner and outer points, so 98% of the decisions
+  // must be right; the quantization of the faint samples spoils a few.
+  function automatic symbol_record faint_symbol();
+    symbol_record symbol;
+    real sigma;
+    int correct;
+    sigma = noise_sigma;
+    noise_sigma = 0.0;
+    symbol = make_symbol(0);
+    noise_sigma = sigma;
+    correct = symbol.correct_decisions(2);
+    if ((transform_width == 12 && symbol.result.forward_exponent - setup.energy_shift < 2)
+        || symbol.result.impulse_count[0] + symbol.result.impulse_count[1] != 0
+        || 50 * correct < 49 * setup.active_count())
+      fail($sformatf("faint symbol misses its design: eF %0d, %0d and %0d impulses, %0d of %0d decisions correct",
+                     symbol.result.forward_exponent, symbol.result.impulse_count[0],
+                     symbol.result.impulse_count[1], correct, setup.active_count()));
+    note($sformatf("faint symbol: eF %0d, ENERGY_SHIFT %0d, %0d of %0d decisions correct",
+                   symbol.result.forward_exponent, setup.energy_shift, correct, setup.active_count()));
+    return symbol;
+  endfunction
+
   task automatic run_detector();
+    canceller_setup usual;
     int scales[$];
     scales = '{10, 9, 11};
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.5e6;
     start_bench(1);
+
+    // 16-QAM threshold below the exponent, first so that a wrong one shows early
+    usual = setup;
+    setup = usual.copy();
+    setup.build_faint(rng);
     load_tables(0);
     write_register(ADDR_CTRL, 32'h1);
+    detector_symbol(faint_symbol(), "faint symbol");
+    setup = usual;
+    load_tables(0);
 
     // m at thr + 1 is an impulse and m at thr is not, for every sign pair
     setup.alpha = 'h10;
@@ -2293,7 +2327,7 @@ module impulse_canceller_tb;
     setup.alpha = 'h10;
     foreach (scales[i])
       detector_symbol(scaled_symbol(scales[i]), $sformatf("estimate scaled by 2^%0d", scales[i]));
-    check_counts(3 + scales.size(), 0, 0, "detector");
+    check_counts(4 + scales.size(), 0, 0, "detector");
   endtask
 
   // --------------------------------------------------------------------------

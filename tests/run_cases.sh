@@ -89,6 +89,13 @@ for case in "$cases"/scan_sim/*.tcl; do
         env SCAN_DATABASE="$bad" SCAN_OUT="$out/scan_$name" OPENROAD="$OPENROAD" scripts/scan_shift_sim.sh
     rm -f "$bad" "$bad.env"
 done
+for patch in "$cases"/scan_sim/*.patch; do
+    name=$(basename "$patch" .patch)
+    expect=$(sed -n 's/^# expect: //p' "$patch")
+    expect_failure "scan_sim/$name" "$out/scan_$name.log" "^scan_shift_sim: FAIL (.*, )?$expect" \
+        env SCAN_DATABASE="$good" SCAN_OUT="$out/scan_$name" SCAN_PATCH="$patch" OPENROAD="$OPENROAD" \
+        scripts/scan_shift_sim.sh
+done
 
 # Reset simulation
 for patch in "$cases"/reset_sim/*.patch; do
@@ -96,5 +103,19 @@ for patch in "$cases"/reset_sim/*.patch; do
     expect_failure "reset_sim/$name" "$out/reset_$name.log" '^reset_tb: [a-z_]+ +X or Z' \
         env RESET_PATCH="$patch" RESET_OUT="$out/reset_$name" PYTHON=$PYTHON scripts/reset_sim.sh
 done
+
+# Extraction comparison
+expect_failure "correlation/coupling" "$out/extraction_coupling.log" '^compare_extraction: FAIL, 3 nets in common, 4 failures' \
+    $PYTHON scripts/compare_extraction.py "$cases"/correlation/reference.spef "$cases"/correlation/coupling.spef
+expect_failure "correlation/missing_net" "$out/extraction_missing_net.log" '^FAIL net data_c is in the first file only' \
+    $PYTHON scripts/compare_extraction.py "$cases"/correlation/reference.spef "$cases"/correlation/missing_net.spef
+
+# Slack correlation
+expect_failure "correlation/report_slack" "$out/correlation_slack.log" '^FAIL setup_slack_func_slow_1p08V_125C_ns' \
+    $PYTHON scripts/correlate_timing.py "$cases"/correlation/kit.tsv "$cases"/correlation/signoff.tsv \
+    --signoff-report "$cases"/correlation/report_slack.json --constraints "$cases"/correlation
+expect_failure "correlation/report_constraints" "$out/correlation_constraints.log" '^FAIL func .* is not the constraints/func.sdc' \
+    $PYTHON scripts/correlate_timing.py "$cases"/correlation/kit.tsv "$cases"/correlation/signoff.tsv \
+    --signoff-report "$cases"/correlation/report_constraints.json --constraints "$cases"/correlation
 
 exit $failed

@@ -79,6 +79,52 @@ module scan_shift_tb;
   always #25 clk = ~clk;
 
   // ==========================================================================
+  // Shift-mode conditions
+  // ==========================================================================
+
+  // The tester holds every reset high through a flush, and the test-mode
+  // constraints take the resets as constant on that ground. Each reset is
+  // judged at every shift clock edge, and a fall between edges counts too.
+  localparam int RESETS = 3;
+
+  bit    shifting = 1'b0;
+  int    shift_edges = 0;
+  int    reset_low [RESETS] = '{0, 0, 0};
+  int    reset_falls [RESETS] = '{0, 0, 0};
+  int    first_low [RESETS] = '{-1, -1, -1};
+  string reset_name [RESETS] = '{"rst_n", "hresetn", "fe_rst_n"};
+
+  function automatic logic reset_level(input int index);
+    case (index)
+      0:       return rst_n;
+      1:       return hresetn;
+      default: return fe_rst_n;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (shifting) begin
+      for (int index = 0; index < RESETS; index++) begin
+        if (reset_level(index) !== 1'b1) begin
+          reset_low[index]++;
+          if (first_low[index] < 0) begin
+            first_low[index] = shift_edges;
+          end
+        end
+      end
+      shift_edges++;
+    end
+  end
+
+  always @(negedge rst_n) if (shifting) reset_falls[0]++;
+  always @(negedge hresetn) if (shifting) reset_falls[1]++;
+  always @(negedge fe_rst_n) if (shifting) reset_falls[2]++;
+
+  // Outputs compared in shift mode. The functional outputs are undefined
+  // while the chains shift, so the set must hold the scan outputs alone.
+  string compared [$] = '{"scan_out"};
+
+  // ==========================================================================
   // Shift
   // ==========================================================================
 
@@ -107,6 +153,9 @@ module scan_shift_tb;
   string       name;
   string       lag;
   int          value;
+  string       problems;
+  string       detail;
+  int          scan_entries;
 
   // Smallest delay under which a chain's output repeats its input to the
   // end, over at least as many bits as the longest chain holds
@@ -153,6 +202,7 @@ module scan_shift_tb;
     // scan_out is sampled and scan_in driven at the falling edge, so the
     // bit applied before rising edge k leaves a chain of n flops after
     // edge k + n - 1 and is sampled at falling edge k + n.
+    shifting = 1'b1;
     for (int cycle = 0; cycle < shifts; cycle++) begin
       @(negedge clk);
       observed[cycle] = scan_out;
@@ -162,6 +212,7 @@ module scan_shift_tb;
       end
       scan_in = applied[cycle];
     end
+    shifting = 1'b0;
 
     // Compare
     failed = 0;
@@ -195,10 +246,51 @@ module scan_shift_tb;
       end
     end
 
+    problems = "";
     if (failed) begin
-      $display("scan_shift_tb: FAIL %0d of %0d chains, %0d shifts", failed, CHAINS, shifts);
+      problems = $sformatf("%0d of %0d chains, ", failed, CHAINS);
+    end
+
+    // Resets
+    for (int index = 0; index < RESETS; index++) begin
+      if (reset_low[index] || reset_falls[index]) begin
+        detail = $sformatf("%s low at %0d shift edges, %0d falls", reset_name[index], reset_low[index],
+                           reset_falls[index]);
+        if (reset_low[index]) begin
+          detail = {detail, $sformatf(", first at edge %0d", first_low[index])};
+        end
+        $display("scan_shift_tb: reset %-8s  FAIL  %s", reset_name[index], detail);
+        problems = {problems, detail, ", "};
+      end else begin
+        $display("scan_shift_tb: reset %-8s  pass  high at %0d shift edges", reset_name[index], shift_edges);
+      end
+    end
+
+    // Comparison set
+    detail = "";
+    scan_entries = 0;
+    foreach (compared[i]) begin
+      if (compared[i] == "scan_out") begin
+        scan_entries++;
+      end else begin
+        detail = {detail, compared[i], " compared in shift mode, "};
+      end
+    end
+    if (scan_entries != 1) begin
+      detail = {detail, $sformatf("scan_out listed %0d times, ", scan_entries)};
+    end
+    if (detail.len()) begin
+      $display("scan_shift_tb: outputs         FAIL  %s", detail.substr(0, detail.len() - 3));
+      problems = {problems, detail};
     end else begin
-      $display("scan_shift_tb: PASS %0d chains, %0d shifts", CHAINS, shifts);
+      $display("scan_shift_tb: outputs         pass  scan_out compared, no functional output");
+    end
+
+    if (problems.len()) begin
+      $display("scan_shift_tb: FAIL %s%0d shifts", problems, shifts);
+    end else begin
+      $display("scan_shift_tb: PASS %0d chains, resets high at %0d shift edges, %0d shifts",
+               CHAINS, shift_edges, shifts);
     end
     $finish;
   end
