@@ -406,15 +406,38 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 
+# Nets of the three clock trees, down to the registers and macros
+proc clock_nets {} {
+    set queue {}
+    foreach name {clk hclk fe_clk} {
+        lappend queue [[$::block findBTerm $name] getNet]
+    }
+    set found [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [input_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && [$master getName] ne "sg13g2_lgcp_1")} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # The branch's leaves span the die; routed, such wires are far slower than
 # their placement estimate, so every clock wire is kept short.
 # Wire repair takes strong buffers only, since each one it inserts drives
 # a long wire.
-# Legalization moves the repair buffers out of the macro halos, so the
-# repair aims a tenth below the limit.
 set weak_buffers [get_lib_cells $clock_weak_buffers]
 set_dont_use $weak_buffers
-repair_clock_nets -max_wire_length [expr {0.9 * $clock_wire_limit}]
+repair_clock_nets -max_wire_length $clock_wire_limit
 unset_dont_use $weak_buffers
 restrict_cells
 
@@ -431,6 +454,77 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 detailed_placement
+
+# Legalization carries a repair buffer that landed over a macro to the
+# macro's far side, so a clock net can again run past the limit. Such a
+# net gets a buffer partway to its far loads, or beside the macro on their
+# side where that point lies in a halo.
+proc halo_box {x y} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo
+            && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+            return [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    return ""
+}
+
+set long_count 0
+proc split_long_clock_nets {} {
+    set limit [expr {round($::clock_wire_limit * $::dbu)}]
+    set step [expr {round(1.0 * $::dbu)}]
+    set count 0
+    foreach net [dict keys [clock_nets]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [input_loads $net] {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+                lappend far $iterm
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {![llength $far]} continue
+        set x [expr {round($driver_x + 0.4 * ($sum_x / [llength $far] - $driver_x))}]
+        set y [expr {round($driver_y + 0.4 * ($sum_y / [llength $far] - $driver_y))}]
+        set box [halo_box $x $y]
+        if {$box ne ""} {
+            lassign $box x_min y_min x_max y_max
+            if {$driver_y >= $y_max} {
+                set y [expr {$y_min - $step}]
+            } elseif {$driver_y <= $y_min} {
+                set y [expr {$y_max + $step}]
+            } elseif {$driver_x <= $x_min} {
+                set x [expr {$x_max + $step}]
+            } else {
+                set x [expr {$x_min - $step}]
+            }
+        }
+        insert_buffer -buffer_cell $::split_buffer -net [get_nets [$net getName]] \
+            -load_pins [pins_of [lmap iterm $far {iterm_name $iterm}]] \
+            -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+            -buffer_name clock_long_$::long_count
+        puts [format "clock net %s: %d loads beyond %.0f um, buffer at (%.1f, %.1f) um" [$net getName] \
+            [llength $far] $::clock_wire_limit [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+        incr ::long_count
+        incr count
+    }
+    if {$count} {
+        detailed_placement
+    }
+    puts "clock nets split after legalization: $count"
+}
+split_long_clock_nets
+
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -493,29 +587,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # such loads are split over buffers of their own.
 
 # Wire repair buffers count too, so every buffer on a clock net is taken.
-proc clock_nets {} {
-    set queue {}
-    foreach name {clk hclk fe_clk} {
-        lappend queue [[$::block findBTerm $name] getNet]
-    }
-    set found [dict create]
-    while {[llength $queue]} {
-        set net [lindex $queue end]
-        set queue [lreplace $queue end end]
-        if {[dict exists $found $net]} continue
-        dict set found $net 1
-        foreach iterm [input_loads $net] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || ([$master isSequential] && [$master getName] ne "sg13g2_lgcp_1")} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
 set tree_nets [clock_nets]
 
 foreach inst [$block getInsts] {
@@ -869,6 +940,7 @@ if {$least < $sram_advance_min || $most > $sram_advance_max} {
         $least $most $sram_advance_min $sram_advance_max]
 }
 detailed_placement
+split_long_clock_nets
 estimate_parasitics -placement
 report_stage cts_tree
 
