@@ -327,6 +327,11 @@ handoff:
 	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff_check.tcl > $(LOGS)/handoff_check_$$corner.log 2>&1 \
 	        || status=1; \
 	    grep -hE '^(FAIL|handoff_check|Error)' $(LOGS)/handoff_check_$$corner.log; \
+	    for mode in $(HANDOFF_MODES); do \
+	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD_RUN) scripts/handoff_flat.tcl \
+	            > $(LOGS)/handoff_flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -hE '^(handoff_flat|Error)' $(LOGS)/handoff_flat_$${mode}_$$corner.log; \
+	    done; \
 	done; \
 	exit $$status
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds

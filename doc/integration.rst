@@ -379,21 +379,30 @@ Test
 In test mode (``test_mode`` = 1) the ``hclk`` and ``fe_clk`` trees are fed
 from ``clk``, and the reset synchronizers pass ``rst_n`` and ``fe_rst_n``
 straight through. Shift runs at 20 MHz with ``scan_en`` = 1 through eight
-chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Hold ``rst_n``,
-``fe_rst_n`` and ``hresetn`` high during shift. The test pins are listed in
-the next table.
+chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Capture runs on the same
+test clock with ``scan_en`` = 0, and paths between the three trees are then
+timed as paths within one clock. The tester must hold ``rst_n``,
+``fe_rst_n`` and ``hresetn`` high through shift and capture. The block's
+test constraints set them to 1 by case analysis, and the scan-shift
+simulation fails if any of them falls during a shift. The functional
+outputs are undefined during shift and must not be compared; only
+``scan_out`` is. In capture the tester applies the functional inputs and
+strobes the outputs within 20 ns of the test clock. The test pins are
+listed in the next table.
 
-===========  ===  ====  ==========  =====  ====================================
-Pin          Dir  Bits  Functional  Shift  Notes
-===========  ===  ====  ==========  =====  ====================================
-test_mode    in   1     0           1      selects ``clk`` at the clock
-                                           multiplexers and bypasses the reset
-                                           synchronizers
-scan_en      in   1     0           1      shift enable, ORed into every clock
-                                           gate
-scan_in      in   8     any level   data   chain inputs, timed against ``clk``
-scan_out     out  8     chain ends  data   chain outputs, timed against ``clk``
-===========  ===  ====  ==========  =====  ====================================
+===========  ===  ====  ==========  =====  =======  ===============================
+Pin          Dir  Bits  Functional  Shift  Capture  Notes
+===========  ===  ====  ==========  =====  =======  ===============================
+test_mode    in   1     0           1      1        selects ``clk`` at the clock
+                                                    multiplexers and bypasses the
+                                                    reset synchronizers
+scan_en      in   1     0           1      0        shift enable, ORed into every
+                                                    clock gate
+scan_in      in   8     any level   data   any      chain inputs, timed against
+                                                    ``clk``
+scan_out     out  8     chain ends  data   data     chain outputs, timed against
+                                                    ``clk``
+===========  ===  ====  ==========  =====  =======  ===============================
 
 In functional operation ``scan_in`` and ``scan_out`` carry no data, and the
 block only bounds their paths to 8 ns.
@@ -409,24 +418,36 @@ sessions of its own, one for each mode's constraints and one for the model.
 View                                    Contents
 ======================================  ==============================================
 ``impulse_canceller.gds``               the routed block with its filler cells
-``impulse_canceller.lef``               abstract with pins and obstructions
+``impulse_canceller.lef``               abstract with pins and obstructions, each pin
+                                        cut out of its layer's obstruction
 ``impulse_canceller.v``                 routed Verilog netlist
-``impulse_canceller_slow.lib``,         timing model, written without the ports'
-``impulse_canceller_fast.lib``          driving cell
-``impulse_canceller_slow.spef``,        parasitics of the flow's extraction
-``impulse_canceller_fast.spef``
-``impulse_canceller_func_slow.sdc``,    functional constraints, plain SDC with the
-``impulse_canceller_func_fast.sdc``     corner's clock arrival resolved
-``impulse_canceller_shift_slow.sdc``,   shift constraints, plain SDC with the
-``impulse_canceller_shift_fast.sdc``    corner's clock arrival resolved
+``impulse_canceller_slow.lib``,         late timing model (max analysis)
+``impulse_canceller_fast.lib``
+``impulse_canceller_slow_early.lib``,   early timing model (min analysis)
+``impulse_canceller_fast_early.lib``
+``impulse_canceller_slow.spef``,        parasitics of the flow's extraction, equal
+``impulse_canceller_fast.spef``         to sign-off's
+``impulse_canceller_MODE_CORNER.sdc``   constraints of each mode (``func``,
+                                        ``shift``, ``capture``) and corner, plain
+                                        SDC with the corner's clock arrival resolved
+``model_readback.rst``                  every interface's model figures beside the
+                                        flat block's, at both corners
+``pin_access.rpt``                      every pin and its access from outside
 ``port_timing_slow.rpt``,               the model's port figures beside the routed
-``port_timing_fast.rpt``                block's
+``port_timing_fast.rpt``                block's, port by port
+``flat_MODE_CORNER.rpt``                worst setup and hold paths of the set timed
+                                        flat
 ``approved_cells.py``,                  the approved-cell script and the list it
 ``approved_cells.txt``                  made
 ======================================  ==============================================
 
-The project's own constraints (``constraints/func.sdc`` and ``shift.sdc``,
-which read ``boundary.sdc``) are not part of the set, since they source the
+``make handoff`` also times the set flat as a chip would, with the netlist,
+the SPEF and the resolved constraints of each mode and corner on the kit's
+Liberty (``scripts/handoff_flat.tcl``), and fails on negative setup or hold
+slack or on a loaded net without parasitics.
+
+The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
+``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
 from run R8's final database, and the figures of Timing budgets and Timing
 model come from it.

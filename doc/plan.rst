@@ -497,7 +497,9 @@ registers is cloned in the layout, one clone for each cluster of up to 64
 nearby registers on one side of the middle row. Clusters are formed by
 count, halving the longer side of their bounding box, and the stage log
 gives each one's diameter. Each clone has the unit's enable and drives a
-short local subtree. The delay that balances a gated group against the latest one is
+short local subtree. Every clock wire is kept within 300 um of its
+driver, by wire repair and then by a buffer on each net that legalization
+has left longer. The delay that balances a gated group against the latest one is
 inserted behind its gate, where it stops with the gate. The clones and
 chains are layout changes only, and the netlist stays equivalent to the
 RTL.

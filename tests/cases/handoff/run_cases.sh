@@ -39,4 +39,30 @@ for case in "$cases"/*.case; do
     fi
 done
 
+# The flat timing of the hand-off set fails on a clock that is too fast
+# and on a SPEF that leaves a loaded net out.
+flat=$out/flat
+mkdir -p "$flat"
+sed 's/^create_clock -name clk -period 8.6950 /create_clock -name clk -period 8.0000 /' \
+    "$good/impulse_canceller_func_slow.sdc" > "$flat/period.sdc"
+awk '/^\*D_NET/ && !done { skip = 1; done = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
+    "$good/impulse_canceller_slow.spef" > "$flat/dropped_net.spef"
+for name in period dropped_net; do
+    case $name in
+        period)      extra="HANDOFF_SDC=$flat/period.sdc";         expect="setup -" ;;
+        dropped_net) extra="HANDOFF_SPEF=$flat/dropped_net.spef";  expect="1 loaded nets unannotated" ;;
+    esac
+    log=$flat/$name.log
+    if env $extra HANDOFF_MODE=func HANDOFF_CORNER=slow $OPENROAD scripts/handoff_flat.tcl > "$log" 2>&1; then
+        echo "FAIL  handoff/flat_$name: the check passed"
+        failed=1
+    elif ! grep -qE "^handoff_flat: func +slow .*$expect" "$log"; then
+        echo "FAIL  handoff/flat_$name: the check failed without '$expect'"
+        tail -3 "$log"
+        failed=1
+    else
+        echo "PASS  handoff/flat_$name: $(grep -m1 '^handoff_flat: func' "$log")"
+    fi
+done
+
 exit $failed
