@@ -151,6 +151,153 @@ proc bypass_pin_buffer {iterm} {
     return 1
 }
 
+# Slack of a pin on either side, or a large number for an untimed one
+proc pin_slack {pin side} {
+    set slack [get_property $pin slack_$side]
+    return [expr {$slack eq "" || [string is alpha $slack] ? 1e9 : $slack}]
+}
+
+proc leaf_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] eq "sg13g2_lgcp_1"} {
+            return {}
+        }
+        lappend registers [$iterm getInst]
+    }
+    return $registers
+}
+
+proc leaf_can_wait {registers step} {
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"
+                || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            set pin [get_pins [pin_name $iterm]]
+            # Hold repair makes up a small shortfall at the inputs.
+            if {[$iterm isInputSignal] && [pin_slack $pin min] < $step + $::hold_margin - 0.15} {
+                return 0
+            }
+            if {[$iterm isOutputSignal] && [pin_slack $pin max] < $step + $::eco_setup_margin} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set skew_count 0
+
+# Register skew. Routed, the clock wires move the register arrivals apart
+# from the tree stage's estimates. Leaves whose registers arrive more than
+# the skew limit, less a margin, before the latest register get a buffer,
+# where their registers can wait.
+proc delay_early_leaves {} {
+    set step [expr {1.2 * $::latency_step}]
+    for {set round 0} {$round < 2} {incr round} {
+        lassign [::clock_arrival::measure clk] name pins means
+        set times {}
+        dict for {pin arrivals} $pins {
+            dict set times $pin [sta::time_sta_ui [dict get $arrivals slow]]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $times]]
+        set target [expr {$latest - $::clock_skew_limit + $::eco_skew_margin}]
+        set leaves {}
+        dict for {pin time} $times {
+            if {$time >= $target} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+        }
+        if {![dict size $leaves]} {
+            return
+        }
+        dict for {name leaf} $leaves {
+            set registers [leaf_registers $leaf]
+            if {![llength $registers] || ![leaf_can_wait $registers $step]} {
+                puts "eco: early leaf $name cannot wait"
+                continue
+            }
+            insert_leaf_buffer $leaf $registers
+            puts [format "eco: early leaf %s of %d registers delayed (latest register %.3f ns)" $name \
+                [llength $registers] $latest]
+        }
+    }
+}
+
+proc insert_leaf_buffer {leaf registers} {
+    # get_pins matches nothing in a list of names with escaped brackets
+    set loads {}
+    foreach inst $registers {
+        lappend loads [sta::find_pin [pin_name [$inst findITerm CLK]]]
+    }
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$leaf getName]] -load_pins $loads \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name eco_skew_$::skew_count
+    incr ::skew_count
+}
+
+# In test mode the hclk and fe_clk trees hang on the test inputs of their
+# multiplexers, whose chains the tree stage sized on estimates. A lag of
+# those registers behind the clk mean is made up by buffers on the test
+# input, as at the tree stage.
+proc trim_test_inputs {} {
+    set clk_mean [mean_clock_arrival clk slow]
+    foreach name $::test_clock_muxes clock {hclk fe_clk} {
+        set mux [$::block findInst $name]
+        set functional [sta::time_sta_ui [dict get [::clock_arrival::at_vertex \
+            [lindex [[get_pins $name/A0] vertices] 0] rise] $clock slow]]
+        set test [sta::time_sta_ui [dict get [::clock_arrival::at_vertex \
+            [lindex [[get_pins $name/A1] vertices] 0] rise] clk slow]]
+        set test_mean [expr {[mean_clock_arrival $clock slow] - $functional + $test}]
+        set count [expr {round(($clk_mean - $test_mean) / $::latency_step)}]
+        lassign [$mux getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::balance_buffer -net [get_nets [[[$mux findITerm A1] getNet] getName]] \
+                -load_pins [get_pins $name/A1] -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+                -buffer_name eco_test_trim_$::test_trim_count
+            incr ::test_trim_count
+        }
+        puts [format "eco: %s registers %+.3f ns from the clk mean in test mode, %d buffers on %s/A1" \
+            $clock [expr {$test_mean - $clk_mean}] [expr {max(0, $count)}] $name]
+    }
+}
+set test_trim_count 0
+
+# The new nets of a repair carry no extracted parasitics until they are
+# routed, so repair_timing reads them optimistic, and R9 came out 0.11 ns
+# short of its estimate. A drive change keeps every net and its
+# extraction, so its estimate holds: weak buffers and inverters on the
+# data paths still under the margin take drive 4.
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+proc size_up_weak_drivers {} {
+    set count 0
+    for {set round 0} {$round < 5} {incr round} {
+        set resized 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                              -slack_max $::eco_setup_margin] {
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                # The data path ends at the launching register's clock pin.
+                if {[string match */CLK $name]} break
+                if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                set master [[$inst getMaster] getName]
+                if {![dict exists $::stronger $master]} continue
+                replace_cell [get_cells [$inst getName]] [dict get $::stronger $master]
+                incr resized
+            }
+        }
+        incr count $resized
+        if {!$resized} break
+    }
+    puts [format "eco: %d weak drivers on paths under %.2f ns resized, setup %.3f ns" $count \
+        $::eco_setup_margin [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
 set trim_count 0
 set bypass_count 0
 if {$eco_mode eq "func"} {
@@ -179,8 +326,11 @@ if {$eco_mode eq "func"} {
                 [pin_name $iterm] $advance $removed $count]
         }
     }
+    delay_early_leaves
+    trim_test_inputs
     repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+    size_up_weak_drivers
 }
 repair_timing -hold -hold_margin $hold_margin
 

@@ -119,16 +119,18 @@ foreach name $violators {
     }
     # The database's names keep the escapes of bit indices that the
     # timer's full names drop, so the objects are taken across directly.
+    # A macro drives several nets, so each net is taken once.
     set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
-    if {![dict exists $drivers $inst_name]} {
-        dict set drivers $inst_name [[sta::sta_to_db_net $net] getName]
+    set net_name [[sta::sta_to_db_net $net] getName]
+    if {![dict exists $drivers $net_name]} {
+        dict set drivers $net_name $inst_name
         lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
-        dict set driver_pins $inst_name [list $pin_x $pin_y]
+        dict set driver_pins $net_name [list $pin_x $pin_y]
     }
 }
 
 set fix_count 0
-dict for {inst_name net_name} $drivers {
+dict for {net_name inst_name} $drivers {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         error "no instance $inst_name"
@@ -140,7 +142,7 @@ dict for {inst_name net_name} $drivers {
     } else {
         # The buffer sits at the driving pin, so that a macro output drives
         # a short wire alone.
-        lassign [dict get $driver_pins $inst_name] x y
+        lassign [dict get $driver_pins $net_name] x y
         set sta_net [sta::find_net $net_name]
         if {$sta_net eq "NULL" || $sta_net eq ""} {
             error "no net $net_name"

@@ -224,6 +224,8 @@ set eco_slew_margin       20
 set eco_antenna_rounds    3
 # The flow times the kit's own Liberty, whose slack lies 0 to 0.36 ns
 # below that of the earlier revision that sign-off reads. The ECO repairs
-# setup to eco_setup_margin on it, since rerouting the repaired nets lost
-# up to 0.034 ns.
-set eco_setup_margin      0.05
+# setup to eco_setup_margin on it, since rerouting the repaired and resized
+# cells' nets lost up to 0.055 ns.
+set eco_setup_margin      0.1
+# Routed register skew of clk is brought to the limit less this margin.
+set eco_skew_margin       0.05
