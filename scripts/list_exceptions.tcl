@@ -183,6 +183,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
+
+# OpenSTA keeps the endpoint list of its first query through later case
+# analysis changes. A check pin that the SDC holds constant would then be
+# missing while its case analysis is taken away, so the endpoints are also
+# listed before the constraints are read.
+set open_endpoints [sta::endpoints]
 if {[catch {read_constraints $sdc} message]} {
     stop $message
 }
@@ -243,7 +249,7 @@ if {[llength $failures]} {
 # Endpoint slacks
 # ----------------------------------------------------------------------------
 
-set endpoints [sta::endpoints]
+set endpoints [lsort -unique [concat $open_endpoints [sta::endpoints]]]
 set names [dict create]
 foreach pin $endpoints {
     dict set names $pin [get_full_name $pin]
@@ -296,6 +302,24 @@ proc covered {entry} {
     return $found
 }
 
+# Case analysis on any of the exception's own -from, -through or -to objects
+proc holders {entry} {
+    set objects [concat {*}[dict values [dict get $entry points]]]
+    set found {}
+    foreach other $::records {
+        if {[dict get $other command] ne "set_case_analysis"} {
+            continue
+        }
+        foreach object [concat {*}[lrange [dict get $other words] 1 end]] {
+            if {$object in $objects} {
+                lappend found $other
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # OpenSTA reads the calling command's text as a list to find the SDC line,
 # which fails on {*}, so each call is built as a list first.
 proc remove {entry} {
@@ -324,17 +348,27 @@ if {[info exists ::env(CHECK_ENDPOINTS)]} {
     puts $detail [join {site command endpoint covered setup_with hold_with setup_without hold_without} \t]
 }
 
+set before [slacks]
+set timed 0
+dict for {pin values} $before {
+    if {$values ne {untimed untimed}} {
+        incr timed
+    }
+}
+
 set database [file tail $::env(CHECK_DATABASE)]
 set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? [file tail $::env(CHECK_SPEF)] : "placement estimate"}]
-puts "list_exceptions: $sdc on $database, corner $corner, $parasitics, [llength $endpoints] endpoints"
+puts "list_exceptions: $sdc on $database, corner $corner, $parasitics, [llength $endpoints] endpoints, $timed timed"
 puts "list_exceptions: covered, endpoints reached by the worst path that the exception's -from, -through"
 puts "list_exceptions: and -to select at each endpoint, found with the exception taken away, untimed paths included"
 puts "list_exceptions: changed, endpoints whose worst setup or hold slack changes when the exception alone is"
 puts "list_exceptions: taken away; for case analysis, disabled arcs and clock groups, covered is changed"
+puts "list_exceptions: held, a path exception that covers nothing because case analysis holds one of its"
+puts "list_exceptions: points constant, counted once that case analysis is lifted as well"
 puts [format "%-28s %7s %7s  %s" site covered changed "setup and hold effect | exception"]
 
-set before [slacks]
 set total 0
+set held_count 0
 set root [file normalize [pwd]]/
 foreach entry $records {
     set site [string map [list $root ""] [dict get $entry file]]:[dict get $entry line]
@@ -345,6 +379,23 @@ foreach entry $records {
         set covered [covered $entry]
     }
     set after [slacks]
+
+    # An exception that the mode's case analysis leaves without a path still
+    # has to select endpoints once that case analysis is lifted.
+    set held {}
+    set lifted 0
+    if {[dict exists $entry points] && ![dict size $covered]} {
+        set held [holders $entry]
+        foreach holder $held {
+            remove $holder
+        }
+        if {[llength $held]} {
+            set lifted [dict size [covered $entry]]
+        }
+        foreach holder $held {
+            restore $holder
+        }
+    }
     restore $entry
 
     set changed {}
@@ -379,9 +430,17 @@ foreach entry $records {
     }
     set count [dict size $covered]
     incr total $count
+    if {[llength $held]} {
+        set holder_sites [lmap holder $held {
+            string map [list $root ""] [dict get $holder file]:[dict get $holder line]
+        }]
+        lappend effects "held constant by [join $holder_sites {, }], $lifted covered once lifted"
+    }
     puts [format "%-28s %7d %7d  %s | %s" $site $count [dict size $changed] [join $effects "; "] $text]
-    if {!$count} {
+    if {!$count && !$lifted} {
         fail "$site matches no endpoint: $text"
+    } elseif {!$count} {
+        incr held_count
     }
 }
 
@@ -406,4 +465,5 @@ if {$moved} {
 if {[llength $failures]} {
     stop "$sdc: [llength $failures] findings, first: [lindex $failures 0]"
 }
-puts "list_exceptions: PASS, $sdc: [llength $records] exceptions, $total endpoints covered, counted once per exception"
+puts "list_exceptions: PASS, $sdc: [llength $records] exceptions, $total endpoints covered, counted once per exception,\
+    $held_count held without a path by case analysis"

@@ -38,6 +38,13 @@ for sdc in "$cases"/constraints/*.sdc; do
         env CHECK_DATABASE="$good" CHECK_SDC="$sdc" $OPENROAD scripts/check_constraints.tcl
 done
 
+# Timing exceptions
+for sdc in "$cases"/exceptions/*.sdc; do
+    expect_failure "exceptions/$(basename "$sdc")" "$out/exceptions_$(basename "$sdc").log" \
+        '^list_exceptions: FAIL, .* matches no endpoint' \
+        env CHECK_DATABASE="$good" CHECK_SDC="$sdc" $OPENROAD scripts/list_exceptions.tcl
+done
+
 # Floorplan and scan
 for case in "$cases"/floorplan/*.tcl; do
     name=$(basename "$case" .tcl)
