@@ -169,7 +169,7 @@ DR-18  minor     The shared chain is placed at the   The chain is placed beside 
                  made after wire repair, exceed its
                  limit of 300 um and toggle when
                  idle.
-DR-19  minor     The plan says no tree wire crosses  The roots are placed at the north   a check that lists the clock    open
+DR-19  minor     The plan says no tree wire crosses  The roots are placed at the north   a check that lists the clock    pass
                  the middle macro row. The root      end of the 124 um channel between   nets routed across the middle
                  gate, ``clock_core_root``,          ``u_fft_bank1`` and                 row
                  ``register_clock_root`` and         ``u_channel_memory``, and the B1
@@ -183,7 +183,7 @@ DR-19  minor     The plan says no tree wire crosses  The roots are placed at the
                  enables of the cloned equalizer
                  and sequencer gates cross the row
                  too.
-DR-20  minor     The script clones every gate below  A cluster is also split when its    a line for each clone in the    open
+DR-20  minor     The script clones every gate below  A cluster is also split when its    a line for each clone in the    no change
                  the root gate whose registers lie   diameter exceeds a limit (200 um,   stage log with its loads and
                  in both bands, however few (the     say), and the plan states the rule  diameter
                  sequencer's gate, 23 registers),    as the script applies it.
@@ -194,7 +194,7 @@ DR-20  minor     The script clones every gate below  A cluster is also split whe
                  average sink wire, and the
                  uncloned read gate of receive port
                  0 has 481 um for 48 registers.
-DR-21  minor     Behind the shared chain, the        The test inputs are taken from the  test-input lines of the stage   open
+DR-21  minor     Behind the shared chain, the        The test inputs are taken from the  test-input lines of the stage   pass
                  chains on the test inputs can only  chain at the tap that leaves each   log, shift hold at both
                  add delay. In shift the ``fe_clk``  test-input chain at least two       corners in sign-off
                  registers already arrive 0.005 ns   buffers, and the stage fails when
@@ -221,14 +221,14 @@ DR-22  minor     The chains behind the unit gates    The plan lists what toggles
                  free-running ``clk`` branches of
                  R6. The ratio of the new tree is
                  not measured.
-DR-23  minor     The stage checks the SRAM advance   The report gives the advance with   clock-tree stage report,        open
+DR-23  minor     The stage checks the SRAM advance   The report gives the advance with   clock-tree stage report,        pass
                  on global-route parasitics (0.992   the parasitics of the check and     ``check_clock_tree.tcl`` on
                  to 1.099 ns at slow) but writes     names them.                         the routed design, which
                  its clock-tree report on placement                                      decides
                  estimates, where 6 of the 13 pins
                  show 1.54 to 1.81 ns, outside 0.9
                  to 1.2 ns.
-DR-24  minor     Sign-off sees DR-16 in setup at     ``check_clock_tree.tcl`` also       the extended check on the       open
+DR-24  minor     Sign-off sees DR-16 in setup at     ``check_clock_tree.tcl`` also       the extended check on the       pass
                  the gate pins and DR-17 in fanout   fails on a clock net above fanout   clock-tree stage and routed
                  on clocks. Equivalence takes the    8 or the wire limit, a clone        databases
                  clones as enables of their          cluster across the middle row or
@@ -249,5 +249,51 @@ electrical check of R8 find no fanout violation. DR-18: the shared chain sits
 by its root at the port, and the ``clk`` pin of R8's timing model loads its
 driver with 43.0 fF at slow (R7, before the fix: 148 fF). DR-22: the
 idle-to-load ratio of R8 is 7.04% (R6: 14.74%), and what runs when idle is
-listed by branch in the run record's power breakdown. The other rows stay
-open.
+listed by branch in the run record's power breakdown.
+
+The other rows were settled for release 1.1 (runs R9 to R11, records in
+``runs/release_1_1.rst``), as follows.
+
+DR-19
+   The root gate and the roots of the core tree, the register tree and the
+   SRAM branch are placed at the north end of the channel between
+   ``u_fft_bank1`` and ``u_channel_memory``. ``check_clock_tree.tcl`` lists
+   every clock net over the middle row and fails on one that the plan does
+   not name (the B1 feed, the SRAM branch). See the run record for the nets
+   of R11.
+
+DR-20
+   Two cluster rules were tried on R8's placement at the clock-tree stage.
+   A diameter limit of 200 um made 155 clones instead of 77, 81 of 187
+   clusters held fewer than 16 registers and nine only one, setup before
+   repair fell from -2.61 to -4.37 ns, and 642 more balance buffers were
+   needed, for a skew of 0.363 against 0.467 ns. A cut at gaps wider than
+   100 um made 92 clones, setup fell to -3.53 ns, and the skew stayed at
+   0.467 ns. Neither was kept. Clusters stay by count, the stage log gives
+   each cluster's diameter, and the routed skew is brought within the limit
+   by the ECO (below).
+
+DR-21
+   The test-input chains are sized on midway arrivals (on late arrivals
+   before, one buffer short each). The clock-tree stage fails when the
+   ``hclk`` or ``fe_clk`` registers would arrive more than 0.1 ns after the
+   ``clk`` mean in test mode with no buffer, and the ECO trims both test
+   inputs on the extraction. Capture is a sign-off mode, so hold between the
+   trees is timed there. The chains start from the shared chain's end, as
+   before; they held four and two buffers at the tree stage of R10, so
+   neither needs a negative count.
+
+DR-23
+   The clock-tree report gives the SRAM clock advance with the global-route
+   parasitics of the stage's own window check, and names the placement
+   estimates of its other figures. The routed check decides.
+
+DR-24
+   ``check_clock_tree.tcl`` fails on a clock net longer than the wire
+   limit, a clone with registers on both sides of the middle row or more
+   than 64, a test-mode mean of the ``hclk`` or ``fe_clk`` registers more
+   than 0.1 ns from the ``clk`` mean, a clock net over the middle row that
+   the plan does not name, and a register skew of ``clk`` above 0.6 ns in
+   any of the three modes. Each has a bad input under
+   ``tests/cases/clock_tree``. Fanout on clock nets and gating setup are
+   not repeated, since sign-off's electrical and slack checks judge them.

@@ -554,9 +554,17 @@ on average) and at fast 0 to 0.05 ns better for hold. The flow therefore
 closes on the kit's revision, which is the one that a chip receiving the
 block times it with, and sign-off then lies above it.
 
-The routed ECO repairs setup to a margin of 0.05 ns, because rerouting the
-repaired nets lost up to 0.034 ns in release 1.0, and hold to 0.03 ns. It
-times ``func`` twice, then ``capture`` and ``shift`` for hold. The flow's
+The routed ECO times ``func`` twice, then ``capture`` and ``shift`` for
+hold. In each ``func`` session it first delays the clock leaves whose
+registers arrive more than 0.55 ns before the latest register, where those
+registers keep their setup, and trims the test inputs of the clock
+multiplexers on the extraction, so that the routed skew of ``clk`` stays
+under the project's limit of 0.6 ns in every mode. It then repairs setup to
+a margin of 0.1 ns and hold to 0.03 ns. The new nets of a repair carry no
+extraction until they are routed, and their estimate was 0.11 ns
+optimistic, so the weak buffers and inverters on the paths still under the
+margin are given drive 4, which keeps every net and its extraction. The
+margin covers the 0.055 ns that rerouting the changed cells' nets cost. The flow's
 final report and sign-off are compared on the same Liberty and parasitics,
 where they must agree within 5 ps.
 
