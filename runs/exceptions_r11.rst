@@ -1,9 +1,9 @@
 .. ============================================================================
-.. exceptions_r10.rst  Run R10: timing exceptions in three modes
+.. exceptions_r11.rst  Run R11: timing exceptions in three modes
 .. ============================================================================
 
 =========================================================
-Run R10: timing exceptions and the endpoints they cover
+Run R11: timing exceptions and the endpoints they cover
 =========================================================
 
 .. sectnum::
@@ -20,12 +20,24 @@ Every ``set_max_delay`` is 8.0 ns with ``-ignore_clock_latency``, every
 ``set_false_path`` cuts hold only, and none of the files has a multicycle
 path, a clock group or a disabled arc.
 
+Run R11 starts from the routed database of run R10, whose stages up to
+routing were built at commit 25361d6 from an empty build folder. The ECO and
+every later stage were run again at commit 6529550, which sizes up weak
+drivers on short paths, delays early clock leaves, trims the test inputs of
+the clock multiplexers and fixes every SRAM output over the capacitance
+limit. The constraints and the script are those of R10. This record lists
+the exceptions of all three modes on the final database of R11 and gives the
+reason each one is right. Every path exception and the case analysis on
+``test_mode`` and the resets cover exactly the endpoints they covered on R10
+at both corners, and only the count of the case analysis on ``scan_en``
+moved, by 74 endpoints or fewer in each mode. Every endpoint that entered or
+left that count changes its slack by less than 1 ps when ``scan_en`` is left
+free.
+
 Since run R6 the capture mode was added, and both test modes hold ``rst_n``,
 ``fe_rst_n`` and ``hresetn`` at 1 by case analysis. ``hresetn`` is no longer
-among the functional inputs that ``shift.sdc`` bounds. This record lists the
-exceptions of all three modes on the final database of run R10 (built at
-commit 25361d6), gives the reason each one is right, and closes findings F1
-and F2 of the R6 record.
+among the functional inputs that ``shift.sdc`` bounds. Findings F1 and F2 of
+the R6 record were closed on R10 and stay closed.
 
 Method
 ======
@@ -50,13 +62,14 @@ held       For a path exception that covers nothing while case analysis of
            covers once that case analysis is taken away as well.
 =========  ===================================================================
 
-Two changes were needed for the new constraints. First, OpenSTA keeps the
+Two rules were added for R10 and are unchanged. First, OpenSTA keeps the
 endpoint list of its first query when case analysis is taken away, so the
 clear pins that the reset case analysis holds constant were missing from the
-list and lifting it changed nothing. The script now also lists the endpoints
-before the constraints are read. Every check pin held constant in the mode is
-therefore measured, and the counts of the case analysis lines are larger than
-in R6 and not comparable with them. Second, an exception that covers no endpoint still fails, unless
+list and lifting it changed nothing. The script therefore also lists the
+endpoints before the constraints are read. Every check pin held constant in
+the mode is measured, and the counts of the case analysis lines are larger
+than in R6 and not comparable with them. Second, an exception that covers no
+endpoint still fails, unless
 case analysis on one of its own ``-from``, ``-through`` or ``-to`` objects
 explains it and the exception covers endpoints once that case analysis is
 lifted. The two reset exceptions of ``boundary.sdc`` are of this kind in
@@ -67,18 +80,18 @@ six sessions in all, as follows.
 
 .. code-block:: text
 
-   CHECK_DATABASE=<R10 build>/final.odb \
-   CHECK_SPEF=<R10 build>/final_slow.spef CHECK_CORNER=slow \
+   CHECK_DATABASE=<R11 build>/final.odb \
+   CHECK_SPEF=<R11 build>/final_slow.spef CHECK_CORNER=slow \
    CHECK_SDC=constraints/func.sdc CHECK_ENDPOINTS=<scratch>/func_slow.tsv \
    BUILD_DIR=<scratch folder> THREADS=2 \
    openroad -no_init -no_splash -threads 2 -exit scripts/list_exceptions.tcl
 
-   list_exceptions: PASS, constraints/func.sdc: 16 exceptions, 10087 endpoints covered, counted once per exception, 0 held without a path by case analysis
-   list_exceptions: PASS, constraints/shift.sdc: 9 exceptions, 10205 endpoints covered, counted once per exception, 2 held without a path by case analysis
-   list_exceptions: PASS, constraints/capture.sdc: 5 exceptions, 8759 endpoints covered, counted once per exception, 2 held without a path by case analysis
+   list_exceptions: PASS, constraints/func.sdc: 16 exceptions, 10138 endpoints covered, counted once per exception, 0 held without a path by case analysis
+   list_exceptions: PASS, constraints/shift.sdc: 9 exceptions, 10131 endpoints covered, counted once per exception, 2 held without a path by case analysis
+   list_exceptions: PASS, constraints/capture.sdc: 5 exceptions, 8808 endpoints covered, counted once per exception, 2 held without a path by case analysis
 
 The lines above are from the slow corner, and the fast corner passed as
-well. Each session took 43 s to 70 s. Every path exception covers the same
+well. Each session took 54 s to 81 s. Every path exception covers the same
 endpoints at both corners. The tables below give slow-corner slacks, with the
 exception and without it, as the worst among the changed endpoints.
 
@@ -91,24 +104,24 @@ applied.
 ==================  ======================================  =======  =======  =================  =================
 Line                Exception                               Covered  Changed  With (ns)          Without (ns)
 ==================  ======================================  =======  =======  =================  =================
-func.sdc:17         ``set_case_analysis 0 test_mode``       1,683    1,683    setup +2.351,      setup -12.241,
-                                                                              hold +0.386        hold +0.205
-func.sdc:19         ``set_case_analysis 0 scan_en``         7,850    7,850    setup -0.023,      setup -0.023,
+func.sdc:17         ``set_case_analysis 0 test_mode``       1,683    1,683    setup +2.355,      setup -12.161,
+                                                                              hold +0.399        hold +0.201
+func.sdc:19         ``set_case_analysis 0 scan_en``         7,901    7,901    setup +0.025,      setup +0.025,
                                                                               hold +0.183        hold +0.183
-boundary.sdc:18     max delay from ``rst_n fe_rst_n``       8        8        setup +6.753       untimed
+boundary.sdc:18     max delay from ``rst_n fe_rst_n``       8        8        setup +6.744       untimed
 boundary.sdc:20     hold cut from ``rst_n fe_rst_n``        8        0        no change          no change
-func.sdc:49         max delay from ``scan_in*``             8        8        setup +6.284       untimed
+func.sdc:49         max delay from ``scan_in*``             8        8        setup +6.283       untimed
 func.sdc:51         hold cut from ``scan_in*``              8        0        no change          no change
-func.sdc:53         max delay to ``scan_out*``              8        8        setup +5.861       untimed
+func.sdc:53         max delay to ``scan_out*``              8        8        setup +5.866       untimed
 func.sdc:55         hold cut to ``scan_out*``               8        0        no change          no change
-func.sdc:60         max delay ``clk`` to ``hclk``           64       64       setup +3.442       setup -7.766
-func.sdc:62         max delay ``hclk`` to ``clk``           73       73       setup +6.499       setup +0.481
-func.sdc:65         max delay ``clk`` to ``fe_clk``         46       46       setup +6.730       setup -5.022
-func.sdc:67         max delay ``fe_clk`` to ``clk``         70       70       setup +5.027       setup +1.349
-func.sdc:69         hold cut ``clk`` to ``hclk``            64       32       hold untimed       hold +2.406
-func.sdc:71         hold cut ``hclk`` to ``clk``            73       73       hold untimed       hold -1.775
-func.sdc:73         hold cut ``clk`` to ``fe_clk``          46       46       hold untimed       hold +2.496
-func.sdc:75         hold cut ``fe_clk`` to ``clk``          70       70       hold +1.039        hold -2.149
+func.sdc:60         max delay ``clk`` to ``hclk``           64       64       setup +3.154       setup -8.066
+func.sdc:62         max delay ``hclk`` to ``clk``           73       73       setup +6.499       setup +0.492
+func.sdc:65         max delay ``clk`` to ``fe_clk``         46       46       setup +6.722       setup -5.035
+func.sdc:67         max delay ``fe_clk`` to ``clk``         70       70       setup +5.006       setup +1.346
+func.sdc:69         hold cut ``clk`` to ``hclk``            64       32       hold untimed       hold +2.490
+func.sdc:71         hold cut ``hclk`` to ``clk``            73       73       hold untimed       hold -1.762
+func.sdc:73         hold cut ``clk`` to ``fe_clk``          46       46       hold untimed       hold +2.529
+func.sdc:75         hold cut ``fe_clk`` to ``clk``          70       70       hold +1.041        hold -2.146
 ==================  ======================================  =======  =======  =================  =================
 
 The 8 endpoints of ``boundary.sdc:18`` are the clear pins of the three
@@ -151,11 +164,11 @@ The next table gives the 9 exceptions of ``shift`` in the same form.
 ==================  ======================================  =======  =======  =================  =================
 Line                Exception                               Covered  Changed  With (ns)          Without (ns)
 ==================  ======================================  =======  =======  =================  =================
-shift.sdc:15        ``set_case_analysis 1 test_mode``       806      806      setup untimed,     setup +42.417,
-                                                                              hold untimed       hold +0.803
-shift.sdc:17        ``set_case_analysis 1 scan_en``         7,722    7,722    setup +6.566,      setup +5.997,
-                                                                              hold +0.184        hold +0.183
-shift.sdc:23        ``set_case_analysis 1`` on the three    811      811      setup untimed      setup +1.893
+shift.sdc:15        ``set_case_analysis 1 test_mode``       806      806      setup untimed,     setup +42.421,
+                                                                              hold untimed       hold +0.801
+shift.sdc:17        ``set_case_analysis 1 scan_en``         7,648    7,648    setup +6.649,      setup +6.080,
+                                                                              hold +0.182        hold +0.182
+shift.sdc:23        ``set_case_analysis 1`` on the three    811      811      setup untimed      setup +1.878
                     resets
 boundary.sdc:18     max delay from ``rst_n fe_rst_n``       0        0        no change          no change
                                                             (held
@@ -163,7 +176,7 @@ boundary.sdc:18     max delay from ``rst_n fe_rst_n``       0        0        no
 boundary.sdc:20     hold cut from ``rst_n fe_rst_n``        0        0        no change          no change
                                                             (held
                                                             811)
-shift.sdc:42        max delay from the functional inputs    364      364      setup +4.510       setup +42.382
+shift.sdc:42        max delay from the functional inputs    364      364      setup +4.396       setup +42.450
 shift.sdc:44        hold cut from the functional inputs     364      0        no change          no change
 shift.sdc:47        max delay to the functional outputs     69       69       setup +6.826       untimed
 shift.sdc:49        hold cut to the functional outputs      69       0        no change          no change
@@ -193,11 +206,11 @@ delays against the test clock.
 ==================  ======================================  =======  =======  =================  =================
 Line                Exception                               Covered  Changed  With (ns)          Without (ns)
 ==================  ======================================  =======  =======  =================  =================
-capture.sdc:16      ``set_case_analysis 1 test_mode``       806      806      setup untimed,     setup +42.417,
-                                                                              hold untimed       hold +0.803
-capture.sdc:19      ``set_case_analysis 0 scan_en``         7,142    7,142    setup +26.644,     setup +26.644,
+capture.sdc:16      ``set_case_analysis 1 test_mode``       806      806      setup untimed,     setup +42.421,
+                                                                              hold untimed       hold +0.801
+capture.sdc:19      ``set_case_analysis 0 scan_en``         7,191    7,191    setup +27.650,     setup +27.649,
                                                                               hold +0.183        hold +0.183
-capture.sdc:25      ``set_case_analysis 1`` on the three    811      811      setup untimed      setup +1.893
+capture.sdc:25      ``set_case_analysis 1`` on the three    811      811      setup untimed      setup +1.878
                     resets
 boundary.sdc:18     max delay from ``rst_n fe_rst_n``       0        0        no change          no change
                                                             (held
@@ -221,10 +234,10 @@ slack at the fast corner beside the slow one.
 ==================  =================  =================  =================  =================
 Line                Slow, with (ns)    Slow, without      Fast, with (ns)    Fast, without
 ==================  =================  =================  =================  =================
-func.sdc:69         untimed            +2.406             untimed            +0.974
-func.sdc:71         untimed            -1.775             untimed            -0.796
-func.sdc:73         untimed            +2.496             untimed            +1.010
-func.sdc:75         +1.039             -2.149             +0.366             -0.938
+func.sdc:69         untimed            +2.490             untimed            +1.010
+func.sdc:71         untimed            -1.762             untimed            -0.791
+func.sdc:73         untimed            +2.529             untimed            +1.018
+func.sdc:75         +1.041             -2.146             +0.367             -0.937
 ==================  =================  =================  =================  =================
 
 The other hold cuts change no slack at either corner, because their ports
@@ -310,26 +323,56 @@ The two reset exceptions of ``boundary.sdc`` stay in the file that all
 three modes share. They act only in ``func``, and would act again in the
 test modes if the reset case analysis were dropped.
 
+Changes from R10
+================
+
+The sets of covered endpoints were compared by name with those of R10. For
+every path exception and every case analysis other than ``scan_en`` they
+are the same at both corners. The next table gives the counts that differ.
+
+=====================  ===========  ===========  ===========  ===========
+Count                  R10 slow     R11 slow     R10 fast     R11 fast
+=====================  ===========  ===========  ===========  ===========
+func.sdc:19            7,850        7,901        9,178        9,201
+shift.sdc:17           7,722        7,648        6,745        6,719
+capture.sdc:19         7,142        7,191        8,529        8,548
+Total ``func``         10,087       10,138       11,415       11,438
+Total shift            10,205       10,131       9,228        9,202
+Total capture          8,759        8,808        10,146       10,165
+Endpoint pins, func    23,290       23,281       23,290       23,281
+=====================  ===========  ===========  ===========  ===========
+
+The changed count of ``scan_en`` takes in every endpoint whose slack moves
+at all when the case analysis is lifted, and in ``func`` and capture every
+one of them moves by less than 1 ps. Which endpoints cross that threshold
+follows any change of the netlist, so this count is not a measure of the
+exception. In shift at the slow corner, 7,482 of the 7,648 move by less
+than 1 ps. Every mode has 9 endpoint pins fewer than on R10. In ``func``
+they are the antenna diodes ``ANTENNA_77`` to ``ANTENNA_85``, which are no
+longer in the database. The count of timed endpoints is the same as in R10
+in every mode (10,580 in ``func``, 9,619 in shift, 9,724 in capture).
+
 Not checked
 ===========
 
 The typical corner was not run. Sign-off was not run for this record, so the
 covered counts were not compared with its timing audit as in R6, and its
 RTL equivalence and crossings checks were not rerun. Neither the scan-shift
-simulation nor any bench run was made on the R10 database for this record;
-the bench's reset assertion and its single compared output were read from
+simulation nor any bench run was made on the R11 database for this record.
+The bench's reset assertion and its single compared output were read from
 the source. The ``SCE`` values, the gate inputs, the startpoints of the
 crossings and the fanout of ``hresetn`` come from separate queries in an
 OpenROAD session on the same database with the same constraints, and are not
-part of the script. The functional setup WNS seen here is -0.023 ns at the
-slow corner with the flow's extraction, and the final stage's own report
-gives -0.118 ns, so these tables say nothing about timing closure. As in R6,
-neither the RTL nor the bench asserts that a qualified word stays stable
-while its qualifier crosses.
+part of the script. The functional setup WNS seen here is +0.025 ns at the
+slow corner with the flow's extraction, the same as in the final stage's own
+report, but these tables are not a timing sign-off. As in R6, neither the
+RTL nor the bench asserts that a qualified word stays stable while its
+qualifier crosses.
 
 The script was seen to fail on two bad inputs under
 ``tests/cases/exceptions``, run as ``tests/run_cases.sh`` runs them, on the
-R10 placement database with placement estimates. One adds a setup cut from
+placement database with placement estimates. R11 shares that database
+with R10, and both cases were run again on it. One adds a setup cut from
 ``hclk`` to ``fe_clk`` to ``func.sdc``, a pair with no path. The other adds
 a bound from ``rst_n`` to ``soft_valid`` to ``shift.sdc``. ``rst_n`` is
 held by case analysis and reaches no output once lifted, so the new rule
