@@ -25,6 +25,10 @@ R5     see record  final    +0.150    0.0       +0.028      0         0      44,
 R6     18f3a1f     final    +0.150    0.0       +0.028      0         0      44,838     `route_6_signoff.rst`_
 R7     d81c852     final    see rec.  see rec.  see rec.    0         0      see rec.   `route_8_closure.rst`_
 R8     3194941     final    +0.188    0.0       +0.059      0         0      43,475     `route_8_closure.rst`_
+R9     c2a8a80     gds      -0.120    -0.1      +0.039      0         0      see rec.   `release_1_1.rst`_
+R10    25361d6     gds      -0.118    -0.1      +0.036      0         0      see rec.   `release_1_1.rst`_
+R11    6529550     final    +0.248    0.0       +0.059      0         0      43,648     `release_1_1.rst`_
+R12    7147937     gds      +0.025    0.0       +0.037      0         0      see rec.   `release_1_1.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -36,7 +40,12 @@ database, and cells are sign-off's placed cells. Only the sign-off runs of
 R6 and R8 passed every check; R4 and R5 failed slack or electrical, R7
 electrical (one SRAM output over its capacitance limit; that run was
 stopped before DRC had finished), and R2 several checks (see the records).
-R8 is the release run. Cells are placed instances (standard cells, ties, buffers and the nine
+R8 is the release run of release 1.0 and R11 that of release 1.1. The
+"gds" rows of R9, R10 and R12 give the flow's final report on the kit's
+own Liberty (slow setup, fast hold) and the router's markers, since no
+sign-off run was made of them; R11 is R10's build with the ECO and later
+stages redone at 6529550 (its flow report on the kit's Liberty: +0.025 ns),
+and R12 is a clean build whose final DEF and netlist equal R11's. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -48,3 +57,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _route_4_eco.rst: route_4_eco.rst
 .. _route_6_signoff.rst: route_6_signoff.rst
 .. _route_8_closure.rst: route_8_closure.rst
+.. _release_1_1.rst: release_1_1.rst
