@@ -11,10 +11,13 @@ Impulse-noise canceller: integration notes
 ``impulse_canceller`` is a hard block with nine SRAM macros. It is placed
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
-constrain and bring up the block. Figures of the layout come from run R8
-(build at commit 3194941), which is signed off. Its whole sign-off run ended
-in SIGNOFF PASS, and the project's own checks (``make signoff``) passed as
-well.
+constrain and bring up the block. Figures of the layout are those of release
+1.1, run R11, whose stages up to routing were built at commit 25361d6 from an
+empty build folder and whose ECO and later stages were built at commit
+6529550. A clean rebuild at commit 7147937 (run R12) gave the same final DEF
+and netlist. Sign-off's whole run of R11 ended in SIGNOFF PASS, and the
+project's own checks (``make signoff``), ``make handoff`` and the release run
+passed on it as well.
 
 Clocks and resets
 =================
@@ -34,7 +37,7 @@ Clock insertion delay
 ---------------------
 
 The next table gives the insertion delay from each clock port to the clock
-pins of the block's registers in run R8, measured by
+pins of the block's registers in run R11, measured by
 ``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
 database. Each register counts with the midpoint of its early and late
 arrival, and the clock port is driven by ``sg13g2_buf_4``.
@@ -42,28 +45,29 @@ arrival, and the clock port is driven by ``sg13g2_buf_4``.
 ========  ======  =========  ========  ========  ========
 Clock     Corner  Registers  Mean      Least     Greatest
 ========  ======  =========  ========  ========  ========
-clk       slow    4148       3.805 ns  3.614 ns  4.176 ns
-hclk      slow    101        1.272 ns  1.210 ns  1.357 ns
-fe_clk    slow    220        1.164 ns  1.145 ns  1.189 ns
-clk       fast    4148       1.577 ns  1.497 ns  1.703 ns
-hclk      fast    101        0.530 ns  0.506 ns  0.566 ns
-fe_clk    fast    220        0.484 ns  0.475 ns  0.492 ns
+clk       slow    4148       3.592 ns  3.395 ns  3.943 ns
+hclk      slow    101        1.277 ns  1.213 ns  1.363 ns
+fe_clk    slow    220        1.196 ns  1.178 ns  1.237 ns
+clk       fast    4148       1.512 ns  1.419 ns  1.649 ns
+hclk      fast    101        0.535 ns  0.510 ns  0.572 ns
+fe_clk    fast    220        0.498 ns  0.490 ns  0.512 ns
 ========  ======  =========  ========  ========  ========
 
-The 13 SRAM clock pins hang on a branch of their own and arrive 0.96 to
-1.11 ns before the ``clk`` register mean at the slow corner, and 0.43 to
-0.46 ns before it at the fast corner. The ``clk`` registers spread over
-0.562 ns at the slow corner and 0.206 ns at the fast corner, within the
+The 13 SRAM clock pins hang on a branch of their own and arrive 0.996 to
+1.103 ns before the ``clk`` register mean at the slow corner, and 0.427 to
+0.469 ns before it at the fast corner. The ``clk`` registers spread over
+0.548 ns at the slow corner and 0.230 ns at the fast corner, within the
 project's limit of 0.6 ns. The chip's clock tree must allow for the block's
 insertion delay.
 
-The ``clk`` pin loads its driver with 43.0 fF at the slow corner and 35.8 fF
-at the fast corner, close to run R6 (34.6 fF and 29.9 fF). Most of it is wire
-inside the block, to the head of the always-on delay chain beside the port
-and to the first buffer towards the root gate. Driven by ``sg13g2_buf_4`` as
-above, the edge at the pin has a slew of 0.09 ns at the slow corner and
-0.03 ns at the fast corner, and the insertion delays of the table include
-its effect.
+The ``clk`` pin of run R11 loads its driver with 43.2 to 45.3 fF at the slow
+corner and 37.6 to 40.1 fF at the fast corner, against 34.6 fF and 29.9 fF in
+run R6 (the range spans the rise and fall capacitance of the two buffer
+inputs). Most of it is wire inside the block (32.8 fF and 25.8 fF), to the
+head of the always-on delay chain beside the port and to the first buffer
+towards the root gate. Driven by ``sg13g2_buf_4`` as above, the rising edge
+at the pin has a slew of 0.09 ns at the slow corner and 0.04 ns at the fast
+corner, and the insertion delays of the table include its effect.
 
 Resets
 ------
@@ -139,28 +143,32 @@ every port delay counts from the ideal clock edge at the block's clock port.
 A ``-max`` delay is the budget plus the late arrival at the reference
 register, and a ``-min`` delay is the budget plus its early arrival, as
 OpenSTA times them. Output delays subtract the arrival instead. The arrivals
-of run R8 are given in the next table.
+of run R11, taken from its resolved SDC files, are given in the next table.
+In the test modes only ``clk`` is defined.
 
-========  =====  ======  ==========  ==========
-Clock     Mode   Corner  Early       Late
-========  =====  ======  ==========  ==========
-clk       func   slow    3.5692 ns   4.0404 ns
-hclk      func   slow    1.1952 ns   1.3573 ns
-fe_clk    func   slow    1.0809 ns   1.2477 ns
-clk       shift  slow    3.5567 ns   4.0098 ns
-clk       func   fast    1.4771 ns   1.6775 ns
-hclk      func   fast    0.4957 ns   0.5647 ns
-fe_clk    func   fast    0.4462 ns   0.5211 ns
-clk       shift  fast    1.4684 ns   1.6694 ns
-========  =====  ======  ==========  ==========
+========  =======  ======  ==========  ==========
+Clock     Mode     Corner  Early       Late
+========  =======  ======  ==========  ==========
+clk       func     slow    3.3742 ns   3.8103 ns
+hclk      func     slow    1.1988 ns   1.3621 ns
+fe_clk    func     slow    1.1107 ns   1.2814 ns
+clk       shift    slow    3.3749 ns   3.8117 ns
+clk       capture  slow    3.3749 ns   3.8117 ns
+clk       func     fast    1.4129 ns   1.6103 ns
+hclk      func     fast    0.5001 ns   0.5697 ns
+fe_clk    func     fast    0.4600 ns   0.5369 ns
+clk       shift    fast    1.4147 ns   1.6087 ns
+clk       capture  fast    1.4147 ns   1.6087 ns
+========  =======  ======  ==========  ==========
 
 For example, the ``-max`` input delay of ``fe_data_i`` at the slow corner is
-16 + 1.2477 = 17.2477 ns, and the ``-max`` output delay of ``soft_data`` is
-3.9 - 4.0404 = -0.1404 ns. Each of the four files written from run R8's
-database was read once in a fresh timing session with the hand-off netlist
-and the SPEF of its corner. Each read without a warning and gave the worst
-setup and hold slack of every port within 0.1 ps of the block's own
-constraints.
+16 + 1.2814 = 17.2814 ns, and the ``-max`` output delay of ``soft_data`` is
+3.9 - 3.8103 = 0.0897 ns. Each of the six files written from run R11's
+database was read without a warning by the flat timing of ``make handoff``,
+with the hand-off netlist and the SPEF of its corner. The two functional
+files were also read in a fresh timing session and gave the worst setup and
+hold slack of every port within 0.1 ps of the block's own constraints. The
+shift and capture files were not compared port by port.
 
 Timing model
 ============
@@ -184,7 +192,8 @@ The chip must read the late model for max and the early model for min
 analysis (in OpenSTA ``read_liberty -max`` and ``read_liberty -min`` of the
 same corner). A chip that reads the late model alone times its hold paths
 from the block's outputs with the longest clock-to-output, which exceeds the
-shortest by up to 0.58 ns at the slow corner (``soft_valid``).
+shortest by up to 0.69 ns at the slow corner (``soft_valid``, 0.63 ns with
+the block's own input driver and load).
 
 The models carry the block's own 5% derates. The chip need not derate the
 block's instance, and a derate there only adds pessimism.
@@ -251,35 +260,35 @@ setup margins, the fast one of ``sg13g2_buf_16`` most hold margins, and the
 ==============  ==========================  ========  ========
 Interface       Figure                      Slow      Fast
 ==============  ==========================  ========  ========
-sample input    input setup                 0.186 ns  0.073 ns
-sample input    input hold                  0.123 ns  0.044 ns
-sample input    longest clock-to-output     0.081 ns  0.027 ns
-sample input    shortest clock-to-output    0.009 ns  0.011 ns
-soft output     input setup                 0.327 ns  0.132 ns
-soft output     input hold                  0.244 ns  0.093 ns
-soft output     longest clock-to-output     0.093 ns  0.029 ns
-soft output     shortest clock-to-output    0.067 ns  0.050 ns
-AHB-Lite        input setup                 0.212 ns  0.077 ns
-AHB-Lite        input hold                  0.134 ns  0.051 ns
-AHB-Lite        longest clock-to-output     0.071 ns  0.026 ns
-AHB-Lite        shortest clock-to-output    0.036 ns  0.022 ns
+sample input    input setup                 0.174 ns  0.072 ns
+sample input    input hold                  0.136 ns  0.049 ns
+sample input    longest clock-to-output     0.090 ns  0.029 ns
+sample input    shortest clock-to-output    0.003 ns  0.011 ns
+soft output     input setup                 0.331 ns  0.136 ns
+soft output     input hold                  0.242 ns  0.094 ns
+soft output     longest clock-to-output     0.095 ns  0.030 ns
+soft output     shortest clock-to-output    0.068 ns  0.053 ns
+AHB-Lite        input setup                 0.214 ns  0.079 ns
+AHB-Lite        input hold                  0.135 ns  0.053 ns
+AHB-Lite        longest clock-to-output     0.072 ns  0.026 ns
+AHB-Lite        shortest clock-to-output    0.038 ns  0.023 ns
 ==============  ==========================  ========  ========
 
-With the margins, no figure of run R8's models reads back optimistic in any
+With the margins, no figure of run R11's models reads back optimistic in any
 environment at either corner (``model_readback.rst``, and every port in
 ``port_timing_slow.rpt`` and ``port_timing_fast.rpt``). The price is some
 pessimism in the block's own environment, given in the next table as the
 largest over all ports. Over all four environments it reaches 66 ps at the
-slow corner and 25 ps at the fast corner, both at the longest
-clock-to-output of ``soft_data[18]``.
+slow corner and 26 ps at the fast corner, both at the longest
+clock-to-output of ``soft_data[4]``.
 
 ==========================  ========  ========
 Figure                      Slow      Fast
 ==========================  ========  ========
-input setup                 26 ps     6 ps
-input hold                  11 ps     3 ps
+input setup                 36 ps     8 ps
+input hold                  13 ps     3 ps
 longest clock-to-output     43 ps     18 ps
-shortest clock-to-output    26 ps     8 ps
+shortest clock-to-output    25 ps     9 ps
 ==========================  ========  ========
 
 The check fails on each bad input under ``tests/cases/handoff`` (``make
@@ -306,9 +315,10 @@ The models have the following limits:
 
 The SPEF files of the set are the flow's extraction, with the capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner. Timed flat
-on them, run R8 misses setup at the slow corner by up to 34 ps on three
-``clk`` paths inside the transform engine, while sign-off, on its own
-extraction, gives the worst of them a slack of +0.188 ns.
+on them with the kit's Liberty, run R11 has no negative slack in any mode or
+corner (worst setup +0.025 ns, ``func`` at the slow corner), while
+sign-off, which reads an earlier revision of the cell Liberty, gives
++0.248 ns.
 
 Physical
 ========
@@ -338,13 +348,13 @@ session checks this on the abstract as the chip reads it and writes
 ``pin_access.rpt``. A signal pin must touch the block's edge with no
 obstruction within the spacing on its layer. Every strap of a supply pin
 must have no obstruction within the spacing on TopMetal1 and none over it on
-TopMetal2. All 173 signal pins and both supply pins of run R8's abstract
+TopMetal2. All 173 signal pins and both supply pins of run R11's abstract
 pass. The check fails on an abstract with an obstruction over the ``hsel``
 pin and on one with the whole TopMetal1 obstructed. Release 1.0's abstract,
 which obstructs every pin, fails on all 175.
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS, which
-alternate every 20 um. They are given in the next table from run R8's final
+alternate every 20 um. They are given in the next table from run R11's final
 database, in um from the block's lower left corner, and have not changed
 since run R6.
 
@@ -363,8 +373,8 @@ the kit).
 The static IR-drop limit of 3% per rail is the block's share from its
 TopMetal1 pins inward. The chip's drop down to those pins adds to it.
 
-The block contains filler cells (89,798 instances of ``sg13g2_fill_1`` to
-``sg13g2_fill_8`` in run R8) but no metal fill on any layer. Sign-off of the
+The block contains filler cells (89,661 instances of ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` in run R11) but no metal fill on any layer. Sign-off of the
 block does not check density. Density is therefore the chip's check, after
 the chip's fill has been inserted over the block.
 
@@ -449,5 +459,5 @@ slack or on a loaded net without parasitics.
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R8's final database, and the figures of Timing budgets and Timing
+from run R11's final database, and the figures of Timing budgets and Timing
 model come from it.
