@@ -237,8 +237,8 @@ clone across the middle row or over 64 registers (the largest has 58), and
 two nets over the middle row, both of kinds the plan names: the feed to
 ``clock_band_B1`` runs down the channel and grazes ``u_fft_bank1`` over
 7.4 um, and one SRAM-branch net crosses ``u_fft_bank0`` (137 um). Each new
-item of the check fails on its bad input (``make test-clock-tree-checks``,
-not run on R11's tree stage).
+item of the check fails on its bad input (``make test-clock-tree-checks``
+on R11's tree stage, nine cases).
 
 Abstract (I-7)
 ==============
@@ -360,9 +360,10 @@ Not run or left open
 
 * The typical corner is timed by sign-off only; the flow and the
   correlation compare slow and fast.
-* ``make test-clock-tree-checks`` and ``make test-handoff-checks`` ran on
-  R8's and the scratch databases while the checks were written, not on
-  R11.
+* ``make test-clock-tree-checks`` (nine bad trees built from R11's
+  clock-tree stage) and ``make test-handoff-checks`` (six bad views and two
+  bad inputs of the flat timing, on R11's hand-off set) ran after the
+  release run, at 21ae664: every bad input fails its check as intended.
 * The model check covers four driver and load points; the ports that the
   functional constraints only bound (resets and scan ports, 18) are not
   compared.

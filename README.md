@@ -169,7 +169,7 @@ between 50% and 58% in it.
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 groups lock, design, bench, coverage and mutants, beside the flow through
 placement with its checks and their bad inputs, and `signoff run --early` on
-the placed database. It took 11 to 15 minutes on a clean clone.
+the placed database. It took 11 to 18 minutes on a clean clone.
 
 | Command | What it does |
 |---|---|
