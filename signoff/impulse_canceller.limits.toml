@@ -85,3 +85,9 @@ max = 6600
 [[goal]]
 figure = "die_area_um2"
 max = 2793000
+
+# Power recovery: sustained-load power at most 33.0 mW, 15% below the
+# 38.70 mW of release 1.1, at the same clock, function and throughput
+[[goal]]
+figure = "power_mw"
+max = 33.0
