@@ -293,12 +293,14 @@ picture: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png
 
 # Views for the chip, one corner at a time: the resolved constraints of
-# each mode and OpenSTA's raw timing model, each in a session of its own,
-# then the late and early models with the block's derates, read back once
-# for their margins and once more as the chip reads them, with the
-# abstract's pins. The database is taken as it is, so that the views never
-# start a flow stage. Both corners are checked before the target fails.
+# each mode and OpenSTA's raw timing model of each model mode, each in a
+# session of its own, then the late and early models with the block's
+# derates, read back once for their margins and once more as the chip reads
+# them, with the abstract's pins. The func models keep the plain names.
+# The database is taken as it is, so that the views never start a flow
+# stage. Both corners are checked before the target fails.
 HANDOFF_MODES   := func shift $(if $(wildcard constraints/capture.sdc),capture)
+MODEL_MODES     := func shift
 HANDOFF_MODEL   := $(BUILD_DIR)/handoff_model
 
 handoff:
@@ -308,25 +310,33 @@ handoff:
 	rm -rf $(BUILD_DIR)/handoff $(HANDOFF_MODEL) $(BUILD_DIR)/handoff_check
 	@mkdir -p $(LOGS) $(REPORTS)
 	status=0; \
+	export HANDOFF_MODEL_MODES="$(MODEL_MODES)"; \
 	for corner in slow fast; do \
-	    for view in $(HANDOFF_MODES) model; do \
+	    for view in $(HANDOFF_MODES); do \
 	        HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view $(OPENROAD_RUN) flow/handoff.tcl \
 	            > $(LOGS)/handoff_$${view}_$$corner.log 2>&1 \
 	            || { tail -20 $(LOGS)/handoff_$${view}_$$corner.log; exit 1; }; \
 	    done; \
-	    raw=$(HANDOFF_MODEL)/$(DESIGN)_$${corner}_raw.lib; \
-	    sdc=$(BUILD_DIR)/handoff/$(DESIGN)_func_$$corner.sdc; \
-	    $(PYTHON) scripts/model_margin.py $$raw --sdc $$sdc --late $(HANDOFF_MODEL)/$(DESIGN)_$$corner.lib \
-	        --early $(HANDOFF_MODEL)/$(DESIGN)_$${corner}_early.lib || exit 1; \
-	    HANDOFF_CORNER=$$corner HANDOFF_MEASURE=1 $(OPENROAD_RUN) flow/handoff_check.tcl \
-	        > $(LOGS)/handoff_measure_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_measure_$$corner.log; exit 1; }; \
-	    $(PYTHON) scripts/model_margin.py $$raw --sdc $$sdc --readback $(HANDOFF_MODEL)/readback_$$corner.txt \
-	        --late $(BUILD_DIR)/handoff/$(DESIGN)_$$corner.lib \
-	        --early $(BUILD_DIR)/handoff/$(DESIGN)_$${corner}_early.lib || exit 1; \
-	    HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff_check.tcl > $(LOGS)/handoff_check_$$corner.log 2>&1 \
-	        || status=1; \
-	    grep -hE '^(FAIL|handoff_check|Error)' $(LOGS)/handoff_check_$$corner.log; \
+	    for mode in $(MODEL_MODES); do \
+	        model=$(DESIGN)$$([ $$mode = func ] || echo _$$mode)_$$corner; \
+	        raw=$(HANDOFF_MODEL)/$${model}_raw.lib; \
+	        sdc=$(BUILD_DIR)/handoff/$(DESIGN)_$${mode}_$$corner.sdc; \
+	        readback=$(HANDOFF_MODEL)/readback$$([ $$mode = func ] || echo _$$mode)_$$corner.txt; \
+	        HANDOFF_CORNER=$$corner HANDOFF_VIEW=model HANDOFF_MODE=$$mode $(OPENROAD_RUN) flow/handoff.tcl \
+	            > $(LOGS)/handoff_model_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOGS)/handoff_model_$${mode}_$$corner.log; exit 1; }; \
+	        $(PYTHON) scripts/model_margin.py $$raw --sdc $$sdc --late $(HANDOFF_MODEL)/$$model.lib \
+	            --early $(HANDOFF_MODEL)/$${model}_early.lib || exit 1; \
+	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MEASURE=1 $(OPENROAD_RUN) flow/handoff_check.tcl \
+	            > $(LOGS)/handoff_measure_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOGS)/handoff_measure_$${mode}_$$corner.log; exit 1; }; \
+	        $(PYTHON) scripts/model_margin.py $$raw --sdc $$sdc --readback $$readback \
+	            --late $(BUILD_DIR)/handoff/$$model.lib \
+	            --early $(BUILD_DIR)/handoff/$${model}_early.lib || exit 1; \
+	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD_RUN) flow/handoff_check.tcl \
+	            > $(LOGS)/handoff_check_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -hE '^(FAIL|handoff_check|Error)' $(LOGS)/handoff_check_$${mode}_$$corner.log; \
+	    done; \
 	    for mode in $(HANDOFF_MODES); do \
 	        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD_RUN) scripts/handoff_flat.tcl \
 	            > $(LOGS)/handoff_flat_$${mode}_$$corner.log 2>&1 || status=1; \

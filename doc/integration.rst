@@ -165,35 +165,62 @@ For example, the ``-max`` input delay of ``fe_data_i`` at the slow corner is
 16 + 1.2814 = 17.2814 ns, and the ``-max`` output delay of ``soft_data`` is
 3.9 - 3.8103 = 0.0897 ns. Each of the six files written from run R11's
 database was read without a warning by the flat timing of ``make handoff``,
-with the hand-off netlist and the SPEF of its corner. The two functional
-files were also read in a fresh timing session and gave the worst setup and
-hold slack of every port within 0.1 ps of the block's own constraints. The
-shift and capture files were not compared port by port.
+with the hand-off netlist and the SPEF of its corner.
+
+The same session compares the worst setup and hold slack of every data port
+under the resolved file with the slack under the block's own constraints of
+that mode, found when the file was written. ``make handoff`` fails if any
+port differs by more than 0.1 ps, or if a port is timed on one side only.
+The results of run R11 are given in the next table. Ports counts the data
+ports with a slack. The others are held by case analysis or reach no timed
+path in that mode, and a port has no hold slack where the constraints set a
+false path for hold.
+
+=======  ======  =====  ===============  ==================
+Mode     Corner  Ports  Slacks compared  Largest difference
+=======  ======  =====  ===============  ==================
+func     slow    167    316              0.05 ps
+func     fast    167    316              0.04 ps
+shift    slow    164    180              0.02 ps
+shift    fast    164    180              0.03 ps
+capture  slow    164    328              0.02 ps
+capture  fast    164    328              0.03 ps
+=======  ======  =====  ===============  ==================
+
+The comparison fails on a resolved shift file whose ``-max`` input delay of
+``scan_in[3]`` is 1 ps longer (``make test-handoff-checks``).
 
 Timing model
 ============
 
-Each corner has two Liberty models of the block, as listed in the next
-table. Both give the setup and hold at every input, a clock-to-output table
-over the load at every output and the insertion delay of each clock. They
-differ only in the clock-to-output, which is the longest in the late model
-and the shortest in the early one.
+Each corner has two Liberty models of the block for functional operation
+and two for scan shift, as listed in the next table. Each gives the setup
+and hold at every timed input, a clock-to-output table over the load at
+every timed output and the insertion delay of each clock. The two models of
+a mode differ only in the clock-to-output, which is the longest in the late
+model and the shortest in the early one.
 
-======================================  ==========  ==========================
-Model                                   Analysis    Clock-to-output
-======================================  ==========  ==========================
-``impulse_canceller_slow.lib``,         max         longest, late derate
+============================================  =====  ========  ========================
+Model                                         Mode   Analysis  Clock-to-output
+============================================  =====  ========  ========================
+``impulse_canceller_slow.lib``,               func   max       longest, late derate
 ``impulse_canceller_fast.lib``
-``impulse_canceller_slow_early.lib``,   min         shortest, early derate
+``impulse_canceller_slow_early.lib``,         func   min       shortest, early derate
 ``impulse_canceller_fast_early.lib``
-======================================  ==========  ==========================
+``impulse_canceller_shift_slow.lib``,         shift  max       longest, late derate
+``impulse_canceller_shift_fast.lib``
+``impulse_canceller_shift_slow_early.lib``,   shift  min       shortest, early derate
+``impulse_canceller_shift_fast_early.lib``
+============================================  =====  ========  ========================
 
 The chip must read the late model for max and the early model for min
 analysis (in OpenSTA ``read_liberty -max`` and ``read_liberty -min`` of the
-same corner). A chip that reads the late model alone times its hold paths
-from the block's outputs with the longest clock-to-output, which exceeds the
-shortest by up to 0.69 ns at the slow corner (``soft_valid``, 0.63 ns with
-the block's own input driver and load).
+same corner), with the resolved SDC of the same mode. A chip that reads the
+late model alone times its hold paths from the block's outputs with the
+longest clock-to-output, which exceeds the shortest by up to 0.69 ns at the
+slow corner (``soft_valid``, 0.63 ns with the block's own input driver and
+load). Capture has no model and is timed with the netlist, the SPEF and the
+resolved capture constraints.
 
 The models carry the block's own 5% derates. The chip need not derate the
 block's instance, and a derate there only adds pessimism.
@@ -205,18 +232,18 @@ OpenSTA's ``write_timing_model`` alone does not give a safe model, for
 three reasons. It sets every derate aside while it writes, it keeps one
 clock-to-output arc for each output edge, taken from the slowest path, and
 it counts the ports' driving cells into every arc if the constraints set
-them (by up to 0.1 ns at the slow corner). ``make handoff`` therefore writes the models of each
-corner in five steps:
+them (by up to 0.1 ns at the slow corner). ``make handoff`` therefore writes
+the models of each corner and mode in five steps:
 
 1. ``flow/handoff.tcl`` writes OpenSTA's raw model from the routed database
-   with the flow's extraction, under the resolved functional constraints
+   with the flow's extraction, under the resolved constraints of the mode
    less their ``set_driving_cell`` lines.
 2. ``scripts/model_margin.py`` scales the clock-to-output and insertion delay
    tables of the raw model by the derates of the resolved constraints (1.05
    in the late model, 0.95 in the early one) and writes both models.
 3. ``flow/handoff_check.tcl`` reads both back in a chip top and writes every
-   port figure for each data or output edge, in each environment of the
-   next table.
+   port figure for each data or output edge and clock, in each environment
+   of the next table.
 4. ``scripts/model_margin.py`` writes the models again. Each table whose
    figure reads back optimistic is moved by the largest shortfall over the
    environments, rounded up to the next ps: a setup, hold or longest
@@ -240,78 +267,135 @@ Input driver       Load
 =================  ========
 
 The chip top of the read-back has ports with the block's names. It is
-constrained by the block's resolved functional SDC, and the block instance
+constrained by the block's resolved SDC of the mode, and the block instance
 takes no derate of its own. A figure counts in ns from the ideal clock edge
 at the block's clock port. The flat figure is the routed block's, timed with
-the flow's extraction under ``constraints/func.sdc`` and its derates, in the
-same environment.
+the flow's extraction under ``constraints/func.sdc`` or
+``constraints/shift.sdc`` and its derates, in the same environment.
+
+An input that the constraints only bound by a path delay into register
+checks is compared through those checks, once for each clock that they
+reach, by the largest figure over that clock's registers, as
+``write_timing_model`` takes it. This covers ``rst_n`` and ``fe_rst_n``,
+whose release is a recovery check at their reset synchronizers (against
+``clk`` and ``fe_clk`` for each), ``scan_in`` in ``func`` and the
+functional inputs in ``shift``. The recovery and removal of ``hresetn`` are
+timed against its input delay like any other input. An output that the
+constraints only bound has no clock to count from and is not compared.
 
 The margins of step 4 are given in the next table, as the largest over the
-ports and edges of each interface. They show what OpenSTA's model misses.
-Setup and hold lack the derates on the input path and the clock insertion
-delay, most at ``soft_ready``, whose registers sit at the end of the long
-``clk`` tree. The raw model is written with an ideal edge at the clock port,
-without the slew of the clock port's driver, and its clock-to-output grows
-faster with the load than the flat one. Its shortest clock-to-output comes
-from the slowest path. The slow input edge of ``sg13g2_buf_1`` sets most
-setup margins, the fast one of ``sg13g2_buf_16`` most hold margins, and the
-5 fF load the margins of the longest clock-to-output.
+ports, edges and clocks of each interface. They show what OpenSTA's model
+misses. Setup and hold lack the derates on the input path and the clock
+insertion delay, most at ``soft_ready``, whose registers sit at the end of
+the long ``clk`` tree. The raw model is written with an ideal edge at the
+clock port, without the slew of the clock port's driver, and its
+clock-to-output grows faster with the load than the flat one. Its shortest
+clock-to-output comes from the slowest path. The slow input edge of
+``sg13g2_buf_1`` sets most setup and recovery margins, the fast one of
+``sg13g2_buf_16`` most hold and removal margins, and the 5 fF load the
+margins of the longest clock-to-output. A figure that a mode does not time
+has no row.
 
-==============  ==========================  ========  ========
-Interface       Figure                      Slow      Fast
-==============  ==========================  ========  ========
-sample input    input setup                 0.174 ns  0.072 ns
-sample input    input hold                  0.136 ns  0.049 ns
-sample input    longest clock-to-output     0.090 ns  0.029 ns
-sample input    shortest clock-to-output    0.003 ns  0.011 ns
-soft output     input setup                 0.331 ns  0.136 ns
-soft output     input hold                  0.242 ns  0.094 ns
-soft output     longest clock-to-output     0.095 ns  0.030 ns
-soft output     shortest clock-to-output    0.068 ns  0.053 ns
-AHB-Lite        input setup                 0.214 ns  0.079 ns
-AHB-Lite        input hold                  0.135 ns  0.053 ns
-AHB-Lite        longest clock-to-output     0.072 ns  0.026 ns
-AHB-Lite        shortest clock-to-output    0.038 ns  0.023 ns
-==============  ==========================  ========  ========
+=====  ==============  ==========================  ========  ========
+Mode   Interface       Figure                      Slow      Fast
+=====  ==============  ==========================  ========  ========
+func   sample input    input setup                 0.174 ns  0.072 ns
+func   sample input    input hold                  0.136 ns  0.049 ns
+func   sample input    longest clock-to-output     0.090 ns  0.029 ns
+func   sample input    shortest clock-to-output    0.003 ns  0.011 ns
+func   soft output     input setup                 0.331 ns  0.136 ns
+func   soft output     input hold                  0.242 ns  0.094 ns
+func   soft output     longest clock-to-output     0.095 ns  0.030 ns
+func   soft output     shortest clock-to-output    0.068 ns  0.053 ns
+func   AHB-Lite        input setup                 0.214 ns  0.079 ns
+func   AHB-Lite        input hold                  0.135 ns  0.053 ns
+func   AHB-Lite        longest clock-to-output     0.072 ns  0.026 ns
+func   AHB-Lite        shortest clock-to-output    0.038 ns  0.023 ns
+func   reset           recovery                    0.212 ns  0.089 ns
+func   reset           removal                     0.097 ns  0.038 ns
+func   scan            input setup                 0.216 ns  0.093 ns
+shift  sample input    input setup                 0.290 ns  0.121 ns
+shift  soft output     input setup                 0.331 ns  0.136 ns
+shift  AHB-Lite        input setup                 0.309 ns  0.123 ns
+shift  scan            input setup                 0.216 ns  0.093 ns
+shift  scan            input hold                  0.264 ns  0.102 ns
+shift  scan            longest clock-to-output     0.104 ns  0.033 ns
+shift  scan            shortest clock-to-output    0.062 ns  0.047 ns
+=====  ==============  ==========================  ========  ========
 
-With the margins, no figure of run R11's models reads back optimistic in any
-environment at either corner (``model_readback.rst``, and every port in
-``port_timing_slow.rpt`` and ``port_timing_fast.rpt``). The price is some
-pessimism in the block's own environment, given in the next table as the
-largest over all ports. Over all four environments it reaches 66 ps at the
-slow corner and 26 ps at the fast corner, both at the longest
-clock-to-output of ``soft_data[4]``.
+The reset rows are set by ``rst_n`` against ``clk`` (recovery) and by
+``hresetn`` (removal). With the margins, no figure of run R11's models reads
+back optimistic in any environment at either corner (``model_readback.rst``,
+and every port in ``port_timing_slow.rpt``, ``port_timing_fast.rpt``,
+``port_timing_shift_slow.rpt`` and ``port_timing_shift_fast.rpt``). The
+figures compared by the final check of run R11 are given in the next table.
+Most optimistic is the largest amount by which a model figure falls on the
+optimistic side of the flat one, and Largest difference the largest
+difference in either direction, over all four environments.
 
-==========================  ========  ========
-Figure                      Slow      Fast
-==========================  ========  ========
-input setup                 36 ps     8 ps
-input hold                  13 ps     3 ps
-longest clock-to-output     43 ps     18 ps
-shortest clock-to-output    25 ps     9 ps
-==========================  ========  ========
+=====  ======  =====  =======  ===============  ==================
+Mode   Corner  Ports  Figures  Most optimistic  Largest difference
+=====  ======  =====  =======  ===============  ==================
+func   slow    159    2456     0.0 ps           66 ps
+func   fast    159    2456     0.0 ps           26 ps
+shift  slow    95     888      0.0 ps           75 ps
+shift  fast    95     888      0.0 ps           29 ps
+=====  ======  =====  =======  ===============  ==================
+
+The largest differences are pessimism, at the longest clock-to-output of
+``soft_data[4]`` (``func``) and ``scan_out[2]`` (``shift``) with the
+100 fF load. The pessimism in the block's own environment is given in the
+next table as the largest over all ports.
+
+==========================  ========  ========  ========  ========
+Figure                      func      func      shift     shift
+                            slow      fast      slow      fast
+==========================  ========  ========  ========  ========
+input setup                 36 ps     8 ps      36 ps     8 ps
+input hold                  13 ps     3 ps      9 ps      3 ps
+longest clock-to-output     43 ps     18 ps     53 ps     21 ps
+shortest clock-to-output    25 ps     9 ps      24 ps     9 ps
+==========================  ========  ========  ========  ========
 
 The check fails on each bad input under ``tests/cases/handoff`` (``make
-test-handoff-checks``): an arc of either model made 50 ps optimistic for
-setup, hold and each clock-to-output, and two spoilt abstracts (see
-Physical). Release 1.0's model, OpenSTA's alone, read back the same way for
-both max and min analysis at the slow corner, is optimistic in every one of
-its 2376 figures, by up to 0.33 ns.
+test-handoff-checks``): an arc of a functional model made 50 ps optimistic
+for setup, hold, each clock-to-output and the recovery of ``rst_n`` against
+``clk``, the shortest clock-to-output of ``scan_out[5]`` in the early shift
+model made 50 ps late, and two spoilt abstracts (see Physical). Release
+1.0's model, OpenSTA's alone, read back the same way for both max and min
+analysis at the slow corner, is optimistic in every one of its 2376
+figures, by up to 0.33 ns.
+
+Some ports have no arc in a model by construction, as given in the next
+table. The check names each of them in its log with the reason, and fails
+on a port that has a figure on one side only.
+
+=====  ==========================================  ==============================
+Mode   Ports                                       Reason
+=====  ==========================================  ==============================
+func   ``scan_en``, ``test_mode``                  held at 0 by case analysis
+func   ``htrans[0]``                               not used by the block, which
+                                                   decodes ``htrans[1]`` alone
+shift  ``rst_n``, ``fe_rst_n``, ``hresetn``,       held at 1 by case analysis
+       ``scan_en``, ``test_mode``
+shift  ``hclk``, ``fe_clk``                        deselected at the clock
+                                                   multiplexers in test mode
+shift  ``htrans[0]``                               not used by the block
+=====  ==========================================  ==============================
 
 The models have the following limits:
 
-- The ports that the functional constraints only bound by a path delay
-  (``scan_in``, ``scan_out``, ``rst_n`` and ``fe_rst_n``) are not compared.
-  Their arcs stay as OpenSTA writes them and count the clock insertion delay
-  like every other arc, so the chip cannot check the 8 ns bounds of these
-  ports through the model.
+- The chip cannot check the 8 ns bounds of ``rst_n``, ``fe_rst_n`` and, in
+  ``func``, ``scan_in`` through the model. Their arcs are the checks behind
+  each bound and count the clock insertion delay like every other arc,
+  while the bound ignores it.
+- The outputs that the constraints only bound (``scan_out`` in ``func``,
+  the functional outputs in ``shift``) are not compared, and their arcs stay
+  as OpenSTA writes them.
 - Setup and hold are single values. The check finds them safe for inputs
   driven by ``sg13g2_buf_16`` to ``sg13g2_buf_1``, and the clock-to-output
   for loads of 5 to 300 fF, at the four points of the table above only. A
   weaker driver or a heavier load is not covered.
-- The models stand for functional operation. Scan shift and capture are
-  timed with the netlist, the SPEF and the resolved constraints of those
-  modes.
 
 The SPEF files of the set are the flow's extraction, with the capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner. Timed flat
@@ -422,39 +506,47 @@ Hand-off views
 
 ``make handoff`` writes the views below from the final database into
 ``build/impulse_canceller/handoff``. Each timing corner is written in
-sessions of its own, one for each mode's constraints and one for the model.
+sessions of its own, one for each mode's constraints and one for each
+model.
 
-======================================  ==============================================
-View                                    Contents
-======================================  ==============================================
-``impulse_canceller.gds``               the routed block with its filler cells
-``impulse_canceller.lef``               abstract with pins and obstructions, each pin
-                                        cut out of its layer's obstruction
-``impulse_canceller.v``                 routed Verilog netlist
-``impulse_canceller_slow.lib``,         late timing model (max analysis)
+============================================  ==============================================
+View                                          Contents
+============================================  ==============================================
+``impulse_canceller.gds``                     the routed block with its filler cells
+``impulse_canceller.lef``                     abstract with pins and obstructions, each pin
+                                              cut out of its layer's obstruction
+``impulse_canceller.v``                       routed Verilog netlist
+``impulse_canceller_slow.lib``,               late timing model (max analysis)
 ``impulse_canceller_fast.lib``
-``impulse_canceller_slow_early.lib``,   early timing model (min analysis)
+``impulse_canceller_slow_early.lib``,         early timing model (min analysis)
 ``impulse_canceller_fast_early.lib``
-``impulse_canceller_slow.spef``,        parasitics of the flow's extraction, equal
-``impulse_canceller_fast.spef``         to sign-off's
-``impulse_canceller_MODE_CORNER.sdc``   constraints of each mode (``func``,
-                                        ``shift``, ``capture``) and corner, plain
-                                        SDC with the corner's clock arrival resolved
-``model_readback.rst``                  every interface's model figures beside the
-                                        flat block's, at both corners
-``pin_access.rpt``                      every pin and its access from outside
-``port_timing_slow.rpt``,               the model's port figures beside the routed
-``port_timing_fast.rpt``                block's, port by port
-``flat_MODE_CORNER.rpt``                worst setup and hold paths of the set timed
-                                        flat
-``approved_cells.py``,                  the approved-cell script and the list it
-``approved_cells.txt``                  made
-======================================  ==============================================
+``impulse_canceller_shift_slow.lib``,         late timing model of scan shift
+``impulse_canceller_shift_fast.lib``
+``impulse_canceller_shift_slow_early.lib``,   early timing model of scan shift
+``impulse_canceller_shift_fast_early.lib``
+``impulse_canceller_slow.spef``,              parasitics of the flow's extraction, equal
+``impulse_canceller_fast.spef``               to sign-off's
+``impulse_canceller_MODE_CORNER.sdc``         constraints of each mode (``func``,
+                                              ``shift``, ``capture``) and corner, plain
+                                              SDC with the corner's clock arrival resolved
+``model_readback.rst``                        every interface's model figures beside the
+                                              flat block's, in both modes at both corners
+``pin_access.rpt``                            every pin and its access from outside
+``port_timing_slow.rpt``,                     the model's port figures beside the routed
+``port_timing_fast.rpt``,                     block's, port by port
+``port_timing_shift_slow.rpt``,
+``port_timing_shift_fast.rpt``
+``flat_MODE_CORNER.rpt``                      worst setup and hold paths of the set timed
+                                              flat
+``approved_cells.py``,                        the approved-cell script and the list it
+``approved_cells.txt``                        made
+============================================  ==============================================
 
 ``make handoff`` also times the set flat as a chip would, with the netlist,
 the SPEF and the resolved constraints of each mode and corner on the kit's
-Liberty (``scripts/handoff_flat.tcl``), and fails on negative setup or hold
-slack or on a loaded net without parasitics.
+Liberty (``scripts/handoff_flat.tcl``). It fails on negative setup or hold
+slack, on a loaded net without parasitics and on a port slack more than
+0.1 ps from that under the block's own constraints (see Timing budgets).
 
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the

@@ -6,14 +6,22 @@
 # clock-to-output delays. One constraint set a session too, since OpenSTA
 # can drop neither a driving cell nor a delay with a reference pin once
 # read. A constraint view is named after its file in constraints/. The
-# model session reads what the func session of its corner wrote.
+# model session of a mode in HANDOFF_MODEL_MODES (HANDOFF_MODE) reads what
+# the session of that mode and corner wrote. The func model keeps the
+# plain names, the others carry their mode.
 source flow/load.tcl
 source scripts/port_figures.tcl
 set corner $::env(HANDOFF_CORNER)
 set view   $::env(HANDOFF_VIEW)
+set model_modes $::env(HANDOFF_MODEL_MODES)
 if {$view ne "model" && ![file exists constraints/$view.sdc]} {
     error "HANDOFF_VIEW is $view: neither model nor a mode with constraints/$view.sdc"
 }
+set mode [expr {$view eq "model" ? $::env(HANDOFF_MODE) : $view}]
+if {$view eq "model" && $mode ni $model_modes} {
+    error "HANDOFF_MODE is $mode, not one of the model modes $model_modes"
+}
+set tag [expr {$mode eq "func" ? "" : "_$mode"}]
 set handoff_dir $build_dir/handoff
 set model_dir   $build_dir/handoff_model
 file mkdir $handoff_dir $model_dir
@@ -232,12 +240,21 @@ if {$view ne "model"} {
     set ::clock_tree_built 1
     read_constraints $source
     write_resolved_sdc $handoff_dir/${design}_${view}_$corner.sdc $source
+
+    # Port slacks under the block's own constraints, which
+    # scripts/handoff_flat.tcl sets beside those of the resolved file
+    set handle [open $report_dir/port_slack_${view}_$corner.txt w]
+    puts $handle "# port setup hold, worst slack in ns under $source at the $corner corner"
+    foreach record [port_slacks] {
+        puts $handle [format "%-14s %10s %10s" {*}$record]
+    }
+    close $handle
 }
 
 # Flat figures of every data port, which handoff_check.tcl sets beside the
 # model's
-if {$view eq "func"} {
-    set handle [open $report_dir/port_timing_flat_$corner.txt w]
+if {$view ne "model" && $view in $model_modes} {
+    set handle [open $report_dir/port_timing_flat${tag}_$corner.txt w]
     foreach record [environment_figures] {
         puts $handle [format "%-12s %-14s %-20s %-4s %-7s %s" {*}$record]
     }
@@ -256,8 +273,8 @@ if {$view eq "model"} {
     file copy -force $build_dir/final_$corner.spef $handoff_dir/${design}_$corner.spef
     read_spef $handoff_dir/${design}_$corner.spef
 
-    set source [open $handoff_dir/${design}_func_$corner.sdc]
-    set target [open $model_dir/${design}_func_$corner.sdc w]
+    set source [open $handoff_dir/${design}_${mode}_$corner.sdc]
+    set target [open $model_dir/${design}_${mode}_$corner.sdc w]
     foreach line [split [read $source] "\n"] {
         if {![string match set_driving_cell* $line]} {
             puts $target $line
@@ -265,11 +282,11 @@ if {$view eq "model"} {
     }
     close $source
     close $target
-    read_constraints $model_dir/${design}_func_$corner.sdc
-    write_timing_model -library_name ${design}_$corner -cell_name $design \
-        $model_dir/${design}_${corner}_raw.lib
+    read_constraints $model_dir/${design}_${mode}_$corner.sdc
+    write_timing_model -library_name ${design}${tag}_$corner -cell_name $design \
+        $model_dir/${design}${tag}_${corner}_raw.lib
 
-    if {$corner eq [lindex $corners 0]} {
+    if {$mode eq "func" && $corner eq [lindex $corners 0]} {
         write_abstract $handoff_dir/$design.lef
         write_verilog $handoff_dir/$design.v
     }

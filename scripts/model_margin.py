@@ -122,9 +122,9 @@ late_derate = max(late, default=1.0)
 # A figure is optimistic where the model's setup, hold or longest
 # clock-to-output falls short of the flat one, or its shortest
 # clock-to-output exceeds it. A table takes the largest shortfall over the
-# environments of the read-back, rounded up to the next ps.
+# environments of the read-back, rounded up to the next ps. A port may be
+# read back against several clocks, one arc each.
 margins = {}
-clocks = {}
 if args.readback:
     for number, line in enumerate(Path(args.readback).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -139,9 +139,7 @@ if args.readback:
             model, flat = float(model), float(flat)
         except ValueError:
             fail(f"{args.readback}:{number}: a figure on one side only: {line}")
-        key = (port, figure, edge)
-        if clocks.setdefault(key, clock) != clock:
-            fail(f"{args.readback}:{number}: {port} timed against {clock} and {clocks[key]}")
+        key = (port, figure, edge, clock)
         shortfall = model - flat if figure == "clock_to_output_min" else flat - model
         margin = max(0.0, math.ceil(round(shortfall * 1000.0, 3)) / 1000.0)
         margins[key] = max(margin, margins.get(key, 0.0))
@@ -198,12 +196,10 @@ def make_model(side):
             for table_kind in tables:
                 for table in groups(timing, table_kind):
                     edge = "rise" if "rise" in table_kind else "fall"
-                    key = (port, figure, edge)
+                    key = (port, figure, edge, related)
                     offset = margins.get(key, 0.0)
                     if args.readback and key not in margins:
                         uncompared.add(port)
-                    elif args.readback and clocks[key] != related:
-                        fail(f"{port} {figure} {edge}: read back against {clocks[key]}, arc from {related}")
                     used.add(key)
                     shift_table(table, factor, sign * offset)
                     if offset > 0.0 and (side == "late" or figure == "clock_to_output_min"):

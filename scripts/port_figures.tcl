@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Figures in ns from the ideal clock edge at the clock port, one list
-# {figure edge clock value} for each figure and edge of the port. Inputs
-# give setup and hold for a rising and a falling data edge, outputs the
-# longest and shortest clock-to-output for each output edge. A port that
-# reaches no register has the value none, and one that its constraints only
-# bound by a path delay has the value bounded.
+# {figure edge clock value} for each figure, edge and clock of the port.
+# Inputs give setup and hold for a rising and a falling data edge, outputs
+# the longest and shortest clock-to-output for each output edge. A port
+# that reaches no register has the value none, and one that its
+# constraints only bound by a path delay with no register check behind it
+# has the value bounded.
 proc port_figures {port} {
     if {[get_property $port direction] eq "input"} {
         set figures {setup max hold min}
@@ -25,20 +26,60 @@ proc port_figures {port} {
                 continue
             }
             if {[$end is_path_delay]} {
-                lappend records [list $figure $edge - bounded]
+                set bounded {}
+                if {$end_option eq "from"} {
+                    set bounded [clock_checks $port $figure $side $edge]
+                }
+                if {![llength $bounded]} {
+                    set bounded [list [list $figure $edge - bounded]]
+                }
+                lappend records {*}$bounded
                 continue
-            }
-            set path [$end path]
-            set through [expr {[$path arrival] - [[$path start_path] arrival]}]
-            set clock_delay [$end target_clk_delay]
-            switch $figure {
-                setup   { set value [expr {[$end margin] - $clock_delay + $through}] }
-                hold    { set value [expr {[$end margin] + $clock_delay - $through}] }
-                default { set value [$path arrival] }
             }
             set clock [lindex [get_property [$end target_clk] sources] 0]
             lappend records [list $figure $edge [get_full_name $clock] \
-                [format %.4f [sta::time_sta_ui $value]]]
+                [format %.4f [sta::time_sta_ui [check_figure $figure $end]]]]
+        }
+    }
+    return $records
+}
+
+# Setup or hold of an input path end, or the arrival of an output one
+proc check_figure {figure end} {
+    set path [$end path]
+    set through [expr {[$path arrival] - [[$path start_path] arrival]}]
+    set clock_delay [$end target_clk_delay]
+    switch $figure {
+        setup   { return [expr {[$end margin] - $clock_delay + $through}] }
+        hold    { return [expr {[$end margin] + $clock_delay - $through}] }
+        default { return [$path arrival] }
+    }
+}
+
+# An input that a path delay bounds into register checks (a reset into
+# its synchronizers, for one) is given by every check it reaches, one
+# record a clock. As write_timing_model does, each clock takes the largest
+# figure over its registers. Every register is visited, because under a
+# path delay that ignores clock latency the worst slack need not be the
+# largest figure.
+proc clock_checks {port figure side edge} {
+    set records {}
+    foreach clock [all_clocks] {
+        set largest ""
+        foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            if {[$end is_unconstrained] || [$end target_clk] in {"" NULL}} {
+                continue
+            }
+            set value [check_figure $figure $end]
+            if {$largest eq "" || $value > $largest} {
+                set largest $value
+            }
+        }
+        if {$largest ne ""} {
+            set source [lindex [get_property $clock sources] 0]
+            lappend records [list $figure $edge [get_full_name $source] \
+                [format %.4f [sta::time_sta_ui $largest]]]
         }
     }
     return $records
@@ -94,6 +135,34 @@ proc environment_figures {} {
                 lappend records [list $environment [get_full_name $port] {*}$record]
             }
         }
+    }
+    return $records
+}
+
+# Worst setup and hold slack of every data port, {port setup hold} in ns,
+# or none where no constrained path starts or ends at the port
+proc port_slacks {} {
+    set records {}
+    foreach port [data_ports] {
+        set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        set record [list [get_full_name $port]]
+        foreach side {max min} {
+            set worst none
+            foreach end [find_timing_paths $option $port -path_delay $side] {
+                if {[$end is_unconstrained]} {
+                    continue
+                }
+                set slack [sta::time_sta_ui [$end slack]]
+                if {$worst eq "none" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst ne "none"} {
+                set worst [format %.5f $worst]
+            }
+            lappend record $worst
+        }
+        lappend records $record
     }
     return $records
 }

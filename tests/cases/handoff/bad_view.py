@@ -20,11 +20,13 @@ for line in Path(args.case).read_text().splitlines():
         key, value = line.split(None, 1)
         settings[key] = value.strip()
 corner = settings["corner"]
+mode = settings.get("mode", "func")
+model = args.design if mode == "func" else f"{args.design}_{mode}"
 good, out = Path(args.good), Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 names = {
-    "late": f"{args.design}_{corner}.lib",
-    "early": f"{args.design}_{corner}_early.lib",
+    "late": f"{model}_{corner}.lib",
+    "early": f"{model}_{corner}_early.lib",
     "lef": f"{args.design}.lef",
 }
 for name in names.values():
@@ -40,7 +42,8 @@ def block_end(text, start):
     sys.exit(f"bad_view: unbalanced group at {start}")
 
 
-# Shift every value of one table of one arc
+# Shift every value of one table of one arc, the first of its type or the
+# one from the related pin that the case names
 if "model" in settings:
     path = out / names[settings["model"]]
     text = path.read_text()
@@ -50,6 +53,9 @@ if "model" in settings:
         start = pin + timing.start()
         end = block_end(text, start)
         group = text[start:end]
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+        if "related" in settings and (not related or related.group(1) != settings["related"]):
+            continue
         if re.search(rf"timing_type\s*:\s*{settings['arc']}\s*;", group) and "min_delay_flag" not in group:
             table = group.index(settings["table"])
             table_end = block_end(group, table)
@@ -60,7 +66,7 @@ if "model" in settings:
             path.write_text(text[:start] + group + text[end:])
             break
     else:
-        sys.exit(f"bad_view: no {settings['arc']} arc at {settings['pin']}")
+        sys.exit(f"bad_view: no {settings['arc']} arc at {settings['pin']} {settings.get('related', '')}")
 
 # Obstruct a pin's shapes on their own layer
 if "cover" in settings:
@@ -85,4 +91,4 @@ if "fill" in settings:
         sys.exit(f"bad_view: no obstruction on {layer}")
     path.write_text(text[:obstruction] + tail)
 
-print(f"HANDOFF_CORNER={corner}")
+print(f"HANDOFF_CORNER={corner} HANDOFF_MODE={mode}")

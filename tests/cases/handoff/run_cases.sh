@@ -20,13 +20,13 @@ for case in "$cases"/*.case; do
     expect=$(sed -n 's/^# expect: //p' "$case")
     views=$out/$name
     rm -rf "$views"
-    if ! corner=$($PYTHON "$cases"/bad_view.py "$case" "$good" "$views"); then
+    if ! session=$($PYTHON "$cases"/bad_view.py "$case" "$good" "$views"); then
         echo "FAIL  handoff/$name: the bad views could not be written"
         failed=1
         continue
     fi
     log=$out/$name.log
-    if env $corner HANDOFF_MODELS="$views" HANDOFF_LEF="$views/impulse_canceller.lef" \
+    if env $session HANDOFF_MODELS="$views" HANDOFF_LEF="$views/impulse_canceller.lef" \
         HANDOFF_REPORTS="$views" $OPENROAD flow/handoff_check.tcl > "$log" 2>&1; then
         echo "FAIL  handoff/$name: the check passed"
         failed=1
@@ -39,29 +39,37 @@ for case in "$cases"/*.case; do
     fi
 done
 
-# The flat timing of the hand-off set fails on a clock that is too fast
-# and on a SPEF that leaves a loaded net out.
+# The flat timing of the hand-off set fails on a clock that is too fast,
+# on a SPEF that leaves a loaded net out and on a shift budget of one port
+# that is 1 ps off the block's own constraints.
 flat=$out/flat
 mkdir -p "$flat"
 sed 's/^create_clock -name clk -period 8.6950 /create_clock -name clk -period 8.0000 /' \
     "$good/impulse_canceller_func_slow.sdc" > "$flat/period.sdc"
 awk '/^\*D_NET/ && !done { skip = 1; done = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
     "$good/impulse_canceller_slow.spef" > "$flat/dropped_net.spef"
-for name in period dropped_net; do
+awk '/^set_input_delay .* -max -add_delay \[get_ports \{scan_in\[3\]\}\]$/ { $2 = sprintf("%.4f", $2 + 0.001) } 1' \
+    "$good/impulse_canceller_shift_slow.sdc" > "$flat/shift_budget.sdc"
+if cmp -s "$good/impulse_canceller_shift_slow.sdc" "$flat/shift_budget.sdc"; then
+    echo "FAIL  handoff/flat_shift_budget: no scan_in[3] budget to alter"
+    failed=1
+fi
+for name in period dropped_net shift_budget; do
     case $name in
-        period)      extra="HANDOFF_SDC=$flat/period.sdc";         expect="setup -" ;;
-        dropped_net) extra="HANDOFF_SPEF=$flat/dropped_net.spef";  expect="1 loaded nets unannotated" ;;
+        period)       mode=func;  extra="HANDOFF_SDC=$flat/period.sdc";        expect="setup -" ;;
+        dropped_net)  mode=func;  extra="HANDOFF_SPEF=$flat/dropped_net.spef"; expect="1 loaded nets unannotated" ;;
+        shift_budget) mode=shift; extra="HANDOFF_SDC=$flat/shift_budget.sdc";  expect="FAIL scan_in\[3\] setup" ;;
     esac
     log=$flat/$name.log
-    if env $extra HANDOFF_MODE=func HANDOFF_CORNER=slow $OPENROAD scripts/handoff_flat.tcl > "$log" 2>&1; then
+    if env $extra HANDOFF_MODE=$mode HANDOFF_CORNER=slow $OPENROAD scripts/handoff_flat.tcl > "$log" 2>&1; then
         echo "FAIL  handoff/flat_$name: the check passed"
         failed=1
-    elif ! grep -qE "^handoff_flat: func +slow .*$expect" "$log"; then
+    elif ! grep -qE "^handoff_flat: ($mode +slow .*)?$expect" "$log"; then
         echo "FAIL  handoff/flat_$name: the check failed without '$expect'"
         tail -3 "$log"
         failed=1
     else
-        echo "PASS  handoff/flat_$name: $(grep -m1 '^handoff_flat: func' "$log")"
+        echo "PASS  handoff/flat_$name: $(grep -m1 -E "^handoff_flat: ($mode +slow .*)?$expect" "$log")"
     fi
 done
 
