@@ -263,6 +263,41 @@ power-breakdown:
 	    $(REPORTS)/clock_branches.tsv --load-report $(SIGNOFF_OUT)/report.json \
 	    --idle-report $(IDLE_POWER_OUT)/report.json --rst $(REPORTS)/power_breakdown.rst
 
+# Sustained power by unit, class and activity from the whole sign-off run
+# (RUN names the run in the tables)
+RUN             ?= this build
+.PHONY: power-analysis power-estimate
+power-analysis:
+	CHECK_DATABASE=$(BUILD_DIR)/final.odb CHECK_BRANCHES=$(REPORTS)/clock_branches.tsv \
+	    $(OPENROAD_RUN) scripts/clock_branches.tcl > $(LOGS)/clock_branches.log 2>&1 \
+	    || { grep -E '^(FAIL|clock_branches)' $(LOGS)/clock_branches.log; exit 1; }
+	$(PYTHON) scripts/power_analysis.py $(BUILD_DIR)/final.v $(REPORTS)/clock_branches.tsv \
+	    $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/activity/activity.tcl \
+	    --report $(SIGNOFF_OUT)/report.json --run "$(RUN)" --rst $(REPORTS)/power_analysis.rst \
+	    --tsv $(REPORTS)/power_registers.tsv
+
+# The same tables for an unrouted stage (STAGE=5_cts, say). Sign-off's power
+# check stops at extraction there, after it has simulated the stage's own
+# netlist, so its activity is taken and the power estimated on placement
+# parasitics by scripts/power_estimate.tcl.
+STAGE           ?= 5_cts
+STAGE_OUT       := build/signoff/$(DESIGN)_$(STAGE)_power
+power-estimate:
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power -D layout=$(STAGE) --out $(STAGE_OUT) > $(LOGS)/power_$(STAGE).log 2>&1
+	@grep -q 'extraction found no routed net' $(LOGS)/power_$(STAGE).log && test -s $(STAGE_OUT)/activity/activity.tcl \
+	    || { tail -5 $(LOGS)/power_$(STAGE).log; echo "power-estimate: FAIL, no activity for $(STAGE)"; exit 1; }
+	ESTIMATE_DATABASE=$(BUILD_DIR)/$(STAGE).odb ESTIMATE_ACTIVITY=$(STAGE_OUT)/activity/activity.tcl \
+	    ESTIMATE_INSTANCES=$(REPORTS)/power_$(STAGE).tsv ESTIMATE_NETLIST=$(REPORTS)/power_$(STAGE).v \
+	    $(OPENROAD_RUN) scripts/power_estimate.tcl > $(LOGS)/power_estimate_$(STAGE).log 2>&1 \
+	    || { grep -E '^(power_estimate|no activity|Error)' $(LOGS)/power_estimate_$(STAGE).log; exit 1; }
+	@grep '^power_estimate' $(LOGS)/power_estimate_$(STAGE).log
+	CHECK_DATABASE=$(BUILD_DIR)/$(STAGE).odb CHECK_BRANCHES=$(REPORTS)/clock_branches_$(STAGE).tsv \
+	    $(OPENROAD_RUN) scripts/clock_branches.tcl > $(LOGS)/clock_branches_$(STAGE).log 2>&1 \
+	    || { grep -E '^(FAIL|clock_branches)' $(LOGS)/clock_branches_$(STAGE).log; exit 1; }
+	$(PYTHON) scripts/power_analysis.py $(REPORTS)/power_$(STAGE).v $(REPORTS)/clock_branches_$(STAGE).tsv \
+	    $(REPORTS)/power_$(STAGE).tsv $(STAGE_OUT)/activity/activity.tcl \
+	    --run "$(RUN)" --rst $(REPORTS)/power_analysis_$(STAGE).rst
+
 # The routed netlist holds approved cells only; floorplan, pins, layers and
 # scan chains hold on the final database, and every chain shifts.
 check-final: $(BUILD_DIR)/final.odb $(CELLS)
