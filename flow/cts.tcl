@@ -406,6 +406,55 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Tree buffer drive
+# ----------------------------------------------------------------------------
+
+# The builder gives its buffers the root's drive of 16, the leaves too,
+# which drive three to eight registers each and took 6 of the 12 mW of
+# the clock tree (design review DR-25). Every builder buffer starts at
+# the weakest tree drive and is raised a step while the slew at any of its
+# loads exceeds cts_slew_target, so that each parent is judged on the
+# input load of its resized children. A long wire that stays over the
+# target at drive 16 is left to wire repair below.
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [input_loads [[$inst findITerm X] getNet]] {
+        set slew [get_property [sta::find_pin [iterm_name $iterm]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [is_buffer $inst]} {
+        lappend tree_buffers $inst
+        replace_cell [get_cells [$inst getName]] [lindex $cts_drive_steps 0]
+    }
+}
+estimate_parasitics -placement
+for {set round 0} {$round < [llength $cts_drive_steps]} {incr round} {
+    set raised 0
+    foreach inst $tree_buffers {
+        if {[load_slew $inst] <= $cts_slew_target} continue
+        set step [lsearch $cts_drive_steps [[$inst getMaster] getName]]
+        if {$step + 1 < [llength $cts_drive_steps]} {
+            replace_cell [get_cells [$inst getName]] [lindex $cts_drive_steps [expr {$step + 1}]]
+            incr raised
+        }
+    }
+    estimate_parasitics -placement
+    if {!$raised} break
+}
+set drives [dict create]
+set worst 0.0
+foreach inst $tree_buffers {
+    dict incr drives [[$inst getMaster] getName]
+    set worst [expr {max($worst, [load_slew $inst])}]
+}
+puts [format "tree buffer drive: %s, worst load slew %.3f ns on placement estimates" $drives $worst]
+
 # Nets of the three clock trees, down to the registers and macros
 proc clock_nets {} {
     set queue {}

@@ -149,6 +149,10 @@ set scan_stripe           40.0
 # Leaf clusters stay within the Liberty fanout limit of 8.
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
+# Builder buffers take the weakest of these drives that keeps the slew at
+# their loads within cts_slew_target ns at the slow corner.
+set cts_drive_steps       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_slew_target       0.15
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 # Unit clock gates are cloned per cluster of at most gate_cluster_size
