@@ -197,7 +197,13 @@ bank_b_din            out     128    port B write data
 
 The top ties the bit masks of port B to all ones. The engine accepts user
 requests only while it runs no pass of its own, and it holds its unit gate
-open while a user request or its data is in flight. The engine asserts, in the
+open while a user request or its data is in flight. A second gate on
+``clk_core``, the pipeline gate, clocks the token index, twiddle, butterfly,
+multiplier and delay registers. It is open while a token enters or occupies
+the pipeline (``issue_valid``, ``rx_read_valid``, ``cancel_accept`` or any of
+``token_valid[8:0]``), so that these registers hold through the user
+accesses of the decision passes, which pass only through the read, input and
+write registers on the unit gate. The engine asserts, in the
 RTL, that every write of a pass comes at most 12 cycles after the read address
 of the same butterfly, and that no pass reads and writes one bank address in
 the same cycle.

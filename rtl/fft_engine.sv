@@ -78,6 +78,8 @@ module fft_engine #(
 
   logic                  unit_clk;
   logic                  gate_enable;
+  logic                  pipeline_clk;
+  logic                  pipeline_enable;
 
   logic                  engine_start;
   logic                  peak_clear;
@@ -170,6 +172,19 @@ module fft_engine #(
     .enable      (gate_enable),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
+  );
+
+  // The token index, twiddle, butterfly, multiplier and delay registers
+  // load only in cycles that carry a token into or along the pipeline.
+  // The read and write registers stay on the unit clock, since the user
+  // ports pass through them.
+  assign pipeline_enable = issue_valid | rx_read_valid | cancel_accept | (|token_valid[Write-1:0]);
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pipeline_clk)
   );
 
   // ==========================================================================
@@ -299,24 +314,32 @@ module fft_engine #(
     if (!rst_n) begin
       token_valid <= '0;
       token_last  <= '0;
-      for (int position = 0; position < Write; position++) begin
-        token_index[position] <= 8'd0;
-      end
     end else begin
       token_valid[0] <= mode_load ? rx_read_valid : issue_valid;
       token_last[0]  <= mode_load ? request_last : issue_last;
-      token_index[0] <= mode_load ? rx_read_addr : count;
       for (int position = 1; position < Stages; position++) begin
         token_valid[position] <= token_valid[position-1];
         token_last[position]  <= token_last[position-1];
-      end
-      for (int position = 1; position < Write; position++) begin
-        token_index[position] <= token_index[position-1];
       end
       // The cancel stream enters at the butterfly input
       if (mode_cancel) begin
         token_valid[Input] <= cancel_accept;
         token_last[Input]  <= count == 8'd255;
+      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int position = 0; position < Write; position++) begin
+        token_index[position] <= 8'd0;
+      end
+    end else begin
+      token_index[0] <= mode_load ? rx_read_addr : count;
+      for (int position = 1; position < Write; position++) begin
+        token_index[position] <= token_index[position-1];
+      end
+      if (mode_cancel) begin
         token_index[Input] <= cancel_index;
       end
     end
@@ -450,7 +473,7 @@ module fft_engine #(
   // ==========================================================================
 
   radix4_butterfly #(.WIDTH(Width)) u_butterfly (
-    .clk     (unit_clk),
+    .clk     (pipeline_clk),
     .radix2  (mode_radix2 | mode_stream),
     .inverse (inverse),
     .x_re    (input_re),
@@ -488,14 +511,14 @@ module fft_engine #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     twiddle_index <= next_twiddle_index;
   end
 
   assign first_twiddle_index = mode_cancel ? {1'b0, cancel_index} : twiddle_index[1];
 
   twiddle_rom u_twiddle1 (
-    .clk       (unit_clk),
+    .clk       (pipeline_clk),
     .inverse   (inverse),
     .index     (first_twiddle_index),
     .re_digits (twiddle_re_digits[1]),
@@ -503,7 +526,7 @@ module fft_engine #(
   );
 
   twiddle_rom u_twiddle2 (
-    .clk       (unit_clk),
+    .clk       (pipeline_clk),
     .inverse   (inverse),
     .index     (twiddle_index[2]),
     .re_digits (twiddle_re_digits[2]),
@@ -511,7 +534,7 @@ module fft_engine #(
   );
 
   twiddle_rom u_twiddle3 (
-    .clk       (unit_clk),
+    .clk       (pipeline_clk),
     .inverse   (inverse),
     .index     (twiddle_index[3]),
     .re_digits (twiddle_re_digits[3]),
@@ -523,7 +546,7 @@ module fft_engine #(
   // ==========================================================================
 
   complex_multiplier #(.WIDTH(Width)) u_multiplier1 (
-    .clk               (unit_clk),
+    .clk               (pipeline_clk),
     .data_re           (butterfly_re[1]),
     .data_im           (butterfly_im[1]),
     .twiddle_re_digits (twiddle_re_digits[1]),
@@ -533,7 +556,7 @@ module fft_engine #(
   );
 
   complex_multiplier #(.WIDTH(Width)) u_multiplier2 (
-    .clk               (unit_clk),
+    .clk               (pipeline_clk),
     .data_re           (butterfly_re[2]),
     .data_im           (butterfly_im[2]),
     .twiddle_re_digits (twiddle_re_digits[2]),
@@ -543,7 +566,7 @@ module fft_engine #(
   );
 
   complex_multiplier #(.WIDTH(Width)) u_multiplier3 (
-    .clk               (unit_clk),
+    .clk               (pipeline_clk),
     .data_re           (butterfly_re[3]),
     .data_im           (butterfly_im[3]),
     .twiddle_re_digits (twiddle_re_digits[3]),
@@ -552,7 +575,7 @@ module fft_engine #(
     .product_im        (lane_im[3])
   );
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     delay_re[0] <= butterfly_re[0];
     delay_im[0] <= butterfly_im[0];
     delay_re[1] <= delay_re[0];
