@@ -411,12 +411,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The builder gives its buffers the root's drive of 16, the leaves too,
-# which drive three to eight registers each and took 6 of the 12 mW of
-# the clock tree (design review DR-25). Every builder buffer starts at
-# the weakest tree drive and is raised a step while the slew at any of its
-# loads exceeds cts_slew_target, so that each parent is judged on the
-# input load of its resized children. A long wire that stays over the
-# target at drive 16 is left to wire repair below.
+# which drive three to eight registers each, and their own power was half
+# of the clock tree's (measure P-1 of the plan). Every builder buffer
+# starts at the weakest tree drive and is raised a step while the slew at
+# any of its loads exceeds cts_slew_target, so that each parent is judged
+# on the input load of its resized children. A long wire that stays over
+# the target at drive 16 is left to wire repair below.
 proc load_slew {inst} {
     set worst 0.0
     foreach iterm [input_loads [[$inst findITerm X] getNet]] {

@@ -175,10 +175,10 @@ module fft_engine #(
   );
 
   // The token index, twiddle, butterfly, multiplier and delay registers
-  // load only in cycles that carry a token into or along the pipeline.
-  // The read and write registers stay on the unit clock, since the user
-  // ports pass through them.
-  assign pipeline_enable = issue_valid | rx_read_valid | cancel_accept | (|token_valid[Write-1:0]);
+  // load only in cycles that carry a token into or along the pipeline, up
+  // to stage 8. The read and write registers stay on the unit clock, since
+  // the user ports pass through them.
+  assign pipeline_enable = issue_valid | rx_read_valid | cancel_accept | (|token_valid[Write-2:0]);
 
   clock_gate u_pipeline_gate (
     .clk         (clk),
