@@ -297,3 +297,55 @@ DR-24
    any of the three modes. Each has a bad input under
    ``tests/cases/clock_tree``. Fanout on clock nets and gating setup are
    not repeated, since sign-off's electrical and slack checks judge them.
+
+Review of the power plan
+========================
+
+The plan of release 1.2 (section "Sustained power" of the specification,
+with the pipeline gate of the transform engine and the resized tree
+buffers) was reviewed against the requirements, apart from its writing,
+before the first routed run. The review walked the registers behind the new gate through the
+load, cancel, radix-2 and radix-4 passes, back-to-back passes, the drain at
+a pass end and the user accesses of the decision passes, ran the 12 bench
+runs on the changed RTL with the assertions live, and walked scan shift and
+capture, reset, idle and wake with the new gate. It found no fault in
+function or at the mode changes. Its findings against the budgets and the
+plan's own figures are listed in the next table.
+
+=====  ========  ==================================  ==================================  ==============================  ==========
+Id     Severity  Failing case                        Fix                                 Test or run                     Status
+=====  ========  ==================================  ==================================  ==============================  ==========
+DR-25  minor     The gate's enable holds             The enable ends at                  bench runs and mutants on the   see below
+                 ``token_valid[8]``, although no     ``token_valid[7]``.                 changed RTL
+                 register behind the gate loads
+                 from stage 8, so its 32 clones
+                 stay open a cycle longer after
+                 every burst.
+DR-26  minor     The plan called the gate "one more  The plan gives the clone count,     ``make power-estimate`` at the  pass
+                 gate" and its duty 46%. The 1,072   the duty and each measure's         clock-tree stage, trials T1 to
+                 registers behind it make 32         saving from a trial, against the    T4
+                 clones, and the 467 left on the     6.17 mW needed.
+                 unit gate 8, 40 in all against 32,
+                 and the enable is high in 48.7% of
+                 the window. The low ends of the
+                 estimates (5.0 mW) fell short of
+                 the 6.17 mW needed.
+DR-27  minor     "No access is unused" is wrong.     P-3 is stated at 0.13 mW and not    none needed                     closed
+                 The decision passes read frame 0    taken.
+                 and the channel word of the 42
+                 carriers that the tone map turns
+                 off: 252 reads a symbol, about
+                 0.13 mW.
+DR-28  minor     73 chain cells (0.39 mW) sit on     P-6 is weighed at 0.4 mW at most    clock-branch table of the       see below
+                 always-running branches and grow    and not taken.                      release build
+                 with the register mean, so a lower
+                 insertion saves something there.
+DR-29  minor     The plan claimed a setup margin of  The plan gives R13's real margin    sign-off slack of the release   see below
+                 0.1 ns, but release 1.1 on the      and the endpoints to watch, and     run
+                 kit's Liberty ends at +0.025 ns,    the release record gives what the
+                 on a path whose both registers      ECO reached.
+                 move behind the new gate.
+DR-30  minor     A comment of the clock-tree script  The comment cites the plan's        none needed                     closed
+                 cited a review row that did not     measure.
+                 exist.
+=====  ========  ==================================  ==================================  ==============================  ==========

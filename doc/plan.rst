@@ -504,6 +504,110 @@ inserted behind its gate, where it stops with the gate. The clones and
 chains are layout changes only, and the netlist stays equivalent to the
 RTL.
 
+Sustained power
+===============
+
+The block draws at most 33.0 mW at the typical corner (1.2 V, 25 C) over
+the load window of the testbench's ``workload`` run, as the sign-off power
+check measures it with zero-delay activity. Release 1.1 drew 39.17 mW there
+on the kit's Liberty (run R13, the routed layout of release 1.1 judged on
+revision 0.1.4). Its power by class of cell is given in the next table.
+
+======================  ======  ======
+Class                   Cells   mW
+======================  ======  ======
+clock tree buffers       1,114  10.50
+latency chains             870   1.85
+clock gates                113   0.30
+registers                4,469  12.86
+combinational           32,179   7.07
+SRAMs                        9   6.59
+======================  ======  ======
+
+The full tables of run R13, by unit, clock branch, tree level, gate,
+register bank and SRAM port, are in the run records and are written by
+``make power-analysis``. Three rows decide the measures:
+
+- The tree builder gives its buffers the root buffer's drive, so 980 tree
+  buffers are ``sg13g2_buf_16``, and about 850 of them are leaves that drive
+  three to seven registers each. They take 8.83 mW, 6.03 mW of it their own
+  internal power.
+- The transform engine's unit gate is open in 76.9% of the window, for
+  1,539 registers (8.62 mW) and a subtree of 476 cells (6.31 mW), while a
+  token occupies its pipeline in 46% of the cycles. The rest of the open
+  time serves the user reads and writes of the decision passes, which use
+  only the read, input and write registers.
+- The SRAMs draw nothing with their memory enable low, and every transform
+  read and write carries a token or a user access, so the macros' 6.59 mW
+  follows from the schedule.
+
+The measures that were weighed are listed below with their saving and
+cost. A saving is estimated at the clock-tree stage, on the stage's own
+simulated activity and placement parasitics (``make power-estimate``),
+since the sign-off check extracts only a routed layout. At that stage
+release 1.1 reads 38.94 mW, and 6.17 mW must go.
+
+====  ==================================  ==========  ===============================================
+Id    Measure                             Saving      Cost
+====  ==================================  ==========  ===============================================
+P-1   Tree buffers at the weakest drive   5.34 mW     Slower leaves: the mean insertion of ``clk``
+      that keeps the slew at their loads  (trial T3)  rises by about 0.2 ns and the chains
+      within 0.15 ns at slow                          re-balance it. The slew at every tree load stays
+                                                      within 0.15 ns at slow on placement estimates.
+P-2   Pipeline gate in the transform      2.30 mW     1,072 registers move behind a gate of their
+      engine: token index, twiddle,       (T4         own, which is cloned into 32 clusters of 33 or
+      butterfly, multiplier and delay     against     34, while the 467 left on the unit gate take
+      registers load only while a token   T3)         8 clones, 40 clones in all against 32. Its
+      is in the pipeline                              enable is a few register outputs, ORed, ahead of
+                                                      the gate's latch. The gate is scan-controlled
+                                                      like the others.
+P-3   SRAM enables only on used accesses  0.13 mW     Not taken. The decision passes read frame 0
+                                                      and the channel word of the 42 carriers that
+                                                      the workload's tone map turns off, 252 reads a
+                                                      symbol. Leaving them out needs the tone word
+                                                      before the read is issued.
+P-4   Operand isolation of the twiddle    in P-2      The multipliers' inputs are registers of P-2,
+      multipliers                                     which hold while no token is present.
+P-5   Operand isolation of the equalizer  none        Not taken: its pipeline gate is open in 20.4%
+      products                                        of the window against 19.7% of valid cycles.
+P-6   Lower insertion with fewer chains   0.4 mW at   Not taken. 73 of the 870 chain cells sit on
+                                          most        always-running branches (0.39 mW, in idle too),
+                                                      and they follow the register mean. The others
+                                                      balance gate clones whose latencies differ by up
+                                                      to 1.3 ns with their place, which a lower
+                                                      insertion leaves.
+P-7   Downsizing on paths with slack      small       Not taken: every register is already the
+                                                      smallest approved scan flip-flop, and most logic
+                                                      cells have drive 1 or 2.
+====  ==================================  ==========  ===============================================
+
+P-1 and P-2 together read 31.30 mW at the clock-tree stage (trial T4),
+7.64 mW below release 1.1 there, and both were taken.
+
+The pipeline gate of P-2 takes the enable
+
+``issue_valid | rx_read_valid | cancel_accept | (|token_valid[7:0])``
+
+so a register of stage k (1 to 8) loads in every cycle in which a token
+enters or moves along the pipeline. Its duty over the load window is 48.7%,
+against 76.9% for the unit gate. A register holds while the pipeline is
+empty, and its value is then read by nothing: the write enables and the peak
+update qualify the lanes by ``token_valid[8]``, and the user reads pass only
+through the read and input registers, which stay on the unit clock with the
+write registers.
+
+The margins do not change. Timing closes on the kit's Liberty in ``func``,
+``shift`` and ``capture`` at both corners. The ECO repairs setup to a margin
+of 0.1 ns and hold to 0.03 ns, and what it reaches is recorded. On the kit's
+Liberty release 1.1 ended at +0.025 ns of setup (run R13), at
+``u_fft_engine.u_multiplier2.u_real.partial[14]`` from
+``u_twiddle2.im_digits[6]``, both of which move behind the pipeline gate,
+with ``bank_a_addr[5]`` next at +0.053 ns. The register skew of ``clk`` stays within
+0.6 ns, the SRAM clock advance within 0.9 to 1.2 ns at slow, hold buffers
+under 8% of the cell area, and the idle-to-load ratio under 15%. Idle power
+stays at or below release 1.1's 2.357 mW (run R13), since both measures lie
+behind the root gate or lower the drive of always-on tree buffers.
+
 Floorplan
 =========
 
@@ -543,16 +647,12 @@ Timing closure
 
 Every stage times the block at the slow corner (1.08 V, 125 C, maximum RC)
 and the fast corner (1.32 V, -40 C, minimum RC) with the kit's own Liberty,
-revision 0.1.4 of the standard cells. The routed block is timed on its
-extraction with the kit's pattern rules, with 20 ohm per Via1 to Via4 cut
-and the capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off
-extracts the same database with the same rules, cut resistances and
-factors, and the two extractions of release 1.0 agree net by net. Sign-off
-reads an earlier revision of the standard-cell Liberty (0.1.3), whose
-slack at slow is 0 to 0.36 ns better on the 2,000 worst endpoints (0.11 ns
-on average) and at fast 0 to 0.05 ns better for hold. The flow therefore
-closes on the kit's revision, which is the one that a chip receiving the
-block times it with, and sign-off then lies above it.
+revision 0.1.4 of the standard cells with the kit's SRAM views. The routed
+block is timed on its extraction with the kit's pattern rules, with 20 ohm
+per Via1 to Via4 cut and the capacitance scaled by 1.12 at slow and 0.88 at
+fast. Sign-off extracts the same database with the same rules, cut
+resistances and factors, and reads the same Liberty, which its
+configuration names for each corner and each SRAM.
 
 The routed ECO times ``func`` twice, then ``capture`` and ``shift`` for
 hold. In each ``func`` session it first delays the clock leaves whose
