@@ -444,6 +444,7 @@ correlate:
 	            name=$${mode}_$${corner}_$$views; \
 	            CORRELATE_DATABASE=$(BUILD_DIR)/final.odb CORRELATE_SPEF=$(BUILD_DIR)/final_$$corner.spef \
 	                CORRELATE_CORNER=$$corner CORRELATE_VIEWS=$$views CORRELATE_MODE=$$mode \
+	                CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) \
 	                CORRELATE_CONSTRAINTS=$(CORRELATE_CONSTRAINTS) \
 	                CORRELATE_COUNT=$(CORRELATE_COUNT) CORRELATE_OUT=$(CORRELATE_OUT)/$$name.tsv \
 	                $(OPENROAD_RUN) scripts/correlate_timing.tcl > $(LOGS)/correlate_$$name.log 2>&1 \

@@ -206,8 +206,8 @@ if args.rst:
     number += 1
     text += heading(f"{number} Kit and sign-off Liberty views", "-")
     text.append(paragraph(
-        "The kit views are the flow's own Liberty files, the sign-off views the platform's files that sign-off "
-        "reads. Differences are kit minus sign-off slack in ns over the endpoints in both lists, the worst group "
+        "The kit views are the flow's own Liberty files, the sign-off views the files that the sign-off run's "
+        "timing session of each mode and corner read. Differences are kit minus sign-off slack in ns over the endpoints in both lists, the worst group "
         f"being the {args.worst} worst endpoints by the kit views. An endpoint counts as better on one side when "
         f"it is more than {EQUAL_NS * 1000:g} ps ahead."))
     text.append(table(["Mode", "Corner", "Check", "Endpoints", "Mean", "Min", "Max", f"Mean worst {args.worst}",

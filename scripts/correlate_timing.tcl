@@ -17,22 +17,28 @@ foreach path [list $::env(CORRELATE_DATABASE) $spef $sdc] {
 }
 
 # Liberty set
-# The sign-off views are the platform's files where it holds them, as the
-# sign-off timing sessions list them.
+# The sign-off views are the files that the sign-off run's own timing
+# session of this mode and corner read, taken from its script.
 switch $views {
     kit {
         set libs [corner_libs $corner]
     }
     signoff {
-        set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-        set libs [list $platform_lib/sg13g2_stdcell_$stdcell_corner($corner).lib]
-        foreach master $sram_masters {
-            set name ${master}_$sram_corner($corner).lib
-            if {[file exists $platform_lib/$name]} {
-                lappend libs $platform_lib/$name
-            } else {
-                lappend libs $sram_dir/lib/$name
+        set session $::env(CORRELATE_SIGNOFF)/timing/$mode/$stdcell_corner($corner)
+        set libs {}
+        foreach script [lsort [glob -nocomplain $session/*.tcl]] {
+            set handle [open $script]
+            foreach line [split [read $handle] "\n"] {
+                if {[regexp {^set ::so::libs (\[list .*\])$} $line -> list]} {
+                    set libs [subst $list]
+                    break
+                }
             }
+            close $handle
+            if {[llength $libs]} break
+        }
+        if {![llength $libs]} {
+            error "correlate_timing: no Liberty list in the sign-off session $session"
         }
     }
     default {
@@ -40,8 +46,6 @@ switch $views {
     }
 }
 
-# Sign-off reads a copy of the 1P_256x64 SRAM file whose max_capacitance
-# unit it mends. The platform's file gives the same delays.
 foreach lib $libs {
     if {![file exists $lib]} {
         error "correlate_timing: no $lib"

@@ -1,0 +1,87 @@
+.. ============================================================================
+.. power_1_2.rst  Release 1.2: baseline on the kit's Liberty and power trials
+.. ============================================================================
+
+=============================================================
+Release 1.2: baseline on the kit's Liberty and power trials
+=============================================================
+
+Baseline (run R13)
+==================
+
+Sign-off read the flow platform's copy of the Liberty (standard cells
+0.1.3) until release 1.1, while the flow, the ECO and the hand-off read the
+kit's (0.1.4). The configuration now names the kit's Liberty for the three
+corners and for each SRAM. Run R13 is the whole sign-off run of release
+1.1's routed layout (the build of R11, commit 1565f37's flow) on the kit's
+views, made with ``make signoff`` at commit 50441dc. Its figures against R11
+are given in the next table.
+
+==========================  ==============  ==============
+Figure                      R11 (0.1.3)     R13 (0.1.4)
+==========================  ==============  ==============
+Setup slack, worst mode     +0.248 ns       +0.025 ns
+Hold slack, worst mode      +0.059 ns       +0.033 ns
+Sustained power             38.70 mW        39.17 mW
+Idle power, standard cells  2.34 mW         2.36 mW
+Idle-to-load ratio          7.28%           7.23%
+==========================  ==============  ==============
+
+R11's idle power follows from its recorded ratio and load (7.28% of
+32.11 mW of standard cells). Every check of R13 passed but two. ``goals`` is open on ``power_mw`` (39.17 against
+33.0), which ``signoff/pending`` lists, and ``record`` failed because the
+recorded setup slack of R11 (+0.248 ns) lies beyond its tolerance of the
+new figure. The record is renewed by the release run. Setup on the kit's
+Liberty is +0.025 ns, as the flow's own final report of R11 read it, so the
+two now time one Liberty. ``make signoff``'s own checks (idle ratio, cells,
+floorplan, scan shift, clock tree at both corners, reset simulation)
+passed.
+
+The power of R13 by unit, class, clock branch, tree level, gate, register
+bank and SRAM port is in `power_analysis_r13.rst`_ (``make
+power-analysis``).
+
+Trials at the clock-tree stage
+==============================
+
+The sign-off power check extracts the routed layout and stops on a placed
+or clock-tree database ("extraction found no routed net"), after it has
+simulated the stage's own netlist. ``make power-estimate`` takes that
+activity and estimates the power on placement parasitics
+(``scripts/power_estimate.tcl``). On R11's routed database the estimate read
+39.02 mW against sign-off's 39.17 mW. The SRAM output bits (734 pins) take
+no activity from the table in OpenSTA, so their nets' switching is left out
+of every estimate alike.
+
+Each trial is listed below with its estimate at the clock-tree stage.
+
+=====  ==================================================  ========  ==========  =========
+Trial  Change                                              Start     Sustained   Idle
+=====  ==================================================  ========  ==========  =========
+R11    release 1.1 (baseline at the same stage)            place     38.94 mW    2.32 mW
+T1     builder options ``-tree_buf sg13g2_buf_8`` and      place     39.09 mW    not run
+       ``-sink_clustering_buffer sg13g2_buf_4``
+T2     T1 and the transform engine's pipeline gate         synth     36.99 mW    not run
+T3     tree buffers resized to the weakest drive           place     33.60 mW    not run
+       within 0.15 ns of slew at slow
+T4     T3 and the pipeline gate                            synth     31.30 mW    1.87 mW
+=====  ==================================================  ========  ==========  =========
+
+T1 changed nothing: the builder still left 970 of its buffers at drive 16
+(``clkbuf_*``), whatever its tree and sink buffers were, and the options
+were dropped. T3 resizes them after the tree is built. It left 984 at drive
+4, 19 at drive 8 and 3 at drive 16, and the clock buffers fell from 10.55 to
+5.34 mW. The register skew of ``clk`` on placement estimates fell from 0.467
+to 0.406 ns, and the mean insertion rose from 3.49 to 3.69 ns.
+
+T2 against T1 gives the pipeline gate alone. The engine's registers fell
+from 8.62 to 6.77 mW and its logic from 5.47 to 4.60 mW, since the
+multipliers' inputs hold while no token is present. Its clock tree rose by
+0.5 mW, because the unit gate's registers now need their own clones and
+leaves. With T3's drives the gate saves 2.30 mW (T4 against T3).
+
+T4 keeps the idle-to-load ratio at 7.6% on these estimates (1.87 mW of
+standard cells idle against 24.75 mW under load) and lowers idle power.
+Both measures were kept. T4 is routed as run R14.
+
+.. _power_analysis_r13.rst: power_analysis_r13.rst
