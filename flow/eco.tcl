@@ -31,6 +31,15 @@ switch $eco_mode {
     capture { set func_sdc constraints/capture.sdc }
     default { error "ECO_MODE $eco_mode is none of func, shift and capture" }
 }
+
+# The test modes repair hold alone, against port budgets that count from
+# the register nearest the clock mean. With both corners loaded that
+# register is chosen for both at once, and capture hold at fast read
+# 0.05 ns better than sign-off, which times one corner a session (run R14).
+# The test sessions therefore load the fast corner alone.
+if {$eco_mode ne "func"} {
+    set corners {fast}
+}
 open_stage $build_dir/$eco_in.odb
 
 set block [ord::get_db_block]
@@ -328,7 +337,7 @@ if {$eco_mode eq "func"} {
     }
     delay_early_leaves
     trim_test_inputs
-    repair_design -slew_margin $eco_slew_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
     size_up_weak_drivers
 }

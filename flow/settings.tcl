@@ -225,11 +225,12 @@ set eco_trim_buffer       sg13g2_buf_4
 # 0.476 ns at the typical one, which the flow does not load; a 20% margin
 # on the slow limits covers it.
 set eco_slew_margin       20
+# Rerouting after the ECO moved one net's load from 299 to 300.1 fF against
+# its 300 fF limit (run R14), so capacitance is repaired with a margin too.
+set eco_cap_margin        5
 set eco_antenna_rounds    3
-# The flow times the kit's own Liberty, whose slack lies 0 to 0.36 ns
-# below that of the earlier revision that sign-off reads. The ECO repairs
-# setup to eco_setup_margin on it, since rerouting the repaired and resized
-# cells' nets lost up to 0.055 ns.
+# The ECO repairs setup to eco_setup_margin, since rerouting the repaired
+# and resized cells' nets lost up to 0.055 ns.
 set eco_setup_margin      0.1
 # Routed register skew of clk is brought to the limit less this margin.
 set eco_skew_margin       0.05
