@@ -84,4 +84,31 @@ T4 keeps the idle-to-load ratio at 7.6% on these estimates (1.87 mW of
 standard cells idle against 24.75 mW under load) and lowers idle power.
 Both measures were kept. T4 is routed as run R14.
 
+Routed trial (run R14)
+======================
+
+R14 is T4's build (``make gds`` at commit 05ea3c5, whose pipeline gate is
+open while any of ``token_valid[8:0]`` is set) taken through routing, the
+ECO and the GDS, and judged by the whole sign-off run. Its flow report on
+the kit's Liberty read +0.131 ns of setup and +0.032 ns of hold in ``func``.
+Sign-off gave 31.57 mW of sustained power (24.99 mW of standard cells,
+6.58 mW of macros), 7.60 mW below R13, and failed two checks:
+
+- ``slack``: hold at the fast corner in ``capture`` (-0.019 ns,
+  ``hwdata[4]`` to ``u_ahb_slave.held_wdata[4]``, 18 endpoints) and in
+  ``shift`` (-0.009 ns, ``scan_in[7]`` to
+  ``u_impulse_detector.rx_index[3]``). The ECO's capture session had
+  repaired 206 endpoints and its shift session found none. Both sessions
+  loaded the slow and fast corners together, and the port budgets count from
+  the register nearest the clock mean, which such a session picks for both
+  corners at once. Sign-off times one corner a session and picks it at the
+  fast corner alone, 0.05 ns apart.
+- ``electrical``: one inverter's load at 300.1 fF against its 300 fF limit
+  at slow (``_32313_``), after the rerouting that followed the ECO.
+
+Commit b75fe9a runs the capture and shift sessions with the fast corner
+alone and repairs capacitance with a 5% margin. Every other check of R14
+passed, bench, gate simulation, coverage, mutants, equivalence, power, IR
+and LVS included.
+
 .. _power_analysis_r13.rst: power_analysis_r13.rst
