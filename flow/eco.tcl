@@ -32,23 +32,34 @@ switch $eco_mode {
     default { error "ECO_MODE $eco_mode is none of func, shift and capture" }
 }
 
-# The test modes repair hold alone, against port budgets that count from
-# the register nearest the clock mean. With both corners loaded that
-# register is chosen for both at once, and capture hold at fast read
-# 0.05 ns better than sign-off, which times one corner a session (run R14).
-# The test sessions therefore load the fast corner alone.
+# Port budgets count from the register nearest the clock mean, which
+# at_mean_arrival picks on the arrivals that the timer has when the
+# constraints are read. The extraction is therefore read ahead of them, as
+# sign-off reads it, and again after them, since the timer keeps the
+# reduced nets that their arrivals asked for. Read after the constraints,
+# capture hold at fast was 0.042 ns better than sign-off's (run R14). With
+# both corners loaded that register is picked for both at once, so the test
+# modes, which repair hold alone, load the fast corner alone as sign-off
+# times it.
 if {$eco_mode ne "func"} {
     set corners {fast}
 }
-open_stage $build_dir/$eco_in.odb
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
+read_db $build_dir/$eco_in.odb
+read_timing_views
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+restrict_cells
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/${eco_in}_$corner.spef
+}
+read_constraints $func_sdc
 foreach corner $corners {
     read_spef -corner $corner $build_dir/${eco_in}_$corner.spef
 }
 puts "parasitics from $build_dir/${eco_in}_<corner>.spef"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins

@@ -4,17 +4,25 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/7_fix.odb
-
-global_connect
-check_placement
-
 # The extraction of the last-fix database holds for the final one, whose
-# wires are the same.
+# wires are the same. It is read ahead of the constraints and again after
+# them, as in the ECO.
+read_db $build_dir/7_fix.odb
+read_timing_views
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+restrict_cells
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_fix_$corner.spef
+}
+read_constraints $func_sdc
 foreach corner $corners {
     read_spef -corner $corner $build_dir/7_fix_$corner.spef
     file copy -force $build_dir/7_fix_$corner.spef $build_dir/final_$corner.spef
 }
+
+global_connect
+check_placement
 report_stage final
 report_design_area > $report_dir/final_area.rpt
 

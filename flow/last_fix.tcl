@@ -14,13 +14,22 @@
 # detailed routing and the antenna check follow.
 source flow/load.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/7_eco.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
+# The extraction is read ahead of the constraints and again after them,
+# as in the ECO.
+read_db $build_dir/7_eco.odb
+read_timing_views
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+restrict_cells
 foreach corner $corners {
     read_spef -corner $corner $build_dir/7_eco_$corner.spef
 }
+read_constraints $func_sdc
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_eco_$corner.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc master_of_name {name} {
     foreach lib [[ord::get_db] getLibs] {
@@ -55,7 +64,44 @@ set strong_master [master_of_name $strong_buffer]
 set violators [violators -max_slew]
 puts "last_fix: [llength $violators] pins over their slew limit: $violators"
 set cap_violators [violators -max_capacitance]
-puts "last_fix: [llength $cap_violators] pins over their capacitance limit: $cap_violators"
+
+# OpenSTA's violator list leaves out a load over its limit by less than its
+# own tolerance, which sign-off counts (run R14: 300.1 fF against 300 fF).
+# Every output over cap_limit_share of its Liberty limit at the slow corner
+# is taken as well, found under a design-wide limit just below the lowest
+# one.
+proc liberty_cap_limits {path} {
+    set handle [open $path]
+    set limits {}
+    set cell ""
+    set pin ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+        if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} continue
+        if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne ""} {
+            dict set limits $cell/$pin $value
+        }
+    }
+    close $handle
+    return $limits
+}
+set cap_limits [liberty_cap_limits $stdcell_dir/lib/sg13g2_stdcell_$stdcell_corner(slow).lib]
+set lowest_limit [tcl::mathfunc::min {*}[dict values $cap_limits]]
+set_max_capacitance [expr {$cap_limit_share * $lowest_limit}] [current_design]
+utl::teeStringBegin
+report_check_types -max_capacitance -violators -digits 4
+set text [utl::teeStringEnd]
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name load]} continue
+    set cell [get_property [[sta::find_pin $name] instance] ref_name]
+    set key $cell/[lindex [split $name /] end]
+    if {[dict exists $cap_limits $key] && $load > $cap_limit_share * [dict get $cap_limits $key]
+            && $name ni $cap_violators} {
+        lappend cap_violators $name
+    }
+}
+set_max_capacitance 1000.0 [current_design]
+puts "last_fix: [llength $cap_violators] pins over their capacitance limit or within its last [format %.0f [expr {100 * (1 - $cap_limit_share)}]]%: $cap_violators"
 lappend violators {*}$cap_violators
 
 # ----------------------------------------------------------------------------

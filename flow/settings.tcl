@@ -225,9 +225,11 @@ set eco_trim_buffer       sg13g2_buf_4
 # 0.476 ns at the typical one, which the flow does not load; a 20% margin
 # on the slow limits covers it.
 set eco_slew_margin       20
-# Rerouting after the ECO moved one net's load from 299 to 300.1 fF against
-# its 300 fF limit (run R14), so capacitance is repaired with a margin too.
+# Capacitance is repaired with a margin as well, and the last-fix stage
+# takes every load within the last 1% of its limit (run R14: 300.1 fF
+# against 300 fF passed the timer's own check and failed sign-off's).
 set eco_cap_margin        5
+set cap_limit_share       0.99
 set eco_antenna_rounds    3
 # The ECO repairs setup to eco_setup_margin, since rerouting the repaired
 # and resized cells' nets lost up to 0.055 ns.
