@@ -315,7 +315,7 @@ plan's own figures are listed in the next table.
 =====  ========  ==================================  ==================================  ==============================  ==========
 Id     Severity  Failing case                        Fix                                 Test or run                     Status
 =====  ========  ==================================  ==================================  ==============================  ==========
-DR-25  minor     The gate's enable holds             The enable ends at                  bench runs and mutants on the   see below
+DR-25  minor     The gate's enable holds             The enable ends at                  bench runs and mutants on the   pass
                  ``token_valid[8]``, although no     ``token_valid[7]``.                 changed RTL
                  register behind the gate loads
                  from stage 8, so its 32 clones
@@ -336,11 +336,11 @@ DR-27  minor     "No access is unused" is wrong.     P-3 is stated at 0.13 mW an
                  carriers that the tone map turns
                  off: 252 reads a symbol, about
                  0.13 mW.
-DR-28  minor     73 chain cells (0.39 mW) sit on     P-6 is weighed at 0.4 mW at most    clock-branch table of the       see below
+DR-28  minor     73 chain cells (0.39 mW) sit on     P-6 is weighed at 0.4 mW at most    clock-branch table of the       not taken
                  always-running branches and grow    and not taken.                      release build
                  with the register mean, so a lower
                  insertion saves something there.
-DR-29  minor     The plan claimed a setup margin of  The plan gives R13's real margin    sign-off slack of the release   see below
+DR-29  minor     The plan claimed a setup margin of  The plan gives R13's real margin    sign-off slack of the release   pass
                  0.1 ns, but release 1.1 on the      and the endpoints to watch, and     run
                  kit's Liberty ends at +0.025 ns,    the release record gives what the
                  on a path whose both registers      ECO reached.
@@ -349,3 +349,12 @@ DR-30  minor     A comment of the clock-tree script  The comment cites the plan'
                  cited a review row that did not     measure.
                  exist.
 =====  ========  ==================================  ==================================  ==============================  ==========
+
+These rows were settled on run R15, the release run of release 1.2
+(records in ``runs/power_1_2.rst``). DR-25: the enable ends at
+``token_valid[7]``, and R15's sign-off passes all 12 bench runs, gate
+simulation and the mutant bars on that RTL. DR-28: R15 has 88 chain cells on
+the always-running branches of ``clk`` (27 ungated, 50 on the sample input,
+11 on the test inputs), 0.45 mW in load and idle alike; P-6 stays untaken.
+DR-29: R15's sign-off reads +0.040 ns of setup in ``func`` at slow, where the
+ECO's own final report read +0.040 ns on the same Liberty.

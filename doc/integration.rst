@@ -12,12 +12,11 @@ Impulse-noise canceller: integration notes
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
 constrain and bring up the block. Figures of the layout are those of release
-1.1, run R11, whose stages up to routing were built at commit 25361d6 from an
-empty build folder and whose ECO and later stages were built at commit
-6529550. A clean rebuild at commit 7147937 (run R12) gave the same final DEF
-and netlist. Sign-off's whole run of R11 ended in SIGNOFF PASS, and the
-project's own checks (``make signoff``), ``make handoff`` and the release run
-passed on it as well.
+1.2, run R15, built by ``make gds`` from an empty build folder at commit
+b75fe9a through routing, with the ECO and later stages redone at commit
+c6da56f in the same folder. Sign-off's whole run of R15 ended in SIGNOFF
+PASS, as did the release run, and the project's own checks,
+``make handoff`` and ``make correlate`` passed on it.
 
 Clocks and resets
 =================
@@ -37,7 +36,7 @@ Clock insertion delay
 ---------------------
 
 The next table gives the insertion delay from each clock port to the clock
-pins of the block's registers in run R11, measured by
+pins of the block's registers in run R15, measured by
 ``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
 database. Each register counts with the midpoint of its early and late
 arrival, and the clock port is driven by ``sg13g2_buf_4``.
@@ -45,28 +44,28 @@ arrival, and the clock port is driven by ``sg13g2_buf_4``.
 ========  ======  =========  ========  ========  ========
 Clock     Corner  Registers  Mean      Least     Greatest
 ========  ======  =========  ========  ========  ========
-clk       slow    4148       3.592 ns  3.395 ns  3.943 ns
-hclk      slow    101        1.277 ns  1.213 ns  1.363 ns
-fe_clk    slow    220        1.196 ns  1.178 ns  1.237 ns
-clk       fast    4148       1.512 ns  1.419 ns  1.649 ns
-hclk      fast    101        0.535 ns  0.510 ns  0.572 ns
-fe_clk    fast    220        0.498 ns  0.490 ns  0.512 ns
+clk       slow    4148       4.030 ns  3.852 ns  4.451 ns
+hclk      slow    101        1.237 ns  1.190 ns  1.273 ns
+fe_clk    slow    220        1.474 ns  1.445 ns  1.565 ns
+clk       fast    4148       1.681 ns  1.595 ns  1.855 ns
+hclk      fast    101        0.506 ns  0.482 ns  0.526 ns
+fe_clk    fast    220        0.590 ns  0.579 ns  0.633 ns
 ========  ======  =========  ========  ========  ========
 
-The 13 SRAM clock pins hang on a branch of their own and arrive 0.996 to
-1.103 ns before the ``clk`` register mean at the slow corner, and 0.427 to
-0.469 ns before it at the fast corner. The ``clk`` registers spread over
-0.548 ns at the slow corner and 0.230 ns at the fast corner, within the
-project's limit of 0.6 ns. The chip's clock tree must allow for the block's
-insertion delay.
+The 13 SRAM clock pins hang on a branch of their own and arrive 1.098 to
+1.166 ns before the ``clk`` register mean at the slow corner, and 0.467 to
+0.508 ns before it at the fast corner. The ``clk`` registers spread over
+0.600 ns at the slow corner, at the project's limit of 0.6 ns, and over
+0.261 ns at the fast corner. The chip's clock tree must allow for the
+block's insertion delay.
 
-The ``clk`` pin of run R11 loads its driver with 43.2 to 45.3 fF at the slow
-corner and 37.6 to 40.1 fF at the fast corner, against 34.6 fF and 29.9 fF in
+The ``clk`` pin of run R15 loads its driver with 38.2 to 40.3 fF at the slow
+corner and 33.7 to 36.2 fF at the fast corner, against 34.6 fF and 29.9 fF in
 run R6 (the range spans the rise and fall capacitance of the two buffer
-inputs). Most of it is wire inside the block (32.8 fF and 25.8 fF), to the
+inputs). Most of it is wire inside the block (27.8 fF and 21.8 fF), to the
 head of the always-on delay chain beside the port and to the first buffer
 towards the root gate. Driven by ``sg13g2_buf_4`` as above, the rising edge
-at the pin has a slew of 0.09 ns at the slow corner and 0.04 ns at the fast
+at the pin has a slew of 0.09 ns at the slow corner and 0.03 ns at the fast
 corner, and the insertion delays of the table include its effect.
 
 Resets
@@ -143,27 +142,27 @@ every port delay counts from the ideal clock edge at the block's clock port.
 A ``-max`` delay is the budget plus the late arrival at the reference
 register, and a ``-min`` delay is the budget plus its early arrival, as
 OpenSTA times them. Output delays subtract the arrival instead. The arrivals
-of run R11, taken from its resolved SDC files, are given in the next table.
+of run R15, taken from its resolved SDC files, are given in the next table.
 In the test modes only ``clk`` is defined.
 
 ========  =======  ======  ==========  ==========
 Clock     Mode     Corner  Early       Late
 ========  =======  ======  ==========  ==========
-clk       func     slow    3.3742 ns   3.8103 ns
-hclk      func     slow    1.1988 ns   1.3621 ns
-fe_clk    func     slow    1.1107 ns   1.2814 ns
-clk       shift    slow    3.3749 ns   3.8117 ns
-clk       capture  slow    3.3749 ns   3.8117 ns
-clk       func     fast    1.4129 ns   1.6103 ns
-hclk      func     fast    0.5001 ns   0.5697 ns
-fe_clk    func     fast    0.4600 ns   0.5369 ns
-clk       shift    fast    1.4147 ns   1.6087 ns
-clk       capture  fast    1.4147 ns   1.6087 ns
+clk       func     slow    3.7948 ns   4.2656 ns
+hclk      func     slow    1.1729 ns   1.3213 ns
+fe_clk    func     slow    1.3823 ns   1.5688 ns
+clk       shift    slow    3.8011 ns   4.2595 ns
+clk       capture  slow    3.8011 ns   4.2595 ns
+clk       func     fast    1.5730 ns   1.7894 ns
+hclk      func     fast    0.4836 ns   0.5456 ns
+fe_clk    func     fast    0.5510 ns   0.6300 ns
+clk       shift    fast    1.5720 ns   1.7883 ns
+clk       capture  fast    1.5720 ns   1.7883 ns
 ========  =======  ======  ==========  ==========
 
 For example, the ``-max`` input delay of ``fe_data_i`` at the slow corner is
-16 + 1.2814 = 17.2814 ns, and the ``-max`` output delay of ``soft_data`` is
-3.9 - 3.8103 = 0.0897 ns. Each of the six files written from run R11's
+16 + 1.5688 = 17.5688 ns, and the ``-max`` output delay of ``soft_data`` is
+3.9 - 4.2656 = -0.3656 ns. Each of the six files written from run R15's
 database was read without a warning by the flat timing of ``make handoff``,
 with the hand-off netlist and the SPEF of its corner.
 
@@ -171,7 +170,7 @@ The same session compares the worst setup and hold slack of every data port
 under the resolved file with the slack under the block's own constraints of
 that mode, found when the file was written. ``make handoff`` fails if any
 port differs by more than 0.1 ps, or if a port is timed on one side only.
-The results of run R11 are given in the next table. Ports counts the data
+The results of run R15 are given in the next table. Ports counts the data
 ports with a slack. The others are held by case analysis or reach no timed
 path in that mode, and a port has no hold slack where the constraints set a
 false path for hold.
@@ -180,11 +179,11 @@ false path for hold.
 Mode     Corner  Ports  Slacks compared  Largest difference
 =======  ======  =====  ===============  ==================
 func     slow    167    316              0.05 ps
-func     fast    167    316              0.04 ps
-shift    slow    164    180              0.02 ps
-shift    fast    164    180              0.03 ps
-capture  slow    164    328              0.02 ps
-capture  fast    164    328              0.03 ps
+func     fast    167    316              0.06 ps
+shift    slow    164    180              0.05 ps
+shift    fast    164    180              0.05 ps
+capture  slow    164    328              0.05 ps
+capture  fast    164    328              0.05 ps
 =======  ======  =====  ===============  ==================
 
 The comparison fails on a resolved shift file whose ``-max`` input delay of
@@ -217,8 +216,8 @@ The chip must read the late model for max and the early model for min
 analysis (in OpenSTA ``read_liberty -max`` and ``read_liberty -min`` of the
 same corner), with the resolved SDC of the same mode. A chip that reads the
 late model alone times its hold paths from the block's outputs with the
-longest clock-to-output, which exceeds the shortest by up to 0.69 ns at the
-slow corner (``soft_valid``, 0.63 ns with the block's own input driver and
+longest clock-to-output, which exceeds the shortest by up to 0.71 ns at the
+slow corner (``soft_valid``, 0.65 ns with the block's own input driver and
 load). Capture has no model and is timed with the netlist, the SPEF and the
 resolved capture constraints.
 
@@ -299,36 +298,36 @@ has no row.
 =====  ==============  ==========================  ========  ========
 Mode   Interface       Figure                      Slow      Fast
 =====  ==============  ==========================  ========  ========
-func   sample input    input setup                 0.174 ns  0.072 ns
-func   sample input    input hold                  0.136 ns  0.049 ns
-func   sample input    longest clock-to-output     0.090 ns  0.029 ns
-func   sample input    shortest clock-to-output    0.003 ns  0.011 ns
-func   soft output     input setup                 0.331 ns  0.136 ns
-func   soft output     input hold                  0.242 ns  0.094 ns
-func   soft output     longest clock-to-output     0.095 ns  0.030 ns
-func   soft output     shortest clock-to-output    0.068 ns  0.053 ns
-func   AHB-Lite        input setup                 0.214 ns  0.079 ns
-func   AHB-Lite        input hold                  0.135 ns  0.053 ns
-func   AHB-Lite        longest clock-to-output     0.072 ns  0.026 ns
-func   AHB-Lite        shortest clock-to-output    0.038 ns  0.023 ns
-func   reset           recovery                    0.212 ns  0.089 ns
+func   sample input    input setup                 0.204 ns  0.081 ns
+func   sample input    input hold                  0.140 ns  0.051 ns
+func   sample input    longest clock-to-output     0.083 ns  0.028 ns
+func   sample input    shortest clock-to-output    0.012 ns  0.012 ns
+func   soft output     input setup                 0.349 ns  0.142 ns
+func   soft output     input hold                  0.269 ns  0.106 ns
+func   soft output     longest clock-to-output     0.087 ns  0.028 ns
+func   soft output     shortest clock-to-output    0.083 ns  0.057 ns
+func   AHB-Lite        input setup                 0.214 ns  0.082 ns
+func   AHB-Lite        input hold                  0.128 ns  0.050 ns
+func   AHB-Lite        longest clock-to-output     0.069 ns  0.025 ns
+func   AHB-Lite        shortest clock-to-output    0.020 ns  0.014 ns
+func   reset           recovery                    0.234 ns  0.096 ns
 func   reset           removal                     0.097 ns  0.038 ns
-func   scan            input setup                 0.216 ns  0.093 ns
-shift  sample input    input setup                 0.290 ns  0.121 ns
-shift  soft output     input setup                 0.331 ns  0.136 ns
-shift  AHB-Lite        input setup                 0.309 ns  0.123 ns
-shift  scan            input setup                 0.216 ns  0.093 ns
-shift  scan            input hold                  0.264 ns  0.102 ns
-shift  scan            longest clock-to-output     0.104 ns  0.033 ns
-shift  scan            shortest clock-to-output    0.062 ns  0.047 ns
+func   scan            input setup                 0.244 ns  0.101 ns
+shift  sample input    input setup                 0.323 ns  0.132 ns
+shift  soft output     input setup                 0.349 ns  0.142 ns
+shift  AHB-Lite        input setup                 0.335 ns  0.136 ns
+shift  scan            input setup                 0.244 ns  0.101 ns
+shift  scan            input hold                  0.284 ns  0.110 ns
+shift  scan            longest clock-to-output     0.101 ns  0.032 ns
+shift  scan            shortest clock-to-output    0.059 ns  0.047 ns
 =====  ==============  ==========================  ========  ========
 
 The reset rows are set by ``rst_n`` against ``clk`` (recovery) and by
-``hresetn`` (removal). With the margins, no figure of run R11's models reads
+``hresetn`` (removal). With the margins, no figure of run R15's models reads
 back optimistic in any environment at either corner (``model_readback.rst``,
 and every port in ``port_timing_slow.rpt``, ``port_timing_fast.rpt``,
 ``port_timing_shift_slow.rpt`` and ``port_timing_shift_fast.rpt``). The
-figures compared by the final check of run R11 are given in the next table.
+figures compared by the final check of run R15 are given in the next table.
 Most optimistic is the largest amount by which a model figure falls on the
 optimistic side of the flat one, and Largest difference the largest
 difference in either direction, over all four environments.
@@ -336,25 +335,25 @@ difference in either direction, over all four environments.
 =====  ======  =====  =======  ===============  ==================
 Mode   Corner  Ports  Figures  Most optimistic  Largest difference
 =====  ======  =====  =======  ===============  ==================
-func   slow    159    2456     0.0 ps           66 ps
+func   slow    159    2456     0.0 ps           67 ps
 func   fast    159    2456     0.0 ps           26 ps
-shift  slow    95     888      0.0 ps           75 ps
-shift  fast    95     888      0.0 ps           29 ps
+shift  slow    95     888      0.0 ps           68 ps
+shift  fast    95     888      0.0 ps           26 ps
 =====  ======  =====  =======  ===============  ==================
 
 The largest differences are pessimism, at the longest clock-to-output of
-``soft_data[4]`` (``func``) and ``scan_out[2]`` (``shift``) with the
-100 fF load. The pessimism in the block's own environment is given in the
-next table as the largest over all ports.
+``soft_valid`` (``func``) and ``scan_out[7]`` (``shift``) with the 100 fF
+load at the slow corner. The pessimism in the block's own environment is
+given in the next table as the largest over all ports.
 
 ==========================  ========  ========  ========  ========
 Figure                      func      func      shift     shift
                             slow      fast      slow      fast
 ==========================  ========  ========  ========  ========
-input setup                 36 ps     8 ps      36 ps     8 ps
-input hold                  13 ps     3 ps      9 ps      3 ps
-longest clock-to-output     43 ps     18 ps     53 ps     21 ps
-shortest clock-to-output    25 ps     9 ps      24 ps     9 ps
+input setup                 35 ps     8 ps      34 ps     8 ps
+input hold                  12 ps     3 ps      9 ps      3 ps
+longest clock-to-output     40 ps     17 ps     53 ps     21 ps
+shortest clock-to-output    26 ps     9 ps      19 ps     7 ps
 ==========================  ========  ========  ========  ========
 
 The check fails on each bad input under ``tests/cases/handoff`` (``make
@@ -399,10 +398,40 @@ The models have the following limits:
 
 The SPEF files of the set are the flow's extraction, with the capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner. Timed flat
-on them with the kit's Liberty, run R11 has no negative slack in any mode or
-corner (worst setup +0.025 ns, ``func`` at the slow corner), while
-sign-off, which reads an earlier revision of the cell Liberty, gives
-+0.248 ns.
+on them with the kit's Liberty, run R15 has no negative slack in any mode or
+corner. The worst setup slack is +0.040 ns (``func`` at the slow corner) and
+the worst hold slack +0.007 ns (``capture`` at the fast corner). Sign-off
+reads the same kit Liberty as the flow and gives the same two figures.
+
+Power
+=====
+
+Every unit of the block has a clock gate of its own, and a root gate
+(``u_root_gate``) stops the core's ``clk`` as a whole. Release 1.2 adds
+a pipeline gate in the transform engine (``u_fft_engine.u_pipeline_gate``),
+which stops the clock of the token, twiddle, butterfly, multiplier and
+delay registers in cycles that carry no token. Every gate is an
+``sg13g2_lgcp_1`` with ``scan_en`` ORed into its enable, so every gate is
+open in shift.
+
+The power of run R15 at the typical corner (``typ_1p20V_25C``) is given in
+the next table. Sustained load is the workload run of the testbench over its
+load window (108,974 to 448,232 ns). Idle is the idle run over its idle
+window (40,414 to 80,394 ns), with CTRL.RUN set and no symbol arriving.
+The SRAM macros are the nine ``RM_IHPSG13_`` instances.
+
+================  ==============  ==========
+Part              Sustained load  Idle
+================  ==============  ==========
+standard cells    25.59 mW        1.972 mW
+SRAM macros       6.59 mW         0.002 mW
+whole block       32.18 mW        1.973 mW
+================  ==============  ==========
+
+The macros take 20.5% of the power under sustained load. Idle power of the
+standard cells is 7.70% of their power under load, within the project's
+limit of 15%. The activity comes from a simulation without cell delays, so
+the figures leave out glitch power.
 
 Physical
 ========
@@ -432,13 +461,13 @@ session checks this on the abstract as the chip reads it and writes
 ``pin_access.rpt``. A signal pin must touch the block's edge with no
 obstruction within the spacing on its layer. Every strap of a supply pin
 must have no obstruction within the spacing on TopMetal1 and none over it on
-TopMetal2. All 173 signal pins and both supply pins of run R11's abstract
+TopMetal2. All 173 signal pins and both supply pins of run R15's abstract
 pass. The check fails on an abstract with an obstruction over the ``hsel``
 pin and on one with the whole TopMetal1 obstructed. Release 1.0's abstract,
 which obstructs every pin, fails on all 175.
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS, which
-alternate every 20 um. They are given in the next table from run R11's final
+alternate every 20 um. They are given in the next table from run R15's final
 database, in um from the block's lower left corner, and have not changed
 since run R6.
 
@@ -457,8 +486,8 @@ the kit).
 The static IR-drop limit of 3% per rail is the block's share from its
 TopMetal1 pins inward. The chip's drop down to those pins adds to it.
 
-The block contains filler cells (89,661 instances of ``sg13g2_fill_1`` to
-``sg13g2_fill_8`` in run R11) but no metal fill on any layer. Sign-off of the
+The block contains filler cells (91,186 instances of ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` in run R15) but no metal fill on any layer. Sign-off of the
 block does not check density. Density is therefore the chip's check, after
 the chip's fill has been inserted over the block.
 
@@ -551,5 +580,5 @@ slack, on a loaded net without parasitics and on a port slack more than
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R11's final database, and the figures of Timing budgets and Timing
+from run R15's final database, and the figures of Timing budgets and Timing
 model come from it.

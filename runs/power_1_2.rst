@@ -112,3 +112,85 @@ passed, bench, gate simulation, coverage, mutants, equivalence, power, IR
 and LVS included.
 
 .. _power_analysis_r13.rst: power_analysis_r13.rst
+
+Release run (run R15)
+=====================
+
+R15 is ``make gds`` from an empty build folder at commit b75fe9a through
+routing, with the ECO and every later stage redone at commit c6da56f in the
+same folder. The commits between change only ``flow/eco.tcl``,
+``flow/last_fix.tcl``, ``flow/finish.tcl``, the ECO section of
+``flow/settings.tcl``, ``signoff/pending`` and records, so the stages up to
+routing are those that an empty folder gives at c6da56f (the flow's keys
+hash their inputs, and they matched). In the ECO's first session the
+capture and shift hold, read now on the extraction, were -0.103 ns before
+repair.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran the whole sign-off run, which
+ended ``SIGNOFF PASS impulse_canceller: 29 passed`` and renewed
+``runs/signoff.csv``. Its own checks did not run under make: a ``make
+picture THREADS=2``, started beside it, changed the thread count that the
+stage keys hold and rebuilt the placement, tree and routing stages of the
+folder, and ``make idle-power`` then did the same. Both were stopped in the
+ECO, before the last-fix and final stages, and the final database, GDS, netlist and SPEF files (written at
+08:12 to 08:13) were left as R15 made them. The own checks were then run by
+their recipe commands on those files (idle power and ratio, power
+breakdown, approved cells, floorplan, scan-shift simulation, clock-tree check
+at both corners, reset simulation, power tables), and all passed.
+``make handoff`` and ``make correlate`` ran on the same files and passed,
+and so did the release run, ``signoff run signoff/impulse_canceller.toml
+--release`` at c6da56f (``SIGNOFF PASS impulse_canceller: 30 passed``, the
+record check against the renewed ``runs/signoff.csv`` included). The
+correlation is in `correlation_r15.rst`_.
+The other stage databases of the folder are not R15's.
+
+The figures of R15 against the baseline and release 1.1 are given in the
+next table.
+
+============================  ==============  ==============  ==============
+Figure                        R11             R13             R15
+============================  ==============  ==============  ==============
+Liberty read by sign-off      0.1.3           0.1.4 (kit)     0.1.4 (kit)
+Sustained power               38.70 mW        39.17 mW        32.18 mW
+Clock tree buffers            see R13         10.50 mW        5.66 mW
+Latency chains                see R13         1.85 mW         2.22 mW
+Registers                     see R13         12.86 mW        11.05 mW
+Combinational cells           see R13         7.07 mW         6.36 mW
+SRAMs                         6.59 mW         6.59 mW         6.59 mW
+Idle power, standard cells    2.34 mW         2.36 mW         1.97 mW
+Idle-to-load ratio            7.28%           7.23%           7.70%
+Setup slack, worst            +0.248 ns       +0.025 ns       +0.040 ns
+Hold slack, worst             +0.059 ns       +0.033 ns       +0.007 ns
+Register skew of ``clk``      0.548 ns        0.548 ns        0.600 ns
+Mean insertion of ``clk``     3.592 ns        3.592 ns        4.030 ns
+SRAM advance at slow          0.996-1.103 ns  0.996-1.103 ns  1.098-1.166 ns
+Hold buffers                  0.77%           0.77%           0.82%
+Placed cells                  43,648          43,648          44,398
+============================  ==============  ==============  ==============
+
+The class figures come from ``make power-analysis`` (`power_analysis_r13.rst`_
+and `power_analysis_r15.rst`_). The tree's own buffers fell from 980 cells
+at drive 16 to 1,280 at drive 4, 131 at drive 8 and 10 at drive 16. The
+chains grew from 870 to 1,232 cells (+0.37 mW), since the slower tree moved
+the register mean and the gate clones apart. The transform engine's
+registers draw 6.84 mW, open in 57.1% of the cycles on average (R13: 8.62 mW,
+76.9%). The skew of 0.600 ns sits at the project's limit, which the ECO's
+leaf delays hold with no margin left, and the capture hold of +0.007 ns is
+the smallest margin of the run.
+
+Mutant draws for review
+-----------------------
+
+The sign-off draw of R15 passes (all 100%, control 85%, survivors 93 and
+109 as before). Three more draws were run on the same RTL with
+``signoff run ... --only mutants --seed N`` for review. Seed 1 passed with
+three survivors. Seeds 2 and 3 missed the bars, with 10 and 11 survivors:
+clock-gate enables stuck open or a gate's test input inverted (power only),
+registers left out of reset, synchronizer and reset-synchronizer stages,
+and equalizer window and fetch controls. None of the four draws put a
+mutant on the pipeline gate's enable. The testbench is locked for this
+release, so no survivor was answered with a test, and they are listed as
+open.
+
+.. _power_analysis_r15.rst: power_analysis_r15.rst
+.. _correlation_r15.rst: correlation_r15.rst

@@ -29,6 +29,9 @@ R9     c2a8a80     gds      -0.120    -0.1      +0.039      0         0      see
 R10    25361d6     gds      -0.118    -0.1      +0.036      0         0      see rec.   `release_1_1.rst`_
 R11    6529550     final    +0.248    0.0       +0.059      0         0      43,648     `release_1_1.rst`_
 R12    7147937     gds      +0.025    0.0       +0.037      0         0      see rec.   `release_1_1.rst`_
+R13    50441dc     final    +0.025    0.0       +0.033      0         0      43,648     `power_1_2.rst`_
+R14    05ea3c5     final    +0.131    0.0       -0.019      0         0      see rec.   `power_1_2.rst`_
+R15    c6da56f     final    +0.040    0.0       +0.007      0         0      44,398     `power_1_2.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -45,7 +48,13 @@ R8 is the release run of release 1.0 and R11 that of release 1.1. The
 own Liberty (slow setup, fast hold) and the router's markers, since no
 sign-off run was made of them; R11 is R10's build with the ECO and later
 stages redone at 6529550 (its flow report on the kit's Liberty: +0.025 ns),
-and R12 is a clean build whose final DEF and netlist equal R11's. Cells are placed instances (standard cells, ties, buffers and the nine
+and R12 is a clean build whose final DEF and netlist equal R11's. R13 is
+R11's layout judged by the whole sign-off run on the kit's Liberty, which
+sign-off reads from release 1.2 on; R14 is the first routed build of the
+power measures, whose sign-off failed hold in the test modes and one
+capacitance limit (see the record). R15 is the release run of release 1.2:
+``make gds`` from an empty folder at b75fe9a through routing, the ECO and
+later stages at c6da56f. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -58,3 +67,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _route_6_signoff.rst: route_6_signoff.rst
 .. _route_8_closure.rst: route_8_closure.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _power_1_2.rst: power_1_2.rst

@@ -336,7 +336,7 @@ def main():
             entry[3] += power[name][4]
         if role == "clock_gate":
             entry[4].add(name)
-    rows = [[clock, branch.replace("gated:", ""), len(entry[4]) if entry[4] else "", entry[0], entry[1],
+    rows = [[clock, re.sub(r"^gated:", "", branch), len(entry[4]) if entry[4] else "", entry[0], entry[1],
              mw(entry[2]), mw(entry[3])]
             for (clock, branch), entry in sorted(by_branch.items(), key=lambda item: -item[1][2])]
     out.append("By branch, with the clones of each gate on one row:")

@@ -10,59 +10,61 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout, run R11](runs/route_11.png)
+![Routed layout, run R15](runs/route_15.png)
 
-The picture is the routed design of run R11, the release run of release 1.1
+The picture is the routed design of run R15, the release run of release 1.2
 (flip-flops and clock gates coloured by unit, other cells grey, macros
-outlined). R11 is `make gds` from an empty build folder at commit 25361d6
-through routing, with the ECO and the later stages redone at commit 6529550
-in the same folder; a clean `make gds` at 7147937 (run R12) gave a final DEF
-and netlist identical to R11's. On R11 the whole `signoff run`, in the
-three modes at every corner, ends `SIGNOFF PASS` (29 checks passed; frozen,
-rebuilt, levels, faults and record have nothing to judge), every own check
-of `make signoff` passes, `make handoff` and `make correlate` pass, the
-release run ends `SIGNOFF PASS` with 30 checks, and `signoff/pending` is
-empty. The block is signed off; see "Release 1.1".
+outlined). R15 is `make gds` from an empty build folder at commit b75fe9a
+through routing, with the ECO and the later stages redone at commit c6da56f
+in the same folder (the commits between change only the ECO, last-fix and
+final-report scripts and records, so the earlier stages' inputs are the
+same). On R15 the whole `signoff run`, in the three modes at every corner,
+ends `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
+record have nothing to judge), the project's own checks pass, `make handoff`
+and `make correlate` pass, the release run ends `SIGNOFF PASS` with 30 checks, and
+`signoff/pending` is empty. See "Release 1.2" for how the own checks were
+run on that build.
 
 ## Targets and results
 
-The figures come from run R11 unless a row says otherwise; `runs/runs.rst`
-holds the table of runs and their records, and `runs/release_1_1.rst` the
-record of R9 to R12. "Sign-off" is the whole `signoff run` of R11; "own" is
+The figures come from run R15 unless a row says otherwise; `runs/runs.rst`
+holds the table of runs and their records, and `runs/power_1_2.rst` the
+record of R13 to R15. "Sign-off" is the whole `signoff run` of R15; "own" is
 a project script that `make signoff` or `make handoff` runs on the final
 database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.248 ns worst (func, slow corner); shift +4.545 ns; capture +24.735 ns; on the kit's own Liberty +0.025 ns | sign-off R11; own flat timing of the hand-off set |
-| Hold | 0 ns, every mode and corner | +0.059 ns worst (fast corner, shift and capture); func +0.063 ns; on the kit's Liberty +0.033 ns | sign-off R11; own flat timing |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R11 |
-| Cells | about 32,000 | 32,393 synthesized; 43,648 placed cells with buffers, clock tree and ties | sign-off R11 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.040 ns worst (func, slow corner); shift +4.120 ns; capture +24.111 ns | sign-off R15, on the kit's Liberty |
+| Hold | 0 ns, every mode and corner | +0.007 ns worst (capture, fast corner); func +0.031 ns; shift +0.017 ns | sign-off R15 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.18 mW: clock tree 8.18, registers 11.05, logic 6.36, SRAMs 6.59 (R13, release 1.1 on the same Liberty: 39.17) | sign-off R15 |
+| Idle power | at most 15% of full load, and no more than release 1.1's | 7.70% (1.972 mW of 25.59 mW of standard cells; R13: 2.355 mW) | own `check_idle_power.py` R15 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R15 |
+| Cells | about 32,000 | 32,427 synthesized; 44,398 placed cells with buffers, clock tree and ties | sign-off R15 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 53.9% at start, 57.6% routed | sign-off goals R11, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R11 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R11, sign-off routing |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.124 ns | sign-off R11 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R11 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R11 |
-| Static IR drop | 3% per rail | 0.06% (ideal supplies at the TopMetal1 pins) | sign-off R11 |
-| Idle power | at most 15% of full load | 7.28% | own `check_idle_power.py` R11 |
-| Hold buffers | under 8% of cell area | 0.77% (5,320 um2) | own `check_clock_tree.tcl` R11 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 0.996 to 1.103 ns at slow; 0.427 to 0.469 ns at fast | own R11 |
-| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.548 ns at slow, 0.230 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.548 ns) | own R11, sign-off R11 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.012 ns, `fe_clk` +0.015 ns at slow | own R11 |
-| Clock wires | within 300 um of their driver (own) | longest 299.7 um over 2,102 clock nets | own R11 |
-| Clock insertion, `clk` | none stated | mean 3.592 ns at slow, 1.512 ns at fast (R8: 3.805 and 1.577) | own R11 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R11 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; mutants 100% and 90% | sign-off R11 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R11 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R11 |
-| Scan chains | 8, balanced within one flop | 559 x 5 and 558 x 3; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R11 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run at minimum reset lengths | own `make reset-sim` R11 |
-| Timing models | never optimistic against the flat block | 2,376 figures a corner, none more than 5 ps optimistic | own `make handoff` R11 |
-| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R11 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures within 0.1 ps | own `make correlate` R11 |
-| Power, sustained run | none stated | 38.70 mW in all, 6.59 mW of it in the macros, 12.49 mW clock | sign-off R11 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 56.8% utilisation | sign-off goals R15, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R15 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R15, sign-off routing |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.152 ns | sign-off R15 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; clock-pin slew 100.3 ps at typical | sign-off R15 |
+| Static IR drop | 3% per rail | 0.05% (ideal supplies at the TopMetal1 pins) | sign-off R15 |
+| Hold buffers | under 8% of cell area | 0.82% (5,480 um2) | own `check_clock_tree.tcl` R15 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.098 to 1.166 ns at slow; 0.467 to 0.508 ns at fast | own R15 |
+| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.600 ns at slow, 0.261 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.5998 ns) | own R15, sign-off R15 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.020 ns, `fe_clk` -0.005 ns at slow | own R15 |
+| Clock wires | within 300 um of their driver (own) | longest 296.3 um over 2,778 clock nets | own R15 |
+| Clock insertion, `clk` | none stated | mean 4.030 ns at slow, 1.681 ns at fast (R11: 3.592 and 1.512) | own R15 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R15 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; mutants 100% and 85% | sign-off R15 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R15 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R15 |
+| Scan chains | 8, balanced within one flop | 559 x 5 and 558 x 3; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R15 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run at minimum reset lengths | own `make reset-sim` R15 |
+| Timing models | never optimistic against the flat block | func 2,456 figures and shift 888 a corner, none optimistic | own `make handoff` R15 |
+| Hand-off constraints | resolved files equal the block's own, port by port | 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.06 ps | own `make handoff` R15 |
+| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R15 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; sign-off reads the flow's Liberty; 12 figures within 0.1 ps | own `make correlate` R15 |
 
 ## Status
 
@@ -72,33 +74,88 @@ Closed:
 - bit-exact reference model and the self-checking testbench, passing on RTL
   and on the routed netlist, with pipelined AHB-Lite traffic, a second slave
   on the bus, and a faint symbol that catches mutant 103 early;
-- RTL at full size, frozen (below);
+- RTL at full size, frozen (below), with release 1.2's pipeline clock gate
+  in the transform engine;
 - the flow from synthesis to GDS in own Yosys and OpenROAD scripts, one per
   stage with a saved database: fixed outline, transform engine fenced into
-  band B1, scan, clock tree with gate clones, band roots in the channel, a
-  shared always-on chain and the SRAM branch, routing, a four-session ECO on
+  band B1, scan, clock tree with gate clones, tree buffers at the weakest
+  drive within the slew target, band roots in the channel, a shared
+  always-on chain and the SRAM branch, routing, a four-session ECO on
   extracted parasitics (func twice, capture, shift) with routed skew and
   test-tree trim, a last-fix stage, final database, GDS and the hand-off
   views (`make handoff`);
-- the whole sign-off run on the routed design in three modes (R11) and the
-  release run (below);
+- the whole sign-off run on the routed design in three modes, on the kit's
+  Liberty (R15), and the release run (below);
+- the power goal of 33.0 mW (32.18 mW), with the power tables by unit and
+  class (`make power-analysis`) and the estimate of unrouted stages
+  (`make power-estimate`);
 - the own checks: approved cells, floorplan and layers, scan shift
   simulation with reset assertions, reset simulation, idle-to-load power
   ratio with its breakdown by clock branch, the clock-tree check in every
   mode (skew, SRAM advance, hold-buffer area, wire length, clones, middle-row
-  crossings, test trees), model read-back, pin access, flat timing of the
-  hand-off set, and the correlation with sign-off.
+  crossings, test trees), model read-back in func and shift with resets and
+  scan ports, pin access, flat timing of the hand-off set with its port
+  slacks against the block's own constraints in every mode, and the
+  correlation with sign-off.
 
 Open, none of which is on the pending list:
-- Mutant survivors 93 and 109 remain; `doc/verification.rst` shows why
-  neither can be killed by legal traffic or at the ports.
-- The model check covers four driver and load points; the resets and scan
-  ports, which the functional constraints only bound, are not compared.
-- Sign-off reads an earlier revision of the standard-cell Liberty than the
-  kit's own, 0 to 0.36 ns more optimistic at slow; the flow closes on the
-  kit's revision and the hand-off is timed on it.
+- Mutant survivors 93 and 109 of the sign-off draw remain; `doc/verification.rst`
+  shows why neither can be killed by legal traffic or at the ports. Other
+  draws (`--seed 2` and `--seed 3`, run for review on the RTL of R15) leave
+  10 and 11 survivors and miss the bars; most are clock-gate enables held
+  open, resets left out and synchronizer stages (`runs/power_1_2.rst`). The
+  testbench is locked for this release, so none was answered with a test.
+- No mutant of the default draw or of seeds 1 to 3 falls on the new
+  pipeline gate's enable.
+- The register skew of `clk` is 0.600 ns at slow against the project's own
+  limit of 0.6 ns, which the ECO's skew trim keeps with no margin left.
 - The kit's extra rule decks are not run by the release for a block of over
   10,000 cells.
+
+## Release 1.2
+
+Release 1.2 lowers the sustained-load power from 39.17 mW (release 1.1's
+layout judged on the kit's Liberty, run R13) to 32.18 mW, against the
+specification's new goal of 33.0 mW, at the same clock, function,
+throughput, outline and cell list, and signs the block off on the Liberty
+that the flow, the ECO and the hand-off read. Each step is recorded with its
+run in `runs/power_1_2.rst`:
+- sign-off reads the kit's Liberty (standard cells 0.1.4 and the kit's SRAM
+  views), named for the three corners and each SRAM in the configuration;
+  run R13 re-judged release 1.1 on it (setup +0.025 ns, 39.17 mW), and
+  `make correlate` now compares one Liberty with itself (every slack equal,
+  `runs/correlation_r13.rst`);
+- the power tables by unit, class, clock branch, tree level, gate, register
+  bank and SRAM port (`make power-analysis`, `runs/power_analysis_r13.rst`)
+  and the plan's measures P-1 to P-7 with their trials at the clock-tree
+  stage (`make power-estimate`); the review of the plan added DR-25 to
+  DR-30;
+- P-1: the tree builder's buffers, which it left at drive 16, are resized
+  to the weakest drive that keeps the slew at their loads within 0.15 ns at
+  slow (5.34 mW at the tree stage);
+- P-2: a pipeline clock gate in the transform engine, open only while a
+  token is in its pipeline, for the token index, twiddle, butterfly,
+  multiplier and delay registers (2.30 mW at the tree stage);
+- the ECO, the last fix and the final report read the extraction ahead of
+  the constraints, as sign-off does, and the test-mode hold sessions load
+  the fast corner alone; the last fix also takes loads within 1% of their
+  capacitance limit (both found on the routed trial R14);
+- the shift and capture resolved constraints are compared port by port with
+  the block's own, shift-mode models are delivered, and the model read-back
+  compares reset recovery and removal and the scan ports.
+
+The release run, `signoff run signoff/impulse_canceller.toml --release`
+on R15's build at commit c6da56f, ends
+`SIGNOFF PASS impulse_canceller: 30 passed` (frozen, rebuilt, levels and
+faults have nothing to judge; the record check passes against
+`runs/signoff.csv`, renewed by `make signoff SIGNOFF_FLAGS=--record` on the
+same build). `make signoff`'s whole run, `make handoff` and
+`make correlate` ran in the same checkout. `make signoff`'s own checks were
+run by their recipe commands on R15's final files, after a mistaken
+`make picture THREADS=2` had rebuilt the folder's earlier stages; the final
+database, GDS, netlist and SPEF were not touched (`runs/power_1_2.rst`).
+The commits after c6da56f change only documents and records. The figures
+of this README come from that build and those runs.
 
 ## Release 1.1
 
@@ -132,7 +189,7 @@ faults have nothing to judge; the record check passes against
 same build). `make signoff` and `make handoff` ran in the same checkout at
 commit 803c0a8. The commits between 6529550 and those change only
 documents, records and checks that run after the layout. The figures of
-this README come from that build and those runs.
+release 1.1 come from that build and those runs.
 
 ## Release 1.0
 
@@ -176,19 +233,23 @@ the placed database. It took 11 to 18 minutes on a clean clone.
 | `make place` | synthesis, floorplan, power grid and placement in `build/` |
 | `make gds` | clock tree, routing, ECO, last fixes, final database and GDS |
 | `make signoff` | the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners and the reset simulation; it fails if any part fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, late and early Liberty models (one corner a session), netlist, SPEF, resolved SDC for each mode and corner and the cell-list script in `build/impulse_canceller/handoff`; then the models read back beside the flat block, the pin access of the abstract, and the hand-off set timed flat in every mode and corner |
-| `make correlate` | after `make signoff`: the flow's extraction against sign-off's net by net, and the final database timed on the kit's and on sign-off's Liberty against sign-off's figures |
+| `make handoff` | GDS, LEF, late and early Liberty models of func and shift (one corner a session), netlist, SPEF, resolved SDC for each mode and corner and the cell-list script in `build/impulse_canceller/handoff`; then the models read back beside the flat block (resets and scan ports included), the pin access of the abstract, and the hand-off set timed flat in every mode and corner with every port's slack against the block's own constraints |
+| `make correlate` | after `make signoff`: the flow's extraction against sign-off's net by net, and the final database timed on the kit's Liberty and on the files that sign-off's timing sessions read, against sign-off's figures |
+| `make power-analysis RUN=name` | after `make signoff`: power tables by class, tree cell, level, branch, gate, register bank, unit and SRAM port from sign-off's instance power and activity |
+| `make power-estimate STAGE=5_cts` | the same tables for an unrouted stage, on the activity that sign-off's power check simulates there and placement parasitics |
 | `make test-clock-tree-checks`, `make test-handoff-checks` | the bad inputs of the clock-tree and hand-off checks, on a built tree stage and hand-off set |
 | `make picture` | the layout picture by unit |
 
 Stages run at fixed thread counts (4, and 8 for routing and the ECO) so
 that a run repeats exactly (R12 repeated R11's final DEF and netlist byte
 for byte), and a stage is redone when the content of its inputs changes.
+The thread count is part of each stage's key, so `THREADS=` or
+`ROUTE_THREADS=` on make's command line in a built folder rebuilds it.
 Run times vary between machines by nearly a factor of two. `make gds` from
 an empty build folder took 51 to 54 minutes here (R10, R12) and 93 minutes
-in a release check of release 1.0; `make signoff` took 27 to 46 minutes,
-most of it the DRC deck; `make handoff` about 6 minutes and the release run
-about 8.
+in a release check of release 1.0; `make signoff` took 20 to 46 minutes,
+most of it the DRC deck; `make handoff` about 7 minutes and the release run
+about 15.
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, KLayout with its Python module,
