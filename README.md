@@ -154,8 +154,9 @@ same build). `make signoff`'s whole run, `make handoff` and
 run by their recipe commands on R15's final files, after a mistaken
 `make picture THREADS=2` had rebuilt the folder's earlier stages; the final
 database, GDS, netlist and SPEF were not touched (`runs/power_1_2.rst`).
-The commits after c6da56f change only documents and records. The figures
-of this README come from that build and those runs.
+The commits after c6da56f change only documents, records and the script
+that writes the power tables. The figures of this README come from that
+build and those runs.
 
 ## Release 1.1
 
