@@ -304,7 +304,8 @@ Review of the power plan
 The plan of release 1.2 (section "Sustained power" of the specification,
 with the pipeline gate of the transform engine and the resized tree
 buffers) was reviewed against the requirements, apart from its writing,
-before the first routed run. The review walked the registers behind the new gate through the
+while the clock-tree trials T1 to T4 and the first routed trial (R14) ran.
+Its findings were taken into the release build. The review walked the registers behind the new gate through the
 load, cancel, radix-2 and radix-4 passes, back-to-back passes, the drain at
 a pass end and the user accesses of the decision passes, ran the 12 bench
 runs on the changed RTL with the assertions live, and walked scan shift and
