@@ -159,8 +159,8 @@ that are not listed read as 0 and ignore writes.
 ======  ================  ======  ===========  ===================================
 Offset  Name              Access  Reset        Fields
 ======  ================  ======  ===========  ===================================
-0x000   ID                RO      0x4943_01WW  [7:0] TRANSFORM_WIDTH, [15:8]
-                                               revision 1, [31:16] 0x4943
+0x000   ID                RO      0x4943_02WW  [7:0] TRANSFORM_WIDTH, [15:8]
+                                               revision 2, [31:16] 0x4943
 0x004   BUS_STATUS        RO      0            [0] CORE_READY
 0x010   CTRL              RW      0            [0] RUN
 0x014   ALPHA             RW      0x40         [7:0] threshold scale, unsigned
@@ -170,8 +170,9 @@ Offset  Name              Access  Reset        Fields
                                                RESIDUAL_SHIFT (signed)
 0x020   STATUS            RO      0            [0] BUSY, [2:1] BUFFER_FULL,
                                                [3] FILLING, [4] TARGET
-0x024   IRQ_STATUS        RW1C    0            [0] SYMBOL_DONE, [1] OVERRUN
-0x028   IRQ_ENABLE        RW      0            [1:0] as IRQ_STATUS
+0x024   IRQ_STATUS        RW1C    0            [0] SYMBOL_DONE, [1] OVERRUN,
+                                               [2] ABANDON
+0x028   IRQ_ENABLE        RW      0            [2:0] as IRQ_STATUS
 0x030   SYMBOL_COUNT      RO      0            [15:0] symbols completed
 0x034   OVERRUN_COUNT     RO      0            [15:0] symbols dropped
 0x038   IMPULSE_COUNT     RO      0            [9:0] iteration 1, [25:16]
@@ -187,7 +188,17 @@ Offset  Name              Access  Reset        Fields
 ID and BUS_STATUS belong to the bus interface and are reset by ``hresetn``.
 Every other register belongs to the core and is reset by ``rst_n``. Counters
 wrap. ``irq`` is 1 while any bit of IRQ_STATUS that IRQ_ENABLE allows is 1. It
-follows the register with a delay of a few ``hclk`` cycles.
+follows the register with a delay of a few ``hclk`` cycles. Bits 31:3 of
+IRQ_STATUS and IRQ_ENABLE read 0.
+
+IRQ_STATUS.SYMBOL_DONE is set in the core cycle in which SYMBOL_COUNT counts,
+OVERRUN in the cycle in which OVERRUN_COUNT counts and ABANDON in the cycle in
+which ABANDON_COUNT counts, that is, when ``fe_first`` arrives before the
+512th sample of the symbol being assembled. A symbol abandoned by a reset is
+not counted and sets no bit.
+
+Revision 1 (release 1.2) has no ABANDON bit: its IRQ_STATUS and IRQ_ENABLE
+bit 2 read 0. Software tells the two apart by ID bits 15:8.
 
 CTRL.RUN means that software has loaded the channel and tone memories. It
 must be set after every ``rst_n``, since the memories' contents are undefined
@@ -220,7 +231,8 @@ Register write while a symbol is being      ALPHA and SHIFTS take effect at the
 processed                                   next pass that reads them. CTRL.RUN
                                             acts at the next ``fe_first``.
 IRQ_STATUS write of 1 in the cycle that     The event wins, and the bit stays 1.
-the same event sets it
+the same event sets it                      This holds for each of the three
+                                            bits.
 ==========================================  =====================================
 
 Resets
