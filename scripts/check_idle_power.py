@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("load", help="report.json of the power check on the sustained run")
 parser.add_argument("idle", help="report.json of the power check on the idle run")
 parser.add_argument("--limit-pct", type=float, default=15.0)
+parser.add_argument("--not-above", metavar="IDLE_REPORT",
+                    help="report.json of an earlier release's idle run, whose idle power this one may not exceed")
 args = parser.parse_args()
 
 
@@ -32,4 +34,11 @@ print(f"load: {load:.4f} mW of standard cells ({load_figures['power_mw']:.4f} mW
 print(f"idle: {idle:.4f} mW of standard cells ({idle_figures['power_mw']:.4f} mW in all)")
 verdict = "PASS" if ratio <= args.limit_pct else "FAIL"
 print(f"{verdict} idle_to_load_pct {ratio:.2f} (limit {args.limit_pct:.0f})")
-sys.exit(0 if verdict == "PASS" else 1)
+passed = verdict == "PASS"
+
+if args.not_above:
+    earlier, _ = cell_power(args.not_above)
+    verdict = "PASS" if idle <= earlier else "FAIL"
+    print(f"{verdict} idle_mw {idle:.4f} against {earlier:.4f} of {args.not_above}")
+    passed = passed and verdict == "PASS"
+sys.exit(0 if passed else 1)

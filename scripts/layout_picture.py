@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("boxes")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--mark", help="file of instance names to ring, one a line")
 args = parser.parse_args()
 
 # Unit colours, by the instance name's first level
@@ -61,6 +62,23 @@ for row in rows[1:]:
     if row[0] == "macro":
         fill([int(value) for value in row[2:6]], MACRO, hollow=True)
 fill(die, (0, 0, 0), hollow=True)
+
+# Marked cells get a black ring of MARK_PIXELS, since a cell is smaller
+# than a pixel at this scale.
+MARK_PIXELS = 7
+if args.mark:
+    names = set(line.strip() for line in open(args.mark) if line.strip())
+    found = 0
+    for row in rows[1:]:
+        if row[0] in ("cell", "macro") and row[1] in names:
+            box = [int(value) for value in row[2:6]]
+            x = (box[0] + box[2]) / 2
+            y = (box[1] + box[3]) / 2
+            half = MARK_PIXELS / scale
+            fill([x - half, y - half, x + half, y + half], (0, 0, 0), hollow=True)
+            found += 1
+    if found != len(names):
+        raise SystemExit(f"layout_picture: {len(names) - found} of {len(names)} marked names not in {args.boxes}")
 
 
 def chunk(kind, data):

@@ -7,6 +7,7 @@ set -uo pipefail
 build=${BUILD_DIR:-build/impulse_canceller}
 out=${RESET_OUT:-$build/reset_sim}
 patch_file=${RESET_PATCH:-}
+design=${RESET_DESIGN:-design.json}
 timeout=${RESET_TIMEOUT:-600}
 python=${PYTHON:-python3}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -24,10 +25,10 @@ version=$(iverilog -V 2>&1 | head -1)
 [[ $version == "Icarus Verilog version 13."* ]] || fail "Icarus Verilog 13 expected, found: $version"
 
 # Sources, patched under the output folder for a bad-input run
-rtl_files=$($python -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "no file list in design.json"
-masters=$($python -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') \
-    || fail "no macro list in design.json"
+rtl_files=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "no file list in $design"
+masters=$($python -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design") \
+    || fail "no macro list in $design"
 rm -rf "$out/source"
 mkdir -p "$out/source"
 for file in $rtl_files tests/reset_tb.sv; do
