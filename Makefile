@@ -148,7 +148,7 @@ ECO             ?= 1
 PYTHON_EXE      ?= python3
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 
-.PHONY: cts route eco fix finish gds signoff handoff check-clock-tree test-clock-tree-checks
+.PHONY: cts route timing-eco fix finish gds signoff handoff check-clock-tree test-clock-tree-checks
 
 $(BUILD_DIR)/keys/cts: $(BUILD_DIR)/keys/place FORCE
 	$(call write_key,flow/cts.tcl flow/scan_hold.tcl $(OPENROAD_COMMON),$(THREADS) $(call settings_before,Routing),$(BUILD_DIR)/keys/place)
@@ -190,7 +190,7 @@ extract = EXTRACT_DATABASE=$(BUILD_DIR)/$(1).odb EXTRACT_PREFIX=$(BUILD_DIR)/$(1
 eco_session = ECO=$(ECO) ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD_ROUTE) flow/eco.tcl \
 	    > $(LOGS)/eco_$(3).log 2>&1 || { tail -20 $(LOGS)/eco_$(3).log; exit 1; }
 
-eco: $(BUILD_DIR)/7_eco.odb
+timing-eco: $(BUILD_DIR)/7_eco.odb
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/keys/eco $(BUILD_DIR)/6_route.odb
 	$(call extract,6_route)
 	$(call eco_session,func,6_route,7_1_eco)
@@ -234,7 +234,38 @@ IDLE_POWER_OUT  := build/signoff/$(DESIGN)_idle_power
 
 .PHONY: check-final idle-power
 
-signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
+# Both levels, release 1.2's and the ECO's, then the ECO against its base:
+# idle power no higher and timing margins kept. The levels are independent,
+# so make -j2 signoff runs them side by side.
+SIGNOFF_STATUS  := build/signoff/status
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
+
+signoff: signoff-base signoff-eco
+	status=0; \
+	for level in base eco; do \
+	    [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "make signoff: the $$level level failed"; status=1; }; \
+	done; \
+	$(PYTHON) scripts/check_idle_power.py $(ECO_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)_idle_power/report.json \
+	    --not-above $(IDLE_POWER_OUT)/report.json || status=1; \
+	$(PYTHON) scripts/compare_margins.py $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco
+signoff-base: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
+	@mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/base
+	$(MAKE) signoff-level; echo $$? > $(SIGNOFF_STATUS)/base
+
+signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
+	@mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/eco
+	$(MAKE) signoff-level $(ECO_LEVEL); echo $$? > $(SIGNOFF_STATUS)/eco
+
+# One level's sign-off run and own checks on the final files as they are,
+# so that no check starts a flow stage
+.PHONY: signoff-level
+signoff-level:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) idle-power || status=1; \
@@ -242,12 +273,12 @@ signoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(MAKE) check-final || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	echo "make signoff-level: $(SIGNOFF_CONFIG) $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
 # Idle-to-load ratio of standard-cell power: the power check on the idle
-# run beside the whole run's own on the sustained run.
-idle-power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+# run beside the whole run's own on the sustained run
+idle-power:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out $(IDLE_POWER_OUT) \
 	    -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
 	$(PYTHON) scripts/check_idle_power.py $(SIGNOFF_OUT)/report.json $(IDLE_POWER_OUT)/report.json
@@ -300,7 +331,7 @@ power-estimate:
 
 # The routed netlist holds approved cells only; floorplan, pins, layers and
 # scan chains hold on the final database, and every chain shifts.
-check-final: $(BUILD_DIR)/final.odb $(CELLS)
+check-final:
 	$(PYTHON) scripts/check_cells.py $(BUILD_DIR)/final.v --approved $(CELLS) $(addprefix --macro ,$(SRAM_MASTERS))
 	CHECK_DATABASE=$(BUILD_DIR)/final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 \
 	    || { grep -E '^(FAIL|ERROR)' $(LOGS)/check_floorplan_final.log; tail -3 $(LOGS)/check_floorplan_final.log; exit 1; }
@@ -309,10 +340,10 @@ check-final: $(BUILD_DIR)/final.odb $(CELLS)
 
 # SRAM clock advance, skew and hold-buffer area on the extracted final
 # database, one corner a session
-check-clock-tree: $(BUILD_DIR)/final.odb
+check-clock-tree:
 	status=0; \
 	for corner in slow fast; do \
-	    CHECK_DATABASE=$< CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef \
+	    CHECK_DATABASE=$(BUILD_DIR)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD_DIR)/final_$$corner.spef \
 	        $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
 	        > $(LOGS)/check_clock_tree_$$corner.log 2>&1 \
 	        || { grep -hE '^(FAIL|Error)' $(LOGS)/check_clock_tree_$$corner.log; status=1; }; \
@@ -320,12 +351,20 @@ check-clock-tree: $(BUILD_DIR)/final.odb
 	done; \
 	exit $$status
 
-# Picture of the final layout, cells coloured by unit
+# Picture of the final layout, cells coloured by unit; PICTURE_MARK names
+# a file of cells to ring
+PICTURE_MARK    ?=
 .PHONY: picture
-picture: $(BUILD_DIR)/final.odb
-	PICTURE_DATABASE=$< PICTURE_BOXES=$(REPORTS)/layout_final.boxes $(OPENROAD_RUN) scripts/layout_boxes.tcl \
+picture:
+	PICTURE_DATABASE=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(REPORTS)/layout_final.boxes $(OPENROAD_RUN) scripts/layout_boxes.tcl \
 	    > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
-	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png
+	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png \
+	    $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
+
+# The ECO's layout with its new cells ringed
+.PHONY: eco-picture
+eco-picture:
+	$(MAKE) picture BUILD_DIR=$(ECO_DIR) PICTURE_MARK=$(ECO_DIR)/eco_patch_cells.txt
 
 # Views for the chip, one corner at a time: the resolved constraints of
 # each mode and OpenSTA's raw timing model of each model mode, each in a
@@ -338,7 +377,13 @@ HANDOFF_MODES   := func shift $(if $(wildcard constraints/capture.sdc),capture)
 MODEL_MODES     := func shift
 HANDOFF_MODEL   := $(BUILD_DIR)/handoff_model
 
+# Release 1.3's views come from the ECO's database. Release 1.2's are
+# built by this target at that release's commit.
 handoff:
+	$(MAKE) handoff-level BUILD_DIR=$(ECO_DIR)
+
+.PHONY: handoff-level
+handoff-level:
 	@for file in final.odb final.gds final_slow.spef final_fast.spef; do \
 	    test -f $(BUILD_DIR)/$$file || { echo "handoff: no $(BUILD_DIR)/$$file"; exit 1; }; \
 	done
@@ -387,7 +432,7 @@ handoff:
 # after make handoff.
 .PHONY: test-handoff-checks
 test-handoff-checks:
-	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tests/cases/handoff/run_cases.sh
+	BUILD_DIR=$(ECO_DIR) OPENROAD="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tests/cases/handoff/run_cases.sh
 
 # The clock-tree check must fail on each bad input under tests/cases/clock_tree.
 test-clock-tree-checks: $(BUILD_DIR)/5_cts.odb
@@ -406,8 +451,9 @@ SCAN_DATABASE   ?= $(BUILD_DIR)/4_place.odb
 scan-sim:
 	BUILD_DIR=$(BUILD_DIR) SCAN_DATABASE=$(SCAN_DATABASE) OPENROAD="$(OPENROAD_RUN)" scripts/scan_shift_sim.sh
 
+RESET_DESIGN    ?= design.json
 reset-sim:
-	BUILD_DIR=$(BUILD_DIR) PYTHON=$(PYTHON) scripts/reset_sim.sh
+	BUILD_DIR=$(BUILD_DIR) PYTHON=$(PYTHON) RESET_DESIGN=$(RESET_DESIGN) scripts/reset_sim.sh
 
 # ----------------------------------------------------------------------------
 # Correlation with sign-off
@@ -424,8 +470,11 @@ CORRELATE_COUNT       ?= 2000
 CORRELATE_MODES       := func shift $(if $(wildcard $(CORRELATE_CONSTRAINTS)/capture.sdc),capture)
 CORRELATE_CORNERS     := $(foreach corner,slow fast,$(corner):$(shell sed -n 's/^set stdcell_corner($(corner)) *//p' flow/settings.tcl))
 
-.PHONY: correlate
+.PHONY: correlate correlate-level
 correlate:
+	$(MAKE) correlate-level $(ECO_LEVEL)
+
+correlate-level:
 	@for file in $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
 	    $(CORRELATE_SIGNOFF)/report.json $(foreach pair,$(CORRELATE_CORNERS),$(CORRELATE_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
 	    [ -f $$file ] || { echo "correlate: FAIL, no $$file"; exit 1; }; \
@@ -459,3 +508,156 @@ correlate:
 	    --rst $(REPORTS)/correlation.rst || status=1; \
 	echo "make correlate: $$( [ $$status = 0 ] && echo PASS || echo FAIL ), $(REPORTS)/correlation.rst"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.3: functional ECO on the signed-off database
+# ----------------------------------------------------------------------------
+
+# The RTL, model and bench of release 1.2 stay as they are; eco/*.patch
+# makes the revision-2 copies under ECO_DIR/src, which the ECO's synthesis,
+# sign-off configuration and bench read. The ECO's scripts start from the
+# base's final database.
+ECO_DIR         := build/$(DESIGN)_eco1
+ECO_SRC         := $(ECO_DIR)/src
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG      := signoff/$(DESIGN)_eco1.toml
+ECO_RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+ECO_SOURCES     := $(RTL_FILES) $(wildcard tb/*.sv model/*.sv) design.json
+
+# Make's variables for a check of the ECO's level
+ECO_LEVEL       := BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+                   IDLE_POWER_OUT=$(ECO_SIGNOFF_OUT)_idle_power RESET_DESIGN=$(ECO_SRC)/design.json
+
+# A check of the ECO's level runs make again with BUILD_DIR set to
+# ECO_DIR, where the base's stage rules name the same files: the ECO's own
+# stages are then left out.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+.PHONY: eco-sources eco-synth
+
+$(ECO_DIR)/keys/eco_sources: FORCE
+	$(call write_key,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_PATCHES),)
+
+eco-sources: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(ECO_DIR)/keys/eco_sources
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# The patched RTL through the base's own synthesis script and cell list
+$(ECO_DIR)/keys/eco_synth: $(ECO_DIR)/keys/eco_sources $(BUILD_DIR)/keys/cells FORCE
+	$(call write_key,flow/synth.tcl flow/scan_flops.v,$(TRANSFORM_WIDTH) $(shell $(YOSYS) -V) $(call settings_before,Floorplan),$(ECO_DIR)/keys/eco_sources $(BUILD_DIR)/keys/cells)
+
+# The base's cell lists, which the ECO's sessions read from their own folder
+ECO_CELLS       := $(ECO_DIR)/cells/approved_cells.txt
+$(ECO_CELLS): $(CELLS)
+	@mkdir -p $(@D)
+	cp $(CELLS) $(dir $(CELLS))dont_use_cells.txt $(@D)/
+
+eco-synth: $(ECO_DIR)/synth.v
+$(ECO_DIR)/synth.v: $(ECO_DIR)/keys/eco_synth $(ECO_SRC)/design.json $(ECO_CELLS)
+	@mkdir -p $(ECO_DIR)/logs
+	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+	$(PYTHON) scripts/check_cells.py $@ --approved $(CELLS) $(addprefix --macro ,$(SRAM_MASTERS))
+
+# The ECO's stages: the patch, incremental routing, then timing repair in
+# each mode on the extraction of the stage before, final views and GDS.
+# Routing and repair take ROUTE_THREADS, as in the base.
+ECO_LOGS        := $(ECO_DIR)/logs
+ECO_OPENROAD     = BUILD_DIR=$(ECO_DIR) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+eco_extract      = EXTRACT_DATABASE=$(ECO_DIR)/$(1).odb EXTRACT_PREFIX=$(ECO_DIR)/$(1) $(ECO_OPENROAD) flow/extract.tcl \
+	    > $(ECO_LOGS)/extract_$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/extract_$(1).log; exit 1; }
+eco_repair       = ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(ECO_OPENROAD) eco/repair.tcl \
+	    > $(ECO_LOGS)/repair_$(3).log 2>&1 || { tail -20 $(ECO_LOGS)/repair_$(3).log; exit 1; }
+
+.PHONY: eco eco-patch eco-route eco-repair eco-finish
+
+
+$(ECO_DIR)/keys/eco_patch: $(BUILD_DIR)/keys/finish FORCE
+	$(call write_key,eco/patch.tcl flow/load.tcl flow/settings.tcl,,$(BUILD_DIR)/keys/finish)
+
+$(ECO_DIR)/keys/eco_route: $(ECO_DIR)/keys/eco_patch FORCE
+	$(call write_key,eco/route.tcl,$(ROUTE_THREADS),$(ECO_DIR)/keys/eco_patch)
+
+$(ECO_DIR)/keys/eco_repair: $(ECO_DIR)/keys/eco_route FORCE
+	$(call write_key,eco/repair.tcl flow/extract.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(ECO_DIR)/keys/eco_route)
+
+$(ECO_DIR)/keys/eco_finish: $(ECO_DIR)/keys/eco_repair FORCE
+	$(call write_key,eco/finish.tcl flow/gds.py,$(SRAM_MASTERS),$(ECO_DIR)/keys/eco_repair)
+
+eco-patch: $(ECO_DIR)/eco_1_patch.odb
+$(ECO_DIR)/eco_1_patch.odb: $(ECO_DIR)/keys/eco_patch $(BUILD_DIR)/final.odb $(ECO_CELLS)
+	@mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
+	ECO_BASE=$(BUILD_DIR)/final.odb $(ECO_OPENROAD) eco/patch.tcl > $(ECO_LOGS)/patch.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
+	@grep -h '^eco_patch' $(ECO_LOGS)/patch.log
+
+eco-route: $(ECO_DIR)/eco_2_route.odb
+$(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/keys/eco_route $(ECO_DIR)/eco_1_patch.odb
+	$(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/route.log 2>&1 || { tail -20 $(ECO_LOGS)/route.log; exit 1; }
+	@grep -h -e '^eco_route' -e 'Number of violations' -e 'violations = ' $(ECO_LOGS)/route.log | tail -4
+
+# A mode that passes the database through keeps its extraction.
+eco_extract_changed = if grep -q '^eco_repair: .*repairing' $(ECO_LOGS)/repair_$(1).log; then $(call eco_extract,$(1)); \
+	else for corner in slow fast; do cp $(ECO_DIR)/$(2)_$$corner.spef $(ECO_DIR)/$(1)_$$corner.spef; done; fi
+
+eco-repair: $(ECO_DIR)/eco_5_shift.odb
+$(ECO_DIR)/eco_5_shift.odb: $(ECO_DIR)/keys/eco_repair $(ECO_DIR)/eco_2_route.odb
+	$(call eco_extract,eco_2_route)
+	$(call eco_repair,func,eco_2_route,eco_3_func)
+	$(call eco_extract_changed,eco_3_func,eco_2_route)
+	$(call eco_repair,capture,eco_3_func,eco_4_capture)
+	$(call eco_extract_changed,eco_4_capture,eco_3_func)
+	$(call eco_repair,shift,eco_4_capture,eco_5_shift)
+	$(call eco_extract_changed,eco_5_shift,eco_4_capture)
+	@grep -h '^eco_repair' $(ECO_LOGS)/repair_eco_3_func.log $(ECO_LOGS)/repair_eco_4_capture.log $(ECO_LOGS)/repair_eco_5_shift.log
+
+eco-finish: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.odb: $(ECO_DIR)/keys/eco_finish $(ECO_DIR)/eco_5_shift.odb
+	ECO_IN=eco_5_shift $(ECO_OPENROAD) eco/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+	@grep -h '^final' $(ECO_LOGS)/finish.log
+
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
+	$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@ --masters $(SRAM_MASTERS) --pictures $(ECO_DIR)/reports \
+	    > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@cat $(ECO_LOGS)/gds.log
+endif
+
+# ----------------------------------------------------------------------------
+# ECO: clearing writes of ABANDON that meet an abandon
+# ----------------------------------------------------------------------------
+
+# The patched bench's resync run on the patched RTL, inside a wrapper that
+# watches the register file. The ports cannot show a clearing write of
+# ABANDON in the same core cycle as an abandon, so the target fails unless
+# the bench's sweep reached that cycle at least once and ABANDON stayed set
+# each time.
+VERILATOR         ?= verilator
+COINCIDENCE_OUT   ?= $(ECO_DIR)/coincidence
+COINCIDENCE_TEST  ?= resync
+COINCIDENCE_BENCH ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))' 2>/dev/null)
+COINCIDENCE_CLOCK  = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ECO_SRC)/design.json"))["clocks"][0]["period_ns"])')
+COINCIDENCE_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: eco-coincidence
+eco-coincidence: $(ECO_SRC)/design.json
+	rm -rf $(COINCIDENCE_OUT)
+	@mkdir -p $(COINCIDENCE_OUT)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+	    --x-assign unique -j $(THREADS) --Mdir $(COINCIDENCE_OUT)/obj --top-module eco_coincidence_tb \
+	    -o coincidence $(COINCIDENCE_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(COINCIDENCE_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    $(foreach master,$(SRAM_MASTERS),$(COINCIDENCE_SRAMS)/$(master).v) \
+	    $(ECO_RTL_FILES) $(COINCIDENCE_BENCH) tests/eco_coincidence_tb.sv \
+	    > $(COINCIDENCE_OUT)/build.log 2>&1 || { grep -m 10 '%Error' $(COINCIDENCE_OUT)/build.log; exit 1; }
+	$(COINCIDENCE_OUT)/obj/coincidence +verilator+seed+1 +test=$(COINCIDENCE_TEST) +period_ns=$(COINCIDENCE_CLOCK) \
+	    > $(COINCIDENCE_OUT)/run.log 2>&1; \
+	grep -h -e '^BENCH' -e 'abandon sweep' -e '^eco_coincidence' $(COINCIDENCE_OUT)/run.log; \
+	grep -q '^BENCH PASS' $(COINCIDENCE_OUT)/run.log && grep -q '^eco_coincidence: PASS' $(COINCIDENCE_OUT)/run.log \
+	    || { echo "eco-coincidence: FAIL, see $(COINCIDENCE_OUT)/run.log"; exit 1; }
+	@echo "eco-coincidence: PASS"

@@ -13,6 +13,17 @@ signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out/func
     > "$out/function.log" 2>&1 &
 function_job=$!
 
+# Revision 2: the ECO's patches apply, and its function checks run on the
+# patched copies beside the base's
+eco_config=signoff/impulse_canceller_eco1.toml
+make eco-sources > "$out/eco_sources.log" 2>&1
+eco_sources=$?
+if [ "$eco_sources" -eq 0 ]; then
+    signoff run "$eco_config" --only lock,design,bench,coverage,mutants --out "$out/eco_function" \
+        > "$out/eco_function.log" 2>&1 &
+    eco_job=$!
+fi
+
 passed=0
 failed=0
 record() {
@@ -32,6 +43,15 @@ wait "$function_job"
 status=$?
 cat "$out/function.log"
 record "sign-off lock, design, bench, coverage and mutants" $status
+
+cat "$out/eco_sources.log"
+record "revision 2 patches apply" $eco_sources
+if [ "$eco_sources" -eq 0 ]; then
+    wait "$eco_job"
+    status=$?
+    cat "$out/eco_function.log"
+    record "revision 2 sign-off lock, design, bench, coverage and mutants" $status
+fi
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

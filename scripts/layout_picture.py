@@ -63,9 +63,9 @@ for row in rows[1:]:
         fill([int(value) for value in row[2:6]], MACRO, hollow=True)
 fill(die, (0, 0, 0), hollow=True)
 
-# Marked cells get a black ring of MARK_PIXELS, since a cell is smaller
-# than a pixel at this scale.
-MARK_PIXELS = 7
+# Marked cells get a black ring of MARK_PIXELS, two pixels thick, since a
+# cell is smaller than a pixel at this scale.
+MARK_PIXELS = 9
 if args.mark:
     names = set(line.strip() for line in open(args.mark) if line.strip())
     found = 0
@@ -74,8 +74,9 @@ if args.mark:
             box = [int(value) for value in row[2:6]]
             x = (box[0] + box[2]) / 2
             y = (box[1] + box[3]) / 2
-            half = MARK_PIXELS / scale
-            fill([x - half, y - half, x + half, y + half], (0, 0, 0), hollow=True)
+            for pixels in (MARK_PIXELS, MARK_PIXELS - 1):
+                half = pixels / scale
+                fill([x - half, y - half, x + half, y + half], (0, 0, 0), hollow=True)
             found += 1
     if found != len(names):
         raise SystemExit(f"layout_picture: {len(names) - found} of {len(names)} marked names not in {args.boxes}")
