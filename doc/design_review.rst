@@ -359,3 +359,44 @@ the always-running branches of ``clk`` (27 ungated, 50 on the sample input,
 11 on the test inputs), 0.45 mW in load and idle alike; P-6 stays untaken.
 DR-29: R15's sign-off reads +0.040 ns of setup in ``func`` at slow, where the
 ECO's own final report read +0.040 ns on the same Liberty.
+
+Revision 2 ECO
+==============
+
+The ECO section of the specification was reviewed against the requirements
+and the change request by a reviewer who had no part in it, with the first
+ECO database at hand. The review walked the patched logic cell by cell
+(write and read selects, the event winning over a clear, the ID bits), the
+unit clock gate's enable in the abandon cycle, each reset alone and
+together, the scan chains, the crossings of ``irq_level`` and the read
+response, the fan-out of every touched net, the frozen layout and the
+timing figures. It found no fault in the logic, clocking, resets, scan or
+crossings. Its findings are listed in the next table.
+
+=====  ========  ==================================  ==================================  ==============================  ==========
+Id     Severity  Failing case                        Fix                                 Test or run                     Status
+=====  ========  ==================================  ==================================  ==============================  ==========
+DR-31  serious   The ECO changed no test: every      A bench and model patch for         the 12 bench runs, coverage     open
+                 bench run reads ID and expects      revision 2 (ID, IRQ_ENABLE read     and mutants on the patched
+                 revision 1, the ``registers`` run   back, ABANDON set with and          RTL; the coincidence run
+                 expects IRQ_ENABLE to read 0x3,     without its enable, RW1C, resets
+                 and no test sets or clears the new  alone and together, a clearing
+                 bit, so the bench fails and         write swept against an abandon)
+                 mutants on it would survive. The    and an RTL run that shows the
+                 same-cycle rule cannot be hit from  coincidence reached.
+                 the ports by a fixed offset.
+DR-32  minor     The configuration's goals allowed   Goals of 20 cells added and 0       the goals of the ECO's          open
+                 40 cells added and 5 removed,       removed.                            sign-off run
+                 against the plan's 20 and none.
+DR-33  minor     The ECO's repair acts only below    The plan states the acceptance      ``make signoff``'s margin       open
+                 0 ns, so a rerouted net could take  rule, and ``make signoff``          comparison of the two runs
+                 capture hold from +0.007 ns to      compares the ECO's slack in every
+                 +0.002 ns unnoticed.                mode and corner and its skew with
+                                                     release 1.2's, within 2 ps.
+DR-34  minor     The plan placed the two clock       The plan says that they end about   clock-tree check of the ECO's   closed
+                 leaves in the middle of the         0.55 ns before the latest register  database
+                 arrival spread; the base ECO had    and that hold into them tightens.
+                 delayed them because they were
+                 early, and they still end near the
+                 early end.
+=====  ========  ==================================  ==================================  ==============================  ==========

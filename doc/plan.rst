@@ -688,6 +688,127 @@ with four or more inputs, and the stand-alone latches. The scan clock gate
 ``sg13g2_slgcp_1`` has three inputs at drive 1 and is removed too, so the
 design uses ``sg13g2_lgcp_1``.
 
+Revision 2 ECO
+==============
+
+Revision 2 (release 1.3) adds the ABANDON interrupt and reads revision 2 in
+ID. It is made as an ECO on the routed database of release 1.2 (run R15),
+whose RTL, constraints, flow scripts and sign-off configuration stay as they
+are, so that ``make gds`` rebuilds that database. The RTL, model and bench
+changes are patches in ``eco/``, which make applies to copies under the build
+folder, and the ECO's scripts start from release 1.2's final database.
+
+Logic that changes
+------------------
+
+The patched RTL was synthesized with the base's own synthesis script. ABC
+restructures the whole netlist (33,101 cells against 32,436), so the change is
+taken register by register. Six registers have a new next-state function, as
+the next table lists. In the base synthesis the logic that feeds only those
+registers holds 24 cells, and in the patched one 33, so the change costs
+about nine gates and the two new registers.
+
+=============================  ==========================================
+Register                       Change
+=============================  ==========================================
+IRQ_STATUS[2] (new)            set by ``abandon``, cleared by a write of 1
+                               to bit 2 of IRQ_STATUS, the event winning
+IRQ_ENABLE[2] (new)            loaded from write data bit 2 by a write to
+                               IRQ_ENABLE
+``irq_level``                  also 1 when both new bits' next values are 1
+``response_data[2]``           register read data bit 2 of offsets 0x024
+                               and 0x028
+``hrdata[8]``, ``hrdata[9]``   ID bits 15:8 from 1 to 2
+=============================  ==========================================
+
+The patch
+---------
+
+The patch is written by hand on the base netlist, which the script finds by
+query from the named registers and checks before it edits anything. The
+cells and pins that it adds or moves are given in the next table. No cell is
+removed. Sign-off's equivalence check proves the patched database against
+the synthesized patched RTL.
+
+=======================  ===================  =================================
+Logic                    Cells added          Pins moved
+=======================  ===================  =================================
+IRQ_STATUS[2]            register, inv_1,     scan input of IRQ_ENABLE[1]
+                         a21o_2, nand2b_1
+IRQ_ENABLE[2]            register, mux2_2     scan input of the register after
+                                              ``irq_level``
+``irq_level``            a21o_2               data input of ``irq_level``
+Read data bit 2          nor2b_1, a21o_2,     A0 of the window mux of
+                         or2_1                ``response_data[2]``
+ID bit 8                 none                 one input of the nand2 that gave
+                                              ~``haddr[2]``, which then
+                                              inverts the response term
+ID bit 9                 and2_1               response term input of the nor2
+                                              that loads ``hrdata[9]``
+Total                    11                   6
+=======================  ===================  =================================
+
+The new registers share the write selects, read selects and write data
+register of bits 0 and 1. Each new or moved load lands on a net that keeps
+within the Liberty fanout limit of 8. The reset and scan-enable pins of the
+new registers join the nearest net of their buffer trees that has room.
+
+Placement, clock and scan
+-------------------------
+
+The new cells are placed in free sites beside the register file's registers,
+with every existing cell locked. Only filler cells make way for them. In the
+first ECO run the legalizer moved them 11 um on average and 40 um at most from
+their anchors.
+
+The new registers take their clock from the existing leaf nets of the
+IRQ_STATUS registers' branch: IRQ_STATUS[2] from the leaf of IRQ_STATUS[0]
+and [1] (4 loads before, 5 after) and IRQ_ENABLE[2] from the leaf of
+IRQ_ENABLE[1] (3 before, 4 after). Both leaves hang on the register file's
+unit gate, which ``abandon`` and every register access already open. No
+clock cell is added.
+
+IRQ_STATUS[2] joins chain 6 ahead of IRQ_ENABLE[1], and IRQ_ENABLE[2]
+joins chain 7 after ``irq_level``. Both chains held 558 registers, so the
+eight chains become seven of 559 and one of 558, still within one register
+of each other.
+
+Margins and limits
+------------------
+
+The ECO must keep the margins of release 1.2: ``clk`` skew of 0.600 ns at
+slow against the limit of 0.6 ns, and capture hold of +0.007 ns at fast. The
+two leaves gain one register load each, which slows them by a few
+picoseconds. Both leaves were delayed by the base ECO because they arrived
+early, and they still end about 0.55 ns before the latest register, so the
+extra load can only narrow the skew, while hold into their registers
+tightens by the same few picoseconds. New hold buffers, antenna diodes or
+resized cells are added only where the ECO's timing repair finds a
+violation.
+
+The ECO is accepted when sign-off of the ECO's configuration passes and its
+figures are no worse than release 1.2's: worst setup and hold in each mode
+and ``clk`` skew, each within 2 ps of the base's sign-off figure. ``make
+signoff`` compares the two runs' figures and fails on a loss beyond that.
+
+The ECO's sign-off configuration holds its extent to these goals: no start
+cell moved, at most 20 cells added (the 11 of the patch, with room for up to
+nine hold or repair buffers) and none removed. Antenna diodes are physical
+cells, which the frozen comparison does not count. Every net whose pins
+change is routed anew, among them the write data net ``window_wdata[2]``,
+which also runs to the SRAMs' data inputs, so its antenna repair adds
+diodes there.
+
+Why not metal-only
+------------------
+
+The base carries no spare cells, since every cell serves the function, so
+the new gates need base layers. Every existing cell keeps its place and
+orientation, and only filler cells and the wires of the patched nets
+change. After masks, the same change would need spare registers and gates
+placed and tied off at implementation, with the patch wired to them in metal
+only.
+
 Verification
 ============
 

@@ -211,9 +211,15 @@ open then is settled by release 1.1. The release run's lines are in
 
 ## RTL freeze and outline
 
-The RTL is frozen; it last changed in commit 7773064. A later RTL change needs a reason from a report, a review or a
-failing test. Coverage of the frozen RTL is 98.7% of lines and 98.3% of
-branches (limit 90%).
+The RTL in `rtl/` is frozen. It was frozen at commit 7773064 and last
+changed in release 1.2, whose transform-engine pipeline gate came in
+commits 05ea3c5 and 337cff1. Release 1.3 leaves `rtl/` as release 1.2's:
+its change, the ABANDON interrupt and revision 2 of ID, is the patch
+`eco/rtl.patch`, which make applies to a copy under
+`build/impulse_canceller_eco1/src`, and the ECO's scripts put it into
+release 1.2's routed database. A later RTL change needs a reason from a
+report, a review or a failing test. Coverage of the frozen RTL is 98.7% of
+lines and 98.3% of branches (limit 90%).
 
 At 54% starting utilization the frozen netlist (606,703 um2 of standard
 cells, 789,637 um2 of macros) gave a die of 2,046.72 x 1,364.58 um, that
