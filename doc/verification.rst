@@ -202,3 +202,198 @@ are right. On a copy of the RTL with the mutant built in, the detector run
 fails within the first eight soft words of the faint symbol, 128 us into the
 run, for seeds 1 to 4. It passes on the RTL, and the whole bench passes. The
 mutants check has not been run again with this test.
+
+Revision 2 (ECO) tests
+======================
+
+Release 1.3 adds the ABANDON bit to IRQ_STATUS and IRQ_ENABLE and raises the
+revision in ID to 2. Its bench is the bench of release 1.2 with the checks
+below added to the existing runs, so it still has twelve runs. The revision,
+the ID value and the IRQ field masks come from the reference model package.
+All twelve runs together took 8.3 s of simulation in the sign-off bench check.
+
+The bench requires ``irq`` to follow a register write within 6 ``hclk``
+cycles of the end of that write, and to follow an abandon within 10 ``hclk``
+cycles of the ``fe_first`` that causes it. The RTL took 0 and 6 cycles.
+
+Cases
+-----
+
+The checks added for revision 2 are listed in the next table.
+
+========================  ===========  ==========================================
+Case                      Run          Check
+========================  ===========  ==========================================
+ID                        every run    ID reads 0x4943_02WW at the start of
+                                       the run, and again in registers,
+                                       reset_core and test_mode.
+IRQ_ENABLE width          registers    All ones written, 0x7 read back.
+ABANDON enabled alone     registers    With SYMBOL_DONE pending and only ABANDON
+                                       enabled, ``irq`` stays 0 for 6 cycles.
+Abandon while masked      resync       Three misplaced ``fe_first`` with only
+                                       OVERRUN enabled. ``irq`` stays 0,
+                                       ABANDON_COUNT reads 3 and IRQ_STATUS
+                                       reads exactly 0x5.
+ABANDON enabled when set  resync       ``irq`` rises. A write of 0x4 to
+                                       IRQ_STATUS drops it and leaves 0x1.
+Abandon while enabled     resync       ``irq`` rises after the ``fe_first`` and
+                                       falls after the clearing write.
+                                       ABANDON_COUNT reads 4.
+Clear against abandon     resync       The sweep of the next section.
+Every field               resync       IRQ_STATUS reads exactly 0x7 after the
+                                       sweep. A write of all ones leaves 0 and
+                                       drops ``irq``.
+``rst_n`` alone           reset_core   ABANDON is set and enabled and ``irq`` is
+                                       1 before the reset, ``irq`` is 0 during
+                                       it, and IRQ_STATUS and IRQ_ENABLE read 0
+                                       after it.
+``rst_n`` in assembly     reset_core   ABANDON is enabled after the reset.
+                                       ``irq`` stays 0 and ABANDON_COUNT reads
+                                       0 through three symbols and a second
+                                       ``rst_n``.
+``fe_rst_n`` in assembly  reset_front  ABANDON is enabled for the whole run. The
+                                       four cuts leave ``irq`` at 0,
+                                       ABANDON_COUNT at 0 and IRQ_STATUS at 0x1.
+``hresetn`` alone         reset_bus    ABANDON is set and enabled before eight
+                                       ``hresetn`` pulses, and ``irq`` returns
+                                       after each. IRQ_STATUS reads 0x5,
+                                       IRQ_ENABLE 0x4 and ABANDON_COUNT 1 at the
+                                       end.
+========================  ===========  ==========================================
+
+Clearing write against an abandon
+---------------------------------
+
+A clearing write of ABANDON in the core cycle of an abandon must leave the
+bit set. The resync run posts writes of 0x4 to IRQ_STATUS against partial
+symbols, each cut after two samples by the ``fe_first`` of the next. The write
+is posted 5 to 12 ``hclk`` cycles after an ``fe_clk`` edge and the ``fe_first``
+4 ``fe_clk`` cycles after it, ten times at each offset, which gives 80 trials.
+The bench's ``fe_clk`` period is exactly twice the ``hclk`` period, so every
+``fe_first`` would arrive at the same distance from the ``hclk`` edges, and
+such sweeps reached the write's core cycle once at most. The ``fe_clk``
+period is therefore 40.0625 ns during the sweep, and the ten repeats of each
+offset move across one ``hclk`` period.
+
+The ports do not show the core cycle of the write or of the abandon. The
+bench requires ABANDON to be kept in some trials and cleared in others, and
+it fails if a trial ends cleared although its ``fe_first`` came more than one
+``clk`` period later, relative to the write, than in a trial that kept the
+bit. ABANDON_COUNT must count every trial.
+
+The coincidence is shown by ``make eco-coincidence``, which runs the resync
+run of the patched bench on the patched RTL inside
+``tests/eco_coincidence_tb.sv``. That wrapper reads the register file and
+counts the core cycles in which a register write to IRQ_STATUS with bit 2 set
+meets ``abandon``. It fails when there is none, or when ABANDON is 0 in the
+cycle after one. The results are given in the next table.
+
+===========================================  ===============================
+Figure                                       Value
+===========================================  ===============================
+Trials, ABANDON kept                         80, 45
+Latest separation cleared, earliest kept     14.8 ns, 15.9 ns
+Clearing writes in the abandon's core cycle  8 of 83
+ABANDON set in the cycle after               8 of 8
+===========================================  ===============================
+
+The target fails on a copy of the bench whose sweep takes only the first and
+the last offset. That copy passes the resync run with ABANDON kept in 10 of
+20 trials, and the target then reports 0 of 23 clearing writes in an
+abandon's cycle.
+
+Mutants
+-------
+
+The mutants check on the patched RTL gave the results in the next table. The
+draw of seed 1 is the one that sign-off makes. Coverage in the same run was
+98.69% of lines (1,281 of 1,298) and 98.34% of branches (534 of 543), with
+no uncovered line in the register file.
+
+======  ==============  ==============  ====================================
+Seed    All modules     Control logic   Survivors
+======  ==============  ==============  ====================================
+1       30 of 30        17 of 20        93, 95, 110
+2       25 of 30        16 of 20        1, 18, 20, 25, 26, 96, 97, 106, 107
+3       26 of 30        13 of 20        12, 13, 16, 17, 93, 94, 98, 100,
+                                        101, 106, 107
+======  ==============  ==============  ====================================
+
+Seed 2 misses the bar of the draw over all modules and seed 3 that of the
+control draw. Every survivor of the three draws lies on a line that the ECO
+leaves as it is in release 1.2, and the base bench stays as it is, so the
+survivors of seeds 2 and 3 are only listed here. The bench of release 1.2 on
+the RTL of release 1.2 misses the same bars. It catches 24 of 30 and 16 of 20
+for seed 2 and 26 of 30 and 13 of 20 for seed 3, with the same survivors and
+mutant 3 of seed 2 besides.
+
+No draw places a mutant on bit 2 of ``irq_status`` or ``irq_enable``
+(``rtl/register_file.sv`` lines 69 to 72, 161, 162, 201, 204, 207, 213 and
+214). The ID constant of ``rtl/ahb_slave.sv`` line 64 is drawn only where
+line 158 loads it into ``hrdata``, as mutant 92 of seed 1 and mutant 11 of
+seed 3, and the test_mode run catches both. Mutant 3 of seed 2 leaves
+``irq_level`` without reset in the interrupt block (line 211), and the
+reset_core run catches it.
+
+The new lines were therefore also checked with hand-made mutants in a
+private copy of the patched RTL, each selected in turn. The results are given
+in the next table, with line numbers of the patched ``rtl/register_file.sv``
+unless another file is named.
+
+====  ============================================  ==============================
+Line  Change                                        Caught by
+====  ============================================  ==============================
+161   bit 2 of the IRQ_STATUS read stuck at 0       resync, IRQ_STATUS 0x1 for 0x5
+162   bit 2 of the IRQ_ENABLE read stuck at 0       registers, 0x3 for 0x7
+201   ``abandon`` stuck at 0 in the set term        resync, IRQ_STATUS 0x1 for 0x5
+201   ``abandon`` stuck at 1 in the set term        resync, ``irq`` stays 1
+204   bit 2 of the clear mask stuck at 0            resync, ``irq`` stays 1
+204   ``abandon`` stuck at 0 in the clear term      ``make eco-coincidence`` only
+207   bit 2 of the IRQ_ENABLE write stuck at 0      resync, ``irq`` stays 0
+213   ``irq_status[2]`` never reset                 reset_core, IRQ_STATUS 0x4
+214   ``irq_enable[2]`` never reset                 reset_core, IRQ_ENABLE 0x4
+219   bit 2 of the ``irq_level`` term stuck at 0    resync, ``irq`` stays 0
+64    revision bit 1 of ID inverted, in             every run, ID 0x4943_000C
+      ``rtl/ahb_slave.sv``
+====  ============================================  ==============================
+
+With ``abandon`` stuck at 0 in the clear term, a clearing write wins over an
+abandon in its own cycle. The bench passes, because the boundary of the sweep
+moves by one ``clk`` period (cleared up to 24.7 ns and kept from 23.7 ns)
+and the ports cannot tell that from an abandon one cycle earlier. The
+coincidence target fails with ABANDON cleared after 8 of 8 coincidences.
+
+Survivors of the sign-off draw
+------------------------------
+
+The survivors of seed 1 and their answers are given in the next table.
+
+======  ===============================  =====================================
+Number  Place and change                 Answer
+======  ===============================  =====================================
+93      ``rtl/ahb_slave.sv`` line 118,   Not killable at AHB-Lite ports, see
+        ``~request`` stuck at 1 in       Survivor 93.
+        ``handshake_start``
+95      ``rtl/fft_engine.sv`` line 181,  Not killable at the ports, see
+        ``|token_valid[Write-2:0]``      Survivor 95.
+        stuck at 1 in
+        ``pipeline_enable``
+110     ``rtl/impulse_detector.sv``      Not killable at the ports, see
+        line 396, ``output_index`` is    Survivor 109, which is the same
+        never reset                      mutant under the numbering of
+                                         release 1.2.
+======  ===============================  =====================================
+
+Survivor 95
+-----------
+
+With the term stuck at 1, the pipeline gate of the transform engine is open
+in every ``clk`` cycle. The extra loads happen only in cycles in which no
+token is in stages 0 to 7 and none enters, so each register then takes the
+value of a stage that holds no token. The only token that can still be in the
+pipeline is in stage 8, and the write stage takes its lanes on the edge of
+the extra load. No register reads a pipeline register without a
+token in that stage, so no output changes and the mutant costs only power.
+Release 1.2 narrowed the enable from stage 8 to stage 7 for the same reason
+(*Impulse-noise canceller: design review*, DR-25). The sign-off proof did not decide the mutant within
+its time limit.

@@ -22,6 +22,8 @@ if [ "$eco_sources" -eq 0 ]; then
     signoff run "$eco_config" --only lock,design,bench,coverage,mutants --out "$out/eco_function" \
         > "$out/eco_function.log" 2>&1 &
     eco_job=$!
+    make eco-coincidence > "$out/eco_coincidence.log" 2>&1 &
+    coincidence_job=$!
 fi
 
 passed=0
@@ -51,6 +53,10 @@ if [ "$eco_sources" -eq 0 ]; then
     status=$?
     cat "$out/eco_function.log"
     record "revision 2 sign-off lock, design, bench, coverage and mutants" $status
+    wait "$coincidence_job"
+    status=$?
+    tail -4 "$out/eco_coincidence.log"
+    record "revision 2 clearing write against an abandon (make eco-coincidence)" $status
 fi
 
 echo "ci: $passed passed, $failed failed"
