@@ -4,6 +4,7 @@
 
 DESIGN          := impulse_canceller
 BUILD_DIR       ?= build/$(DESIGN)
+ECO_DIR         := build/$(DESIGN)_eco1
 THREADS         ?= 4
 TRANSFORM_WIDTH ?= 12
 
@@ -517,7 +518,6 @@ correlate-level:
 # makes the revision-2 copies under ECO_DIR/src, which the ECO's synthesis,
 # sign-off configuration and bench read. The ECO's scripts start from the
 # base's final database.
-ECO_DIR         := build/$(DESIGN)_eco1
 ECO_SRC         := $(ECO_DIR)/src
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG      := signoff/$(DESIGN)_eco1.toml
