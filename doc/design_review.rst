@@ -376,7 +376,7 @@ crossings. Its findings are listed in the next table.
 =====  ========  ==================================  ==================================  ==============================  ==========
 Id     Severity  Failing case                        Fix                                 Test or run                     Status
 =====  ========  ==================================  ==================================  ==============================  ==========
-DR-31  serious   The ECO changed no test: every      A bench and model patch for         the 12 bench runs, coverage     open
+DR-31  serious   The ECO changed no test: every      A bench and model patch for         the 12 bench runs, coverage     pass
                  bench run reads ID and expects      revision 2 (ID, IRQ_ENABLE read     and mutants on the patched
                  revision 1, the ``registers`` run   back, ABANDON set with and          RTL; the coincidence run
                  expects IRQ_ENABLE to read 0x3,     without its enable, RW1C, resets
@@ -385,10 +385,10 @@ DR-31  serious   The ECO changed no test: every      A bench and model patch for
                  mutants on it would survive. The    and an RTL run that shows the
                  same-cycle rule cannot be hit from  coincidence reached.
                  the ports by a fixed offset.
-DR-32  minor     The configuration's goals allowed   Goals of 20 cells added and 0       the goals of the ECO's          open
+DR-32  minor     The configuration's goals allowed   Goals of 20 cells added and 0       the goals of the ECO's          pass
                  40 cells added and 5 removed,       removed.                            sign-off run
                  against the plan's 20 and none.
-DR-33  minor     The ECO's repair acts only below    The plan states the acceptance      ``make signoff``'s margin       open
+DR-33  minor     The ECO's repair acts only below    The plan states the acceptance      ``make signoff``'s margin       pass
                  0 ns, so a rerouted net could take  rule, and ``make signoff``          comparison of the two runs
                  capture hold from +0.007 ns to      compares the ECO's slack in every
                  +0.002 ns unnoticed.                mode and corner and its skew with
@@ -400,3 +400,12 @@ DR-34  minor     The plan placed the two clock       The plan says that they end
                  early, and they still end near the
                  early end.
 =====  ========  ==================================  ==================================  ==============================  ==========
+
+These rows were settled on run R19, the release run of release 1.3
+(records in ``runs/eco_1_3.rst``). DR-31: the patched bench passes its 12
+runs on the revision-2 RTL and on the ECO's routed netlist, coverage is
+98.7% of lines and 98.3% of branches, the mutant bars are met, and
+``make eco-coincidence`` found 8 clearing writes in an abandon's own core
+cycle, each leaving ABANDON set. DR-32: the goals are 20 and 0, and R19
+added 11 cells and removed none. DR-33: ``make signoff`` compared 19 slack
+and skew figures, the largest loss being 0.05 ps.

@@ -11,12 +11,39 @@ Impulse-noise canceller: integration notes
 ``impulse_canceller`` is a hard block with nine SRAM macros. It is placed
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
-constrain and bring up the block. Figures of the layout are those of release
-1.2, run R15, built by ``make gds`` from an empty build folder at commit
-b75fe9a through routing, with the ECO and later stages redone at commit
-c6da56f in the same folder. Sign-off's whole run of R15 ended in SIGNOFF
-PASS, as did the release run, and the project's own checks,
-``make handoff`` and ``make correlate`` passed on it.
+constrain and bring up the block. It describes release 1.3 (revision 2).
+Figures of the layout are those of release 1.2, run R15, built by ``make
+gds`` from an empty build folder at commit b75fe9a through routing, with
+the ECO and later stages redone at commit c6da56f in the same folder, and
+run R19 gave them again. Sign-off's whole run of R15 ended in SIGNOFF PASS,
+as did the release run, and the project's own checks, ``make handoff`` and
+``make correlate`` passed on it. Revision 2's own figures come from run
+R19, whose release runs of both configurations ended in SIGNOFF PASS.
+
+Revision 2
+==========
+
+Release 1.3 is revision 2 of the block. It adds bit 2 of IRQ_STATUS
+(ABANDON, set when ABANDON_COUNT counts) and of IRQ_ENABLE, and ID bits
+15:8 read 2. Ports, clocks, memories, the other registers, throughput and
+latency are those of release 1.2, and software tells the two apart by ID.
+Release 1.2's views stay buildable from its commit.
+
+Revision 2 is an ECO on release 1.2's routed database. The block carries
+no spare cells, so the ECO adds 11 standard cells (two registers and nine
+gates) and 12 antenna diodes in free sites, which changes the base layers
+there. No existing cell moves, changes size or is removed, and the outline,
+pins, power grid, macros and clock tree cells are release 1.2's. The two new
+registers hang on existing leaves of the register file's clock branch and
+join scan chains 6 and 7, so chains 0 to 4, 6 and 7 now hold 559 registers
+and chain 5 holds 558. Wires change on the 29 nets whose pins changed and
+on neighbours that the router moved. A change after masks would
+need spare registers and gates placed at implementation and a metal-only
+patch wired to them. The ECO's timing, power and clock figures are within
+2 ps and 0.01 mW of release 1.2's in run R19 (58 nets rerouted, as
+sign-off counts them), so the figures below, taken on release 1.2, hold
+for revision 2 as well, and the hand-off views are written from the ECO's
+database.
 
 Clocks and resets
 =================
@@ -533,10 +560,11 @@ block only bounds their paths to 8 ns.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below from the final database into
-``build/impulse_canceller/handoff``. Each timing corner is written in
+``make handoff`` writes the views below from the ECO's final database into
+``build/impulse_canceller_eco1/handoff``. Each timing corner is written in
 sessions of its own, one for each mode's constraints and one for each
-model.
+model. At release 1.2's commit the same target writes that release's views
+from its own final database.
 
 ============================================  ==============================================
 View                                          Contents
@@ -580,5 +608,7 @@ slack, on a loaded net without parasitics and on a port slack more than
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R15's final database, and the figures of Timing budgets and Timing
-model come from it.
+from run R19's ECO database. The figures of Timing budgets and Timing model
+were taken on run R15's set. R19's read-back compared the same 2,456 (func)
+and 888 (shift) port figures a corner, none optimistic, and its flat timing
+matched the block's own port slacks within 0.05 ps.

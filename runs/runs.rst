@@ -32,6 +32,10 @@ R12    7147937     gds      +0.025    0.0       +0.037      0         0      see
 R13    50441dc     final    +0.025    0.0       +0.033      0         0      43,648     `power_1_2.rst`_
 R14    05ea3c5     final    +0.131    0.0       -0.019      0         0      see rec.   `power_1_2.rst`_
 R15    c6da56f     final    +0.040    0.0       +0.007      0         0      44,398     `power_1_2.rst`_
+R16    cf2cca1     gds      +0.040    0.0       +0.031      0         0      see rec.   `eco_1_3.rst`_
+R17    see record  eco      see rec.  see rec.  see rec.    0         0      44,421     `eco_1_3.rst`_
+R18    see record  eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
+R19    0001ead     eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -54,7 +58,14 @@ sign-off reads from release 1.2 on; R14 is the first routed build of the
 power measures, whose sign-off failed hold in the test modes and one
 capacitance limit (see the record). R15 is the release run of release 1.2:
 ``make gds`` from an empty folder at b75fe9a through routing, the ECO and
-later stages at c6da56f. Cells are placed instances (standard cells, ties, buffers and the nine
+later stages at c6da56f. R16 is ``make gds`` of release 1.2's design from
+an empty folder, whose final DEF and netlist equal R15's (its row gives the
+flow's final report). R17 and R18 are the first two runs of the revision-2
+ECO on R15's final database (stage "eco"): R17 failed sign-off's routing
+check with 11 patched nets open, and R18's sign-off passed every check but
+the record of a configuration that had none yet. R19 is the release run of
+release 1.3, built at 0001ead and signed off at d100667 (see the record),
+where both configurations' release runs ended ``SIGNOFF PASS``. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -68,3 +79,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _route_8_closure.rst: route_8_closure.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _power_1_2.rst: power_1_2.rst
+.. _eco_1_3.rst: eco_1_3.rst

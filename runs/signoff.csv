@@ -17,3 +17,21 @@ impulse_canceller,setup_slack_ns,0.040351
 impulse_canceller,synth_cells,32427
 impulse_canceller,timed_endpoints,29939
 impulse_canceller,wire_length_um,2.50862e+06
+impulse_canceller_eco1,bench_idle_end_ns,80394
+impulse_canceller_eco1,bench_idle_start_ns,40414
+impulse_canceller_eco1,bench_latency_cycles,6045
+impulse_canceller_eco1,bench_load_end_ns,448232
+impulse_canceller_eco1,bench_load_start_ns,108974
+impulse_canceller_eco1,cell_area_um2,682236
+impulse_canceller_eco1,core_area_um2,2.59026e+06
+impulse_canceller_eco1,die_area_um2,2.79291e+06
+impulse_canceller_eco1,excepted_endpoints,1416
+impulse_canceller_eco1,exceptions,26
+impulse_canceller_eco1,hold_slack_ns,0.007432
+impulse_canceller_eco1,max_delays_ns,8
+impulse_canceller_eco1,period_ns,8.695
+impulse_canceller_eco1,power_mw,32.1846
+impulse_canceller_eco1,setup_slack_ns,0.040328
+impulse_canceller_eco1,synth_cells,33092
+impulse_canceller_eco1,timed_endpoints,29953
+impulse_canceller_eco1,wire_length_um,2.50952e+06

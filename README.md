@@ -10,107 +10,192 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout, run R15](runs/route_15.png)
+![Routed layout of release 1.3, run R19, with the ECO's new cells ringed](runs/eco_1_3.png)
 
-The picture is the routed design of run R15, the release run of release 1.2
-(flip-flops and clock gates coloured by unit, other cells grey, macros
-outlined). R15 is `make gds` from an empty build folder at commit b75fe9a
-through routing, with the ECO and the later stages redone at commit c6da56f
-in the same folder (the commits between change only the ECO, last-fix and
-final-report scripts and records, so the earlier stages' inputs are the
-same). On R15 the whole `signoff run`, in the three modes at every corner,
-ends `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
-record have nothing to judge), the project's own checks pass, `make handoff`
-and `make correlate` pass, the release run ends `SIGNOFF PASS` with 30 checks, and
-`signoff/pending` is empty. See "Release 1.2" for how the own checks were
-run on that build.
+The picture is the routed design of run R19, the release run of release
+1.3 (flip-flops and clock gates coloured by unit, other cells grey, macros
+outlined, the 11 cells of the revision-2 ECO ringed in black). Release 1.3
+is revision 2 of the block: IRQ_STATUS and IRQ_ENABLE gain bit 2, ABANDON,
+and ID reads revision 2. It is made as an ECO on release 1.2's routed
+database, which `make gds` rebuilds unchanged, and it is signed off as its
+own configuration, `signoff/impulse_canceller_eco1.toml`. R19 is one clean
+checkout of commit 0001ead with an empty build folder, in which `make gds`,
+`make eco`, `make -j2 signoff SIGNOFF_FLAGS=--record`, `make handoff`,
+`make correlate` and the release runs of both configurations ran in turn,
+with no other make in that folder. See "Release 1.3" for the verdicts.
 
 ## Targets and results
 
-The figures come from run R15 unless a row says otherwise; `runs/runs.rst`
-holds the table of runs and their records, and `runs/power_1_2.rst` the
-record of R13 to R15. "Sign-off" is the whole `signoff run` of R15; "own" is
-a project script that `make signoff` or `make handoff` runs on the final
-database.
+The figures come from run R19, the release run of release 1.3, and are
+those of the ECO's configuration unless a row says otherwise; R19's run of
+release 1.2's configuration gave every figure of R15 again. The builds of
+R19 come from commit 0001ead and its sign-off, hand-off check, correlation
+and release runs from commit d100667 (see "Release 1.3"). `runs/runs.rst`
+holds the table of runs and their records, and `runs/eco_1_3.rst` the
+record of R16 to R19 with the figures of release 1.2 beside the ECO's.
+"Sign-off" is the whole `signoff run`; "own" is a project script that
+`make signoff` or `make handoff` runs on the final database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.040 ns worst (func, slow corner); shift +4.120 ns; capture +24.111 ns | sign-off R15, on the kit's Liberty |
-| Hold | 0 ns, every mode and corner | +0.007 ns worst (capture, fast corner); func +0.031 ns; shift +0.017 ns | sign-off R15 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.18 mW: clock tree 8.18, registers 11.05, logic 6.36, SRAMs 6.59 (R13, release 1.1 on the same Liberty: 39.17) | sign-off R15 |
-| Idle power | at most 15% of full load, and no more than release 1.1's | 7.70% (1.972 mW of 25.59 mW of standard cells; R13: 2.355 mW) | own `check_idle_power.py` R15 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R15 |
-| Cells | about 32,000 | 32,427 synthesized; 44,398 placed cells with buffers, clock tree and ties | sign-off R15 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.040 ns worst (func, slow corner); shift +4.120 ns; capture +24.111 ns | sign-off R19 |
+| Hold | 0 ns, every mode and corner | +0.007 ns worst (capture, fast corner); func +0.031 ns; shift +0.017 ns | sign-off R19 |
+| ECO margins | every slack by mode and corner, and `clk` skew, within 2 ps of release 1.2's | 19 figures within 2 ps (largest loss 0.05 ps, capture hold at fast) | own `compare_margins.py` R19 |
+| ECO extent | no start cell moved, at most 20 cells added, none removed | 11 added (two registers, nine gates), 0 removed, 0 resized, 0 moved; 12 antenna diodes; 58 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept | sign-off frozen and goals R19 |
+| ECO logic | the patched database equals the resynthesized revision-2 RTL | equivalence passes | sign-off R19 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.18 mW: clock tree 8.18, registers 11.05, logic 6.36, SRAMs 6.59 (release 1.2: 32.18) | sign-off R19 |
+| Idle power | at most 15% of full load, and no more than release 1.2's | 7.70% (1.9716 mW of 25.60 mW of standard cells); 1.97155 mW against release 1.2's 1.97159 mW | own `check_idle_power.py` R19 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R19 |
+| Cells | about 32,000 | 33,092 synthesized from the revision-2 RTL (release 1.2: 32,427); 44,421 placed cells with buffers, clock tree, ties and diodes | sign-off R19 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 56.8% utilisation | sign-off goals R15, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R15 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R15, sign-off routing |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.152 ns | sign-off R15 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; clock-pin slew 100.3 ps at typical | sign-off R15 |
-| Static IR drop | 3% per rail | 0.05% (ideal supplies at the TopMetal1 pins) | sign-off R15 |
-| Hold buffers | under 8% of cell area | 0.82% (5,480 um2) | own `check_clock_tree.tcl` R15 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.098 to 1.166 ns at slow; 0.467 to 0.508 ns at fast | own R15 |
-| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.600 ns at slow, 0.261 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.5998 ns) | own R15, sign-off R15 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.020 ns, `fe_clk` -0.005 ns at slow | own R15 |
-| Clock wires | within 300 um of their driver (own) | longest 296.3 um over 2,778 clock nets | own R15 |
-| Clock insertion, `clk` | none stated | mean 4.030 ns at slow, 1.681 ns at fast (R11: 3.592 and 1.512) | own R15 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R15 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; mutants 100% and 85% | sign-off R15 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R15 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R15 |
-| Scan chains | 8, balanced within one flop | 559 x 5 and 558 x 3; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R15 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run at minimum reset lengths | own `make reset-sim` R15 |
-| Timing models | never optimistic against the flat block | func 2,456 figures and shift 888 a corner, none optimistic | own `make handoff` R15 |
-| Hand-off constraints | resolved files equal the block's own, port by port | 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.06 ps | own `make handoff` R15 |
-| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R15 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; sign-off reads the flow's Liberty; 12 figures within 0.1 ps | own `make correlate` R15 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 56.8% utilisation | sign-off goals R19, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R19 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R19, sign-off routing |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.152 ns | sign-off R19 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; clock-pin slew 100.3 ps at typical | sign-off R19 |
+| Static IR drop | 3% per rail | 0.05% (ideal supplies at the TopMetal1 pins) | sign-off R19 |
+| Hold buffers | under 8% of cell area | 0.82% (5,480 um2) | own `check_clock_tree.tcl` R19 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.098 to 1.159 ns at slow; 0.467 to 0.506 ns at fast | own R19 |
+| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.600 ns at slow, 0.261 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.5998 ns) | own R19, sign-off R19 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.020 ns, `fe_clk` -0.005 ns at slow | own R19 |
+| Clock wires | within 300 um of their driver (own) | longest 296.3 um over 2,778 clock nets | own R19 |
+| Clock insertion, `clk` | none stated | mean 4.030 ns at slow, 1.681 ns at fast | own R19 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R19 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass with the revision-2 cases; lines 98.7%, branches 98.3%; mutants 100% and 85% | sign-off R19 |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R19 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R19 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R19 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R19 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the revision-2 RTL at minimum reset lengths | own `make reset-sim` R19 |
+| Timing models | never optimistic against the flat block | func 2,456 figures and shift 888 a corner, none optimistic | own `make handoff` R19 |
+| Hand-off constraints | resolved files equal the block's own, port by port | 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps | own `make handoff` R19 |
+| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R19 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures within 0.1 ps | own `make correlate` R19 |
 
 ## Status
 
 Closed:
 - specification, interface specification, unit interfaces, integration
-  notes, verification notes and the design review (`doc/`);
+  notes, verification notes and the design review (`doc/`), with the plan's
+  revision-2 ECO section and its review (DR-31 to DR-34);
 - bit-exact reference model and the self-checking testbench, passing on RTL
   and on the routed netlist, with pipelined AHB-Lite traffic, a second slave
-  on the bus, and a faint symbol that catches mutant 103 early;
+  on the bus, and a faint symbol that catches mutant 103 early; for
+  revision 2, their patches with the ABANDON, IRQ_ENABLE, reset and ID
+  cases and the clearing-write sweep, and `make eco-coincidence`;
 - RTL at full size, frozen (below), with release 1.2's pipeline clock gate
-  in the transform engine;
+  in the transform engine, and revision 2 as a patch in `eco/`;
 - the flow from synthesis to GDS in own Yosys and OpenROAD scripts, one per
   stage with a saved database: fixed outline, transform engine fenced into
   band B1, scan, clock tree with gate clones, tree buffers at the weakest
   drive within the slew target, band roots in the channel, a shared
-  always-on chain and the SRAM branch, routing, a four-session ECO on
-  extracted parasitics (func twice, capture, shift) with routed skew and
+  always-on chain and the SRAM branch, routing, a four-session timing ECO
+  on extracted parasitics (func twice, capture, shift) with routed skew and
   test-tree trim, a last-fix stage, final database, GDS and the hand-off
   views (`make handoff`);
-- the whole sign-off run on the routed design in three modes, on the kit's
-  Liberty (R15), and the release run (below);
+- the revision-2 ECO on release 1.2's database (`make eco`): patch by
+  query, placement with every start cell locked, incremental routing,
+  antennas, repair by mode, final views and GDS;
+- the whole sign-off run of both configurations in three modes, on the
+  kit's Liberty (R19), and their release runs (below);
 - the power goal of 33.0 mW (32.18 mW), with the power tables by unit and
   class (`make power-analysis`) and the estimate of unrouted stages
   (`make power-estimate`);
-- the own checks: approved cells, floorplan and layers, scan shift
-  simulation with reset assertions, reset simulation, idle-to-load power
-  ratio with its breakdown by clock branch, the clock-tree check in every
-  mode (skew, SRAM advance, hold-buffer area, wire length, clones, middle-row
-  crossings, test trees), model read-back in func and shift with resets and
-  scan ports, pin access, flat timing of the hand-off set with its port
-  slacks against the block's own constraints in every mode, and the
-  correlation with sign-off.
+- the own checks, on both final databases: approved cells, floorplan and
+  layers, scan shift simulation with reset assertions, reset simulation,
+  idle-to-load power ratio with its breakdown by clock branch, the
+  clock-tree check in every mode (skew, SRAM advance, hold-buffer area,
+  wire length, clones, middle-row crossings, test trees); the ECO's idle
+  power and margins against release 1.2's; model read-back in func and
+  shift with resets and scan ports, pin access, flat timing of the hand-off
+  set with its port slacks against the block's own constraints in every
+  mode, and the correlation with sign-off, on the ECO's database.
 
 Open, none of which is on the pending list:
-- Mutant survivors 93 and 109 of the sign-off draw remain; `doc/verification.rst`
-  shows why neither can be killed by legal traffic or at the ports. Other
-  draws (`--seed 2` and `--seed 3`, run for review on the RTL of R15) leave
-  10 and 11 survivors and miss the bars; most are clock-gate enables held
-  open, resets left out and synchronizer stages (`runs/power_1_2.rst`). The
-  testbench is locked for this release, so none was answered with a test.
-- No mutant of the default draw or of seeds 1 to 3 falls on the new
-  pipeline gate's enable.
+- R19 is not the one clean checkout that the release asks for: its builds
+  come from commit 0001ead, and its sign-off, correlation and release runs
+  from commit d100667, after `make signoff` stopped at 0001ead on a
+  Makefile fault (`runs/eco_1_3.rst`). A release run from one checkout of
+  the current commit remains to be made.
+- Mutant survivors of the sign-off draw on the revision-2 RTL: 93, 95 and
+  110 (110 is release 1.2's 109 renumbered); `doc/verification.rst` shows
+  why none can be killed at the ports. The draws of `--seed 2` and
+  `--seed 3` miss one bar each on the revision-2 RTL (25 of 30, and 13 of 20
+  in control logic), as they do on release 1.2's RTL with its bench; every
+  survivor lies on a line that revision 2 leaves unchanged, and the base
+  bench is locked, so none was answered with a test.
+- No draw places a mutant on the new bits' lines; hand-made mutants on
+  them are caught, one of them only by `make eco-coincidence`.
 - The register skew of `clk` is 0.600 ns at slow against the project's own
-  limit of 0.6 ns, which the ECO's skew trim keeps with no margin left.
+  limit of 0.6 ns, which the base's skew trim keeps with no margin left.
 - The kit's extra rule decks are not run by the release for a block of over
   10,000 cells.
+- Sign-off's power check on an unrouted database stops at extraction
+  ("extraction found no routed net"), tried again with signoff 1.6d on
+  R16's clock-tree database; `make power-estimate` stands in.
+
+## Release 1.3
+
+Release 1.3 is revision 2: IRQ_STATUS bit 2, ABANDON (RW1C, set in the core
+cycle in which ABANDON_COUNT counts), IRQ_ENABLE bit 2 to let it onto
+`irq`, and ID bits 15:8 reading 2. Ports, clocks, memories, the other
+registers, throughput and latency are release 1.2's. It is made as chip
+teams make a change once a block's layout is frozen:
+- `rtl/`, `constraints/`, `flow/`, `design.json` and
+  `signoff/impulse_canceller.toml` stay as release 1.2's, so `make gds`
+  rebuilds release 1.2's database; in run R16 and again in R19 its final
+  DEF and netlist equal R15's byte for byte (`runs/eco_1_3.rst`);
+- every change lives in `eco/`: patches of the RTL, the model, the
+  testbench and the design view, which make applies to copies under
+  `build/impulse_canceller_eco1/src`, and the scripts that patch release
+  1.2's final database (`make eco`): the patch found by query and written
+  by hand (11 cells: two registers and nine gates, six pins moved, no cell
+  removed), its placement in free sites with every start cell locked and
+  its incremental global route, detailed routing and antennas, timing
+  repair in each mode (none was needed), final views and GDS;
+- the ECO is signed off as its own configuration,
+  `signoff/impulse_canceller_eco1.toml`, with the same limits, the patched
+  views, the resynthesized patched RTL as `files.synth`, and a `[frozen]`
+  table on release 1.2's final database that keeps ports, pins, pin order,
+  outline, placement and clock tree, except the two new clock sinks;
+  its goals hold the extent to no cell moved, at most 20 added and none
+  removed;
+- the plan's ECO section (`doc/plan.rst`, "Revision 2 ECO"), its review
+  (DR-31 to DR-34 in `doc/design_review.rst`), the interface
+  specification's new bit and revision, and the integration notes'
+  "Revision 2" say what changed, how far and why no spare cells were there
+  to use;
+- the patched bench adds the revision-2 cases to the existing twelve runs,
+  and `make eco-coincidence` shows that the bench's sweep reaches a
+  clearing write in an abandon's own core cycle (`doc/verification.rst`,
+  "Revision 2 (ECO) tests").
+
+The release run R19 began as one clean checkout of commit 0001ead with an
+empty build folder. `make gds` rebuilt release 1.2's database (final DEF
+and netlist equal to R15's) and `make eco` made the ECO's, with no timing
+repair needed; `make handoff` wrote and read back release 1.3's views.
+`make -j2 signoff` then stopped at once on a Makefile fault (the ECO's
+folder was used in a prerequisite before it was set). Commit d100667 fixes
+that line, the checkout was moved to it, and in the same folder, with no
+other make in it and no stage rebuilt, `make -j2 signoff
+SIGNOFF_FLAGS=--record` passed both levels and the ECO's comparison with
+its base, `make correlate` and `make eco-coincidence` passed, and the
+release runs ended `SIGNOFF PASS impulse_canceller: 30 passed` (frozen,
+rebuilt, levels and faults have nothing to judge) and
+`SIGNOFF PASS impulse_canceller_eco1: 31 passed` (rebuilt, levels and
+faults have nothing to judge), with `runs/signoff.csv` as `make signoff`
+had renewed it. The figures of this README come from that run. Because the
+checkout moved, R19 is not the single clean run that a release asks for,
+and a release run from one checkout of the current commit is still open.
+The commits after d100667 change only documents, records and
+`runs/signoff.csv`.
+
+`make signoff` now signs off both levels, release 1.2's and the ECO's,
+with their own checks, and then holds the ECO to its base: idle power no
+higher, and every setup and hold slack by mode and corner and the `clk`
+skew within 2 ps. `make handoff` and `make correlate` work on the ECO's
+database.
 
 ## Release 1.2
 
@@ -155,8 +240,8 @@ run by their recipe commands on R15's final files, after a mistaken
 `make picture THREADS=2` had rebuilt the folder's earlier stages; the final
 database, GDS, netlist and SPEF were not touched (`runs/power_1_2.rst`).
 The commits after c6da56f change only documents, records and the script
-that writes the power tables. The figures of this README come from that
-build and those runs.
+that writes the power tables. The figures of release 1.2 come from that
+build and those runs, and R19 gave them again.
 
 ## Release 1.1
 
@@ -231,21 +316,25 @@ between 50% and 58% in it.
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-groups lock, design, bench, coverage and mutants, beside the flow through
-placement with its checks and their bad inputs, and `signoff run --early` on
-the placed database. It took 11 to 18 minutes on a clean clone.
+groups lock, design, bench, coverage and mutants of release 1.2's
+configuration and, on the patched copies, of the ECO's, with
+`make eco-coincidence`, beside the flow through placement with its checks
+and their bad inputs, and `signoff run --early` on the placed database. It
+took 11 to 18 minutes on a clean clone.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement in `build/` |
-| `make gds` | clock tree, routing, ECO, last fixes, final database and GDS |
-| `make signoff` | the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners and the reset simulation; it fails if any part fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, late and early Liberty models of func and shift (one corner a session), netlist, SPEF, resolved SDC for each mode and corner and the cell-list script in `build/impulse_canceller/handoff`; then the models read back beside the flat block (resets and scan ports included), the pin access of the abstract, and the hand-off set timed flat in every mode and corner with every port's slack against the block's own constraints |
-| `make correlate` | after `make signoff`: the flow's extraction against sign-off's net by net, and the final database timed on the kit's Liberty and on the files that sign-off's timing sessions read, against sign-off's figures |
+| `make gds` | clock tree, routing, timing ECO, last fixes, final database and GDS of release 1.2's design |
+| `make eco` | revision 2: the patched copies (`make eco-sources`), their synthesis by the base's script (`make eco-synth`), and the ECO on release 1.2's final database in `build/impulse_canceller_eco1` (patch and global route, detailed route, repair by mode, final views, GDS) |
+| `make signoff` | for release 1.2's level and the ECO's: the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners and the reset simulation; then the ECO's idle power and timing margins against release 1.2's; it fails if any part fails (`-j2` runs the two levels side by side; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | from the ECO's database: GDS, LEF, late and early Liberty models of func and shift (one corner a session), netlist, SPEF, resolved SDC for each mode and corner and the cell-list script in `build/impulse_canceller_eco1/handoff`; then the models read back beside the flat block (resets and scan ports included), the pin access of the abstract, and the hand-off set timed flat in every mode and corner with every port's slack against the block's own constraints |
+| `make eco-coincidence` | the patched bench's resync run on the patched RTL in a wrapper that counts clearing writes of ABANDON in an abandon's own core cycle; it fails if there is none |
+| `make correlate` | after `make signoff`, on the ECO's database: the flow's extraction against sign-off's net by net, and the final database timed on the kit's Liberty and on the files that sign-off's timing sessions read, against sign-off's figures |
 | `make power-analysis RUN=name` | after `make signoff`: power tables by class, tree cell, level, branch, gate, register bank, unit and SRAM port from sign-off's instance power and activity |
 | `make power-estimate STAGE=5_cts` | the same tables for an unrouted stage, on the activity that sign-off's power check simulates there and placement parasitics |
 | `make test-clock-tree-checks`, `make test-handoff-checks` | the bad inputs of the clock-tree and hand-off checks, on a built tree stage and hand-off set |
-| `make picture` | the layout picture by unit |
+| `make picture`, `make eco-picture` | the layout picture by unit, of release 1.2's database, or of the ECO's with its new cells ringed |
 
 Stages run at fixed thread counts (4, and 8 for routing and the ECO) so
 that a run repeats exactly (R12 repeated R11's final DEF and netlist byte
@@ -253,10 +342,11 @@ for byte), and a stage is redone when the content of its inputs changes.
 The thread count is part of each stage's key, so `THREADS=` or
 `ROUTE_THREADS=` on make's command line in a built folder rebuilds it.
 Run times vary between machines by nearly a factor of two. `make gds` from
-an empty build folder took 51 to 54 minutes here (R10, R12) and 93 minutes
-in a release check of release 1.0; `make signoff` took 20 to 46 minutes,
-most of it the DRC deck; `make handoff` about 7 minutes and the release run
-about 15.
+an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19) and
+93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
+`make signoff` took 20 to 46 minutes for one level, most of it the DRC
+deck, and 29 minutes for both with `-j2` (R19); `make handoff` about 7
+minutes and a release run 9 to 15.
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, KLayout with its Python module,
@@ -272,8 +362,9 @@ kit in `$PDK_ROOT`.
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the functional, shift and capture modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `eco/` | revision 2: patches of the RTL, model, testbench and design view, and the ECO's scripts on release 1.2's database |
 | `scripts/` | approved-cell list, checks, layout picture, CI driver |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of release 1.2's design and of the ECO, the specification's limits and the open items |
 | `doc/` | specification and integration notes (reStructuredText) |
 | `runs/` | table and records of the flow runs, `signoff.csv` from the whole run |
 | `tests/` | bad inputs on which the project's own checks fail |
