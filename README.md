@@ -320,7 +320,7 @@ groups lock, design, bench, coverage and mutants of release 1.2's
 configuration and, on the patched copies, of the ECO's, with
 `make eco-coincidence`, beside the flow through placement with its checks
 and their bad inputs, and `signoff run --early` on the placed database. It
-took 11 to 18 minutes on a clean clone.
+took 11 to 20 minutes on a clean clone (20 at commit 2414867).
 
 | Command | What it does |
 |---|---|
