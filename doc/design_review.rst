@@ -401,8 +401,9 @@ DR-34  minor     The plan placed the two clock       The plan says that they end
                  early end.
 =====  ========  ==================================  ==================================  ==============================  ==========
 
-These rows were settled on run R19, the release run of release 1.3
-(records in ``runs/eco_1_3.rst``). DR-31: the patched bench passes its 12
+These rows were settled on run R19, the first release run of release 1.3,
+and R20, the release run from one clean checkout, gave every figure below
+again (records in ``runs/eco_1_3.rst``). DR-31: the patched bench passes its 12
 runs on the revision-2 RTL and on the ECO's routed netlist, coverage is
 98.7% of lines and 98.3% of branches, the mutant bars are met, and
 ``make eco-coincidence`` found 8 clearing writes in an abandon's own core

@@ -15,10 +15,11 @@ constrain and bring up the block. It describes release 1.3 (revision 2).
 Figures of the layout are those of release 1.2, run R15, built by ``make
 gds`` from an empty build folder at commit b75fe9a through routing, with
 the ECO and later stages redone at commit c6da56f in the same folder, and
-run R19 gave them again. Sign-off's whole run of R15 ended in SIGNOFF PASS,
+runs R19 and R20 gave them again. Sign-off's whole run of R15 ended in SIGNOFF PASS,
 as did the release run, and the project's own checks, ``make handoff`` and
 ``make correlate`` passed on it. Revision 2's own figures come from run
-R19, whose release runs of both configurations ended in SIGNOFF PASS.
+R20, the release run of release 1.3 from one clean checkout, whose release
+runs of both configurations ended in SIGNOFF PASS (R19 gave the same figures).
 
 Revision 2
 ==========
@@ -40,7 +41,7 @@ and chain 5 holds 558. Wires change on the 29 nets whose pins changed and
 on neighbours that the router moved. A change after masks would
 need spare registers and gates placed at implementation and a metal-only
 patch wired to them. The ECO's timing, power and clock figures are within
-2 ps and 0.01 mW of release 1.2's in run R19 (58 nets rerouted, as
+2 ps and 0.01 mW of release 1.2's in run R20 (58 nets rerouted, as
 sign-off counts them), so the figures below, taken on release 1.2, hold
 for revision 2 as well, and the hand-off views are written from the ECO's
 database.
@@ -608,7 +609,7 @@ slack, on a loaded net without parasitics and on a port slack more than
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R19's ECO database. The figures of Timing budgets and Timing model
-were taken on run R15's set. R19's read-back compared the same 2,456 (func)
+from run R20's ECO database. The figures of Timing budgets and Timing model
+were taken on run R15's set. R20's read-back compared the same 2,456 (func)
 and 888 (shift) port figures a corner, none optimistic, and its flat timing
 matched the block's own port slacks within 0.05 ps.

@@ -72,10 +72,10 @@ repeated R18 in R16's folder, where it found the base's stage keys and
 started from the patch: its final DEF and netlist equal R18's byte for
 byte.
 
-Release run (R19)
-=================
+First release run (R19)
+=======================
 
-R19 is the release run of release 1.3. It began as one clean checkout of
+R19 was the first release run of release 1.3. It began as one clean checkout of
 commit 0001ead with an empty build folder. Its steps are listed in the next
 table with their start and end times (UTC) and results.
 
@@ -140,15 +140,80 @@ The three check lines and the first note are the ECO's run; the note on
 the extra rules was printed by both runs. The kit's extra rule decks were
 not run, as in every release of this block.
 
+Release run (R20)
+=================
+
+R20 is the release run of release 1.3: one clean checkout of commit
+75d551f, cloned anew, with an empty build folder and no other make in that
+folder while it ran. Its steps ran in turn from one script, each logging
+its start, end and exit status.
+
+================================================  ============  ==============================
+Step                                              Time          Result
+================================================  ============  ==============================
+``make gds``                                      14:22-15:20   pass; final DEF, netlist and
+                                                                ``synth.v`` equal R15's
+``make eco``                                      15:20-15:30   pass; final DEF, netlist and
+                                                                ``synth.v`` equal R19's
+``make -j2 signoff SIGNOFF_FLAGS=--record``       15:30-15:59   pass, both levels; record
+                                                                unchanged
+``make handoff``                                  15:59-16:06   pass
+``make test-handoff-checks``                      16:06-16:06   all 11 bad inputs fail
+``make correlate``                                16:06-16:09   pass, 12 figures; report
+                                                                equal to R19's
+``make eco-picture``                              16:09         picture equal to R19's
+``make eco-coincidence``                          16:09-16:12   pass, 8 coincidences
+``signoff run ... --release``, release 1.2         16:12-16:21   SIGNOFF PASS, 30 checks
+``signoff run ... --release``, ECO                 16:12-16:21   SIGNOFF PASS, 31 checks
+================================================  ============  ==============================
+
+The SHA-256 sums of the final files of both levels are given in the next
+table against those of R15 (base) and R19 (ECO).
+
+=============================  ================  ================  =======
+File                           Earlier run       R20               Equal
+=============================  ================  ================  =======
+base ``final.def``             8e69db0c...6012   8e69db0c...6012   yes
+base ``final.v``               683013d9...d2d3   683013d9...d2d3   yes
+base ``synth.v``               6191ba20...d676   6191ba20...d676   yes
+ECO ``final.def``              533de167...154d   533de167...154d   yes
+ECO ``final.v``                d895effd...c808   d895effd...c808   yes
+ECO ``synth.v``                aca15dea...1a45   aca15dea...1a45   yes
+=============================  ================  ================  =======
+
+``make signoff`` passed both levels and every own check on both final
+databases; its record left ``runs/signoff.csv`` byte for byte as R19 had
+written it. The ECO's idle power (1.97155 mW of standard cells) was below
+release 1.2's (1.97159 mW) and its 19 slack and skew figures were within
+2 ps of the base's, the largest loss being 0.05 ps (capture hold at
+fast). ``make handoff`` compared 2,456 (func) and 888 (shift) port figures
+of the timing models at each corner, none optimistic, and its flat timing
+matched the block's own port slacks within 0.05 ps in every mode and
+corner. The release runs ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS impulse_canceller: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS impulse_canceller_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 143 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+           note: clock_tree: frozen.except allows 2 changes
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+As in R19, the three check lines and the first note are the ECO's run, and
+the note on the extra rules was printed by both. Every figure that the two
+release runs printed equals R19's, so the table below holds for both runs.
+
 Release 1.2 against the ECO
 ---------------------------
 
-The figures of R15's whole sign-off run and of R19's run of the ECO's
-configuration are given in the next table. R19's run of release 1.2's
-configuration gave every figure of R15 again.
+The figures of R15's whole sign-off run and of R20's run of the ECO's
+configuration are given in the next table; R19's were the same. R19's and
+R20's runs of release 1.2's configuration gave every figure of R15 again.
 
 ===================================  ==============  ==============
-Figure                               R15             R19 (ECO)
+Figure                               R15             R20 (ECO)
 ===================================  ==============  ==============
 Setup, func, slow / typ / fast       +0.0404 ns      +0.0403 ns
                                      +1.8404 ns      +1.8404 ns

@@ -36,6 +36,7 @@ R16    cf2cca1     gds      +0.040    0.0       +0.031      0         0      see
 R17    see record  eco      see rec.  see rec.  see rec.    0         0      44,421     `eco_1_3.rst`_
 R18    see record  eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
 R19    0001ead     eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
+R20    75d551f     eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -63,9 +64,12 @@ an empty folder, whose final DEF and netlist equal R15's (its row gives the
 flow's final report). R17 and R18 are the first two runs of the revision-2
 ECO on R15's final database (stage "eco"): R17 failed sign-off's routing
 check with 11 patched nets open, and R18's sign-off passed every check but
-the record of a configuration that had none yet. R19 is the release run of
+the record of a configuration that had none yet. R19 was the first release run of
 release 1.3, built at 0001ead and signed off at d100667 (see the record),
-where both configurations' release runs ended ``SIGNOFF PASS``. Cells are placed instances (standard cells, ties, buffers and the nine
+where both configurations' release runs ended ``SIGNOFF PASS``. R20 is the
+release run of release 1.3, one clean checkout of 75d551f with an empty
+build folder; its final files of both levels equal R15's and R19's, and
+both release runs ended ``SIGNOFF PASS`` with R19's figures. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 

@@ -10,68 +10,68 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout of release 1.3, run R19, with the ECO's new cells ringed](runs/eco_1_3.png)
+![Routed layout of release 1.3, run R20, with the ECO's new cells ringed](runs/eco_1_3.png)
 
-The picture is the routed design of run R19, the release run of release
+The picture is the routed design of run R20, the release run of release
 1.3 (flip-flops and clock gates coloured by unit, other cells grey, macros
 outlined, the 11 cells of the revision-2 ECO ringed in black). Release 1.3
 is revision 2 of the block: IRQ_STATUS and IRQ_ENABLE gain bit 2, ABANDON,
 and ID reads revision 2. It is made as an ECO on release 1.2's routed
 database, which `make gds` rebuilds unchanged, and it is signed off as its
-own configuration, `signoff/impulse_canceller_eco1.toml`. R19 is one clean
-checkout of commit 0001ead with an empty build folder, in which `make gds`,
+own configuration, `signoff/impulse_canceller_eco1.toml`. R20 is one clean
+checkout of commit 75d551f with an empty build folder, in which `make gds`,
 `make eco`, `make -j2 signoff SIGNOFF_FLAGS=--record`, `make handoff`,
 `make correlate` and the release runs of both configurations ran in turn,
 with no other make in that folder. See "Release 1.3" for the verdicts.
 
 ## Targets and results
 
-The figures come from run R19, the release run of release 1.3, and are
-those of the ECO's configuration unless a row says otherwise; R19's run of
-release 1.2's configuration gave every figure of R15 again. The builds of
-R19 come from commit 0001ead and its sign-off, hand-off check, correlation
-and release runs from commit d100667 (see "Release 1.3"). `runs/runs.rst`
-holds the table of runs and their records, and `runs/eco_1_3.rst` the
-record of R16 to R19 with the figures of release 1.2 beside the ECO's.
+The figures come from run R20, the release run of release 1.3, made in
+one clean checkout of commit 75d551f, and are those of the ECO's
+configuration unless a row says otherwise; R20's run of release 1.2's
+configuration gave every figure of R15 again, and every figure of the ECO
+equals that of the earlier run R19. `runs/runs.rst` holds the table of runs
+and their records, and `runs/eco_1_3.rst` the record of R16 to R20 with the
+figures of release 1.2 beside the ECO's.
 "Sign-off" is the whole `signoff run`; "own" is a project script that
 `make signoff` or `make handoff` runs on the final database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.040 ns worst (func, slow corner); shift +4.120 ns; capture +24.111 ns | sign-off R19 |
-| Hold | 0 ns, every mode and corner | +0.007 ns worst (capture, fast corner); func +0.031 ns; shift +0.017 ns | sign-off R19 |
-| ECO margins | every slack by mode and corner, and `clk` skew, within 2 ps of release 1.2's | 19 figures within 2 ps (largest loss 0.05 ps, capture hold at fast) | own `compare_margins.py` R19 |
-| ECO extent | no start cell moved, at most 20 cells added, none removed | 11 added (two registers, nine gates), 0 removed, 0 resized, 0 moved; 12 antenna diodes; 58 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept | sign-off frozen and goals R19 |
-| ECO logic | the patched database equals the resynthesized revision-2 RTL | equivalence passes | sign-off R19 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.18 mW: clock tree 8.18, registers 11.05, logic 6.36, SRAMs 6.59 (release 1.2: 32.18) | sign-off R19 |
-| Idle power | at most 15% of full load, and no more than release 1.2's | 7.70% (1.9716 mW of 25.60 mW of standard cells); 1.97155 mW against release 1.2's 1.97159 mW | own `check_idle_power.py` R19 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R19 |
-| Cells | about 32,000 | 33,092 synthesized from the revision-2 RTL (release 1.2: 32,427); 44,421 placed cells with buffers, clock tree, ties and diodes | sign-off R19 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.040 ns worst (func, slow corner); shift +4.120 ns; capture +24.111 ns | sign-off R20 |
+| Hold | 0 ns, every mode and corner | +0.007 ns worst (capture, fast corner); func +0.031 ns; shift +0.017 ns | sign-off R20 |
+| ECO margins | every slack by mode and corner, and `clk` skew, within 2 ps of release 1.2's | 19 figures within 2 ps (largest loss 0.05 ps, capture hold at fast) | own `compare_margins.py` R20 |
+| ECO extent | no start cell moved, at most 20 cells added, none removed | 11 added (two registers, nine gates), 0 removed, 0 resized, 0 moved; 12 antenna diodes; 58 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept | sign-off frozen and goals R20 |
+| ECO logic | the patched database equals the resynthesized revision-2 RTL | equivalence passes | sign-off R20 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.18 mW: clock tree 8.18, registers 11.05, logic 6.36, SRAMs 6.59 (release 1.2: 32.18) | sign-off R20 |
+| Idle power | at most 15% of full load, and no more than release 1.2's | 7.70% (1.9716 mW of 25.60 mW of standard cells); 1.97155 mW against release 1.2's 1.97159 mW | own `check_idle_power.py` R20 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R20 |
+| Cells | about 32,000 | 33,092 synthesized from the revision-2 RTL (release 1.2: 32,427); 44,421 placed cells with buffers, clock tree, ties and diodes | sign-off R20 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 56.8% utilisation | sign-off goals R19, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R19 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R19, sign-off routing |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.152 ns | sign-off R19 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; clock-pin slew 100.3 ps at typical | sign-off R19 |
-| Static IR drop | 3% per rail | 0.05% (ideal supplies at the TopMetal1 pins) | sign-off R19 |
-| Hold buffers | under 8% of cell area | 0.82% (5,480 um2) | own `check_clock_tree.tcl` R19 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.098 to 1.159 ns at slow; 0.467 to 0.506 ns at fast | own R19 |
-| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.600 ns at slow, 0.261 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.5998 ns) | own R19, sign-off R19 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.020 ns, `fe_clk` -0.005 ns at slow | own R19 |
-| Clock wires | within 300 um of their driver (own) | longest 296.3 um over 2,778 clock nets | own R19 |
-| Clock insertion, `clk` | none stated | mean 4.030 ns at slow, 1.681 ns at fast | own R19 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R19 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass with the revision-2 cases; lines 98.7%, branches 98.3%; mutants 100% and 85% | sign-off R19 |
-| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R19 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R19 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R19 |
-| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R19 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the revision-2 RTL at minimum reset lengths | own `make reset-sim` R19 |
-| Timing models | never optimistic against the flat block | func 2,456 figures and shift 888 a corner, none optimistic | own `make handoff` R19 |
-| Hand-off constraints | resolved files equal the block's own, port by port | 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps | own `make handoff` R19 |
-| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R19 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures within 0.1 ps | own `make correlate` R19 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 56.8% utilisation | sign-off goals R20, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R20 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R20, sign-off routing |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.152 ns | sign-off R20 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R20 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; clock-pin slew 100.3 ps at typical | sign-off R20 |
+| Static IR drop | 3% per rail | 0.05% (ideal supplies at the TopMetal1 pins) | sign-off R20 |
+| Hold buffers | under 8% of cell area | 0.82% (5,480 um2) | own `check_clock_tree.tcl` R20 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.098 to 1.159 ns at slow; 0.467 to 0.506 ns at fast | own R20 |
+| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.600 ns at slow, 0.261 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.5998 ns) | own R20, sign-off R20 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.020 ns, `fe_clk` -0.005 ns at slow | own R20 |
+| Clock wires | within 300 um of their driver (own) | longest 296.3 um over 2,778 clock nets | own R20 |
+| Clock insertion, `clk` | none stated | mean 4.030 ns at slow, 1.681 ns at fast | own R20 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R20 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass with the revision-2 cases; lines 98.7%, branches 98.3%; mutants 100% and 85% | sign-off R20 |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R20 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R20 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R20 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R20 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the revision-2 RTL at minimum reset lengths | own `make reset-sim` R20 |
+| Timing models | never optimistic against the flat block | func 2,456 figures and shift 888 a corner, none optimistic | own `make handoff` R20 |
+| Hand-off constraints | resolved files equal the block's own, port by port | 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps | own `make handoff` R20 |
+| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R20 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures within 0.1 ps | own `make correlate` R20 |
 
 ## Status
 
@@ -98,7 +98,8 @@ Closed:
   query, placement with every start cell locked, incremental routing,
   antennas, repair by mode, final views and GDS;
 - the whole sign-off run of both configurations in three modes, on the
-  kit's Liberty (R19), and their release runs (below);
+  kit's Liberty (R20), and their release runs, all from one clean
+  checkout with an empty build folder (below);
 - the power goal of 33.0 mW (32.18 mW), with the power tables by unit and
   class (`make power-analysis`) and the estimate of unrouted stages
   (`make power-estimate`);
@@ -113,11 +114,6 @@ Closed:
   mode, and the correlation with sign-off, on the ECO's database.
 
 Open, none of which is on the pending list:
-- R19 is not the one clean checkout that the release asks for: its builds
-  come from commit 0001ead, and its sign-off, correlation and release runs
-  from commit d100667, after `make signoff` stopped at 0001ead on a
-  Makefile fault (`runs/eco_1_3.rst`). A release run from one checkout of
-  the current commit remains to be made.
 - Mutant survivors of the sign-off draw on the revision-2 RTL: 93, 95 and
   110 (110 is release 1.2's 109 renumbered); `doc/verification.rst` shows
   why none can be killed at the ports. The draws of `--seed 2` and
@@ -144,7 +140,7 @@ registers, throughput and latency are release 1.2's. It is made as chip
 teams make a change once a block's layout is frozen:
 - `rtl/`, `constraints/`, `flow/`, `design.json` and
   `signoff/impulse_canceller.toml` stay as release 1.2's, so `make gds`
-  rebuilds release 1.2's database; in run R16 and again in R19 its final
+  rebuilds release 1.2's database; in runs R16, R19 and R20 its final
   DEF and netlist equal R15's byte for byte (`runs/eco_1_3.rst`);
 - every change lives in `eco/`: patches of the RTL, the model, the
   testbench and the design view, which make applies to copies under
@@ -171,25 +167,23 @@ teams make a change once a block's layout is frozen:
   clearing write in an abandon's own core cycle (`doc/verification.rst`,
   "Revision 2 (ECO) tests").
 
-The release run R19 began as one clean checkout of commit 0001ead with an
-empty build folder. `make gds` rebuilt release 1.2's database (final DEF
-and netlist equal to R15's) and `make eco` made the ECO's, with no timing
-repair needed; `make handoff` wrote and read back release 1.3's views.
-`make -j2 signoff` then stopped at once on a Makefile fault (the ECO's
-folder was used in a prerequisite before it was set). Commit d100667 fixes
-that line, the checkout was moved to it, and in the same folder, with no
-other make in it and no stage rebuilt, `make -j2 signoff
-SIGNOFF_FLAGS=--record` passed both levels and the ECO's comparison with
-its base, `make correlate` and `make eco-coincidence` passed, and the
-release runs ended `SIGNOFF PASS impulse_canceller: 30 passed` (frozen,
-rebuilt, levels and faults have nothing to judge) and
-`SIGNOFF PASS impulse_canceller_eco1: 31 passed` (rebuilt, levels and
-faults have nothing to judge), with `runs/signoff.csv` as `make signoff`
-had renewed it. The figures of this README come from that run. Because the
-checkout moved, R19 is not the single clean run that a release asks for,
-and a release run from one checkout of the current commit is still open.
-The commits after d100667 change only documents, records and
-`runs/signoff.csv`.
+The release run R20 is one clean checkout of commit 75d551f, cloned anew,
+with an empty build folder and no other make in that folder while it ran.
+In turn, `make gds` rebuilt release 1.2's database (final DEF, netlist and
+synthesized netlist equal to R15's byte for byte), `make eco` made the
+ECO's (equal to R19's byte for byte, no timing repair needed),
+`make -j2 signoff SIGNOFF_FLAGS=--record` passed both levels, every own
+check and the ECO's comparison with its base, and rewrote
+`runs/signoff.csv` unchanged; `make handoff` wrote and read back release
+1.3's views and `make test-handoff-checks` saw all 11 bad inputs fail;
+`make correlate` and `make eco-coincidence` passed; and the release runs
+ended `SIGNOFF PASS impulse_canceller: 30 passed` (frozen, rebuilt, levels
+and faults have nothing to judge) and `SIGNOFF PASS impulse_canceller_eco1:
+31 passed` (rebuilt, levels and faults have nothing to judge). Every figure
+that sign-off printed equals that of R19, the first release run, whose
+checkout had moved from 0001ead to d100667 after `make signoff` stopped at
+once on a Makefile fault (`runs/eco_1_3.rst` has both runs' steps and
+times). The commits after 75d551f change only documents and records.
 
 `make signoff` now signs off both levels, release 1.2's and the ECO's,
 with their own checks, and then holds the ECO to its base: idle power no
@@ -241,7 +235,7 @@ run by their recipe commands on R15's final files, after a mistaken
 database, GDS, netlist and SPEF were not touched (`runs/power_1_2.rst`).
 The commits after c6da56f change only documents, records and the script
 that writes the power tables. The figures of release 1.2 come from that
-build and those runs, and R19 gave them again.
+build and those runs, and R19 and R20 gave them again.
 
 ## Release 1.1
 
@@ -342,10 +336,10 @@ for byte), and a stage is redone when the content of its inputs changes.
 The thread count is part of each stage's key, so `THREADS=` or
 `ROUTE_THREADS=` on make's command line in a built folder rebuilds it.
 Run times vary between machines by nearly a factor of two. `make gds` from
-an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19) and
+an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19, R20) and
 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
 `make signoff` took 20 to 46 minutes for one level, most of it the DRC
-deck, and 29 minutes for both with `-j2` (R19); `make handoff` about 7
+deck, and 29 minutes for both with `-j2` (R19, R20); `make handoff` about 7
 minutes and a release run 9 to 15.
 
 The project needs these installed tools: `signoff` (the project's sign-off
