@@ -32,6 +32,9 @@ module canceller_model_check;
     expect_value("P(1)", output_position(1), 256);
     expect_value("P(384)", output_position(384), 3);
 
+    // Identifier of revision 2
+    expect_value("ID at W 12", identifier(12), 'h4943_020C);
+
     // Twiddles from the eighth wave equal the direct rounding
     model = new(12);
     for (int t = 0; t < POINTS; t++) begin

@@ -12,6 +12,23 @@ package canceller_model_pkg;
   localparam int MODE_QAM  = 2;
 
   // ==========================================================================
+  // Registers of revision 2
+  // ==========================================================================
+
+  localparam int          REVISION        = 2;
+  localparam int unsigned ID_TAG          = 'h4943;
+
+  // IRQ_STATUS and IRQ_ENABLE fields
+  localparam int unsigned IRQ_SYMBOL_DONE = 'h1;
+  localparam int unsigned IRQ_OVERRUN     = 'h2;
+  localparam int unsigned IRQ_ABANDON     = 'h4;
+  localparam int unsigned IRQ_FIELDS      = 'h7;
+
+  function automatic int unsigned identifier(int width);
+    return (ID_TAG << 16) | ((REVISION & 'hFF) << 8) | (width & 'hFF);
+  endfunction
+
+  // ==========================================================================
   // Number formats
   // ==========================================================================
 

@@ -61,7 +61,7 @@ module ahb_slave #(
   localparam logic [1:0] StateAck    = 2'b10;
   localparam logic [1:0] StateReturn = 2'b00;
 
-  localparam logic [31:0] Identifier = {16'h4943, 8'h01, 8'(TRANSFORM_WIDTH)};
+  localparam logic [31:0] Identifier = {16'h4943, 8'h02, 8'(TRANSFORM_WIDTH)};
 
   logic        transfer;
   logic        transfer_error;
