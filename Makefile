@@ -4,7 +4,6 @@
 
 DESIGN          := impulse_canceller
 BUILD_DIR       ?= build/$(DESIGN)
-ECO_DIR         := build/$(DESIGN)_eco1
 THREADS         ?= 4
 TRANSFORM_WIDTH ?= 12
 
@@ -126,6 +125,7 @@ test-checks: $(BUILD_DIR)/4_place.odb $(CELLS)
 
 ci-flow: check-cells check-floorplan check-constraints test-checks signoff-early scan-sim reset-sim
 	$(MAKE) check-cells NETLIST=$(BUILD_DIR)/4_place.odb
+	$(MAKE) check-spares test-spare-checks SPARE_DATABASE=$(BUILD_DIR)/4_place.odb
 
 signoff-early: $(BUILD_DIR)/4_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
@@ -233,49 +233,30 @@ SIGNOFF_OUT     := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS   ?=
 IDLE_POWER_OUT  := build/signoff/$(DESIGN)_idle_power
 
-.PHONY: check-final idle-power
+.PHONY: check-final idle-power check-spares test-spare-checks
 
-# Both levels, release 1.2's and the ECO's, then the ECO against its base:
-# idle power no higher and timing margins kept. The levels are independent,
-# so make -j2 signoff runs them side by side.
-SIGNOFF_STATUS  := build/signoff/status
-ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
-
-signoff: signoff-base signoff-eco
-	status=0; \
-	for level in base eco; do \
-	    [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 ] || { echo "make signoff: the $$level level failed"; status=1; }; \
-	done; \
-	$(PYTHON) scripts/check_idle_power.py $(ECO_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)_idle_power/report.json \
-	    --not-above $(IDLE_POWER_OUT)/report.json || status=1; \
-	$(PYTHON) scripts/compare_margins.py $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json || status=1; \
-	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
-	exit $$status
-
-.PHONY: signoff-base signoff-eco
-signoff-base: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
-	@mkdir -p $(SIGNOFF_STATUS)
-	rm -f $(SIGNOFF_STATUS)/base
-	$(MAKE) signoff-level; echo $$? > $(SIGNOFF_STATUS)/base
-
-signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
-	@mkdir -p $(SIGNOFF_STATUS)
-	rm -f $(SIGNOFF_STATUS)/eco
-	$(MAKE) signoff-level $(ECO_LEVEL); echo $$? > $(SIGNOFF_STATUS)/eco
-
-# One level's sign-off run and own checks on the final files as they are,
-# so that no check starts a flow stage
-.PHONY: signoff-level
-signoff-level:
+# The checks read the final files as they are, so that none starts a flow
+# stage.
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
+	$(MAKE) check-spares || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	echo "make signoff-level: $(SIGNOFF_CONFIG) $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
+
+# The kit's extra DRC rules, which a release of a block this size leaves
+# out, on the final layout as it is
+EXTRA_DRC_OUT   := build/signoff/$(DESIGN)_extra
+
+.PHONY: drc-extra
+drc-extra:
+	@test -f $(BUILD_DIR)/final.gds || { echo "drc-extra: no $(BUILD_DIR)/final.gds"; exit 1; }
+	$(SIGNOFF) run signoff/$(DESIGN)_extra.toml --only drc -j 4 --out $(EXTRA_DRC_OUT)
 
 # Idle-to-load ratio of standard-cell power: the power check on the idle
 # run beside the whole run's own on the sustained run
@@ -362,10 +343,6 @@ picture:
 	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png \
 	    $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
 
-# The ECO's layout with its new cells ringed
-.PHONY: eco-picture
-eco-picture:
-	$(MAKE) picture BUILD_DIR=$(ECO_DIR) PICTURE_MARK=$(ECO_DIR)/eco_patch_cells.txt
 
 # Views for the chip, one corner at a time: the resolved constraints of
 # each mode and OpenSTA's raw timing model of each model mode, each in a
@@ -378,13 +355,7 @@ HANDOFF_MODES   := func shift $(if $(wildcard constraints/capture.sdc),capture)
 MODEL_MODES     := func shift
 HANDOFF_MODEL   := $(BUILD_DIR)/handoff_model
 
-# Release 1.3's views come from the ECO's database. Release 1.2's are
-# built by this target at that release's commit.
 handoff:
-	$(MAKE) handoff-level BUILD_DIR=$(ECO_DIR)
-
-.PHONY: handoff-level
-handoff-level:
 	@for file in final.odb final.gds final_slow.spef final_fast.spef; do \
 	    test -f $(BUILD_DIR)/$$file || { echo "handoff: no $(BUILD_DIR)/$$file"; exit 1; }; \
 	done
@@ -433,11 +404,53 @@ handoff-level:
 # after make handoff.
 .PHONY: test-handoff-checks
 test-handoff-checks:
-	BUILD_DIR=$(ECO_DIR) OPENROAD="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tests/cases/handoff/run_cases.sh
+	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tests/cases/handoff/run_cases.sh
 
 # The clock-tree check must fail on each bad input under tests/cases/clock_tree.
 test-clock-tree-checks: $(BUILD_DIR)/5_cts.odb
 	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" tests/run_tree_cases.sh
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares of a database against the record written at their insertion.
+# The database is taken as it is, so that the check never starts a flow
+# stage. SPARE_LIST receives the hand-off list of spares and feeders.
+SPARE_DATABASE  ?= $(BUILD_DIR)/final.odb
+SPARE_RECORD    ?= $(REPORTS)/spare_cells.tsv
+SPARE_LIST      ?= $(REPORTS)/spare_cells_list.tsv
+
+check-spares:
+	@mkdir -p $(LOGS)
+	CHECK_DATABASE=$(SPARE_DATABASE) CHECK_RECORD=$(SPARE_RECORD) CHECK_LIST=$(SPARE_LIST) \
+	    $(OPENROAD_RUN) scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1 \
+	    || { grep -m 40 -E '^(FAIL|Error)' $(LOGS)/check_spares.log; tail -1 $(LOGS)/check_spares.log; exit 1; }
+	@grep -E '^(spare area|check_spares)' $(LOGS)/check_spares.log
+
+# The spare check must pass on SPARE_DATABASE and fail on each bad input
+# under tests/cases/spares.
+test-spare-checks:
+	BUILD_DIR=$(BUILD_DIR) OPENROAD="$(OPENROAD_RUN)" CHECK_DATABASE=$(SPARE_DATABASE) \
+	    CHECK_RECORD=$(SPARE_RECORD) tests/cases/spares/run_cases.sh
+
+# A trial of a metal-only change on a copy of the final database: a spare
+# buffer wired in front of a register input and routed incrementally, the
+# layers that the router changed, and sign-off of the copy against the
+# final database with base layers, placement, pins and outline frozen.
+TRIAL_OUT       := build/signoff/$(DESIGN)_spare_trial
+
+.PHONY: spare-trial
+spare-trial:
+	@test -f $(BUILD_DIR)/final.odb || { echo "spare-trial: no $(BUILD_DIR)/final.odb"; exit 1; }
+	$(OPENROAD_ROUTE) scripts/spare_trial.tcl > $(LOGS)/spare_trial.log 2>&1 || { tail -20 $(LOGS)/spare_trial.log; exit 1; }
+	@grep -h '^spare_trial' $(LOGS)/spare_trial.log
+	@mkdir -p $(REPORTS)/spare_trial
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/spare_trial.def $(BUILD_DIR)/spare_trial.gds --masters $(SRAM_MASTERS) \
+	    --pictures $(REPORTS)/spare_trial > $(LOGS)/spare_trial_gds.log 2>&1 || { tail -20 $(LOGS)/spare_trial_gds.log; exit 1; }
+	$(PYTHON) scripts/compare_routes.py $(BUILD_DIR)/final.def $(BUILD_DIR)/spare_trial.def > $(REPORTS)/spare_trial_routes.txt; \
+	    status=$$?; grep -v '^net ' $(REPORTS)/spare_trial_routes.txt; exit $$status
+	$(SIGNOFF) run signoff/$(DESIGN)_spare_trial.toml -D layout=spare_trial --out $(TRIAL_OUT)
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations
@@ -471,11 +484,8 @@ CORRELATE_COUNT       ?= 2000
 CORRELATE_MODES       := func shift $(if $(wildcard $(CORRELATE_CONSTRAINTS)/capture.sdc),capture)
 CORRELATE_CORNERS     := $(foreach corner,slow fast,$(corner):$(shell sed -n 's/^set stdcell_corner($(corner)) *//p' flow/settings.tcl))
 
-.PHONY: correlate correlate-level
+.PHONY: correlate
 correlate:
-	$(MAKE) correlate-level $(ECO_LEVEL)
-
-correlate-level:
 	@for file in $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
 	    $(CORRELATE_SIGNOFF)/report.json $(foreach pair,$(CORRELATE_CORNERS),$(CORRELATE_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(pair))).spef); do \
 	    [ -f $$file ] || { echo "correlate: FAIL, no $$file"; exit 1; }; \
@@ -511,140 +521,23 @@ correlate-level:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Release 1.3: functional ECO on the signed-off database
+# Clearing writes of ABANDON that meet an abandon
 # ----------------------------------------------------------------------------
 
-# The RTL, model and bench of release 1.2 stay as they are; eco/*.patch
-# makes the revision-2 copies under ECO_DIR/src, which the ECO's synthesis,
-# sign-off configuration and bench read. The ECO's scripts start from the
-# base's final database.
-ECO_SRC         := $(ECO_DIR)/src
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG      := signoff/$(DESIGN)_eco1.toml
-ECO_RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-ECO_SOURCES     := $(RTL_FILES) $(wildcard tb/*.sv model/*.sv) design.json
-
-# Make's variables for a check of the ECO's level
-ECO_LEVEL       := BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-                   IDLE_POWER_OUT=$(ECO_SIGNOFF_OUT)_idle_power RESET_DESIGN=$(ECO_SRC)/design.json
-
-# A check of the ECO's level runs make again with BUILD_DIR set to
-# ECO_DIR, where the base's stage rules name the same files: the ECO's own
-# stages are then left out.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
-
-.PHONY: eco-sources eco-synth
-
-$(ECO_DIR)/keys/eco_sources: FORCE
-	$(call write_key,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_PATCHES),)
-
-eco-sources: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(ECO_DIR)/keys/eco_sources
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-# The patched RTL through the base's own synthesis script and cell list
-$(ECO_DIR)/keys/eco_synth: $(ECO_DIR)/keys/eco_sources $(BUILD_DIR)/keys/cells FORCE
-	$(call write_key,flow/synth.tcl flow/scan_flops.v,$(TRANSFORM_WIDTH) $(shell $(YOSYS) -V) $(call settings_before,Floorplan),$(ECO_DIR)/keys/eco_sources $(BUILD_DIR)/keys/cells)
-
-# The base's cell lists, which the ECO's sessions read from their own folder
-ECO_CELLS       := $(ECO_DIR)/cells/approved_cells.txt
-$(ECO_CELLS): $(CELLS)
-	@mkdir -p $(@D)
-	cp $(CELLS) $(dir $(CELLS))dont_use_cells.txt $(@D)/
-
-eco-synth: $(ECO_DIR)/synth.v
-$(ECO_DIR)/synth.v: $(ECO_DIR)/keys/eco_synth $(ECO_SRC)/design.json $(ECO_CELLS)
-	@mkdir -p $(ECO_DIR)/logs
-	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(ECO_DIR)/logs/synth.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
-	$(PYTHON) scripts/check_cells.py $@ --approved $(CELLS) $(addprefix --macro ,$(SRAM_MASTERS))
-
-# The ECO's stages: the patch, incremental routing, then timing repair in
-# each mode on the extraction of the stage before, final views and GDS.
-# Routing and repair take ROUTE_THREADS, as in the base.
-ECO_LOGS        := $(ECO_DIR)/logs
-ECO_OPENROAD     = BUILD_DIR=$(ECO_DIR) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
-eco_extract      = EXTRACT_DATABASE=$(ECO_DIR)/$(1).odb EXTRACT_PREFIX=$(ECO_DIR)/$(1) $(ECO_OPENROAD) flow/extract.tcl \
-	    > $(ECO_LOGS)/extract_$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/extract_$(1).log; exit 1; }
-eco_repair       = ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(ECO_OPENROAD) eco/repair.tcl \
-	    > $(ECO_LOGS)/repair_$(3).log 2>&1 || { tail -20 $(ECO_LOGS)/repair_$(3).log; exit 1; }
-
-.PHONY: eco eco-patch eco-route eco-repair eco-finish
-
-
-$(ECO_DIR)/keys/eco_patch: $(BUILD_DIR)/keys/finish FORCE
-	$(call write_key,eco/patch.tcl flow/load.tcl flow/settings.tcl,,$(BUILD_DIR)/keys/finish)
-
-$(ECO_DIR)/keys/eco_route: $(ECO_DIR)/keys/eco_patch FORCE
-	$(call write_key,eco/route.tcl,$(ROUTE_THREADS),$(ECO_DIR)/keys/eco_patch)
-
-$(ECO_DIR)/keys/eco_repair: $(ECO_DIR)/keys/eco_route FORCE
-	$(call write_key,eco/repair.tcl flow/extract.tcl $(OPENROAD_COMMON),$(ROUTE_THREADS),$(ECO_DIR)/keys/eco_route)
-
-$(ECO_DIR)/keys/eco_finish: $(ECO_DIR)/keys/eco_repair FORCE
-	$(call write_key,eco/finish.tcl flow/gds.py,$(SRAM_MASTERS),$(ECO_DIR)/keys/eco_repair)
-
-eco-patch: $(ECO_DIR)/eco_1_patch.odb
-$(ECO_DIR)/eco_1_patch.odb: $(ECO_DIR)/keys/eco_patch $(BUILD_DIR)/final.odb $(ECO_CELLS)
-	@mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
-	ECO_BASE=$(BUILD_DIR)/final.odb $(ECO_OPENROAD) eco/patch.tcl > $(ECO_LOGS)/patch.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
-	@grep -h '^eco_patch' $(ECO_LOGS)/patch.log
-
-eco-route: $(ECO_DIR)/eco_2_route.odb
-$(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/keys/eco_route $(ECO_DIR)/eco_1_patch.odb
-	$(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/route.log 2>&1 || { tail -20 $(ECO_LOGS)/route.log; exit 1; }
-	@grep -h -e '^eco_route' -e 'Number of violations' -e 'violations = ' $(ECO_LOGS)/route.log | tail -4
-
-# A mode that passes the database through keeps its extraction.
-eco_extract_changed = if grep -q '^eco_repair: .*repairing' $(ECO_LOGS)/repair_$(1).log; then $(call eco_extract,$(1)); \
-	else for corner in slow fast; do cp $(ECO_DIR)/$(2)_$$corner.spef $(ECO_DIR)/$(1)_$$corner.spef; done; fi
-
-eco-repair: $(ECO_DIR)/eco_5_shift.odb
-$(ECO_DIR)/eco_5_shift.odb: $(ECO_DIR)/keys/eco_repair $(ECO_DIR)/eco_2_route.odb
-	$(call eco_extract,eco_2_route)
-	$(call eco_repair,func,eco_2_route,eco_3_func)
-	$(call eco_extract_changed,eco_3_func,eco_2_route)
-	$(call eco_repair,capture,eco_3_func,eco_4_capture)
-	$(call eco_extract_changed,eco_4_capture,eco_3_func)
-	$(call eco_repair,shift,eco_4_capture,eco_5_shift)
-	$(call eco_extract_changed,eco_5_shift,eco_4_capture)
-	@grep -h '^eco_repair' $(ECO_LOGS)/repair_eco_3_func.log $(ECO_LOGS)/repair_eco_4_capture.log $(ECO_LOGS)/repair_eco_5_shift.log
-
-eco-finish: $(ECO_DIR)/final.odb
-$(ECO_DIR)/final.odb: $(ECO_DIR)/keys/eco_finish $(ECO_DIR)/eco_5_shift.odb
-	ECO_IN=eco_5_shift $(ECO_OPENROAD) eco/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
-	@grep -h '^final' $(ECO_LOGS)/finish.log
-
-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
-	$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@ --masters $(SRAM_MASTERS) --pictures $(ECO_DIR)/reports \
-	    > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
-	@cat $(ECO_LOGS)/gds.log
-endif
-
-# ----------------------------------------------------------------------------
-# ECO: clearing writes of ABANDON that meet an abandon
-# ----------------------------------------------------------------------------
-
-# The patched bench's resync run on the patched RTL, inside a wrapper that
-# watches the register file. The ports cannot show a clearing write of
+# The bench's resync run on the RTL, inside a wrapper that watches the
+# register file. The ports cannot show a clearing write of
 # ABANDON in the same core cycle as an abandon, so the target fails unless
 # the bench's sweep reached that cycle at least once and ABANDON stayed set
 # each time.
 VERILATOR         ?= verilator
-COINCIDENCE_OUT   ?= $(ECO_DIR)/coincidence
+COINCIDENCE_OUT   ?= $(BUILD_DIR)/coincidence
 COINCIDENCE_TEST  ?= resync
-COINCIDENCE_BENCH ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))' 2>/dev/null)
-COINCIDENCE_CLOCK  = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ECO_SRC)/design.json"))["clocks"][0]["period_ns"])')
+COINCIDENCE_BENCH ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+COINCIDENCE_CLOCK  = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 COINCIDENCE_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: eco-coincidence
-eco-coincidence: $(ECO_SRC)/design.json
+eco-coincidence:
 	rm -rf $(COINCIDENCE_OUT)
 	@mkdir -p $(COINCIDENCE_OUT)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -653,7 +546,7 @@ eco-coincidence: $(ECO_SRC)/design.json
 	    -o coincidence $(COINCIDENCE_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(COINCIDENCE_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	    $(foreach master,$(SRAM_MASTERS),$(COINCIDENCE_SRAMS)/$(master).v) \
-	    $(ECO_RTL_FILES) $(COINCIDENCE_BENCH) tests/eco_coincidence_tb.sv \
+	    $(RTL_FILES) $(COINCIDENCE_BENCH) tests/eco_coincidence_tb.sv \
 	    > $(COINCIDENCE_OUT)/build.log 2>&1 || { grep -m 10 '%Error' $(COINCIDENCE_OUT)/build.log; exit 1; }
 	$(COINCIDENCE_OUT)/obj/coincidence +verilator+seed+1 +test=$(COINCIDENCE_TEST) +period_ns=$(COINCIDENCE_CLOCK) \
 	    > $(COINCIDENCE_OUT)/run.log 2>&1; \

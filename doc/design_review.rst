@@ -410,3 +410,63 @@ runs on the revision-2 RTL and on the ECO's routed netlist, coverage is
 cycle, each leaving ABANDON set. DR-32: the goals are 20 and 0, and R19
 added 11 cells and removed none. DR-33: ``make signoff`` compared 19 slack
 and skew figures, the largest loss being 0.05 ps.
+
+Release 1.4: spare cells and clock margins
+==========================================
+
+The spare-cell section, the clock-tree paragraphs, the margins of release
+1.4 and the synthesis section of the specification were reviewed against
+the requirements and the request for release 1.4 by a reviewer who had no
+part in them, with a placed database of the new base and the flow's
+scripts at hand. The review worked through ordinary operation, scan shift
+and capture, reset, the clock trees and the budgets, and recomputed the
+cluster count, the area shares, the pitch, the leakage and the hold margin,
+which it found correct. It found no fault in the tie nets, open outputs,
+clock nets, chains or dont_touch marking of the spares, or in the test-mode
+offsets of the ``hclk`` and ``fe_clk`` trees. Its findings are listed in
+the next table.
+
+=====  ========  ==================================  ==================================  ==============================  ==========
+Id     Severity  Failing case                        Fix                                 Test or run                     Status
+=====  ========  ==================================  ==================================  ==============================  ==========
+DR-35  serious   The floorplan check counts the 45   The check leaves out flops named    ``make check-floorplan`` on the open
+                 spare flops as scan flops whose     with the spare prefix and counts    placed and final databases
+                 enable is not ``scan_en`` and that  them apart; the spare check holds
+                 lie on no chain, so it fails on     their ties. The interface
+                 every database with spares.         specification excepts them from
+                                                     the chains.
+DR-36  serious   OpenSTA's ``check_setup`` reports   None in the design, since the       ``signoff run --early`` on the  open
+                 45 unclocked register pins, the     request keeps spare flops off the   placed database and the whole
+                 spare flops' clock pins, which      clock tree; sign-off's judgement    sign-off run of the release
+                 sign-off's constrained check could  of the spare flops is taken as it
+                 fail.                               comes.
+DR-37  serious   The ECO's hold repair takes no      Hold repair in the ``func``         sign-off setup of the release   open
+                 setup margin, so a hold buffer can  sessions keeps the setup margin     run, every mode and corner
+                 take a path at +0.10 ns setup to    (``-setup_margin``); the release
+                 +0.01 ns, and rerouting can then    run's setup is read at sign-off.
+                 cost up to 0.055 ns more.
+DR-38  serious   The rule that a used spare flop     A used spare flop takes the clock   specification text; no run      closed
+                 takes the nearest ``clk`` leaf and  leaf of the same gate and domain
+                 the ``rst_n`` tree puts a fix       as the registers it joins, their
+                 register of the sequencer or the    reset net where it has room, and
+                 register file on a detector gate's  the shortest scan chain.
+                 leaf, or crosses into ``hclk`` or
+                 ``fe_clk`` unsynchronized.
+DR-39  minor     The 600 um split rule does not      The rule stays, and the routed      clock-tree check of the release open
+                 bound a clone's reach from its      skew and insertion of the release   run
+                 centre: 17 gates reach registers    run judge it.
+                 over 300 um away.
+DR-40  minor     Nothing fails when the ``clk``      The clock-tree check fails on a     ``make check-clock-tree`` and   open
+                 register mean rises above the       mean over 4.03 ns at slow in every  its bad input
+                 4.03 ns target.                     mode.
+DR-41  minor     The distance limit of 250 um is     The specification derives the       ``make check-spares`` on the    open
+                 not a property of the grid: a free  limit from the fix's wire load and  final database
+                 corner could be 266 um from a       says that the grid does not bound
+                 point, and the middle row's points  it; the check measures it.
+                 move up to 153 um.
+DR-42  minor     Figures and statements did not      The spare section gives the placed  specification text              closed
+                 match the flow: clusters per unit,  utilization and LEF areas, and the
+                 placed utilization, LEF against     power section speaks of release
+                 Liberty areas, and the power        1.2's margins in the past.
+                 section's margins.
+=====  ========  ==================================  ==================================  ==============================  ==========

@@ -289,8 +289,10 @@ shift       1          1        the eight scan chains shift on ``clk``, each fro
                                 ``scan_in[i]`` to ``scan_out[i]``
 ==========  =========  =======  ==================================================
 
-Every flip-flop lies on one of the chains, and the chain lengths differ by at
-most one. The test clock runs at up to 20 MHz (50 ns period). ``scan_in`` is
+Every flip-flop of the function lies on one of the chains, and the chain
+lengths differ by at most one. The spare flip-flops for metal-only changes
+(45, named ``spare_*``) are held in reset, with every input tied low, and lie
+on no chain. The test clock runs at up to 20 MHz (50 ns period). ``scan_in`` is
 sampled and ``scan_out`` changes at the rising edge of ``clk``.
 
 During a scan test the tester must hold ``rst_n``, ``hresetn`` and

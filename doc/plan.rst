@@ -495,8 +495,9 @@ middle macro row are that feed, the SRAM branch to the banks south of the
 row, and the enables of the cloned gates. A unit gate with more than 64
 registers is cloned in the layout, one clone for each cluster of up to 64
 nearby registers on one side of the middle row. Clusters are formed by
-count, halving the longer side of their bounding box, and the stage log
-gives each one's diameter. Each clone has the unit's enable and drives a
+count, halving the longer side of their bounding box, and a cluster of 16
+or more registers that is wider than 600 um, twice the clock wire limit,
+is halved again. The stage log gives each cluster's diameter. Each clone has the unit's enable and drives a
 short local subtree. Every clock wire is kept within 300 um of its
 driver, by wire repair and then by a buffer on each net that legalization
 has left longer. The delay that balances a gated group against the latest one is
@@ -596,17 +597,48 @@ update qualify the lanes by ``token_valid[8]``, and the user reads pass only
 through the read and input registers, which stay on the unit clock with the
 write registers.
 
-The margins do not change. Timing closes on the kit's Liberty in ``func``,
-``shift`` and ``capture`` at both corners. The ECO repairs setup to a margin
-of 0.1 ns and hold to 0.03 ns, and what it reaches is recorded. On the kit's
+Release 1.2 kept the margins. Timing closed on the kit's Liberty in ``func``,
+``shift`` and ``capture`` at both corners, with the ECO's repair of setup to a
+margin of 0.1 ns and of hold to 0.03 ns. On the kit's
 Liberty release 1.1 ended at +0.025 ns of setup (run R13), at
 ``u_fft_engine.u_multiplier2.u_real.partial[14]`` from
 ``u_twiddle2.im_digits[6]``, both of which move behind the pipeline gate,
-with ``bank_a_addr[5]`` next at +0.053 ns. The register skew of ``clk`` stays within
+with ``bank_a_addr[5]`` next at +0.053 ns. The register skew of ``clk`` stayed within
 0.6 ns, the SRAM clock advance within 0.9 to 1.2 ns at slow, hold buffers
 under 8% of the cell area, and the idle-to-load ratio under 15%. Idle power
-stays at or below release 1.1's 2.357 mW (run R13), since both measures lie
+stayed at or below release 1.1's 2.357 mW (run R13), since both measures lie
 behind the root gate or lower the drive of always-on tree buffers.
+
+Synthesis
+=========
+
+Yosys maps the design to the approved cells with ABC, one unit at a time:
+each instance of the top is a unit, and so are the register file and the
+remodulator. The units are flattened after mapping, so the layout sees one
+flat netlist.
+
+Revision 2 added 20 cells to the register file when mapped unit by unit,
+and changed no other unit. Release 1.2's flat mapping, which passed the
+whole design to ABC in one call, gave 665 more cells for the same change,
+595 of them in the transform engine's three complex multipliers, whose RTL
+did not change. The flat mapping follows any change of its input: two
+rewrites of one line of revision 1 that leave the logic as it was moved it
+by -110 and +840 cells. The next table gives both mappings of revision 2
+(standard cells without the nine SRAMs, areas from the slow-corner Liberty).
+
+==================  =========  ===========  ==================================
+Mapping             Cells      Area um2     Worst register-to-register slack
+                                            of ``clk``, slow, before placement
+==================  =========  ===========  ==================================
+Flat (release 1.2)  33,092     611,743      4.37 ns
+By unit             33,609     616,912      4.32 ns
+==================  =========  ===========  ==================================
+
+The new base is mapped by unit, so that a later RTL change moves the
+netlist of its own unit only, which a metal-only change with spare cells
+needs. The cost is 517 cells and 0.85% of cell area, less than the spread
+of the flat mapping itself, and the slack before placement is the same
+within that spread (4.22 to 4.40 ns over the flat mapping's rewrites).
 
 Floorplan
 =========
@@ -656,17 +688,67 @@ configuration names for each corner and each SRAM.
 
 The routed ECO times ``func`` twice, then ``capture`` and ``shift`` for
 hold. In each ``func`` session it first delays the clock leaves whose
-registers arrive more than 0.55 ns before the latest register, where those
+registers arrive more than 0.50 ns before the latest register, where those
 registers keep their setup, and trims the test inputs of the clock
 multiplexers on the extraction, so that the routed skew of ``clk`` stays
-under the project's limit of 0.6 ns in every mode. It then repairs setup to
-a margin of 0.1 ns and hold to 0.03 ns. The new nets of a repair carry no
+under the project's limit of 0.55 ns in every mode. It then repairs setup to
+a margin of 0.1 ns and hold to 0.05 ns. The new nets of a repair carry no
 extraction until they are routed, and their estimate was 0.11 ns
 optimistic, so the weak buffers and inverters on the paths still under the
 margin are given drive 4, which keeps every net and its extraction. The
 margin covers the 0.055 ns that rerouting the changed cells' nets cost. The flow's
 final report and sign-off are compared on the same Liberty and parasitics,
 where they must agree within 5 ps.
+
+Margins of release 1.4
+----------------------
+
+Release 1.2's closure used up the margins of the clock tree and of hold,
+and release 1.4 lays the block out anew with the targets in the next
+table. Setup and hold are goals of the sign-off configuration, and skew
+and insertion are measured by the clock-tree check.
+
+=====================================  =============  ==================
+Figure                                 Release 1.3    Target
+                                       (run R20)
+=====================================  =============  ==================
+``clk`` register skew, slow, each      0.600 ns       at most 0.55 ns
+mode
+Hold, fast, each mode                  +0.007 ns      at least +0.020 ns
+                                       (capture)
+Setup, each mode and corner            +0.040 ns      at least +0.040 ns
+                                       (func, slow)
+``clk`` register mean (insertion),     4.030 ns       at most 4.03 ns
+slow
+=====================================  =============  ==================
+
+Each figure was traced to its cause on run R20's extraction
+(``scripts/clock_arrivals.tcl`` writes every register's arrival, leaf,
+gate, depth and place):
+
+- The ten latest registers, from 4.27 to 4.45 ns against a mean of 4.03
+  ns, hang on one clone of the impulse detector's unit gate. Its 21
+  registers spread over 646 um, so its leaves reached them through wire
+  repair buffers. Gate clusters wider than twice the clock wire limit are
+  now halved (see Clock gating and power).
+- The earliest registers (3.85 ns) sit on one leaf of an equalizer clone
+  whose registers had too little setup slack for the ECO to delay them. The
+  ECO delays early leaves against the latest register, so a lower latest
+  register also leaves fewer of them to delay.
+- The transform engine's groups (band B1) read 0.24 ns later on the
+  extraction than in the tree stage's report on placement estimates, and
+  0.15 ns later than the other bands compared with global route, because
+  the B1 feed crosses the middle macro row. The balance of the tree stage
+  is made on global-route parasitics and keeps this offset; the ECO's leaf
+  delays absorb what remains.
+- The worst capture and shift hold endpoints at fast (+0.007 and +0.017
+  ns) had been repaired to the 0.03 ns margin on global-route parasitics,
+  which read them 0.023 and 0.014 ns better than the extraction. The ECO's
+  hold margin is now 0.05 ns.
+- Setup keeps the ECO's margin of 0.1 ns, which left +0.040 ns in R20.
+
+Any target that three well-founded attempts miss is listed as open with
+its best figure and its cause.
 
 Scan
 ====
@@ -676,6 +758,111 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_2`` or
 ordered by placement. No lock-up latch is approved, so the few shift paths
 between the three clock trees are held by buffers. No chain ends on a
 synchronizer's first stage.
+
+Spare cells
+===========
+
+The block carries spare cells, so that a change after masks can be made in
+the metal layers alone. They are grouped in clusters, each of which holds
+one set of the kinds in the next table. The kinds are those that a fix of
+this block's control logic would need, all from the approved list.
+
+========  ====================  =====  ======================================
+Kind      Cell                  Count  Use
+========  ====================  =====  ======================================
+flop      ``sg13g2_sdfrbpq_2``  1      a register, the design's scan flop
+                                       with reset
+inv       ``sg13g2_inv_1``      2      inversion, polarity fixes
+nand2     ``sg13g2_nand2_1``    2      two-input logic
+nor2      ``sg13g2_nor2_1``     2      two-input logic
+nand2b    ``sg13g2_nand2b_1``   1      with a nor2, an OR-AND invert
+aoi21     ``sg13g2_a21oi_2``    1      AND-OR invert
+xor2      ``sg13g2_xor2_1``     1      compare, parity
+xnor2     ``sg13g2_xnor2_1``    1      compare, parity
+mux2      ``sg13g2_mux2_2``     1      select, hold a register's value
+buf       ``sg13g2_buf_2``      1      drive, delay
+tiehi     ``sg13g2_tiehi``      1      a constant 1
+tielo     ``sg13g2_tielo``      1      a constant 0
+========  ====================  =====  ======================================
+
+The approved list has no OR-AND invert (``o21ai``), so a nor2 feeding the
+inverted input of the nand2b stands in for one. Drive-1 cells are used where
+the approved list has them, since a spare drives a local net. The mux2 and
+the AND-OR invert are approved at drive 2 only.
+
+Number and placement
+--------------------
+
+The clusters lie on a grid of 9 columns by 5 rows over the core, 217 um by
+255 um apart, 45 clusters in all. A grid point over a macro or within 25
+um of one moves to the nearest free point. Every unit with at least 50
+registers must hold a grid point 20 um inside the box of its registers,
+or it gets a cluster of its own at their median. On the placed layout of
+the new base each such unit holds whole clusters: the AHB slave 2, the
+register file 2, the equalizer 13, the transform engine 15, the impulse
+detector 15, the receive-buffer port 6 and the sample input 4. No
+register lies further than half a pitch in each direction from a grid
+point away from the core's edges, 236 um in Manhattan distance on a free
+grid. The grid starts 15 um inside the core, so a register in a free
+corner of the core could lie 266 um from its nearest point, and the middle
+grid row falls on the middle macro row, whose nine points move up to 153 um
+to the band edges beside it. The limit is therefore not a property of the
+grid but a budget for the fix's wire: 250 um of Metal3 (about 0.39 kohm and
+46 fF) is a load that a drive-2 spare drives with a transition of 0.16 ns
+at slow, inside the block's slew limits, and the wire's own delay is under
+0.01 ns. The check measures it on the final layout; at
+placement the farthest register was 242 um from the nearest spare flop.
+
+A cluster holds 15 spares and four tie cells, 230 um2, so the 45 clusters
+take 10,369 um2: 1.65% of the 628,378 um2 of standard cells at placement
+and 0.4% of the core. About one cluster per 14,000 um2 of logic is enough
+for a change of a few gates and a register near any register, and twice
+as many would take 3.3% of the area to shorten the reach from about 240 to
+170 um.
+Areas are the cells' LEF outlines (the Liberty gives 237.7 um2 a cluster).
+The placed utilization rises from 54.7% to 55.1% of the core. The spares' inputs are constant, so they add leakage
+alone: 0.13 uW at the typical corner from the Liberty, nothing against the
+33.0 mW goal.
+
+Ties and names
+--------------
+
+Every input of a spare, the flop's clock, reset, scan enable and scan
+input included, is tied low through ``sg13g2_tielo`` cells of its own
+cluster, at most eight inputs to each, and every output is left open. The
+flop is therefore held in reset with its output at 0, belongs to no clock
+tree and to no scan chain, and draws no dynamic power. A spare is named
+``spare_cNN_KIND_I`` (cluster, kind, index) and a tie cell of a cluster
+``spare_cNN_tie_I``, whose net has the same name, so a later change finds
+them by the prefix ``spare_``.
+
+Flow
+----
+
+The spares are created after global placement and scan stitching, so no
+chain reaches them, and before the first repair, so they are legalized with
+the other cells. They are then fixed in place (FIRM) and every spare and tie
+cell other than the flop is marked ``dont_touch``, so no repair, clock tree
+or ECO step moves, resizes or removes them. The flop is left without
+``dont_touch``, because the clock-tree builder stops on a ``dont_touch``
+register, but it is fixed, and its clock pin is on a tie net, not on a
+clock. The placement stage writes a record of every spare's cell, place
+and orientation. ``make check-spares`` holds the final database to that
+record and checks kinds, ties, open outputs, clock nets, chains, distance
+and unit coverage. The hand-off views carry the list of spares.
+
+A metal-only change would re-wire the inputs and output of a spare on
+Metal1 to Metal5 and TopMetal1, the signal layers, and leave the base
+layers, the placement and the pins as they are. A spare's input is freed
+by cutting it from its tie net. A spare flop that joins a group of
+registers takes their clock and reset: its clock from a leaf net below the
+same clock gate (or gate clone) and clock domain as the registers it joins,
+never the nearest leaf of another gate, and its reset from the same reset
+net as those registers, on a net that has fewer than eight loads. Its scan
+input and enable join the shortest chain, so that the chains stay within
+one flip-flop of each other. A register in the ``hclk`` or ``fe_clk``
+domain is fixed with a spare in that domain's own region (the AHB slave's
+and the sample input's clusters).
 
 Approved cells
 ==============
@@ -688,25 +875,18 @@ with four or more inputs, and the stand-alone latches. The scan clock gate
 ``sg13g2_slgcp_1`` has three inputs at drive 1 and is removed too, so the
 design uses ``sg13g2_lgcp_1``.
 
-Revision 2 ECO
-==============
+Revision 2
+==========
 
-Revision 2 (release 1.3) adds the ABANDON interrupt and reads revision 2 in
-ID. It is made as an ECO on the routed database of release 1.2 (run R15),
-whose RTL, constraints, flow scripts and sign-off configuration stay as they
-are, so that ``make gds`` rebuilds that database. The RTL, model and bench
-changes are patches in ``eco/``, which make applies to copies under the build
-folder, and the ECO's scripts start from release 1.2's final database.
-
-Logic that changes
-------------------
-
-The patched RTL was synthesized with the base's own synthesis script. ABC
-restructures the whole netlist (33,101 cells against 32,436), so the change is
-taken register by register. Six registers have a new next-state function, as
-the next table lists. In the base synthesis the logic that feeds only those
-registers holds 24 cells, and in the patched one 33, so the change costs
-about nine gates and the two new registers.
+Revision 2 adds the ABANDON interrupt (IRQ_STATUS and IRQ_ENABLE bit 2)
+and reads revision 2 in ID. Release 1.3 made it as an ECO on the routed
+database of release 1.2: eleven cells patched into the netlist, placed in
+free sites, routed incrementally and signed off against the synthesized
+revision-2 RTL, with no cell of the base moved. Its patches and scripts
+stay buildable at release 1.3's commit, and the release records give its
+figures. Release 1.4 builds revision 2 from its RTL, which is now in
+``rtl/``, as the new base. Six registers change their next-state function,
+as the next table lists.
 
 =============================  ==========================================
 Register                       Change
@@ -720,94 +900,6 @@ IRQ_ENABLE[2] (new)            loaded from write data bit 2 by a write to
                                and 0x028
 ``hrdata[8]``, ``hrdata[9]``   ID bits 15:8 from 1 to 2
 =============================  ==========================================
-
-The patch
----------
-
-The patch is written by hand on the base netlist, which the script finds by
-query from the named registers and checks before it edits anything. The
-cells and pins that it adds or moves are given in the next table. No cell is
-removed. Sign-off's equivalence check proves the patched database against
-the synthesized patched RTL.
-
-=======================  ===================  =================================
-Logic                    Cells added          Pins moved
-=======================  ===================  =================================
-IRQ_STATUS[2]            register, inv_1,     scan input of IRQ_ENABLE[1]
-                         a21o_2, nand2b_1
-IRQ_ENABLE[2]            register, mux2_2     scan input of the register after
-                                              ``irq_level``
-``irq_level``            a21o_2               data input of ``irq_level``
-Read data bit 2          nor2b_1, a21o_2,     A0 of the window mux of
-                         or2_1                ``response_data[2]``
-ID bit 8                 none                 one input of the nand2 that gave
-                                              ~``haddr[2]``, which then
-                                              inverts the response term
-ID bit 9                 and2_1               response term input of the nor2
-                                              that loads ``hrdata[9]``
-Total                    11                   6
-=======================  ===================  =================================
-
-The new registers share the write selects, read selects and write data
-register of bits 0 and 1. Each new or moved load lands on a net that keeps
-within the Liberty fanout limit of 8. The reset and scan-enable pins of the
-new registers join the nearest net of their buffer trees that has room.
-
-Placement, clock and scan
--------------------------
-
-The new cells are placed in free sites beside the register file's registers,
-with every existing cell locked. Only filler cells make way for them. In the
-first ECO run the legalizer moved them 11 um on average and 40 um at most from
-their anchors.
-
-The new registers take their clock from the existing leaf nets of the
-IRQ_STATUS registers' branch: IRQ_STATUS[2] from the leaf of IRQ_STATUS[0]
-and [1] (4 loads before, 5 after) and IRQ_ENABLE[2] from the leaf of
-IRQ_ENABLE[1] (3 before, 4 after). Both leaves hang on the register file's
-unit gate, which ``abandon`` and every register access already open. No
-clock cell is added.
-
-IRQ_STATUS[2] joins chain 6 ahead of IRQ_ENABLE[1], and IRQ_ENABLE[2]
-joins chain 7 after ``irq_level``. Both chains held 558 registers, so the
-eight chains become seven of 559 and one of 558, still within one register
-of each other.
-
-Margins and limits
-------------------
-
-The ECO must keep the margins of release 1.2: ``clk`` skew of 0.600 ns at
-slow against the limit of 0.6 ns, and capture hold of +0.007 ns at fast. The
-two leaves gain one register load each, which slows them by a few
-picoseconds. Both leaves were delayed by the base ECO because they arrived
-early, and they still end about 0.55 ns before the latest register, so the
-extra load can only narrow the skew, while hold into their registers
-tightens by the same few picoseconds. New hold buffers, antenna diodes or
-resized cells are added only where the ECO's timing repair finds a
-violation.
-
-The ECO is accepted when sign-off of the ECO's configuration passes and its
-figures are no worse than release 1.2's: worst setup and hold in each mode
-and ``clk`` skew, each within 2 ps of the base's sign-off figure. ``make
-signoff`` compares the two runs' figures and fails on a loss beyond that.
-
-The ECO's sign-off configuration holds its extent to these goals: no start
-cell moved, at most 20 cells added (the 11 of the patch, with room for up to
-nine hold or repair buffers) and none removed. Antenna diodes are physical
-cells, which the frozen comparison does not count. Every net whose pins
-change is routed anew, among them the write data net ``window_wdata[2]``,
-which also runs to the SRAMs' data inputs, so its antenna repair adds
-diodes there.
-
-Why not metal-only
-------------------
-
-The base carries no spare cells, since every cell serves the function, so
-the new gates need base layers. Every existing cell keeps its place and
-orientation, and only filler cells and the wires of the patched nets
-change. After masks, the same change would need spare registers and gates
-placed and tied off at implementation, with the patch wired to them in metal
-only.
 
 Verification
 ============

@@ -132,11 +132,15 @@ proc diameter_of {loads} {
 }
 
 # Halves a list of loads across its longer side until each part is small
-# enough. Cuts by diameter or at wide gaps as well were tried and left
-# out: they made 155 or 92 clones, many with one to four loads, and cost
-# 0.9 to 1.8 ns of setup before repair (design review DR-20).
+# enough. A part wider than gate_cluster_diameter is halved as well, since
+# its leaves then need wire repair buffers inside the leaf: in R20 the one
+# such clone (21 loads, 646 um) held the ten latest registers, up to
+# 0.42 ns after the mean. Cuts at wide gaps, or by a diameter of a few
+# hundred microns, made 155 or 92 clones, many with one to four loads,
+# and cost 0.9 to 1.8 ns of setup before repair (design review DR-20).
 proc split_loads {loads size} {
-    if {[llength $loads] <= $size} {
+    if {[llength $loads] <= $size && ([llength $loads] < 2 * $::cts_cluster_size
+        || [diameter_of $loads] <= $::gate_cluster_diameter)} {
         return [list $loads]
     }
     set points {}

@@ -197,7 +197,7 @@ proc leaf_can_wait {registers step} {
                 || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
             set pin [get_pins [pin_name $iterm]]
             # Hold repair makes up a small shortfall at the inputs.
-            if {[$iterm isInputSignal] && [pin_slack $pin min] < $step + $::hold_margin - 0.15} {
+            if {[$iterm isInputSignal] && [pin_slack $pin min] < $step + $::eco_hold_margin - 0.15} {
                 return 0
             }
             if {[$iterm isOutputSignal] && [pin_slack $pin max] < $step + $::eco_setup_margin} {
@@ -352,7 +352,12 @@ if {$eco_mode eq "func"} {
     repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
     size_up_weak_drivers
 }
-repair_timing -hold -hold_margin $hold_margin
+# Hold buffers leave the setup margin in place where setup is timed.
+if {$eco_mode eq "func"} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Only new, resized and moved cells move in legalization.
 proc unchanged {inst} {

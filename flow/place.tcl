@@ -308,6 +308,192 @@ foreach chain $chains {
 close $handle
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters go on a grid over the core, and a unit whose registers hold no
+# grid point gets one at their centre. A point over a macro or its halo
+# moves to the nearest side of it. The spares come in after the chains,
+# so they join none, and before repair, so they legalize with the rest.
+set core [$block getCoreArea]
+set spare_keepout [expr {round(($macro_halo + 15.0) * $dbu)}]
+set spare_edge [expr {round(15.0 * $dbu)}]
+set core_x0 [expr {[$core xMin] + $spare_edge}]
+set core_y0 [expr {[$core yMin] + $spare_edge}]
+set core_x1 [expr {[$core xMax] - $spare_edge}]
+set core_y1 [expr {[$core yMax] - $spare_edge}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $spare_keepout}] [expr {[$box yMin] - $spare_keepout}] \
+        [expr {[$box xMax] + $spare_keepout}] [expr {[$box yMax] + $spare_keepout}]]
+}
+
+proc clamp {value low high} {
+    return [expr {min(max($value, $low), $high)}]
+}
+
+proc is_free {x y} {
+    if {$x < $::core_x0 || $x > $::core_x1 || $y < $::core_y0 || $y > $::core_y1} {
+        return 0
+    }
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Nearest free point on rings of growing radius, 5 um apart
+proc free_point {x y} {
+    set x [clamp $x $::core_x0 $::core_x1]
+    set y [clamp $y $::core_y0 $::core_y1]
+    set step [expr {5.0 * $::dbu}]
+    for {set ring 0} {$ring <= 100} {incr ring} {
+        set radius [expr {$ring * $step}]
+        set count [expr {max(1, 8 * $ring)}]
+        for {set index 0} {$index < $count} {incr index} {
+            set angle [expr {6.283185307 * $index / $count}]
+            set px [expr {round($x + $radius * cos($angle))}]
+            set py [expr {round($y + $radius * sin($angle))}]
+            if {[is_free $px $py]} {
+                return [list $px $py]
+            }
+        }
+    }
+    error "spare cells: no free point near [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
+}
+
+lassign $spare_grid columns rows
+set points {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {round($core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / $columns)}]
+        set y [expr {round($core_y0 + ($row + 0.5) * ($core_y1 - $core_y0) / $rows)}]
+        lappend points [free_point $x $y]
+    }
+}
+
+# Units by register: the top's instances, and the register file apart
+# from the rest of the AHB slave
+proc unit_of {name} {
+    set name [string map {\\ {}} $name]
+    if {[string match u_ahb_slave.u_register_file.* $name]} {
+        return u_ahb_slave.u_register_file
+    }
+    return [lindex [split $name .] 0]
+}
+set unit_registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq "sg13g2_lgcp_1"} continue
+    dict lappend unit_registers [unit_of [$inst getName]] [$inst getLocation]
+}
+set spare_margin [expr {round(20.0 * $dbu)}]
+dict for {unit locations} $unit_registers {
+    if {[llength $locations] < $spare_unit_min_registers} continue
+    set xs [lsort -integer [lmap location $locations {lindex $location 0}]]
+    set ys [lsort -integer [lmap location $locations {lindex $location 1}]]
+    set x0 [expr {[lindex $xs 0] + $spare_margin}]
+    set x1 [expr {[lindex $xs end] - $spare_margin}]
+    set y0 [expr {[lindex $ys 0] + $spare_margin}]
+    set y1 [expr {[lindex $ys end] - $spare_margin}]
+    set inside 0
+    foreach point $points {
+        lassign $point x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            incr inside
+        }
+    }
+    if {!$inside} {
+        set point [free_point [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+        lappend points $point
+        puts [format "spare cells: cluster %d added for %s at %.1f %.1f" [llength $points] $unit \
+            [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+    }
+}
+
+# Each cluster's inputs are tied low through tie cells of its own, at most
+# max_fanout inputs each; outputs stay open. The spares are then fixed in
+# place and the gates made dont_touch, so that no repair, tree or ECO step
+# moves, sizes or removes them. The flop is left without dont_touch, which
+# stops the tree builder.
+proc spare_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+set spare_tie_master [[ord::get_db] findMaster $spare_tie]
+set spare_tie_pin [lindex $tie_low 1]
+set spare_cells {}
+set row_width [expr {round(30.0 * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set cluster 0
+foreach point $points {
+    lassign $point centre_x centre_y
+    set tag [format "%sc%02d" $spare_prefix $cluster]
+    set members {}
+    foreach {kind master_name count} $spare_kinds {
+        set master [[ord::get_db] findMaster $master_name]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block $master ${tag}_${kind}_$index]
+            lappend members $inst
+            lappend spare_cells [list $inst $cluster $kind]
+        }
+    }
+    set inputs {}
+    foreach inst $members {
+        lappend inputs {*}[spare_inputs $inst]
+    }
+    set tie_count [expr {([llength $inputs] + $max_fanout - 1) / $max_fanout}]
+    for {set index 0} {$index < $tie_count} {incr index} {
+        set tie [odb::dbInst_create $block $spare_tie_master ${tag}_tie_$index]
+        set net [odb::dbNet_create $block ${tag}_tie_$index]
+        [$tie findITerm $spare_tie_pin] connect $net
+        foreach iterm [lrange $inputs [expr {$index * $max_fanout}] [expr {($index + 1) * $max_fanout - 1}]] {
+            $iterm connect $net
+        }
+        lappend members $tie
+        lappend spare_cells [list $tie $cluster tie]
+    }
+    set x [expr {$centre_x - $row_width / 2}]
+    set y [expr {$centre_y - $row_height}]
+    foreach inst $members {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        if {$x > $centre_x + $row_width / 2} {
+            set x [expr {$centre_x - $row_width / 2}]
+            incr y $row_height
+        }
+    }
+    incr cluster
+}
+global_connect
+foreach entry $spare_cells {
+    set inst [lindex $entry 0]
+    if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+set spare_area 0.0
+foreach entry $spare_cells {
+    set master [[lindex $entry 0] getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "spare cells: %d clusters, %d cells, %.0f um2" $cluster [llength $spare_cells] $spare_area]
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
@@ -328,6 +514,19 @@ unset_case_analysis $test_inputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 $test_inputs
 detailed_placement
+
+# The spares stay where legalization put them; their record is what the
+# final check holds them to.
+set handle [open $report_dir/spare_cells.tsv w]
+puts $handle [join {instance master cluster kind x_um y_um orient} \t]
+foreach entry $spare_cells {
+    lassign $entry inst cluster kind
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $cluster $kind \
+        [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] [$inst getOrient]] \t]
+}
+close $handle
 estimate_parasitics -placement
 report_stage place_repair_design
 

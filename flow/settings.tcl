@@ -142,6 +142,32 @@ set max_fanout            8
 set scan_chains           8
 set scan_stripe           40.0
 
+# Spare cells for metal-only changes, a whole set in each cluster. There is
+# no approved OR-AND invert: a NOR and the NAND with one inverted input
+# make one.
+set spare_prefix          spare_
+set spare_kinds {
+    flop     sg13g2_sdfrbpq_2   1
+    inv      sg13g2_inv_1       2
+    nand2    sg13g2_nand2_1     2
+    nor2     sg13g2_nor2_1      2
+    nand2b   sg13g2_nand2b_1    1
+    aoi21    sg13g2_a21oi_2     1
+    xor2     sg13g2_xor2_1      1
+    xnor2    sg13g2_xnor2_1     1
+    mux2     sg13g2_mux2_2      1
+    buf      sg13g2_buf_2       1
+    tiehi    sg13g2_tiehi       1
+    tielo    sg13g2_tielo       1
+}
+set spare_tie                 sg13g2_tielo
+# Cluster grid over the core, columns by rows. No register may lie
+# further from a spare of each kind than the Manhattan limit, which is
+# half a pitch each way plus room for points moved off the macros.
+set spare_grid                {9 5}
+set spare_distance_limit      250.0
+set spare_unit_min_registers  50
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -158,6 +184,7 @@ set cts_cluster_diameter  60
 # Unit clock gates are cloned per cluster of at most gate_cluster_size
 # loads, never across the middle macro row.
 set gate_cluster_size     64
+set gate_cluster_diameter 600
 set middle_row_macros     {u_fft_bank0 u_fft_bank1 u_channel_memory}
 set cts_buffer_distance   200
 set split_buffer          sg13g2_buf_8
@@ -182,7 +209,7 @@ set latency_step          0.135
 
 set hold_margin           0.03
 set hold_area_limit       0.08
-set clock_skew_limit      0.6
+set clock_skew_limit      0.55
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -234,5 +261,9 @@ set eco_antenna_rounds    3
 # The ECO repairs setup to eco_setup_margin, since rerouting the repaired
 # and resized cells' nets lost up to 0.055 ns.
 set eco_setup_margin      0.1
+# Hold repair judges on global-route parasitics, which read the worst
+# capture and shift endpoints of R20 0.023 and 0.014 ns better than the
+# extraction did; the margin covers that and the 0.020 ns hold goal.
+set eco_hold_margin       0.05
 # Routed register skew of clk is brought to the limit less this margin.
 set eco_skew_margin       0.05

@@ -1,5 +1,5 @@
 # ============================================================================
-# synth.tcl  Yosys synthesis to approved cells
+# synth.tcl  Yosys synthesis to approved cells, unit by unit
 # ============================================================================
 
 source flow/settings.tcl
@@ -21,11 +21,31 @@ foreach cell $dont_use {
 foreach lib $slow_libs {
     yosys read_liberty -lib $lib
 }
-yosys read_slang --top $design -G TRANSFORM_WIDTH=$transform_width {*}$rtl_files
+yosys read_slang --keep-hierarchy --top $design -G TRANSFORM_WIDTH=$transform_width {*}$rtl_files
 yosys hierarchy -check -top $design
 
 # Assertions are for simulation only.
 yosys chformal -remove
+
+# Units
+# ABC maps each unit on its own, so that an RTL change moves the netlist of
+# its own unit only. Every instance of the top is a unit, and so are the
+# register file and the remodulator; each is flattened after mapping.
+set extra_units {u_ahb_slave.u_register_file u_equalizer.u_remodulator}
+yosys tee -q -o $build_dir/modules.txt ls
+set handle [open $build_dir/modules.txt]
+set units {}
+foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {![regexp "^\\S+\\$$design\\.(\\S+)$" $name -> path]} continue
+    if {[string first . $path] < 0 || $path in $extra_units} {
+        lappend units $name
+    }
+}
+close $handle
+foreach unit $units {
+    yosys setattr -mod -set keep_hierarchy 1 $unit
+}
 
 # Generic synthesis
 yosys synth -top $design -flatten -run :fine
@@ -52,7 +72,12 @@ set ::env(TMPDIR) /tmp
 yosys abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $core_period_ps \
     -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
+# Unit figures
+yosys tee -o $report_dir/unit_stat.txt stat -liberty $cell_lib
+
 # Clean-up
+yosys setattr -mod -unset keep_hierarchy
+yosys flatten
 yosys splitnets
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

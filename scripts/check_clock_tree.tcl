@@ -18,6 +18,9 @@ set row_crossings_allowed {
 # Shift-mode offset of the hclk and fe_clk register means from clk's, ns
 set shift_mean_limit 0.1
 
+# Register mean of clk at slow (insertion), ns: release 1.3's figure
+set insertion_limit(slow) 4.03
+
 if {[info exists ::env(CHECK_SETTINGS)]} {
     source $::env(CHECK_SETTINGS)
 }
@@ -166,6 +169,10 @@ if {$mode ne "func"} {
         set shift_mean($clock) [mean $times]
         if {$clock eq "clk"} {
             puts [format "%-6s %-5s %-7s %5d registers  mean %.3f ns" $clock $corner $mode [llength $times] $shift_mean(clk)]
+            if {[info exists insertion_limit($corner)] && $shift_mean(clk) > $insertion_limit($corner)} {
+                fail insertion/clk/$mode [format "mean %.3f ns over %.3f ns in %s mode" $shift_mean(clk) \
+                    $insertion_limit($corner) $mode]
+            }
             continue
         }
         set offset [expr {$shift_mean($clock) - $shift_mean(clk)}]
@@ -228,6 +235,9 @@ foreach clock {clk hclk fe_clk} {
         $clock $corner [llength $times] $register_mean($clock) $least $most [expr {$most - $least}]]
     if {$most - $least > $clock_skew_limit} {
         fail skew/$clock [format "%.3f ns over %.3f ns" [expr {$most - $least}] $clock_skew_limit]
+    }
+    if {$clock eq "clk" && [info exists insertion_limit($corner)] && $register_mean(clk) > $insertion_limit($corner)} {
+        fail insertion/clk [format "mean %.3f ns over %.3f ns" $register_mean(clk) $insertion_limit($corner)]
     }
 }
 

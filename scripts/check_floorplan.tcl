@@ -456,18 +456,23 @@ proc sinks {net} {
     return $found
 }
 
+# The spare flops are held on tie nets and join no chain; the spare-cell
+# check covers them.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdfrbp* $master]} {
+    if {[string match sg13g2_sdfrbp* $master] && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdfrbp* $master]} {
         dict set scan_flops [$inst getName] $inst
     } elseif {[regexp {^sg13g2_(s?df|dl[lh])} $master]} {
         lappend plain_flops "[$inst getName] ($master)"
     }
 }
 check scan/all_flops [expr {[llength $plain_flops] == 0}] \
-    "[dict size $scan_flops] scan flops, [llength $plain_flops] others[expr {[llength $plain_flops] ? ", first: [lindex $plain_flops 0]" : ""}]"
+    "[dict size $scan_flops] scan flops and $spare_flops spare flops, [llength $plain_flops] others[expr {[llength $plain_flops] ? ", first: [lindex $plain_flops 0]" : ""}]"
 
 set enable_pins {}
 foreach sink [sinks [[$block findBTerm scan_en] getNet]] {

@@ -149,3 +149,14 @@ reason = "read response, stable from before the core state reports done until th
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "AHB-Lite: NONSEQ and SEQ are served alike, so only htrans[1] is decoded"
+
+# ----------------------------------------------------------------------------
+# Margins of release 1.4 over the specification's timing limits
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020

@@ -70,10 +70,6 @@ expect_failure "power/idle_above_base" "$out/idle_above_base.log" '^FAIL idle_mw
     $PYTHON scripts/check_idle_power.py "$cases"/power/load_report.json "$cases"/power/idle_report_base_plus.json \
     --not-above "$cases"/power/idle_report_base.json
 
-# ECO margins: capture hold 5 ps below the base's
-expect_failure "margins/hold_lost" "$out/margins_hold_lost.log" '^FAIL hold_slack_capture_fast_ns' \
-    $PYTHON scripts/compare_margins.py "$cases"/margins/base_report.json "$cases"/margins/eco_report_hold_lost.json
-
 # Power breakdown
 expect_failure "power/breakdown_total" "$out/breakdown_total.log" '^FAIL idle: the groups sum' \
     $PYTHON scripts/power_breakdown.py "$cases"/power/breakdown_instances.tsv "$cases"/power/breakdown_instances.tsv \

@@ -1,174 +1,0 @@
-# ============================================================================
-# impulse_canceller_eco1.toml  Sign-off of the revision-2 ECO
-# ============================================================================
-
-include = "signoff/impulse_canceller.limits.toml"
-design = "build/impulse_canceller_eco1/src/design.json"
-patience = 4
-
-[vars]
-layout = "final"
-power_run  = "test=workload"       # the idle power: -D power_run=test=idle
-power_from = "load_start_ns"       #   -D power_from=idle_start_ns
-power_to   = "load_end_ns"         #   -D power_to=idle_end_ns
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-[files]
-synth = "build/impulse_canceller_eco1/synth.v"
-odb   = "build/impulse_canceller_eco1/$layout.odb"
-gds   = "build/impulse_canceller_eco1/$layout.gds"
-
-# ----------------------------------------------------------------------------
-# Corners: the kit's own Liberty (standard cells 0.1.4 and its SRAM views),
-# the revision that the flow, the ECO and the hand-off read
-# ----------------------------------------------------------------------------
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-[power]
-workload = "$power_run"
-from_ns  = "$power_from"
-to_ns    = "$power_to"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-# Capture: the specification gives the test clock but no port budget, so
-# the tester's budget is that of the scan ports in shift.
-[[timing.port]]
-name = ["fe_valid", "fe_ready", "fe_first", "fe_data_*", "soft_*",
-        "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready",
-        "hreadyout", "hresp", "hrdata*", "irq", "scan_in*", "scan_out*"]
-modes = ["capture"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "fe_rst_n"]
-to     = ["u_core_reset.stage*", "u_fifo_read_reset.stage*", "u_fifo_write_reset.stage*"]
-modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through reset_sync in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_input.u_fifo.write_gray", "u_sample_input.u_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_input.u_fifo.read_side_ready", "u_ahb_slave.core_ready"]
-reason = "level flags: FIFO read side out of reset into fe_clk, core ready into hclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb_slave.request", "u_ahb_slave.state"]
-reason = "four-phase window handshake: the request into clk and the Gray-coded core state into hclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb_slave.u_register_file.irq_level"]
-reason = "interrupt level into hclk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_sample_input.u_fifo.gen_entry[*].entry_data"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_slave.held_write", "u_ahb_slave.held_wdata", "u_ahb_slave.held_addr"]
-reason = "held request fields, stable from before the request rises until the core state returns to idle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_slave.u_register_file.response_data"]
-reason = "read response, stable from before the core state reports done until the request falls"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["htrans[0]"]
-reason = "AHB-Lite: NONSEQ and SEQ are served alike, so only htrans[1] is decoded"
-
-# ----------------------------------------------------------------------------
-# Frozen layout of release 1.2
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/impulse_canceller/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb_slave.u_register_file.irq_status[2]*", "u_ahb_slave.u_register_file.irq_enable[2]*"]
-reason = "the two new IRQ_STATUS and IRQ_ENABLE registers are new sinks of the register file's existing leaf nets"
-
-# Extent of the patch: no start cell moves, and the cells added and removed
-# stay within the estimate of the plan's ECO section plus its margin.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 20
-
-[[goal]]
-figure = "cells_removed"
-max = 0
