@@ -333,13 +333,14 @@ check-clock-tree:
 	done; \
 	exit $$status
 
-# Picture of the final layout, cells coloured by unit; PICTURE_MARK names
-# a file of cells to ring
-PICTURE_MARK    ?=
+# Picture of the final layout, cells coloured by unit, with each spare
+# cluster ringed at its flop (PICTURE_MARK names another file of cells)
+PICTURE_MARK    ?= $(REPORTS)/spare_names.txt
 .PHONY: picture
 picture:
 	PICTURE_DATABASE=$(BUILD_DIR)/final.odb PICTURE_BOXES=$(REPORTS)/layout_final.boxes $(OPENROAD_RUN) scripts/layout_boxes.tcl \
 	    > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	awk -F'\t' '$$4 == "flop" {print $$1}' $(REPORTS)/spare_cells.tsv > $(REPORTS)/spare_names.txt
 	$(PYTHON) scripts/layout_picture.py $(REPORTS)/layout_final.boxes $(REPORTS)/layout_final.png \
 	    $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
 
@@ -398,6 +399,7 @@ handoff:
 	exit $$status
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds
 	cp $(CELLS) scripts/approved_cells.py $(BUILD_DIR)/handoff/
+	$(MAKE) check-spares SPARE_LIST=$(BUILD_DIR)/handoff/$(DESIGN)_spare_cells.tsv
 	ls -l $(BUILD_DIR)/handoff
 
 # The hand-off check must fail on each bad input under tests/cases/handoff,

@@ -18,15 +18,29 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set log [utl::teeStringEnd]
 
 # check_setup also lists endpoints that only a set_max_delay from an
-# unclocked port times; those have a finite slack and count as timed.
+# unclocked port times; those have a finite slack and count as timed. The
+# spare flops' clock pins are tied low by design and are counted apart.
 set findings {}
 set bounded 0
+set spare_pins 0
 set section ""
 foreach line [split $log "\n"] {
     if {[regexp {^(Warning|Error)} $line]} {
-        set section [expr {[string match "*unconstrained endpoints*" $line] ? "endpoints" : "other"}]
-        if {$section eq "other"} {
+        if {[string match "*unconstrained endpoints*" $line]} {
+            set section endpoints
+        } elseif {[string match "*unclocked register/latch pins*" $line]} {
+            set section unclocked
+        } else {
+            set section other
             lappend findings $line
+        }
+        continue
+    }
+    if {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> name]} {
+        if {[string match ${spare_prefix}*/CLK [string map {\\ {}} $name]]} {
+            incr spare_pins
+        } else {
+            lappend findings "unclocked register pin $name"
         }
         continue
     }
@@ -51,4 +65,4 @@ if {[llength $findings]} {
     puts "check_constraints: FAIL, $sdc: [llength $findings] findings, first: [lindex $findings 0]"
     exit 1
 }
-puts "check_constraints: PASS, $sdc matches the design and times every endpoint ($bounded by set_max_delay alone)"
+puts "check_constraints: PASS, $sdc matches the design and times every endpoint ($bounded by set_max_delay alone; $spare_pins spare flop clock pins tied off)"
