@@ -24,27 +24,17 @@ runs of both configurations ended in SIGNOFF PASS (R19 gave the same figures).
 Revision 2
 ==========
 
-Release 1.3 is revision 2 of the block. It adds bit 2 of IRQ_STATUS
-(ABANDON, set when ABANDON_COUNT counts) and of IRQ_ENABLE, and ID bits
-15:8 read 2. Ports, clocks, memories, the other registers, throughput and
-latency are those of release 1.2, and software tells the two apart by ID.
-Release 1.2's views stay buildable from its commit.
+The block is revision 2. It adds bit 2 of IRQ_STATUS (ABANDON, set when
+ABANDON_COUNT counts) and of IRQ_ENABLE, and ID bits 15:8 read 2. Ports,
+clocks, memories, the other registers, throughput and latency are those of
+release 1.2, and software tells the two apart by ID.
 
-Revision 2 is an ECO on release 1.2's routed database. The block carries
-no spare cells, so the ECO adds 11 standard cells (two registers and nine
-gates) and 12 antenna diodes in free sites, which changes the base layers
-there. No existing cell moves, changes size or is removed, and the outline,
-pins, power grid, macros and clock tree cells are release 1.2's. The two new
-registers hang on existing leaves of the register file's clock branch and
-join scan chains 6 and 7, so chains 0 to 4, 6 and 7 now hold 559 registers
-and chain 5 holds 558. Wires change on the 29 nets whose pins changed and
-on neighbours that the router moved. A change after masks would
-need spare registers and gates placed at implementation and a metal-only
-patch wired to them. The ECO's timing, power and clock figures are within
-2 ps and 0.01 mW of release 1.2's in run R20 (58 nets rerouted, as
-sign-off counts them), so the figures below, taken on release 1.2, hold
-for revision 2 as well, and the hand-off views are written from the ECO's
-database.
+Release 1.3 made revision 2 as an ECO on release 1.2's routed database (11
+cells added in free sites, no cell moved). Release 1.4 builds it from its
+RTL as a new base, laid out anew with the same outline, pins, power grid
+and macro places, and carries the spare cells of the next section, so that
+a later change can be made in metal alone. Release 1.2's and release 1.3's
+views stay buildable from their commits.
 
 Clocks and resets
 =================
@@ -523,6 +513,44 @@ The block is one flat level: it holds no hardened partition, only standard
 cells and the kit's SRAM macros. Sign-off therefore times it flat, and the
 project has no flat-timing script across levels. At the chip, the block's
 own Liberty model and SPEF stand for it, with the margins of Timing model.
+
+Spare cells
+===========
+
+The block carries 45 clusters of spare cells for a change after masks that
+uses the metal layers alone. Each cluster holds a scan flip-flop with reset
+(``sg13g2_sdfrbpq_2``), two inverters, two NAND2 and two NOR2, a NAND2 with
+one inverted input, an AND-OR invert (``sg13g2_a21oi_2``), an XOR2 and an
+XNOR2, a 2:1 mux, a buffer, and a tie-high and a tie-low cell, on a grid of
+9 by 5 over the core (see the block specification, Spare cells). Every
+input is tied low through tie cells of its own cluster
+(``spare_cNN_tie_I``) and every output is open, so the spare flip-flops are
+held in reset, on no clock tree and no scan chain.
+
+``make handoff`` writes the list of spares beside the views, as
+``impulse_canceller_spare_cells.tsv``: one line for each spare and tie
+cell, with its instance, cell, kind, cluster, origin in um from the block's
+lower left corner, and orientation. The chip team uses it as follows to
+make a metal-only change inside the block:
+
+- Pick the spares of the kinds needed from the clusters nearest the logic
+  that changes. No register lies more than 250 um (Manhattan) from a spare
+  of each kind.
+- Cut each input that the change uses from its tie net and wire it, and
+  wire the output; a tie cell keeps its other loads.
+- A spare flip-flop takes its clock from a leaf net below the same clock
+  gate and clock domain as the registers it joins, its reset from their
+  reset net (one with fewer than eight loads, the Liberty fanout limit),
+  and joins the shortest scan chain so that the chains stay within one
+  flip-flop of each other.
+- Route on Metal1 to Metal5 and TopMetal1, leave the cells, their places
+  and the pins as they are, and sign the block off again with the base
+  layers, placement, pins and outline frozen against this release.
+
+The spare cells are in the GDS, the LEF abstract's obstructions, the
+netlist (with their tie nets) and the SPEF, and their inputs are constant,
+so they draw leakage alone (0.13 uW at the typical corner). They are not in
+the timing models, since no path reaches them.
 
 Test
 ====

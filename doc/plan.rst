@@ -495,9 +495,10 @@ middle macro row are that feed, the SRAM branch to the banks south of the
 row, and the enables of the cloned gates. A unit gate with more than 64
 registers is cloned in the layout, one clone for each cluster of up to 64
 nearby registers on one side of the middle row. Clusters are formed by
-count, halving the longer side of their bounding box, and a cluster of 16
-or more registers that is wider than 600 um, twice the clock wire limit,
-is halved again. The stage log gives each cluster's diameter. Each clone has the unit's enable and drives a
+count, halving the longer side of their bounding box, and a cluster of a
+cloned gate that holds 16 or more registers and is wider than 600 um,
+twice the clock wire limit, is halved again. A gate of 64 registers or
+fewer stays whole. The stage log gives each cluster's diameter. Each clone has the unit's enable and drives a
 short local subtree. Every clock wire is kept within 300 um of its
 driver, by wire repair and then by a buffer on each net that legalization
 has left longer. The delay that balances a gated group against the latest one is
@@ -692,7 +693,7 @@ registers arrive more than 0.50 ns before the latest register, where those
 registers keep their setup, and trims the test inputs of the clock
 multiplexers on the extraction, so that the routed skew of ``clk`` stays
 under the project's limit of 0.55 ns in every mode. It then repairs setup to
-a margin of 0.1 ns and hold to 0.05 ns. The new nets of a repair carry no
+a margin of 0.15 ns and hold to 0.05 ns. The new nets of a repair carry no
 extraction until they are routed, and their estimate was 0.11 ns
 optimistic, so the weak buffers and inverters on the paths still under the
 margin are given drive 4, which keeps every net and its extraction. The
@@ -729,8 +730,11 @@ gate, depth and place):
 - The ten latest registers, from 4.27 to 4.45 ns against a mean of 4.03
   ns, hang on one clone of the impulse detector's unit gate. Its 21
   registers spread over 646 um, so its leaves reached them through wire
-  repair buffers. Gate clusters wider than twice the clock wire limit are
-  now halved (see Clock gating and power).
+  repair buffers. Clusters of cloned gates wider than twice the clock wire
+  limit are now halved (see Clock gating and power). Run R22 cut the two
+  receive-buffer read gates (48 registers each) the same way, and the
+  feed to their clones then ran 884 um along a macro, so gates that stay
+  whole are no longer cut by width.
 - The earliest registers (3.85 ns) sit on one leaf of an equalizer clone
   whose registers had too little setup slack for the ECO to delay them. The
   ECO delays early leaves against the latest register, so a lower latest
@@ -745,7 +749,10 @@ gate, depth and place):
   ns) had been repaired to the 0.03 ns margin on global-route parasitics,
   which read them 0.023 and 0.014 ns better than the extraction. The ECO's
   hold margin is now 0.05 ns.
-- Setup keeps the ECO's margin of 0.1 ns, which left +0.040 ns in R20.
+- Setup had the ECO's margin of 0.1 ns, which left +0.040 ns in R20 and
+  +0.030 ns in R22, where rerouting the repaired nets cost 0.071 ns on a
+  multiplier path whose drive-1 XOR cells drive long wires. The margin is
+  now 0.15 ns.
 
 Any target that three well-founded attempts miss is listed as open with
 its best figure and its cause.

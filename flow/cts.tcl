@@ -111,9 +111,10 @@ proc split_by_band {loads size} {
     foreach iterm $loads {
         dict lappend bands [band_of $iterm] $iterm
     }
+    set wide [expr {[llength $loads] > $size}]
     set clusters {}
     dict for {band members} $bands {
-        lappend clusters {*}[split_loads $members $size]
+        lappend clusters {*}[split_loads $members $size $wide]
     }
     return $clusters
 }
@@ -132,14 +133,17 @@ proc diameter_of {loads} {
 }
 
 # Halves a list of loads across its longer side until each part is small
-# enough. A part wider than gate_cluster_diameter is halved as well, since
-# its leaves then need wire repair buffers inside the leaf: in R20 the one
-# such clone (21 loads, 646 um) held the ten latest registers, up to
-# 0.42 ns after the mean. Cuts at wide gaps, or by a diameter of a few
-# hundred microns, made 155 or 92 clones, many with one to four loads,
-# and cost 0.9 to 1.8 ns of setup before repair (design review DR-20).
-proc split_loads {loads size} {
-    if {[llength $loads] <= $size && ([llength $loads] < 2 * $::cts_cluster_size
+# enough. A part of a cloned gate that is wider than gate_cluster_diameter
+# is halved as well, since its leaves then need wire repair buffers inside
+# the leaf: in R20 the one such clone (21 loads, 646 um) held the ten
+# latest registers, up to 0.42 ns after the mean. Gates small enough to stay
+# whole are not cut by width: in R22 the two receive-buffer read gates, cut
+# so, got a feed that ran 884 um along a macro. Cuts at wide gaps, or by a
+# diameter of a few hundred microns, made 155 or 92 clones, many with one
+# to four loads, and cost 0.9 to 1.8 ns of setup before repair (design
+# review DR-20).
+proc split_loads {loads size {wide 0}} {
+    if {[llength $loads] <= $size && (!$wide || [llength $loads] < 2 * $::cts_cluster_size
         || [diameter_of $loads] <= $::gate_cluster_diameter)} {
         return [list $loads]
     }
@@ -153,8 +157,8 @@ proc split_loads {loads size} {
                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [split_loads [lrange $sorted $half end] $size]]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size $wide] \
+                   [split_loads [lrange $sorted $half end] $size $wide]]
 }
 
 proc centre_of {loads} {

@@ -259,8 +259,9 @@ set eco_cap_margin        5
 set cap_limit_share       0.99
 set eco_antenna_rounds    3
 # The ECO repairs setup to eco_setup_margin, since rerouting the repaired
-# and resized cells' nets lost up to 0.055 ns.
-set eco_setup_margin      0.1
+# and resized cells' nets lost up to 0.071 ns (R22: 0.101 ns repaired,
+# 0.030 ns extracted).
+set eco_setup_margin      0.15
 # Hold repair judges on global-route parasitics, which read the worst
 # capture and shift endpoints of R20 0.023 and 0.014 ns better than the
 # extraction did; the margin covers that and the 0.020 ns hold goal.

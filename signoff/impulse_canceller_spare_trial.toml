@@ -5,6 +5,7 @@
 # Run by make spare-trial with -D layout=spare_trial: the block's own
 # configuration, with the final database as the frozen start.
 include = "signoff/impulse_canceller.toml"
+name    = "impulse_canceller-spare_trial"
 
 [frozen]
 start  = "build/impulse_canceller/final.odb"
