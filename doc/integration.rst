@@ -524,7 +524,7 @@ one inverted input, an AND-OR invert (``sg13g2_a21oi_2``), an XOR2 and an
 XNOR2, a 2:1 mux, a buffer, and a tie-high and a tie-low cell, on a grid of
 9 by 5 over the core (see the block specification, Spare cells). Every
 input is tied low through tie cells of its own cluster
-(``spare_cNN_tie_I``) and every output is open, so the spare flip-flops are
+(``spare_cNN_tie_I`` on the nets ``spare_cNN_low_I``) and every output is open, so the spare flip-flops are
 held in reset, on no clock tree and no scan chain.
 
 ``make handoff`` writes the list of spares beside the views, as

@@ -840,7 +840,7 @@ cluster, at most eight inputs to each, and every output is left open. The
 flop is therefore held in reset with its output at 0, belongs to no clock
 tree and to no scan chain, and draws no dynamic power. A spare is named
 ``spare_cNN_KIND_I`` (cluster, kind, index) and a tie cell of a cluster
-``spare_cNN_tie_I``, whose net has the same name, so a later change finds
+``spare_cNN_tie_I``, driving the net ``spare_cNN_low_I``, so a later change finds
 them by the prefix ``spare_``.
 
 Flow

@@ -458,7 +458,7 @@ foreach point $points {
     set tie_count [expr {([llength $inputs] + $max_fanout - 1) / $max_fanout}]
     for {set index 0} {$index < $tie_count} {incr index} {
         set tie [odb::dbInst_create $block $spare_tie_master ${tag}_tie_$index]
-        set net [odb::dbNet_create $block ${tag}_tie_$index]
+        set net [odb::dbNet_create $block ${tag}_low_$index]
         [$tie findITerm $spare_tie_pin] connect $net
         foreach iterm [lrange $inputs [expr {$index * $max_fanout}] [expr {($index + 1) * $max_fanout - 1}]] {
             $iterm connect $net

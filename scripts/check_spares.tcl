@@ -223,7 +223,14 @@ proc is_spare {inst} {
     return [expr {[dict exists $::info $inst] && [lindex [dict get $::info $inst] 1] ne "tie"}]
 }
 
-# Each input goes to a net of its own cluster's feeder, named as the tie cell.
+# A feeder spare_cNN_tie_I drives the net spare_cNN_low_I; a net named as
+# its driver would clash with it in Verilog and SPEF.
+proc feeder_net {name} {
+    regsub {_tie_(\d+)$} $name {_low_\1} net
+    return $net
+}
+
+# Each input goes to a net of its own cluster's feeder.
 foreach inst $spares {
     lassign [dict get $info $inst] cluster kind
     foreach iterm [$inst getITerms] {
@@ -237,7 +244,7 @@ foreach inst $spares {
                 expr {[$other isOutputSignal] ? [$other getInst] : ""}}] ""]
             set driver [lindex $drivers 0]
             if {[llength $drivers] != 1 || [llength [$net getBTerms]] || ![is_feeder $driver]
-                || [$driver getName] ne [$net getName]} {
+                || [feeder_net [$driver getName]] ne [$net getName]} {
                 fail input/[pin_name $iterm] "is on [plain [$net getName]], not a feeder net"
             } elseif {[lindex [dict get $info $driver] 0] ne $cluster} {
                 fail input/[pin_name $iterm] "is on the feeder [$net getName] of another cluster"
@@ -266,8 +273,8 @@ foreach inst $feeders {
             lappend nets [$iterm getNet]
         }
     }
-    if {[llength $nets] != 1 || [[lindex $nets 0] getName] ne $name} {
-        fail feeder/$name "drives [join [lmap net $nets {plain [$net getName]}] {, }], not a net $name"
+    if {[llength $nets] != 1 || [[lindex $nets 0] getName] ne [feeder_net $name]} {
+        fail feeder/$name "drives [join [lmap net $nets {plain [$net getName]}] {, }], not the net [feeder_net $name]"
         continue
     }
     set net [lindex $nets 0]

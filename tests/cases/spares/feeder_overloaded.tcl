@@ -4,8 +4,8 @@
 
 # expect: feeder/spare_c00_tie_0
 
-set target [$block findNet spare_c00_tie_0]
-foreach iterm [[$block findNet spare_c00_tie_1] getITerms] {
+set target [$block findNet spare_c00_low_0]
+foreach iterm [[$block findNet spare_c00_low_1] getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
