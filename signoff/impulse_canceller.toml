@@ -114,6 +114,11 @@ reason = "Gray-coded FIFO pointers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_sample_input.u_fifo.write_binary[3]", "u_sample_input.u_fifo.read_binary[3]"]
+reason = "top bit of each Gray-coded FIFO pointer, equal to the binary count's top bit, which synthesis keeps as one register under the binary name"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_sample_input.u_fifo.read_side_ready", "u_ahb_slave.core_ready"]
 reason = "level flags: FIFO read side out of reset into fe_clk, core ready into hclk"
 
