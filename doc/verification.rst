@@ -22,8 +22,10 @@ The three clocks start at different phases and are asynchronous to each
 other. The front-end driver offers one sample every two ``fe_clk`` cycles.
 The soft output is taken with ``soft_ready`` held high, toggling at random or
 held low, and ``soft_data`` must hold still while a word waits. Every output
-must change only at a rising edge of its own clock. A watchdog ends a run
-that exceeds its time limit.
+must change only at a rising edge of its own clock, and the soft output of a
+symbol taken with ``soft_ready`` high must keep the pace of the decision pass
+(see Pace of the soft output). A watchdog ends a run that exceeds its time
+limit.
 
 The AHB-Lite master is pipelined. The address phase of the next transfer is
 presented while the previous one is in its data phase and is held through
@@ -58,13 +60,15 @@ registers       Register fields, reset values and access errors, every channel
                 and tone word, window writes during a decision pass, writes in
                 the first cycle after ``hresetn`` and register extremes. The
                 pipelined traffic with the second slave comes last.
-backpressure    ``soft_ready`` toggling, then held low until symbols overrun.
-                Checks each symbol that is output and the overrun count.
+backpressure    ``soft_ready`` toggling, then held low until symbols overrun,
+                then in bursts of 12 to 40 cycles low. Checks each symbol
+                that is output and the overrun count.
 reset_core      ``rst_n`` alone mid-symbol with a window access pending and
                 one issued during the reset. Both end with ERROR.
 reset_front     ``fe_rst_n`` alone at several points of a symbol in each
                 buffer. Checks the next whole symbols.
-reset_bus       ``hresetn`` alone at each of 8 cycles of a window write.
+reset_bus       ``hresetn`` alone at each of 8 cycles of a window write, then
+                late in the handshake's first cycle with ``hwdata`` changed.
                 Checks that the write is done completely or not at all.
 reset_all       All resets together at each cycle of a window handshake.
                 Checks reset values and two whole symbols afterwards.
@@ -73,11 +77,12 @@ resync          Misplaced ``fe_first`` in both buffers and symbols without a
 wake            A symbol and a window read, each from idle with the root gate
                 closed.
 detector        A faint symbol whose 16-QAM threshold is E shifted right by
-                eF, then residuals at the impulse threshold, ALPHA 0 and the
-                estimate at the sat16 limit.
+                eF, then residuals at the impulse threshold, ALPHA 0, the
+                estimate at the sat16 limit and 16-QAM margins near 0 at an
+                alignment up-shift of 16.
 test_mode       ``test_mode`` at 1 with ``hclk`` and ``fe_clk`` held low. Bus
-                transfers and samples run on ``clk``, and each reset is
-                applied alone.
+                transfers and samples run on ``clk``, each reset is applied
+                alone, and one whole symbol is processed.
 ==============  ==============================================================
 
 Pipelined traffic
@@ -305,24 +310,28 @@ abandon's cycle.
 Mutants
 -------
 
-The mutants check on the patched RTL gave the results in the next table. The
-draw of seed 1 is the one that sign-off makes. Coverage in the same run was
-98.69% of lines (1,281 of 1,298) and 98.34% of branches (534 of 543), with
-no uncovered line in the register file.
+The mutants check on the patched RTL gave the results in the next table,
+with the bench extended as described in Survivors of seeds 2 and 3. The draw
+made without ``--seed`` is the one that sign-off makes. The figures come from
+runs M4 to M7 (Survivors of seeds 2 and 3, Results). Coverage in each of
+them was
+98.69% of lines (1,281 of 1,298) and 98.34% of branches (534 of 543), with no
+uncovered line in the register file.
 
-======  ==============  ==============  ====================================
-Seed    All modules     Control logic   Survivors
-======  ==============  ==============  ====================================
-1       30 of 30        17 of 20        93, 95, 110
-2       25 of 30        16 of 20        1, 18, 20, 25, 26, 96, 97, 106, 107
-3       26 of 30        13 of 20        12, 13, 16, 17, 93, 94, 98, 100,
-                                        101, 106, 107
-======  ==============  ==============  ====================================
+========  ==============  ==============  ==================================
+Draw      All modules     Control logic   Survivors
+========  ==============  ==============  ==================================
+sign-off  30 of 30        17 of 20        93, 95, 110
+seed 1    30 of 30        18 of 20        98, 104
+seed 2    28 of 30        17 of 20        25, 26, 97, 106, 107
+seed 3    27 of 30        16 of 20        12, 13, 17, 94, 98, 100, 107
+========  ==============  ==============  ==================================
 
-Seed 2 misses the bar of the draw over all modules and seed 3 that of the
-control draw. Every survivor of the three draws lies on a line that the ECO
-leaves as it is in release 1.2, and the base bench stays as it is, so the
-survivors of seeds 2 and 3 are only listed here. The bench of release 1.2 on
+The bench of release 1.3 gave 30 of 30 and 17 of 20 for the draw of
+sign-off (run M1), 25 of 30 and 16 of 20 for seed 2 (run M2)
+and 26 of 30 and 13 of 20 for seed 3 (run M3), so seed 2 missed the bar
+of the draw over all modules and seed 3 that of the control draw. Every survivor of the three draws lies on a
+line that the ECO leaves as it is in release 1.2. The bench of release 1.2 on
 the RTL of release 1.2 misses the same bars. It catches 24 of 30 and 16 of 20
 for seed 2 and 26 of 30 and 13 of 20 for seed 3, with the same survivors and
 mutant 3 of seed 2 besides.
@@ -366,7 +375,8 @@ coincidence target fails with ABANDON cleared after 8 of 8 coincidences.
 Survivors of the sign-off draw
 ------------------------------
 
-The survivors of seed 1 and their answers are given in the next table.
+The survivors of the draw of sign-off (without ``--seed``) and their answers
+are given in the next table.
 
 ======  ===============================  =====================================
 Number  Place and change                 Answer
@@ -397,3 +407,353 @@ token in that stage, so no output changes and the mutant costs only power.
 Release 1.2 narrowed the enable from stage 8 to stage 7 for the same reason
 (*Impulse-noise canceller: design review*, DR-25). The sign-off proof did not decide the mutant within
 its time limit.
+
+Survivors of seeds 2 and 3
+==========================
+
+The draws of seeds 2 and 3 on revision 2 left survivors that the bench of
+release 1.3 did not reach. The bench was extended within its twelve runs,
+and the model package was left as it is. Each survivor is either caught by one
+of the new checks or shown below to change nothing that the ports are
+specified to show.
+
+Bench changes
+-------------
+
+The runs before and after the change are compared in the next table. A symbol
+counts when its soft words, status and decision bytes are checked against the
+model.
+
+============  =======  =======  ================================================
+Run           Symbols  Symbols  Checks added
+              before   after
+============  =======  =======  ================================================
+workload      5        5        pace of the soft output
+idle          0        0        none
+registers     4        4        pace of the soft output
+backpressure  5        7        two symbols with ``soft_ready`` low for 12 to 40
+                                cycles between 1 to 6 cycles high, pace
+reset_core    4        4        pace of the soft output
+reset_front   5        5        pace of the soft output
+reset_bus     4        4        four ``hresetn`` pulses asserted 13 to 19 ns into
+                                the first ``hclk`` cycle of a channel write's
+                                handshake with ``hwdata`` changed from then on,
+                                words 96 to 103 read back, pace
+reset_all     2        2        pace of the soft output
+resync        10       10       pace of the soft output
+wake          2        2        pace of the soft output
+detector      7        9        16-QAM margins near 0 at an alignment up-shift
+                                of 16, a full tone map with the estimate scaled
+                                by 2^8, pace
+test_mode     0        1        one whole symbol through the FIFO on ``clk``
+============  =======  =======  ================================================
+
+The totals are given in the next table. The simulated time is the sum over
+the twelve runs in the sign-off bench check (runs M3 before and M5
+after). The wall time of the same runs was 7.8 s and
+7.2 s, which depends on the load of the machine.
+
+==============================  ======  ======
+Item                            Before  After
+==============================  ======  ======
+runs                            12      12
+symbols checked in full         48      53
+symbols checked for pace        0       48
+failure checks in the bench     98      102
+assertion statements in RTL     18      18
+simulated time (ms)             6.25    7.48
+==============================  ======  ======
+
+The RTL assertions are those of ``impulse_canceller`` (7), ``equalizer`` (4),
+``fft_engine`` (5, one of them generated for each of the four banks) and
+``impulse_detector`` (2). Every earlier run, case and check is kept, and the
+new cases come after the existing ones in their runs. The bursts of
+``soft_ready`` and the late ``hresetn`` draw from their own generators, so the
+earlier cases draw the same symbols as before.
+
+Pace of the soft output
+-----------------------
+
+The decision pass takes one carrier a cycle, and each window access stalls it
+by one cycle at most (*Impulse-noise canceller: block specification*,
+Schedule and symbol budget). The bench therefore checks every symbol whose
+soft output it took with ``soft_ready`` high from 600 core cycles before the
+first word to the last. The words must span the carriers from the first
+word's to the last word's, plus at most one cycle for each window transfer
+that ends within 40 core cycles of them. The RTL meets the bound exactly on
+every symbol without window traffic. The first symbol of the registers run,
+with 18 channel writes in its last pass, takes 18 extra cycles against 23
+transfers counted, and the workload symbols take 4 or 5 against 14 or 15.
+
+Margins at an up-shift
+----------------------
+
+The detector run goes on with a sparse 16-QAM symbol on a channel of unit
+gain, without noise or impulses, so that ``|Z|`` of an inner point is
+``2^(g - eF)`` but for rounding. The bench takes the first gain ``g`` from 10
+up at which ``eF`` is 4 or more, sets SOFT_SHIFT to ``eF - 4``, and puts the
+threshold 1 to 4 LSB above the inner points through E and ENERGY_SHIFT. The
+margin ``t - |Z|`` of an inner point is then scaled by 16 and stays inside 8
+bits, so ``s2`` and ``s3`` show the rounding of the alignment. The bench
+requires at least 16 unsaturated ``s3`` values. With ``+seed`` 1 to 3 it
+takes ``g`` 10 and ``eF`` 4, and 51 to 66 of the 118 words have one.
+
+Results
+-------
+
+The mutant draws before and after the change are given in the next table.
+The draw without ``--seed`` is the one that sign-off makes, and it differs
+from the draw of ``--seed 1``. Each run is ``signoff run
+signoff/impulse_canceller.toml --only lock,design,bench,coverage,mutants``
+with the seed given: runs M1 (draw of sign-off), M2 (seed 2) and M3 (seed 3)
+before the change, and M4 (draw of sign-off), M5 (seed 1), M6 (seed 2) and
+M7 (seed 3) after it. The draw of seed 1 was not run with the bench of
+release 1.3.
+
+========  =============  ========  ========  ========
+Draw      Mutants        Bar       Before    After
+========  =============  ========  ========  ========
+sign-off  all modules    26 of 30  30 of 30  30 of 30
+sign-off  control logic  14 of 20  17 of 20  17 of 20
+seed 1    all modules    26 of 30  not run   30 of 30
+seed 1    control logic  14 of 20  not run   18 of 20
+seed 2    all modules    26 of 30  25 of 30  28 of 30
+seed 2    control logic  14 of 20  16 of 20  17 of 20
+seed 3    all modules    26 of 30  26 of 30  27 of 30
+seed 3    control logic  14 of 20  13 of 20  16 of 20
+========  =============  ========  ========  ========
+
+Answers
+-------
+
+Each survivor of the draws of seeds 2 and 3 before the change is answered in
+the next table. Numbers are those of ``mutants/mutants.csv`` in the folders
+above, and files are those of ``rtl/``.
+
+====  ===  ==================================  ==================================
+Seed  No.  Place and change                    Answer
+====  ===  ==================================  ==================================
+2     1    ``async_fifo.sv`` line 82, enable   caught by test_mode (symbol in
+           of entry 7's gate stuck at 1        test mode)
+2     18   ``clock_gate.sv`` line 14, test     caught by reset_bus (late
+           enable of ``u_held_gate``           ``hresetn``)
+           inverted
+2     20   ``alignment_shifter.sv`` line 23,   caught by detector (margins at an
+           bit 3 of the shifted constant       up-shift of 16)
+           inverted for ``s3``
+2     25   ``sync_2ff.sv`` line 17, bit 0 of   not killable, see FIFO
+           the read pointer seen by the        synchronizers
+           write side inverted
+2     26   ``reset_sync.sv`` line 15, first    not killable, see FIFO
+           stage of ``u_fifo_read_reset``      synchronizers
+           stuck at 1
+2     96   ``equalizer.sv`` line 337,          caught by backpressure
+           ``read_tag[4]`` stuck at 1 in       (``soft_ready`` in bursts)
+           entry 3's sample gate
+2     97   ``rx_buffer_port.sv`` line 53,      not killable, see Unit gates
+           ``buffer1_men`` inverted in the
+           unit gate's enable
+2     106  ``ahb_slave.sv`` line 135,          not killable, see Read data in
+           ``request`` stuck at 1 in the       wait states
+           ``hrdata`` path
+2     107  ``equalizer.sv`` line 760,          not killable, see Read data of
+           ``tone_ren`` stuck at 1             writes
+3     12   ``async_fifo.sv`` line 109,         not killable, see FIFO
+           ``read_side_ready`` never reset     synchronizers
+3     13   ``reset_sync.sv`` line 27, write    not killable, see FIFO
+           pointer synchronizer reset ahead    synchronizers
+           of ``u_fifo_read_reset``
+3     16   ``alignment_shifter.sv`` line 29,   caught by detector (full map,
+           bit 8 of the estimate's overflow    estimate scaled by 2^8)
+           term stuck at 0
+3     17   ``impulse_canceller.sv`` line 233,  not killable, see Unit gates
+           ``root_enable`` stuck at 1
+3     93   ``equalizer.sv`` line 191,          caught by registers (pace)
+           ``!window_served`` stuck at 1
+3     94   ``clock_gate.sv`` line 14, engine   not killable, see Unit gates
+           unit gate stuck at 1
+3     98   ``pass_sequencer.sv`` line 107,     not killable, see Sequencer
+           ``buffer_full[0]`` stuck at 1 in    release
+           the release logic
+3     100  ``reset_sync.sv`` line 15, first    not killable, see Core reset
+           stage of ``u_core_reset`` never     release
+           reset
+3     101  ``equalizer.sv`` line 210,          caught by registers (pace)
+           ``window_tag[1]`` stuck at 1 where
+           it clears ``window_busy``
+3     106  ``equalizer.sv`` line 196,          caught by registers (pace)
+           ``window_served`` inverted
+3     107  ``equalizer.sv`` line 858,          not killable, see Sequencer
+           ``done`` never reset                release
+====  ===  ==================================  ==================================
+
+For each survivor that is not caught, a private copy of the testbench ran the
+mutant beside the RTL on the same inputs over the twelve runs and compared
+every output at each edge of its clock, valid or not. It found differences
+only for the mutants 12 of seed 3 and 107 of seed 2, which are described
+below.
+
+Caught survivors
+----------------
+
+Entry 7 of the sample FIFO loads on every edge of the write clock with the
+mutant 1. In functional operation the read side takes an entry within three
+``clk`` cycles (26 ns) of its write, sooner than the next ``fe_clk`` edge, so
+the entry is read before it is overwritten. In test mode both sides run on
+``clk``, the bench drives new data lines in the cycle between two samples,
+and the first soft word of the test-mode symbol is wrong.
+
+The held address and write data of the bus side are loaded on every ``hclk``
+edge with the mutant 18. The core captures them three ``clk`` edges after the
+request rises, 26 to 35 ns later, so the first ``hclk`` edge after the start
+of the handshake reloads them before the capture. A compliant master holds
+``hwdata`` through the wait states, but ``hresetn`` ends the transfer and
+frees ``hwdata``. With ``hresetn`` asserted 13 to 19 ns into that first cycle,
+after the core has sampled the request, the RTL still writes the word with
+its own data, and the mutant writes the new ``hwdata``.
+
+The mutant 20 adds one LSB to ``s3`` whenever the alignment shifts up by 16
+or more and the margin is small enough not to saturate. The margin symbol of
+the detector run gives such values, and its first soft word differs.
+
+The mutant 96 reloads entry 3 of the decision pass's sample buffer in every
+cycle in which it is the next entry to be written. That is harmless until the
+buffer is full, when entry 3 also holds the oldest unread sample. A stall of
+12 cycles or more fills the buffer, and with ``soft_ready`` in bursts the read
+pointer stands at entry 3 in some of the stalls.
+
+The mutant 16 misses the overflow of the aligned estimate of the real part of
+sample ``n + 256`` when bit 8 is its only set bit at or above the shift
+amount, and the wrapped value then replaces the clamped one. The estimates of
+the sparse map that the detector run uses stay below 256, so no earlier case
+reached bit 8. A full tone map takes them to 256 and above. With
+``eX + RESIDUAL_SHIFT`` at 8 every component from 256 to 511 overflows, and
+its wrapped value has the opposite sign. ALPHA 0.5 makes the clamped samples
+impulses, so their cleaned values take that sign, and the first soft word of
+the symbol differs.
+
+The mutants 93, 101 and 106 of seed 3 each repeat a window access once, a few
+cycles after the first. A repeated channel access stalls the decision pass a
+second time, and the pace check of the registers run fails on its first
+symbol (36 extra cycles against 20 to 24 transfers counted). The repeated
+access writes the same word with the same data, which is otherwise the same
+as a single access a few cycles later.
+
+FIFO synchronizers
+------------------
+
+The sample FIFO is written on ``fe_clk`` and read on ``clk``. Both sides are
+reset by the AND of ``rst_n`` and ``fe_rst_n`` through their own reset
+synchronizers, and in test mode the synchronizers are bypassed.
+
+The mutant 25 inverts bit 0 of the read pointer as the write side sees it,
+which moves that pointer by one place in Gray order and the full flag by one
+entry. At the real sample rate the FIFO holds no more than about three
+samples. Even with a sample in every ``clk`` cycle in test mode, the write
+side would see six entries in use, two short of full, so neither pointer ever
+reaches the full flag.
+
+The mutant 26 releases the read side one ``clk`` cycle sooner after a reset,
+and the mutant 12 leaves ``read_side_ready`` at 1 through a reset. The read
+side sets ``read_side_ready`` within 27 ns of the end of the reset in either
+case. The write side leaves its own reset on the second ``fe_clk`` edge and
+samples ``read_side_ready`` from the third on, 80 ns or more after the end of
+the reset, so ``fe_ready`` rises on the same edge. In test mode the mutant 26
+has no effect, and the mutant 12 raises ``fe_ready`` one ``clk`` cycle sooner
+after a reset (3 edges after the release instead of 4 in the test_mode run).
+The interface specification states only that ``fe_ready`` is 0 until both
+sides are out of reset, which holds in both cases.
+
+The mutant 13 takes the write pointer synchronizer out of reset up to two
+``clk`` cycles before the rest of the read side. In those cycles the write
+side is still in reset, so the synchronizer samples the reset value that it
+would hold anyway.
+
+Unit gates
+----------
+
+The mutants 17 and 94 hold the root gate and the engine's unit gate open, and
+the mutant 97 opens the unit gate of the receive-buffer port in every cycle
+in which ``buffer1_men`` is 0. The extra edges load registers whose outputs
+are not used in those cycles. Behind the root gate every unit clocks its
+registers through its own gate, and the memories see no enable. The engine's
+read register and input stage follow the idle bank outputs, but
+``user_read_data0`` and ``user_read_data1`` are taken only at the fixed
+latency of a user read, in a cycle in which the gate is open anyway. The
+macro inputs of the receive buffers load 0, which they already hold.
+
+The mutant 97 also closes that gate in a cycle in which ``buffer1_men`` is 1
+and no other term is set. After a write to buffer 1 the macro inputs then stay
+at that write, and the macro writes the same word with the same data again
+until the next request. Reads of the receive buffers come in runs of 256
+requests on consecutive cycles (load, residual and cancel passes), so a
+request is present after every read but the last, and after the last one the
+capture bit keeps the gate open.
+
+Read data in wait states
+------------------------
+
+The mutant 106 of seed 2 lets the bus side load ``hrdata`` with the core's
+response while a new transfer waits for the previous handshake to return to
+idle (``pending`` at 1, ``request`` at 0 and the synchronized state Ack).
+``hreadyout`` is 0 in that case, and the response is still that of the
+previous transfer, which ``hrdata`` already holds. After ``hresetn`` it can
+load that response into an ``hrdata`` that the reset cleared, again in a wait
+state. AHB-Lite defines ``hrdata`` only in the last cycle of a read, so no
+compliant check can see it.
+
+Read data of writes
+-------------------
+
+With ``tone_ren`` stuck at 1 (mutant 107 of seed 2) the tone memory also reads
+while it is written, and its output then shows the written word. The map
+fetch and the window read take the output three cycles after their own read,
+before a write can change it, so no decision, soft word or read value
+changes. The response of a window write to the tone memory carries that
+output, so ``hrdata`` at the end of such a write differs from the RTL's (for
+example 0x0000_0F0C for 0x0000_FFFF while the tables are loaded). AHB-Lite
+defines ``hrdata`` only for reads, so the bench does not judge it after a
+write.
+
+Sequencer release
+-----------------
+
+The mutant 98 changes ``buffer_full[next_buffer]`` only in the logic of
+``buffer_release``. That term selects the start branch, which is taken only
+while ``busy`` is 0, and the release branch needs ``running``, which is 1
+only while ``busy`` is 1. ``buffer_release`` is therefore never changed.
+
+With ``done`` of the equalizer never reset (mutant 107 of seed 3), a reset in
+the cycle of the pulse leaves ``done`` at 1 while the root gate is closed, and
+the first edge of ``clk_core`` after the reset clears it. The sequencer takes
+``equalizer_done`` only while ``running`` is 1 and ``pass_type`` is the
+decision code, and a reset sets ``running`` to 0 and ``pass_type`` to the
+load code, so the pulse is never used.
+
+Core reset release
+------------------
+
+With the first stage of ``u_core_reset`` never reset (mutant 100), the stage
+holds 1 from the first ``clk`` edge on, and the core leaves reset one ``clk``
+cycle sooner. BUS_STATUS.CORE_READY can then rise one cycle sooner. The
+interface specification gives only "a few ``hclk`` cycles", and the bench
+accepts both OKAY and ERROR for an access in the first cycle after ``rst_n``.
+
+Survivors of seed 1
+-------------------
+
+The draw of ``--seed 1`` leaves two survivors in control logic and meets both
+bars.
+
+The mutant 98 drops bit 11 from the increment of ABANDON_COUNT
+(``register_file.sv`` line 244), so the counter falls back from 2,048 to 1 at
+the next abandon. No run abandons more than 85 symbols. A case that abandons
+2,049 symbols, each cut after its first sample, would need about 165 us of
+samples and would catch it. It has not been added.
+
+The mutant 104 holds ``residual_ren`` of the detector at 1. The residual
+buffer then also reads while the residual pass writes it, and its output
+shows the word written. The magnitude stage takes the write data in the
+residual pass and the buffer output only in the cancel pass, three cycles
+after that pass's own read, so no output changes. Outside the two passes the
+buffer is not enabled, and only its idle pins change.

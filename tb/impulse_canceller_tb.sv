@@ -115,6 +115,8 @@ module impulse_canceller_tb;
   // ==========================================================================
 
   string        test_name = "workload";
+  // Draws of later cases, apart from rng so that earlier cases keep theirs
+  random_source scramble_rng;
   real          clk_period = 8.695;
   real          hclk_period = 20.0;
   real          fe_clk_period = 40.0;
@@ -143,6 +145,8 @@ module impulse_canceller_tb;
     if ($value$plusargs("period_ns=%f", clk_period))
       note($sformatf("clk period %0.3f ns", clk_period));
     rng = new(longint'(seed));
+    burst_rng = new(longint'(seed) + 1000);
+    scramble_rng = new(longint'(seed) + 2000);
 
     // Test mode: hclk and fe_clk stay low, so the bus and the front end
     // can only work if their trees run from clk
@@ -199,8 +203,12 @@ module impulse_canceller_tb;
   // Soft output monitor and checker
   // ==========================================================================
 
-  // soft_ready: 0 held high, 1 random, 2 held low
+  // soft_ready: 0 held high, 1 random, 2 held low, 3 bursts of 12 to 40
+  // cycles low between 1 to 6 cycles high
   int              soft_ready_mode = 0;
+  random_source    burst_rng;
+  bit              burst_high = 0;
+  int              burst_left = 0;
   bit              soft_held = 0;
   logic [31:0]     soft_held_data = '0;
   symbol_record    expected_symbols[$];
@@ -212,6 +220,16 @@ module impulse_canceller_tb;
   int              symbols_output = 0;
   longint          soft_words_taken = 0;
   longint          soft_group_start = 0;
+  longint          soft_low_cycle = -100000;
+
+  // Pace of the soft output: soft_ready high from PASS_LEAD core cycles
+  // before a symbol's first word, and window accesses that end from
+  // PACE_MARGIN core cycles before its first word to as many after its last
+  localparam int   PASS_LEAD   = 600;
+  localparam int   PACE_MARGIN = 40;
+  symbol_record    paced_symbols[$];
+  longint          window_end_core[$];
+  int              paced_count = 0;
 
   initial begin
     forever begin
@@ -234,8 +252,18 @@ module impulse_canceller_tb;
       case (soft_ready_mode)
         0: soft_ready = 1'b1;
         1: soft_ready = rng.below(2) == 0;
+        3: begin
+          if (burst_left == 0) begin
+            burst_high = !burst_high;
+            burst_left = burst_high ? burst_rng.between(1, 6) : burst_rng.between(12, 40);
+          end
+          burst_left--;
+          soft_ready = burst_high;
+        end
         default: soft_ready = 1'b0;
       endcase
+      if (!soft_ready)
+        soft_low_cycle = clk_cycle;
       if (started && rst_n && soft_valid === 1'b1 && soft_ready) begin
         take_soft_word(soft_data, clk_cycle + 1);
         soft_held = 0;
@@ -288,6 +316,8 @@ module impulse_canceller_tb;
         symbol.received_words = soft_group;
         if (symbol.last_sample_cycle >= 0)
           symbol.latency = int'(cycle - (symbol.last_sample_cycle + 1));
+        if (soft_low_cycle < soft_group_start - PASS_LEAD)
+          paced_symbols.push_back(symbol);
         output_symbols.push_back(symbol);
         symbols_output++;
         soft_group.delete();
@@ -320,6 +350,37 @@ module impulse_canceller_tb;
     note($sformatf("symbol %0d cut by rst_n after %0d words", head.id, soft_group.size()));
     soft_group.delete();
   endfunction
+
+  // The last decision pass takes one carrier a cycle, and each window access
+  // stalls it by one cycle at most. With soft_ready high through the pass,
+  // the words of a symbol therefore span its carriers plus at most one cycle
+  // for each window access that ends near them.
+  initial begin
+    forever begin
+      @(posedge clk);
+      while (paced_symbols.size() > 0
+             && clk_cycle > paced_symbols[0].last_word_cycle + PACE_MARGIN) begin
+        symbol_record symbol;
+        int carriers;
+        int extra;
+        int accesses;
+        symbol = paced_symbols.pop_front();
+        carriers = symbol.carrier_of_word[symbol.word_count() - 1] - symbol.carrier_of_word[0];
+        extra = int'(symbol.last_word_cycle - symbol.first_word_cycle) - carriers;
+        accesses = 0;
+        foreach (window_end_core[i])
+          if (window_end_core[i] >= symbol.first_word_cycle - PACE_MARGIN
+              && window_end_core[i] <= symbol.last_word_cycle + PACE_MARGIN)
+            accesses++;
+        if (extra < 0 || extra > accesses)
+          fail($sformatf("symbol %0d: soft words span %0d carriers in %0d cycles with %0d window accesses",
+                         symbol.id, carriers, carriers + extra, accesses));
+        note($sformatf("symbol %0d: soft words span %0d carriers in %0d cycles with %0d window accesses",
+                       symbol.id, carriers, carriers + extra, accesses));
+        paced_count++;
+      end
+    end
+  end
 
   // ==========================================================================
   // Output timing: outputs change only at a rising edge of their clock
@@ -503,6 +564,7 @@ module impulse_canceller_tb;
   int           bus_next_id = 0;
   int           bus_reset_cycles = 0;
   bit           bus_done[BUS_SLOTS];
+  logic [12:0]  bus_target[BUS_SLOTS];
   bit           bus_accepted[BUS_SLOTS];
   bit           bus_error[BUS_SLOTS];
   bit           bus_lost[BUS_SLOTS];
@@ -520,6 +582,7 @@ module impulse_canceller_tb;
   initial begin
     for (int i = 0; i < BUS_SLOTS; i++) begin
       bus_done[i] = 0;
+      bus_target[i] = '0;
       bus_accepted[i] = 0;
       bus_error[i] = 0;
       bus_lost[i] = 0;
@@ -559,6 +622,8 @@ module impulse_canceller_tb;
     bus_done_cycle[slot] = hclk_cycle + 1;
     bus_done_core[slot] = clk_cycle;
     bus_done[slot] = 1;
+    if (window_address(bus_target[slot]))
+      window_end_core.push_back(clk_cycle);
   endfunction
 
   // One hclk cycle: drive this cycle's signals and judge the coming edge
@@ -682,6 +747,7 @@ module impulse_canceller_tb;
     request.stretch = 0;
     request.idle_cycles = 0;
     slot = request.id % BUS_SLOTS;
+    bus_target[slot] = addr;
     bus_done[slot] = 0;
     bus_accepted[slot] = 0;
     bus_error[slot] = 0;
@@ -1805,6 +1871,25 @@ module impulse_canceller_tb;
     wait_irq(1, 30, "OVERRUN interrupt");
     check_symbol_status(output_symbols[output_symbols.size() - 1], "last symbol output");
     check_decisions(output_symbols[output_symbols.size() - 1], 0, 31);
+
+    // Stalls long enough to fill the decision pass's read buffer, each
+    // symbol checked word by word
+    allow_skips = 0;
+    soft_ready_mode = 3;
+    note("soft_ready in bursts");
+    for (int i = 0; i < 2; i++) begin
+      symbol_record symbol;
+      symbol = make_symbol();
+      send_symbol(symbol);
+      expect_symbol(symbol);
+      wait_outputs(symbols_output + 1, 300000.0, "soft_ready in bursts");
+      symbols.push_back(symbol);
+    end
+    soft_ready_mode = 0;
+    wait_idle(20000.0, "soft_ready in bursts");
+    check_counts(symbols_output, dropped, 0, "soft_ready in bursts");
+    check_symbol_status(symbols[symbols.size() - 1], "last symbol in bursts");
+    check_decisions(symbols[symbols.size() - 1], 0, 255);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2110,6 +2195,50 @@ module impulse_canceller_tb;
     expect_register(ADDR_IRQ_STATUS, IRQ_SYMBOL_DONE | IRQ_ABANDON, 32'hFFFF_FFFF, "IRQ_STATUS after hresetn");
     expect_register(ADDR_IRQ_ENABLE, IRQ_ABANDON, 32'hFFFF_FFFF, "IRQ_ENABLE after hresetn");
     check_symbol_status(symbols[3], "last symbol");
+
+    // hresetn late in the first cycle of the handshake, after the core has
+    // seen the request, with new hwdata on the bus from then on. The write
+    // must still take its own data or none.
+    for (int trial = 0; trial < 4; trial++) begin
+      int write;
+      logic [31:0] value;
+      logic [31:0] readback;
+      repeat (50 + scramble_rng.below(50))
+        @(posedge bus_clock);
+      value = scramble_rng.next();
+      write = bus_post(channel_address(100), 1, value);
+      while (!bus_accepted[write % BUS_SLOTS])
+        @(posedge bus_clock);
+      @(posedge bus_clock);
+      #(bus_period * (0.65 + 0.1 * trial));
+      hresetn = 1'b0;
+      hwdata = ~value;
+      bus_reset_cycles = 8;
+      while (bus_reset_cycles > 0 || !hresetn) begin
+        @(posedge bus_clock);
+        #(bus_period * 0.5);
+        hwdata = scramble_rng.next();
+      end
+      bus_wait(write);
+      read_register(channel_address(100), readback);
+      if (readback != word100 && readback != value)
+        fail($sformatf("channel word 100 reads %08h after a late hresetn, old %08h, new %08h",
+                       readback, word100, value));
+      note($sformatf("late hresetn %0d: %s", trial,
+                     (readback == value && value != word100) ? "done" : "not done"));
+      word100 = readback;
+    end
+    addr.delete();
+    for (int k = 96; k < 104; k++)
+      addr.push_back(channel_address(k));
+    read_batch(addr, data);
+    foreach (data[i]) begin
+      logic [31:0] expected;
+      expected = (i == 4) ? word100 : setup.channel_word(96 + i);
+      if (data[i] !== expected)
+        fail($sformatf("channel word %0d reads %08h after late hresetn, expected %08h", 96 + i,
+                       data[i], expected));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2504,11 +2633,63 @@ module impulse_canceller_tb;
     return symbol;
   endfunction
 
+  // A noiseless 16-QAM symbol on a channel of unit gain, so that |Z| of an
+  // inner point is 2^(g - eF) but for rounding. E and ENERGY_SHIFT put the
+  // threshold 1 to 4 LSB above it, and SOFT_SHIFT at eF - 4 scales the
+  // margins of inner points by 16 without saturating them.
+  function automatic symbol_record margin_symbol();
+    symbol_record symbol;
+    real sigma;
+    int forward;
+    int unit;
+    int step;
+    int unsaturated;
+    sigma = noise_sigma;
+    noise_sigma = 0.0;
+    for (int k = 0; k < POINTS; k++) begin
+      int phase;
+      phase = rng.below(4);
+      setup.channel_re[k] = (phase == 0) ? 1 : (phase == 2) ? -1 : 0;
+      setup.channel_im[k] = (phase == 1) ? 1 : (phase == 3) ? -1 : 0;
+      if (setup.active(k))
+        setup.mode[k] = MODE_QAM;
+    end
+    for (int gain = 10; gain <= 14; gain++) begin
+      setup.gain_exponent = gain;
+      setup.residual_shift = gain - 9;
+      symbol = make_symbol(0);
+      forward = symbol.result.forward_exponent;
+      unit = gain - forward;
+      step = (unit > 7) ? unit - 7 : 0;
+      if (forward < 4 || unit < 2 || step > 2)
+        continue;
+      setup.energy_shift = forward + step;
+      setup.soft_shift = forward - 4;
+      for (int k = 0; k < POINTS; k++)
+        setup.energy[k] = (1 << (unit - step)) + 1;
+      symbol.setup = setup.copy();
+      symbol.predict(transform_width);
+      unsaturated = 0;
+      foreach (symbol.result.soft_words[i])
+        if (!(symbol.result.soft_words[i][31:24] inside {8'h7F, 8'h80}))
+          unsaturated++;
+      if (symbol.result.forward_exponent != forward || unsaturated < 16)
+        continue;
+      noise_sigma = sigma;
+      note($sformatf("margin symbol: g %0d, eF %0d, threshold %0d, %0d of %0d s3 values unsaturated",
+                     gain, forward, ((1 << (unit - step)) + 1) << step, unsaturated,
+                     symbol.word_count()));
+      return symbol;
+    end
+    fail("margin symbol misses its design at every gain");
+    return symbol;
+  endfunction
+
   task automatic run_detector();
     canceller_setup usual;
     int scales[$];
     scales = '{10, 9, 11};
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.0e6;
     start_bench(1);
 
     // 16-QAM threshold below the exponent, first so that a wrong one shows early
@@ -2538,6 +2719,28 @@ module impulse_canceller_tb;
     foreach (scales[i])
       detector_symbol(scaled_symbol(scales[i]), $sformatf("estimate scaled by 2^%0d", scales[i]));
     check_counts(4 + scales.size(), 0, 0, "detector");
+
+    // 16-QAM margins near 0 at an alignment up-shift of 16
+    setup = usual.copy();
+    setup.alpha = 'h40;
+    begin
+      symbol_record symbol;
+      symbol = margin_symbol();
+      load_tables(0);
+      detector_symbol(symbol, "margins at an up-shift of 16");
+    end
+    check_counts(5 + scales.size(), 0, 0, "detector");
+
+    // A full tone map takes the estimate to 256 and above. At 2^8 the shifter
+    // overflows from there, where a wrapped value would have the opposite
+    // sign, and ALPHA 0.5 makes the clamped samples impulses, so that their
+    // cleaned values show that sign.
+    setup = new();
+    setup.build(rng, 0);
+    setup.alpha = 'h08;
+    load_tables(0);
+    detector_symbol(scaled_symbol(8), "full map, estimate scaled by 2^8");
+    check_counts(6 + scales.size(), 0, 0, "detector");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2577,7 +2780,8 @@ module impulse_canceller_tb;
   endtask
 
   task automatic run_test_mode();
-    watchdog_ns = 0.2e6;
+    symbol_record symbol;
+    watchdog_ns = 0.5e6;
     start_bench(1);
     if (fe_ready !== 1'b1)
       fail("fe_ready not high after the power-on resets in test mode");
@@ -2601,6 +2805,20 @@ module impulse_canceller_tb;
     send_filler(64);
     wait_samples_sent();
     check_counts(0, 0, 0, "test_mode");
+
+    // A whole symbol through the FIFO on clk. Samples come every other clk
+    // cycle and the data lines change between them, so an entry must not
+    // load again before it is read.
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    symbol = make_symbol();
+    send_symbol(symbol);
+    expect_symbol(symbol);
+    wait_outputs(1, 200000.0, "symbol in test mode");
+    wait_idle(20000.0, "symbol in test mode");
+    check_counts(1, 0, 0, "symbol in test mode");
+    check_symbol_status(symbol, "symbol in test mode");
+    check_decisions(symbol, 0, 255);
   endtask
 
   initial begin
@@ -2622,6 +2840,7 @@ module impulse_canceller_tb;
     endcase
     if (soft_group.size() > 0)
       fail($sformatf("%0d soft words of an incomplete symbol", soft_group.size()));
+    note($sformatf("%0d symbols checked for the pace of the soft output", paced_count));
     $display("BENCH PASS");
     $finish;
   end
