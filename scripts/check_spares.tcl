@@ -347,7 +347,15 @@ dict for {inst entry} $info {
 foreach inst [expr {[dict exists $kind_spares flop] ? [dict get $kind_spares flop] : {}}] {
     foreach pin {SCE SCD D} {
         set net [[$inst findITerm $pin] getNet]
-        if {$net eq "NULL" || ![is_feeder [$block findInst [$net getName]]]} {
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver eq "" || ![is_feeder $driver]} {
             fail scan/[$inst getName] "$pin is on [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}], not a feeder"
         }
     }
