@@ -359,6 +359,30 @@ if {$eco_mode eq "func"} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# Hold repair can stop with endpoints under the margin (RSZ-0064; R23's
+# capture session left u_ahb_slave.held_wdata at -0.009 ns after input
+# ports). Each endpoint still under it gets a weak buffer in front of its
+# pin, round by round.
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $eco_hold_margin]
+    if {![llength $ends]} break
+    foreach path_end $ends {
+        set pin [$path_end pin]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || $db_pin eq ""} continue
+        if {$eco_mode eq "func" && [pin_slack $pin max] < $eco_setup_margin + 0.1} continue
+        lassign [$db_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $eco_hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_${eco_out}_$mended
+        incr mended
+    }
+}
+puts [format "eco: %d hold buffers in front of endpoints left under %.2f ns, hold %.3f ns" $mended \
+    $eco_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Only new, resized and moved cells move in legalization.
 proc unchanged {inst} {
     set name [$inst getName]

@@ -133,7 +133,39 @@ if {$markers && ![llength $marker_nets]} {
     error "$markers markers in $report name no signal net"
 }
 
-if {![llength $violators] && !$markers} {
+# ----------------------------------------------------------------------------
+# Weak drivers on paths under the setup margin
+# ----------------------------------------------------------------------------
+
+# The ECO repairs the nets that it changes on estimates, and routed, a
+# drive-1 buffer on a long net can take a path from its margin below zero
+# (R23: buf_1 fanout buffers of 0.18 pF on a butterfly-to-multiplier path
+# ended at -0.021 ns). On the extraction, each weak buffer or inverter on a
+# path under last_fix_setup_margin takes drive 4, in rounds, as in the ECO.
+# Its nets are routed anew after it, which cost R23's copy 0.040 ns at a
+# margin of 0.15 ns (+0.024 ns) and 0.102 ns at 0.3 ns (+0.014 ns).
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+proc weak_drivers {} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                          -slack_max $::last_fix_setup_margin] {
+        foreach pin [[$path_end path] pins] {
+            if {[string match */CLK [get_full_name $pin]]} break
+            if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[dict exists $::stronger [[$inst getMaster] getName]] && [$inst getName] ni $found} {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set weak [weak_drivers]
+puts [format "last_fix: setup %.3f ns on the extraction, %d weak drivers on paths under %.2f ns" \
+    $setup_before [llength $weak] $last_fix_setup_margin]
+
+if {![llength $violators] && !$markers && ![llength $weak]} {
     puts "last_fix: nothing to fix; the ECO database passes through"
     save_stage 7_fix
     exit
@@ -200,6 +232,19 @@ dict for {net_name inst_name} $drivers {
     }
     incr fix_count
 }
+
+set resized 0
+for {set round 0} {$round < 5 && [llength $weak]} {incr round} {
+    foreach name $weak {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        replace_cell [get_cells $name] [dict get $stronger $master]
+        incr resized
+    }
+    set weak [weak_drivers]
+}
+puts [format "last_fix: %d weak drivers resized, setup %.3f ns before new wires" $resized \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # ----------------------------------------------------------------------------
 # Legalization and new wires

@@ -256,6 +256,8 @@ set eco_slew_margin       20
 # takes every load within the last 1% of its limit (run R14: 300.1 fF
 # against 300 fF passed the timer's own check and failed sign-off's).
 set eco_cap_margin        5
+# The last fix resizes weak drivers on paths under this setup margin.
+set last_fix_setup_margin 0.15
 set cap_limit_share       0.99
 set eco_antenna_rounds    3
 # The ECO repairs setup to eco_setup_margin, since rerouting the repaired
@@ -266,5 +268,6 @@ set eco_setup_margin      0.15
 # capture and shift endpoints of R20 0.023 and 0.014 ns better than the
 # extraction did; the margin covers that and the 0.020 ns hold goal.
 set eco_hold_margin       0.05
+set eco_hold_buffer       sg13g2_buf_1
 # Routed register skew of clk is brought to the limit less this margin.
 set eco_skew_margin       0.05
