@@ -732,9 +732,9 @@ gate, depth and place):
   registers spread over 646 um, so its leaves reached them through wire
   repair buffers. Clusters of cloned gates wider than twice the clock wire
   limit are now halved (see Clock gating and power). Run R22 cut the two
-  receive-buffer read gates (48 registers each) the same way, and the
-  feed to their clones then ran 884 um along a macro, so gates that stay
-  whole are no longer cut by width.
+  receive-buffer read gates (48 registers each) the same way, and their
+  147 registers were then the latest, 0.15 ns after the rest, so gates
+  that stay whole are no longer cut by width.
 - The earliest registers (3.85 ns) sit on one leaf of an equalizer clone
   whose registers had too little setup slack for the ECO to delay them. The
   ECO delays early leaves against the latest register, so a lower latest
@@ -751,8 +751,15 @@ gate, depth and place):
   hold margin is now 0.05 ns.
 - Setup had the ECO's margin of 0.1 ns, which left +0.040 ns in R20 and
   +0.030 ns in R22, where rerouting the repaired nets cost 0.071 ns on a
-  multiplier path whose drive-1 XOR cells drive long wires. The margin is
-  now 0.15 ns.
+  multiplier path whose drive-1 XOR cells drive long wires. With a margin
+  of 0.15 ns, R23 ended at -0.021 ns on the same endpoint, behind drive-1
+  fanout buffers of 0.15 to 0.18 pF that the ECO's estimate had passed.
+  The last-fix stage now gives weak buffers and inverters on paths under
+  0.15 ns drive 4 on the extraction (R24).
+- Hold repair can stop with endpoints under its margin (RSZ-0064). R23's
+  capture session left ``u_ahb_slave.held_wdata`` at -0.010 ns after the
+  ``hwdata`` ports, and every ECO session now puts a weak buffer in front
+  of each endpoint left under the margin (R24).
 
 Any target that three well-founded attempts miss is listed as open with
 its best figure and its cause.

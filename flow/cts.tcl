@@ -138,7 +138,7 @@ proc diameter_of {loads} {
 # the leaf: in R20 the one such clone (21 loads, 646 um) held the ten
 # latest registers, up to 0.42 ns after the mean. Gates small enough to stay
 # whole are not cut by width: in R22 the two receive-buffer read gates, cut
-# so, got a feed that ran 884 um along a macro. Cuts at wide gaps, or by a
+# so, held the 147 latest registers, 0.15 ns after the rest. Cuts at wide gaps, or by a
 # diameter of a few hundred microns, made 155 or 92 clones, many with one
 # to four loads, and cost 0.9 to 1.8 ns of setup before repair (design
 # review DR-20).

@@ -21,6 +21,8 @@ args = parser.parse_args()
 RUNS = ("idle", "load")
 MACRO = re.compile(r"^RM_IHPSG13_")
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|lgcp)")
+# Spare cells for metal-only changes, tied off and on no clock tree
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -120,7 +122,9 @@ for instance, (cell, _, _) in power["load"].items():
         continue
     add(groups, "leakage", instance, dynamic=False)
     row = label.get(instance)
-    if row is None:
+    if row is None and instance.startswith(SPARE_PREFIX):
+        add(groups, "spares", instance)
+    elif row is None:
         if SEQUENTIAL.match(cell):
             fail(f"{instance} ({cell}) is on no clock tree of the branch table")
         add(groups, "other", instance)
@@ -146,7 +150,7 @@ for instance, (cell, _, _) in power["load"].items():
 # Totals
 # ----------------------------------------------------------------------------
 
-parts = ("tree", "gates", "registers_gated", "registers_ungated", "other", "leakage")
+parts = ("tree", "gates", "registers_gated", "registers_ungated", "other", "spares", "leakage")
 for run in RUNS:
     cells = sum(groups[name][run] for name in parts)
     table = sum(active + leakage for cell, active, leakage in power[run].values() if not MACRO.match(cell))
@@ -172,6 +176,7 @@ GROUP_NAMES = (
     ("registers_gated", "Registers, gated"),
     ("registers_ungated", "Registers, ungated"),
     ("other", "Combinational and other cells"),
+    ("spares", "Spare cells, tied off"),
     ("leakage", "Leakage, all standard cells"),
 )
 
