@@ -452,7 +452,7 @@ spare-trial:
 	    --pictures $(REPORTS)/spare_trial > $(LOGS)/spare_trial_gds.log 2>&1 || { tail -20 $(LOGS)/spare_trial_gds.log; exit 1; }
 	$(PYTHON) scripts/compare_routes.py $(BUILD_DIR)/final.def $(BUILD_DIR)/spare_trial.def > $(REPORTS)/spare_trial_routes.txt; \
 	    status=$$?; grep -v '^net ' $(REPORTS)/spare_trial_routes.txt; exit $$status
-	$(SIGNOFF) run signoff/$(DESIGN)_spare_trial.toml -D layout=spare_trial --out $(TRIAL_OUT)
+	$(SIGNOFF) run signoff/$(DESIGN)_spare_trial.toml -D layout=spare_trial -j 4 --out $(TRIAL_OUT)
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations

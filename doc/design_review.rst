@@ -429,13 +429,13 @@ the next table.
 =====  ========  ==================================  ==================================  ==============================  ==========
 Id     Severity  Failing case                        Fix                                 Test or run                     Status
 =====  ========  ==================================  ==================================  ==============================  ==========
-DR-35  serious   The floorplan check counts the 45   The check leaves out flops named    ``make check-floorplan`` on the open
+DR-35  serious   The floorplan check counts the 45   The check leaves out flops named    ``make check-floorplan`` on the pass
                  spare flops as scan flops whose     with the spare prefix and counts    placed and final databases
                  enable is not ``scan_en`` and that  them apart; the spare check holds
                  lie on no chain, so it fails on     their ties. The interface
                  every database with spares.         specification excepts them from
                                                      the chains.
-DR-36  serious   OpenSTA's ``check_setup`` reports   None in the design, since the       ``signoff run --early`` on the  open
+DR-36  serious   OpenSTA's ``check_setup`` reports   None in the design, since the       ``signoff run --early`` on the  pass
                  45 unclocked register pins, the     request keeps spare flops off the   placed database and the whole
                  spare flops' clock pins, which      clock tree; sign-off's judgement    sign-off run of the release
                  sign-off's constrained check could  of the spare flops is taken as it
@@ -456,10 +456,10 @@ DR-39  minor     The 600 um split rule does not      The rule stays, and the rou
                  bound a clone's reach from its      skew and insertion of the release   run
                  centre: 17 gates reach registers    run judge it.
                  over 300 um away.
-DR-40  minor     Nothing fails when the ``clk``      The clock-tree check fails on a     ``make check-clock-tree`` and   open
+DR-40  minor     Nothing fails when the ``clk``      The clock-tree check fails on a     ``make check-clock-tree`` and   pass
                  register mean rises above the       mean over 4.03 ns at slow in every  its bad input
                  4.03 ns target.                     mode.
-DR-41  minor     The distance limit of 250 um is     The specification derives the       ``make check-spares`` on the    open
+DR-41  minor     The distance limit of 250 um is     The specification derives the       ``make check-spares`` on the    pass
                  not a property of the grid: a free  limit from the fix's wire load and  final database
                  corner could be 266 um from a       says that the grid does not bound
                  point, and the middle row's points  it; the check measures it.
@@ -470,3 +470,19 @@ DR-42  minor     Figures and statements did not      The spare section gives the
                  Liberty areas, and the power        1.2's margins in the past.
                  section's margins.
 =====  ========  ==================================  ==================================  ==============================  ==========
+
+These rows were settled on runs R22 to R24 (records in
+``runs/release_1_4.rst``). DR-35: ``make check-floorplan`` passes on the
+placed and final databases with 4,471 scan flops and 45 spare flops
+counted apart. DR-36: sign-off's constrained check passed on the placed
+database (``--early``) and in R23's whole run, and the project's own
+constraint check counts the 45 tied clock pins apart, failing on any other
+unclocked register (bad input: the ``hclk`` mux cut). DR-37: hold repair
+keeps the setup margin in ``func``, but setup of the release layout (R24)
+ends at +0.024 ns, under the goal of +0.040 ns, and the goal is on the
+pending list. DR-39: without the read gates cut (R23, R24) the skew is
+0.539 ns at slow, within 0.55 ns, but a clock wire of the receive-buffer
+port's feed runs 887 um, which the clock-tree check fails. DR-40: the
+clock-tree check fails on a mean over 4.03 ns (bad input ``insertion``), and
+R24's mean is 3.935 ns. DR-41: the spare check measured 242 um at
+placement and on the final databases of R22 and R23.

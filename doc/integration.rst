@@ -11,15 +11,16 @@ Impulse-noise canceller: integration notes
 ``impulse_canceller`` is a hard block with nine SRAM macros. It is placed
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
-constrain and bring up the block. It describes release 1.3 (revision 2).
-Figures of the layout are those of release 1.2, run R15, built by ``make
-gds`` from an empty build folder at commit b75fe9a through routing, with
-the ECO and later stages redone at commit c6da56f in the same folder, and
-runs R19 and R20 gave them again. Sign-off's whole run of R15 ended in SIGNOFF PASS,
-as did the release run, and the project's own checks, ``make handoff`` and
-``make correlate`` passed on it. Revision 2's own figures come from run
-R20, the release run of release 1.3 from one clean checkout, whose release
-runs of both configurations ended in SIGNOFF PASS (R19 gave the same figures).
+constrain and bring up the block. It describes release 1.4 (revision 2 as
+a new base with spare cells). Figures of the clock tree, the spares and the
+timing come from run R24, the ECO stages run again on the routed database
+of run R23 (the first release run of release 1.4) at commit 8c7a2e4; R23
+and R24 are recorded in the run records of release 1.4. Release 1.4 is not
+signed off yet: R24's setup of +0.024 ns is under the goal of +0.040 ns,
+and one clock wire runs 887 um against the project's 300 um. Figures of
+the timing budgets, the timing model, the pins and the supply straps were
+taken on release 1.2's run R15 and were not measured again on R24, unless
+a section says otherwise.
 
 Revision 2
 ==========
@@ -54,7 +55,7 @@ Clock insertion delay
 ---------------------
 
 The next table gives the insertion delay from each clock port to the clock
-pins of the block's registers in run R15, measured by
+pins of the block's registers in run R24, measured by
 ``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
 database. Each register counts with the midpoint of its early and late
 arrival, and the clock port is driven by ``sg13g2_buf_4``.
@@ -62,19 +63,19 @@ arrival, and the clock port is driven by ``sg13g2_buf_4``.
 ========  ======  =========  ========  ========  ========
 Clock     Corner  Registers  Mean      Least     Greatest
 ========  ======  =========  ========  ========  ========
-clk       slow    4148       4.030 ns  3.852 ns  4.451 ns
-hclk      slow    101        1.237 ns  1.190 ns  1.273 ns
-fe_clk    slow    220        1.474 ns  1.445 ns  1.565 ns
-clk       fast    4148       1.681 ns  1.595 ns  1.855 ns
-hclk      fast    101        0.506 ns  0.482 ns  0.526 ns
-fe_clk    fast    220        0.590 ns  0.579 ns  0.633 ns
+clk       slow    4150       3.935 ns  3.778 ns  4.317 ns
+hclk      slow    101        1.227 ns  1.191 ns  1.264 ns
+fe_clk    slow    220        1.475 ns  1.417 ns  1.536 ns
+clk       fast    4150       1.647 ns  1.563 ns  1.805 ns
+hclk      fast    101        0.503 ns  0.482 ns  0.521 ns
+fe_clk    fast    220        0.592 ns  0.573 ns  0.624 ns
 ========  ======  =========  ========  ========  ========
 
-The 13 SRAM clock pins hang on a branch of their own and arrive 1.098 to
-1.166 ns before the ``clk`` register mean at the slow corner, and 0.467 to
-0.508 ns before it at the fast corner. The ``clk`` registers spread over
-0.600 ns at the slow corner, at the project's limit of 0.6 ns, and over
-0.261 ns at the fast corner. The chip's clock tree must allow for the
+The 13 SRAM clock pins hang on a branch of their own and arrive 1.072 to
+1.183 ns before the ``clk`` register mean at the slow corner, and 0.461 to
+0.509 ns before it at the fast corner. The ``clk`` registers spread over
+0.539 ns at the slow corner, within the project's limit of 0.55 ns, and
+over 0.242 ns at the fast corner. The chip's clock tree must allow for the
 block's insertion delay.
 
 The ``clk`` pin of run R15 loads its driver with 38.2 to 40.3 fF at the slow
@@ -436,7 +437,9 @@ The power of run R15 at the typical corner (``typ_1p20V_25C``) is given in
 the next table. Sustained load is the workload run of the testbench over its
 load window (108,974 to 448,232 ns). Idle is the idle run over its idle
 window (40,414 to 80,394 ns), with CTRL.RUN set and no symbol arriving.
-The SRAM macros are the nine ``RM_IHPSG13_`` instances.
+The SRAM macros are the nine ``RM_IHPSG13_`` instances. Release 1.4's run R23 drew 32.02 mW in
+the same window (sign-off), and its idle standard-cell power was 7.84% of
+the sustained figure.
 
 ================  ==============  ==========
 Part              Sustained load  Idle
@@ -589,11 +592,11 @@ block only bounds their paths to 8 ns.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below from the ECO's final database into
-``build/impulse_canceller_eco1/handoff``. Each timing corner is written in
+``make handoff`` writes the views below from the final database into
+``build/impulse_canceller/handoff``. Each timing corner is written in
 sessions of its own, one for each mode's constraints and one for each
-model. At release 1.2's commit the same target writes that release's views
-from its own final database.
+model. At release 1.3's commit the same target writes that release's views
+from the ECO's database.
 
 ============================================  ==============================================
 View                                          Contents
@@ -626,6 +629,9 @@ View                                          Contents
                                               flat
 ``approved_cells.py``,                        the approved-cell script and the list it
 ``approved_cells.txt``                        made
+``impulse_canceller_spare_cells.tsv``         every spare and tie cell of the spare
+                                              clusters with its cell, kind, cluster,
+                                              origin and orientation
 ============================================  ==============================================
 
 ``make handoff`` also times the set flat as a chip would, with the netlist,

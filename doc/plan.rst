@@ -811,10 +811,10 @@ The clusters lie on a grid of 9 columns by 5 rows over the core, 217 um by
 255 um apart, 45 clusters in all. A grid point over a macro or within 25
 um of one moves to the nearest free point. Every unit with at least 50
 registers must hold a grid point 20 um inside the box of its registers,
-or it gets a cluster of its own at their median. On the placed layout of
-the new base each such unit holds whole clusters: the AHB slave 2, the
-register file 2, the equalizer 13, the transform engine 15, the impulse
-detector 15, the receive-buffer port 6 and the sample input 4. No
+or it gets a cluster of its own at their median. On the final layout of
+the new base (R23) each such unit holds whole clusters: the AHB slave 1,
+the register file 2, the equalizer 13, the transform engine 15, the
+impulse detector 16, the receive-buffer port 6 and the sample input 4. No
 register lies further than half a pitch in each direction from a grid
 point away from the core's edges, 236 um in Manhattan distance on a free
 grid. The grid starts 15 um inside the core, so a register in a free
@@ -824,19 +824,20 @@ to the band edges beside it. The limit is therefore not a property of the
 grid but a budget for the fix's wire: 250 um of Metal3 (about 0.39 kohm and
 46 fF) is a load that a drive-2 spare drives with a transition of 0.16 ns
 at slow, inside the block's slew limits, and the wire's own delay is under
-0.01 ns. The check measures it on the final layout; at
-placement the farthest register was 242 um from the nearest spare flop.
+0.01 ns. The check measures it on the final layout, where the
+farthest register is 242 um from the nearest spare flop (R23).
 
 A cluster holds 15 spares and four tie cells, 230 um2, so the 45 clusters
-take 10,369 um2: 1.65% of the 628,378 um2 of standard cells at placement
-and 0.4% of the core. About one cluster per 14,000 um2 of logic is enough
-for a change of a few gates and a register near any register, and twice
-as many would take 3.3% of the area to shorten the reach from about 240 to
-170 um.
-Areas are the cells' LEF outlines (the Liberty gives 237.7 um2 a cluster).
-The placed utilization rises from 54.7% to 55.1% of the core. The spares' inputs are constant, so they add leakage
-alone: 0.13 uW at the typical corner from the Liberty, nothing against the
-33.0 mW goal.
+take 10,369 um2: 1.65% of the 628,378 um2 of standard cells at placement,
+1.49% of the 694,556 um2 of the final layout (R23), and 0.4% of the core.
+About one cluster per 14,000 um2 of logic is enough for a change of a few
+gates and a register near any register, and twice as many would take 3.3%
+of the area to shorten the reach from about 240 to 170 um. Areas are the
+cells' LEF outlines (the Liberty gives 237.7 um2 a cluster). The placed
+utilization rises from 54.7% to 55.1% of the core. The spares' inputs are
+constant, so they add leakage alone: 0.13 uW at the typical corner from
+the Liberty. Sign-off measured 32.02 mW of sustained power on R23, within
+the 33.0 mW goal, with no dynamic power in the spares.
 
 Ties and names
 --------------

@@ -37,6 +37,8 @@ R17    see record  eco      see rec.  see rec.  see rec.    0         0      44,
 R18    see record  eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
 R19    0001ead     eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
 R20    75d551f     eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
+R21    see record  droute   not read  not read  not read    0         0      see rec.   `release_1_4.rst`_
+R22    a432af1     final    +0.030    0.0       +0.031      0         0      see rec.   `release_1_4.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -69,7 +71,11 @@ release 1.3, built at 0001ead and signed off at d100667 (see the record),
 where both configurations' release runs ended ``SIGNOFF PASS``. R20 is the
 release run of release 1.3, one clean checkout of 75d551f with an empty
 build folder; its final files of both levels equal R15's and R19's, and
-both release runs ended ``SIGNOFF PASS`` with R19's figures. Cells are placed instances (standard cells, ties, buffers and the nine
+both release runs ended ``SIGNOFF PASS`` with R19's figures. R21 and R22
+are the first layouts of release 1.4 with revision 2 in the RTL and the
+spare cells: R21 with the flat synthesis, stopped in its first ECO session
+(see the record), and R22 with the synthesis by unit, whose faults were
+fixed for the release run. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -84,3 +90,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _release_1_1.rst: release_1_1.rst
 .. _power_1_2.rst: power_1_2.rst
 .. _eco_1_3.rst: eco_1_3.rst
+.. _release_1_4.rst: release_1_4.rst

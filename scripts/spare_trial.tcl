@@ -54,16 +54,19 @@ set net [$load getNet]
 puts [format "spare_trial: %s into %s before %s/D, %.1f um away" $spare_name [$net getName] \
     [[$load getInst] getName] [expr {$distance / double($dbu)}]]
 
-# Edit
+# Edit. The spare is dont_touch, which forbids the edit itself, so that
+# mark is lifted for it and put back once it is wired.
 set input [$spare findITerm A]
 set tie_net [$input getNet]
 global_route -start_incremental
+$spare setDoNotTouch 0
 $input disconnect
 $load disconnect
 set new_net [odb::dbNet_create $block spare_trial_net]
 $input connect $net
 [$spare findITerm X] connect $new_net
 $load connect $new_net
+$spare setDoNotTouch 1
 foreach changed [list $net $tie_net] {
     set wire [$changed getWire]
     if {$wire ne "NULL"} {

@@ -1,0 +1,223 @@
+.. ============================================================================
+.. release_1_4.rst  Release 1.4: revision 2 as the new base, spares, margins
+.. ============================================================================
+
+=============================================================
+Release 1.4: revision 2 as the new base, spares and margins
+=============================================================
+
+Release 1.4 lays revision 2 out from its RTL, with 45 clusters of spare
+cells, and wins back the clock and hold margins that release 1.2's closure
+used up. The runs below decided the flow; R23 is the release run.
+
+Synthesis of the new base (runs S1 to S7)
+=========================================
+
+The flat synthesis of revision 2 gave 33,092 cells against release 1.2's
+32,427. Both netlists were attributed to units: registers, clock gates and
+macros by their names, each generated cell by the unit whose registers its
+fan-out reaches, else its fan-in. Each revision was also synthesized with
+one ABC run per unit, flattened after mapping. The runs are given in the
+next table (standard cells without the SRAMs, slow-corner Liberty areas,
+and the worst ``clk`` register-to-register slack at slow after
+pre-placement buffering, with ideal clocks and no wires).
+
+===  ===================================================  =======  ========  =========
+Run  Synthesis                                            Cells    um2       Slack ns
+===  ===================================================  =======  ========  =========
+S1   flat, revision 1 (release 1.2)                       32,427   606,851   4.33
+S2   flat, revision 2                                     33,092   611,743   4.37
+S3   by unit, revision 1                                  33,589   616,529   not run
+S4   by unit, revision 2                                  33,609   616,912   4.32
+S5   by unit with ``opt_hier`` across units, revision 2   34,189   620,570   4.34
+S6   flat, revision 1 with ``+ 16'd1`` written            32,317   606,561   4.22
+     ``- 16'hffff`` in the register file
+S7   flat, revision 1 with ``count == 8'd255`` written    33,267   612,563   4.40
+     ``&count`` in the transform engine
+===  ===================================================  =======  ========  =========
+
+By unit, revision 2 adds 20 cells and 383 um2, all in the register file, and
+every other unit maps exactly as in revision 1 (u_ahb_slave differs by five
+cells of the ID constant's wiring). The flat mapping adds 665 cells, 631 of
+them in the transform engine (160, 232 and 203 in its three complex
+multipliers), whose RTL did not change. S6 and S7 leave the logic as it is
+and move the flat mapping by -110 and +840 cells, while a repeated run, a
+reversed file list and a renamed signal gave the same netlist. The new base
+is synthesized by unit (``flow/synth.tcl``); the comparison scripts were
+trials and are not part of the flow.
+
+Run R21: flat synthesis, first layout with spares
+==================================================
+
+R21 built the flat synthesis of revision 2 with the spare clusters and the
+new clone rule through routing. On the routed extraction the ``clk``
+registers spread from 3.614 to 4.042 ns at slow (skew 0.428 ns, mean
+3.816 ns), against R20's 3.852 to 4.451 ns (0.600 ns, mean 4.030 ns). The
+first ECO session then stopped with a Tcl error: ``flow/eco.tcl`` was
+edited while that session was reading it, since OpenROAD reads its script
+as it runs. R21 was not continued, because the flat synthesis had been
+replaced by the synthesis by unit.
+
+Run R22: synthesis by unit
+==========================
+
+R22 is ``make gds`` with the synthesis by unit, at the flow of commit
+a432af1. Its figures are given in the next table with R20's.
+
+===========================================  ==============  ================
+Figure                                       R20             R22
+===========================================  ==============  ================
+``clk`` register skew, slow                  0.600 ns        0.457 ns
+``clk`` register mean, slow                  4.030 ns        3.776 ns
+Setup, ``func`` slow (flow's final report)   +0.040 ns       +0.030 ns
+Hold after the ECO's repair (estimate)       +0.030 ns       +0.050 ns
+Longest clock wire                           296.3 um        884.1 um
+Hold buffers                                 0.82%           1.47%
+Sustained power (sign-off, renamed copy)     32.18 mW        31.86 mW
+===========================================  ==============  ================
+
+Three faults were found and fixed for R23:
+
+- The clock-tree check failed on two clock nets of 884.1 and 347.2 um. The
+  two 48-register read gates of the receive-buffer port had been cut by
+  width into two clones each, and the feed to the clones ran west along
+  ``u_rx_buffer1`` to the core's edge and back. Gates of 64 registers or
+  fewer are no longer cut by width.
+- Setup ended at +0.030 ns, below the goal of +0.040 ns, on
+  ``u_fft_engine.u_twiddle2.im_digits[11]`` to
+  ``u_fft_engine.u_multiplier2.u_real.partial[16]``, whose last two cells
+  (``xnor2_1`` and ``xor2_1``, approved at drive 1 only) drive 59 and 53 fF
+  with 0.79 and 0.75 ns transitions. The ECO had repaired it to +0.101 ns
+  on its estimate, so the ECO's setup margin is now 0.15 ns.
+- Sign-off could not read the netlist: each spare tie cell and its net had
+  the same name (``spare_c00_tie_0``), which Yosys refuses in Verilog and
+  which made 180 nets lose their parasitics in the SPEF name map. The tie
+  nets are now ``spare_cNN_low_I``. A copy of R22's database with the nets
+  renamed passed structure, equivalence, parasitics, RTL match, gate
+  simulation and power (31.863 mW), and failed crossings on two registers:
+  the top bits of the FIFO's Gray pointers, which the synthesis by unit
+  keeps under the binary counts' names (``read_binary[3]``,
+  ``write_binary[3]``). They are listed as synchroniser crossings, and the
+  copy then passed crossings, 13 of 13.
+
+Extra rules of the kit's DRC on release 1.3 (run D1)
+====================================================
+
+Sign-off's DRC leaves the kit's extra rules out at a release of a block of
+over 10,000 cells. ``signoff/impulse_canceller_extra.toml`` includes the
+block's configuration and sets ``[decks] extra_rules``, and
+``make drc-extra`` runs its DRC alone. D1 ran it on release 1.3's final
+layout (R20) with four cores: 862 rules, against 590 at a release, in
+18 min 42 s, with no marker in any deck. The layout has no metal fill, so
+the fill rules had nothing to judge.
+
+Run R23: first release run
+==========================
+
+R23 is one clean checkout of commit ad97acc with an empty build folder, in
+which a driver script was to run ``make gds``, ``make signoff
+SIGNOFF_FLAGS=--record``, ``make handoff``, ``make test-handoff-checks``,
+``make correlate``, ``make picture``, ``make eco-coincidence``, the release
+run and ``make drc-extra`` in turn, with no other make in that folder. Once
+sign-off had failed, the driver was stopped six minutes into ``make
+handoff``, so that the machine served R24 and the next release run.
+Three earlier starts of the same driver were stopped within 25 minutes,
+each for a fault found meanwhile on R22 (tie-net names, the FIFO pointer
+crossing, the bench's new cases) or in the spare check (scan pins judged by
+net name), and begun again from a new clone.
+
+``make gds`` took 49 minutes. Sign-off's whole run failed in two checks,
+and every other check passed, DRC and LVS with the spares among them:
+
+- setup in ``func`` at slow, -0.021 ns from
+  ``u_fft_engine.u_butterfly.y_im[28]`` to
+  ``u_fft_engine.u_multiplier2.u_real.partial[16]``, through
+  ``sg13g2_buf_1`` fanout buffers driving 0.183 and 0.149 pF with 1.15 and
+  0.77 ns transitions; the second ECO session had read +0.159 ns on its
+  estimate;
+- hold in ``capture`` at fast, -0.010 ns from ``hwdata[21]`` to
+  ``u_ahb_slave.held_wdata[21]``, three endpoints; the capture session had
+  stopped with ``RSZ-0064`` at -0.009 ns, and its extraction read the same.
+
+The goals of +0.040 ns setup and +0.020 ns hold failed with them. The rest
+of ``make signoff`` gave the figures below; its own checks passed but for
+two, and so ``make signoff`` failed:
+
+- the clock-tree check failed on two clock wires, 887.0 and 344.8 um
+  against 300 um. A wire repair buffer of the feed to the receive-buffer
+  port's unit gate was legalized at the core's west edge (30.2, 869.4 um)
+  just above ``u_rx_buffer1``, so its wire from (891.8, 846.7 um) runs
+  along the macro's top edge and back. R22 had the same two nets, with the
+  read gates cut; the cause of that legalization was not found;
+- the power breakdown stopped on the spare flops, which are on no clock
+  tree; it now gives them a group of their own, and on R23's runs it then
+  sums to sign-off's figures (idle 1.9947 mW, sustained 25.4317 mW of
+  standard cells).
+
+Of ``make handoff``, the func model's read-back at the slow corner had
+passed (2,456 port figures, none optimistic, 175 pins reachable) when the
+driver was stopped. The later steps did not run on R23.
+
+=====================================  ==============  ==============
+Figure                                 R20 (1.3)       R23
+=====================================  ==============  ==============
+Setup, func, slow                      +0.040 ns       -0.021 ns
+Hold, func, fast                       +0.031 ns       +0.052 ns
+Hold, shift, fast                      +0.017 ns       +0.047 ns
+Hold, capture, fast                    +0.007 ns       -0.010 ns
+``clk`` register skew, slow            0.600 ns        0.539 ns
+``clk`` register mean, slow            4.030 ns        3.930 ns
+SRAM clock advance, slow               1.098-1.159 ns  1.072-1.183 ns
+Sustained power                        32.18 mW        32.02 mW
+Idle power, share of load              7.70%           7.84%
+Synthesized cells                      33,092          33,609
+Placed cells                           44,421          46,917
+Spare cells and ties                   none            855, 10,369 um2
+Spares' share of standard-cell area    none            1.49%
+Utilisation                            56.8%           57.7%
+Hold buffers                           0.82%           1.51%
+Longest clock wire                     296.3 um        887.0 um
+Scan chains                            559 x 7, 558    559 x 7, 558
+=====================================  ==============  ==============
+
+Run R24: the ECO stages again on R23's routed database
+======================================================
+
+Two fixes were made on copies of R23's stage databases and then run by
+``make gds`` at commit 8c7a2e4 in a folder that holds a copy of R23's
+build, so that the stages up to routing are R23's and the ECO, last fix
+and final stages run anew:
+
+- the ECO puts a weak buffer (``sg13g2_buf_1``) in front of each endpoint
+  that hold repair leaves under its margin, round by round; on a copy of
+  R23's capture session 37 were added, and the extraction then read
+  +0.043 ns of capture hold at fast;
+- the last fix gives each weak buffer or inverter on a path under 0.15 ns
+  drive 4 on the extraction; on a copy of R23's last-fix stage the worst
+  setup went from -0.021 to +0.024 ns (a margin of 0.3 ns gave +0.014 ns,
+  since more nets were routed anew).
+
+R24 took 31 minutes from the ECO to the GDS. Its capture session added 37
+buffers in front of endpoints that hold repair had left under the margin,
+and the last fix resized 21 weak drivers. Sign-off's timing check of R24's
+final database (``--only slack``) passed every mode and corner, and the
+figures below are from it and from the project's checks:
+
+=====================================  ==============  ==============
+Figure                                 R23             R24
+=====================================  ==============  ==============
+Setup, func, slow                      -0.021 ns       +0.024 ns
+Hold, capture, fast                    -0.010 ns       +0.045 ns
+Hold, shift, fast                      +0.047 ns       +0.048 ns
+Hold, func, fast                       +0.052 ns       +0.052 ns
+``clk`` register skew, slow            0.539 ns        0.539 ns
+``clk`` register mean, slow            3.930 ns        3.935 ns
+Hold buffers                           1.51%           1.51%
+Longest clock wire                     887.0 um        887.0 um
+=====================================  ==============  ==============
+
+Hold now meets its goal with +0.025 ns to spare. Setup stays under its goal
+of +0.040 ns after three attempts (the ECO's margin at 0.1 and 0.15 ns, and
+the last fix's resizing), so the goal is on the pending list with R24's
+figure, R22's best and its causes. The clock wire of 887.0 um is R23's,
+since R24 keeps R23's tree and routing.

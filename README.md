@@ -10,134 +10,181 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout of release 1.3, run R20, with the ECO's new cells ringed](runs/eco_1_3.png)
+![Routed layout of release 1.4, R24, with the spare clusters ringed](runs/release_1_4.png)
 
-The picture is the routed design of run R20, the release run of release
-1.3 (flip-flops and clock gates coloured by unit, other cells grey, macros
-outlined, the 11 cells of the revision-2 ECO ringed in black). Release 1.3
-is revision 2 of the block: IRQ_STATUS and IRQ_ENABLE gain bit 2, ABANDON,
-and ID reads revision 2. It is made as an ECO on release 1.2's routed
-database, which `make gds` rebuilds unchanged, and it is signed off as its
-own configuration, `signoff/impulse_canceller_eco1.toml`. R20 is one clean
-checkout of commit 75d551f with an empty build folder, in which `make gds`,
-`make eco`, `make -j2 signoff SIGNOFF_FLAGS=--record`, `make handoff`,
-`make correlate` and the release runs of both configurations ran in turn,
-with no other make in that folder. See "Release 1.3" for the verdicts.
+The picture is the routed design of run R24 (flip-flops and clock gates
+coloured by unit, other cells grey, macros outlined, each of the 45 spare
+clusters ringed in black at its flop). Release 1.4 is revision 2 of the
+block (IRQ_STATUS and IRQ_ENABLE bit 2, ABANDON, and ID revision 2) built
+from its RTL as the new tape-out base, with spare cells for a metal-only
+change after masks. Its first release run, R23, failed
+sign-off on setup and capture hold. R24 ran the ECO stages again on R23's
+routed database with two fixes and passes sign-off's timing, but its setup
+of +0.024 ns misses the goal of +0.040 ns and one clock wire breaks the
+project's 300 um limit, so release 1.4 is not signed off. See "Release 1.4".
 
 ## Targets and results
 
-The figures come from run R20, the release run of release 1.3, made in
-one clean checkout of commit 75d551f, and are those of the ECO's
-configuration unless a row says otherwise; R20's run of release 1.2's
-configuration gave every figure of R15 again, and every figure of the ECO
-equals that of the earlier run R19. `runs/runs.rst` holds the table of runs
-and their records, and `runs/eco_1_3.rst` the record of R16 to R20 with the
-figures of release 1.2 beside the ECO's.
+The figures come from run R24 unless a row names another run: the ECO,
+last-fix and final stages run again at commit 8c7a2e4 on the routed
+database of R23, the first release run of release 1.4 (one clean checkout
+of ad97acc), whose sign-off failed on setup and capture hold. R24's
+sign-off timing (`--only slack`) and the project's checks were run on its
+final database; the whole sign-off figures (power, checks) are R23's,
+whose cells and wires differ from R24's only in the ECO's and last fix's
+changes. `runs/runs.rst` holds the table of runs and `runs/release_1_4.rst`
+the records of S1 to S7, R21 to R25, D1, D2 and T1.
 "Sign-off" is the whole `signoff run`; "own" is a project script that
 `make signoff` or `make handoff` runs on the final database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.040 ns worst (func, slow corner); shift +4.120 ns; capture +24.111 ns | sign-off R20 |
-| Hold | 0 ns, every mode and corner | +0.007 ns worst (capture, fast corner); func +0.031 ns; shift +0.017 ns | sign-off R20 |
-| ECO margins | every slack by mode and corner, and `clk` skew, within 2 ps of release 1.2's | 19 figures within 2 ps (largest loss 0.05 ps, capture hold at fast) | own `compare_margins.py` R20 |
-| ECO extent | no start cell moved, at most 20 cells added, none removed | 11 added (two registers, nine gates), 0 removed, 0 resized, 0 moved; 12 antenna diodes; 58 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept | sign-off frozen and goals R20 |
-| ECO logic | the patched database equals the resynthesized revision-2 RTL | equivalence passes | sign-off R20 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.18 mW: clock tree 8.18, registers 11.05, logic 6.36, SRAMs 6.59 (release 1.2: 32.18) | sign-off R20 |
-| Idle power | at most 15% of full load, and no more than release 1.2's | 7.70% (1.9716 mW of 25.60 mW of standard cells); 1.97155 mW against release 1.2's 1.97159 mW | own `check_idle_power.py` R20 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R20 |
-| Cells | about 32,000 | 33,092 synthesized from the revision-2 RTL (release 1.2: 32,427); 44,421 placed cells with buffers, clock tree, ties and diodes | sign-off R20 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.024 ns worst (func, slow corner); shift +4.320 ns; capture +24.309 ns | sign-off timing R24 |
+| Setup margin (goal of release 1.4) | at least +0.040 ns | **missed**: +0.024 ns (R24), best +0.030 ns (R22); on the pending list | sign-off timing R24 |
+| Hold | 0 ns, every mode and corner | +0.045 ns worst (capture, fast); func +0.052 ns; shift +0.048 ns | sign-off timing R24 |
+| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.045 ns | sign-off timing R24 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.02 mW: clock tree 7.97, SRAMs 6.59 (release 1.3: 32.18) | sign-off R23 |
+| Idle power | at most 15% of full load | 7.84% (1.9947 mW of 25.43 mW of standard cells) | own `check_idle_power.py` R23 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R23 |
+| Cells | about 32,000 | 33,609 synthesized by unit from revision 2 (flat: 33,092); 46,917 placed cells with buffers, clock tree, ties, diodes and spares (R23) | sign-off R23 |
+| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.49% of 694,556 um2; every unit of 50 or more registers holds one; farthest register 242 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R23 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 56.8% utilisation | sign-off goals R20, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R20 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R20, sign-off routing |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.152 ns | sign-off R20 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R20 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner; clock-pin slew 100.3 ps at typical | sign-off R20 |
-| Static IR drop | 3% per rail | 0.05% (ideal supplies at the TopMetal1 pins) | sign-off R20 |
-| Hold buffers | under 8% of cell area | 0.82% (5,480 um2) | own `check_clock_tree.tcl` R20 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.098 to 1.159 ns at slow; 0.467 to 0.506 ns at fast | own R20 |
-| Register clock skew, `clk` | project's own limit 0.6 ns, every mode | 0.600 ns at slow, 0.261 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.5998 ns) | own R20, sign-off R20 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.020 ns, `fe_clk` -0.005 ns at slow | own R20 |
-| Clock wires | within 300 um of their driver (own) | longest 296.3 um over 2,778 clock nets | own R20 |
-| Clock insertion, `clk` | none stated | mean 4.030 ns at slow, 1.681 ns at fast | own R20 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R20 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass with the revision-2 cases; lines 98.7%, branches 98.3%; mutants 100% and 85% | sign-off R20 |
-| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R20 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist | sign-off R20 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R20 |
-| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R20 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the revision-2 RTL at minimum reset lengths | own `make reset-sim` R20 |
-| Timing models | never optimistic against the flat block | func 2,456 figures and shift 888 a corner, none optimistic | own `make handoff` R20 |
-| Hand-off constraints | resolved files equal the block's own, port by port | 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps | own `make handoff` R20 |
-| Abstract | every pin reachable from outside | 173 signal and 2 supply pins | own `make handoff` R20 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures within 0.1 ps | own `make correlate` R20 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.7% utilisation | sign-off goals R23, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R23 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R23, sign-off routing R23 |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.236 ns | sign-off R23 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R23 |
+| DRC with the kit's extra rules | none flagged | {{DRCX}} | `make drc-extra` D2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R23 |
+| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R23 |
+| Hold buffers | under 8% of cell area | 1.51% (10,400 um2) | own `check_clock_tree.tcl` R24 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.072 to 1.183 ns at slow; 0.461 to 0.509 ns at fast | own R24 |
+| Register clock skew, `clk` | project's own limit 0.55 ns, every mode (release 1.3: 0.600 ns) | 0.539 ns at slow, 0.242 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.539 ns, R23) | own R24, sign-off R23 |
+| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.935 ns at slow, 1.647 ns at fast | own R24 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.009 ns, `fe_clk` +0.000 ns at slow (R23) | own R23 |
+| Clock wires | within 300 um of their driver (own) | **missed**: 887.0 um and 344.8 um on two nets of the feed to the receive-buffer port's unit gate; the others within 300 um | own R24 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R23 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R23; runs M4 to M7 |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` (CI at ad97acc) |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R23 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R23 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R23 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R23 |
+| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | {{HANDOFF}} | own `make handoff` |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | {{CORRELATE}} | own `make correlate` |
 
 ## Status
 
+Release 1.4 is not signed off. Its release run ({{R25}}) cannot pass:
+setup ends at +0.024 ns against the goal of +0.040 ns (on the pending list
+after three attempts), and the project's clock-tree check fails on one
+clock wire of 887 um.
+
 Closed:
 - specification, interface specification, unit interfaces, integration
-  notes, verification notes and the design review (`doc/`), with the plan's
-  revision-2 ECO section and its review (DR-31 to DR-34);
-- bit-exact reference model and the self-checking testbench, passing on RTL
-  and on the routed netlist, with pipelined AHB-Lite traffic, a second slave
-  on the bus, and a faint symbol that catches mutant 103 early; for
-  revision 2, their patches with the ABANDON, IRQ_ENABLE, reset and ID
-  cases and the clearing-write sweep, and `make eco-coincidence`;
-- RTL at full size, frozen (below), with release 1.2's pipeline clock gate
-  in the transform engine, and revision 2 as a patch in `eco/`;
+  notes, verification notes and the design review (`doc/`), with the
+  spare-cell, synthesis and margin sections of the plan and their review
+  (DR-35 to DR-42);
+- revision 2 in `rtl/`, with its model and the self-checking testbench,
+  passing on RTL and on the routed netlist, and every mutant draw of seeds
+  1 to 3 meeting sign-off's bars (runs M4 to M7), coverage 98.7% of lines
+  and 98.3% of branches;
 - the flow from synthesis to GDS in own Yosys and OpenROAD scripts, one per
-  stage with a saved database: fixed outline, transform engine fenced into
-  band B1, scan, clock tree with gate clones, tree buffers at the weakest
-  drive within the slew target, band roots in the channel, a shared
-  always-on chain and the SRAM branch, routing, a four-session timing ECO
-  on extracted parasitics (func twice, capture, shift) with routed skew and
-  test-tree trim, a last-fix stage, final database, GDS and the hand-off
-  views (`make handoff`);
-- the revision-2 ECO on release 1.2's database (`make eco`): patch by
-  query, placement with every start cell locked, incremental routing,
-  antennas, repair by mode, final views and GDS;
-- the whole sign-off run of both configurations in three modes, on the
-  kit's Liberty (R20), and their release runs, all from one clean
-  checkout with an empty build folder (below);
-- the power goal of 33.0 mW (32.18 mW), with the power tables by unit and
-  class (`make power-analysis`) and the estimate of unrouted stages
-  (`make power-estimate`);
-- the own checks, on both final databases: approved cells, floorplan and
-  layers, scan shift simulation with reset assertions, reset simulation,
-  idle-to-load power ratio with its breakdown by clock branch, the
-  clock-tree check in every mode (skew, SRAM advance, hold-buffer area,
-  wire length, clones, middle-row crossings, test trees); the ECO's idle
-  power and margins against release 1.2's; model read-back in func and
-  shift with resets and scan ports, pin access, flat timing of the hand-off
-  set with its port slacks against the block's own constraints in every
-  mode, and the correlation with sign-off, on the ECO's database.
+  stage with a saved database: synthesis by unit, fixed outline, transform
+  engine fenced into band B1, scan, spare clusters with their record, clock
+  tree with gate clones, tree buffers at the weakest drive within the slew
+  target, band roots in the channel, a shared always-on chain and the SRAM
+  branch, routing, a four-session timing ECO on extracted parasitics with
+  routed skew and test-tree trim and hold mending after repair, a last-fix
+  stage with weak-driver resizing, final database, GDS and the hand-off
+  views (`make handoff`) with the spare list;
+- the clock margins: `clk` skew 0.539 ns at slow against the new limit of
+  0.55 ns (0.600 ns in release 1.3), insertion 3.935 ns against 4.03 ns,
+  and hold +0.045 ns against the goal of +0.020 ns (R24);
+- the power goal of 33.0 mW (32.02 mW, R23) and the idle ratio (7.84%);
+- the own checks: approved cells, floorplan and layers, scan shift
+  simulation with reset assertions, reset simulation, idle-to-load power
+  ratio with its breakdown by clock branch (spares as a group of their
+  own), the clock-tree check in every mode with the insertion limit, the
+  spare-cell check with its 15 bad inputs, the constraint check with the
+  spare flops' tied clock pins counted apart, model read-back, pin access,
+  flat timing of the hand-off set and the correlation with sign-off;
+- the kit's extra DRC rules, run once on release 1.3 (D1: none flagged)
+  and on R24 (D2, {{DRCX}}).
 
-Open, none of which is on the pending list:
-- Mutant survivors of the sign-off draw on the revision-2 RTL: 93, 95 and
-  110 (110 is release 1.2's 109 renumbered); `doc/verification.rst` shows
-  why none can be killed at the ports. The draws of `--seed 2` and
-  `--seed 3` miss one bar each on the revision-2 RTL (25 of 30, and 13 of 20
-  in control logic), as they do on release 1.2's RTL with its bench; every
-  survivor lies on a line that revision 2 leaves unchanged, and the base
-  bench is locked, so none was answered with a test.
-- No draw places a mutant on the new bits' lines; hand-made mutants on
-  them are caught, one of them only by `make eco-coincidence`.
-- The register skew of `clk` is 0.600 ns at slow against the project's own
-  limit of 0.6 ns, which the base's skew trim keeps with no margin left.
-- The kit's extra rule decks are not run by the release for a block of over
-  10,000 cells.
+Open:
+- Setup margin (`signoff/pending`): +0.024 ns (R24) against the goal of
+  +0.040 ns, best +0.030 ns (R22). The worst path ends at
+  `u_fft_engine.u_multiplier2.u_real.partial[16]`, whose drive-1 XOR and
+  XNOR cells (approved at drive 1 only) and fanout buffers drive 50 to
+  210 fF, and the ECO's estimates of the nets it changes read 0.04 to
+  0.17 ns optimistic once routed.
+- Clock wires: two nets of the feed to the receive-buffer port's unit gate
+  run 887.0 and 344.8 um against the own limit of 300 um (R22, R23, R24). A
+  wire repair buffer was legalized at the core's west edge above
+  `u_rx_buffer1`; the cause of that move is not found yet.
+- The release run of release 1.4 ({{R25}}), the hand-off views and the
+  correlation of the release layout, and `runs/signoff.csv`, which still
+  holds release 1.3's figures.
+- The metal-only trial on a copy of the final database: {{TRIAL}}.
+- Mutant survivors of the sign-off draw, 93, 95 and 110, are shown in
+  `doc/verification.rst` to be unkillable at the ports, as are 13
+  survivors of the other draws; survivors 98 and 104 of seed 1 are not
+  answered by a test (98 would need 2,049 abandons, 104 changes no output
+  by reasoning only).
 - Sign-off's power check on an unrouted database stops at extraction
-  ("extraction found no routed net"), tried again with signoff 1.6d on
-  R16's clock-tree database; `make power-estimate` stands in.
+  ("extraction found no routed net"); `make power-estimate` stands in.
+- Sign-off's timing sessions read the kit's standard-cell Liberty, revision
+  0.1.4, which the configuration names for every corner (as in release
+  1.2).
+
+## Release 1.4
+
+Release 1.4 is revision 2 built in full as the tape-out base, with spare
+cells for a metal-only change after masks and the clock and hold margins
+that release 1.2's closure had used up won back. Function, ports, clocks,
+memories, outline, cell list and every target of the specification are
+release 1.3's. What changed, each with its run in `runs/release_1_4.rst`:
+- revision 2 is in `rtl/`, with its model and bench; the release-1.3 ECO
+  level (`eco/`, its configuration and the margin comparison) is retired
+  from main and builds at commit 696ef69;
+- synthesis maps each unit with ABC on its own and flattens after (runs S1
+  to S7): revision 2 then changes 20 cells of the register file and no
+  other unit, where the flat mapping of release 1.2 moved 665 cells all over
+  the transform engine; the cost is 517 cells (0.85% of cell area);
+- 45 clusters of spare cells (a scan flop with reset, two inverters, two
+  NAND2, two NOR2, a NAND2B, an AND-OR invert, XOR2, XNOR2, a 2:1 mux, a
+  buffer, tie-high and tie-low) on a 9 x 5 grid, created after scan
+  stitching, tied low through their own tie cells, outputs open, fixed and
+  dont_touch; 855 cells, 10,369 um2, 1.49% of the
+  standard-cell area of the final layout and 0.13 uW of leakage (R23); `make check-spares` holds the final database
+  to the record of their insertion, and `make handoff` lists them;
+- the clock tree: clusters of cloned gates wider than 600 um are halved
+  (R20's ten latest registers hung on one 646 um clone); the ECO repairs
+  hold to 0.05 ns, keeping the setup margin in `func`, and setup to
+  0.15 ns; the clock-tree check's skew limit is 0.55 ns and it fails on a
+  `clk` mean over 4.03 ns at slow; setup of +0.040 ns and hold of +0.020 ns
+  are goals of the sign-off configuration;
+- the kit's extra DRC rules run from `signoff/impulse_canceller_extra.toml`
+  (`make drc-extra`): none flagged on release 1.3 (run D1, 18 min 42 s);
+  on R24 (run D2) {{DRCX}};
+- the metal-only path was tried once on a copy of R24's final database
+  (`make spare-trial`, run T1): {{TRIAL}};
+- the bench answers the survivors of the mutant draws of seeds 2 and 3, and
+  every draw meets sign-off's bars (`doc/verification.rst`);
+- a fresh review of the spare-cell and clock plan found four serious and
+  four minor faults (DR-35 to DR-42), each settled by a named check or run.
+
+@RELEASE_RUN@
 
 ## Release 1.3
 
 Release 1.3 is revision 2: IRQ_STATUS bit 2, ABANDON (RW1C, set in the core
 cycle in which ABANDON_COUNT counts), IRQ_ENABLE bit 2 to let it onto
 `irq`, and ID bits 15:8 reading 2. Ports, clocks, memories, the other
-registers, throughput and latency are release 1.2's. It is made as chip
-teams make a change once a block's layout is frozen:
+registers, throughput and latency are release 1.2's. The text below
+describes it at its commit, 696ef69, where it builds as it says. It was
+made as chip teams make a change once a block's layout is frozen:
 - `rtl/`, `constraints/`, `flow/`, `design.json` and
   `signoff/impulse_canceller.toml` stay as release 1.2's, so `make gds`
   rebuilds release 1.2's database; in runs R16, R19 and R20 its final
@@ -185,11 +232,11 @@ checkout had moved from 0001ead to d100667 after `make signoff` stopped at
 once on a Makefile fault (`runs/eco_1_3.rst` has both runs' steps and
 times). The commits after 75d551f change only documents and records.
 
-`make signoff` now signs off both levels, release 1.2's and the ECO's,
-with their own checks, and then holds the ECO to its base: idle power no
-higher, and every setup and hold slack by mode and corner and the `clk`
-skew within 2 ps. `make handoff` and `make correlate` work on the ECO's
-database.
+At that commit `make signoff` signs off both levels, release 1.2's and
+the ECO's, with their own checks, and then holds the ECO to its base: idle
+power no higher, and every setup and hold slack by mode and corner and the
+`clk` skew within 2 ps. `make handoff` and `make correlate` work on the
+ECO's database there.
 
 ## Release 1.2
 
@@ -290,52 +337,61 @@ open then is settled by release 1.1. The release run's lines are in
 
 ## RTL freeze and outline
 
-The RTL in `rtl/` is frozen. It was frozen at commit 7773064 and last
-changed in release 1.2, whose transform-engine pipeline gate came in
-commits 05ea3c5 and 337cff1. Release 1.3 leaves `rtl/` as release 1.2's:
-its change, the ABANDON interrupt and revision 2 of ID, is the patch
-`eco/rtl.patch`, which make applies to a copy under
-`build/impulse_canceller_eco1/src`, and the ECO's scripts put it into
-release 1.2's routed database. A later RTL change needs a reason from a
-report, a review or a failing test. Coverage of the frozen RTL is 98.7% of
-lines and 98.3% of branches (limit 90%).
+The RTL in `rtl/` is frozen. It was frozen at commit 7773064, changed in
+release 1.2 for the transform-engine pipeline gate (commits 05ea3c5 and
+337cff1), and holds revision 2 since release 1.4: the ABANDON interrupt
+and revision 2 of ID, which release 1.3 had carried as a patch applied to a
+copy and as an ECO on release 1.2's database. A later RTL change needs a
+reason from a report, a review or a failing test. Coverage of the frozen
+RTL is 98.7% of lines and 98.3% of branches (limit 90%).
 
-At 54% starting utilization the frozen netlist (606,703 um2 of standard
-cells, 789,637 um2 of macros) gave a die of 2,046.72 x 1,364.58 um, that
-is 2,792,913 um2 (2.793 mm2), with a core of 1,986.24 x 1,304.10 um. This
-outline is now fixed in the flow's settings and is the specification's goal
-for `die_area_um2`; the flow checks that a synthesized netlist starts
-between 50% and 58% in it.
+At 54% starting utilization the netlist frozen at 7773064 (606,703 um2 of
+standard cells, 789,637 um2 of macros) gave a die of 2,046.72 x 1,364.58
+um, that is 2,792,913 um2 (2.793 mm2), with a core of 1,986.24 x 1,304.10
+um. This outline is now fixed in the flow's settings and is the
+specification's goal for `die_area_um2`; the flow checks that a
+synthesized netlist starts between 50% and 58% in it (54.3% for revision
+2 synthesized by unit).
 
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-groups lock, design, bench, coverage and mutants of release 1.2's
-configuration and, on the patched copies, of the ECO's, with
-`make eco-coincidence`, beside the flow through placement with its checks
-and their bad inputs, and `signoff run --early` on the placed database. It
-took 11 to 20 minutes on a clean clone (20 at commit 2414867).
+groups lock, design, bench, coverage and mutants, and `make
+eco-coincidence`, beside the flow through placement with its checks
+(the spare-cell check on the placed database among them) and their bad
+inputs, and `signoff run --early` on the placed database. It took 11 to 20
+minutes on a clean clone (@CI_TIME@).
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid and placement in `build/` |
-| `make gds` | clock tree, routing, timing ECO, last fixes, final database and GDS of release 1.2's design |
-| `make eco` | revision 2: the patched copies (`make eco-sources`), their synthesis by the base's script (`make eco-synth`), and the ECO on release 1.2's final database in `build/impulse_canceller_eco1` (patch and global route, detailed route, repair by mode, final views, GDS) |
-| `make signoff` | for release 1.2's level and the ECO's: the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners and the reset simulation; then the ECO's idle power and timing margins against release 1.2's; it fails if any part fails (`-j2` runs the two levels side by side; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | from the ECO's database: GDS, LEF, late and early Liberty models of func and shift (one corner a session), netlist, SPEF, resolved SDC for each mode and corner and the cell-list script in `build/impulse_canceller_eco1/handoff`; then the models read back beside the flat block (resets and scan ports included), the pin access of the abstract, and the hand-off set timed flat in every mode and corner with every port's slack against the block's own constraints |
-| `make eco-coincidence` | the patched bench's resync run on the patched RTL in a wrapper that counts clearing writes of ABANDON in an abandon's own core cycle; it fails if there is none |
-| `make correlate` | after `make signoff`, on the ECO's database: the flow's extraction against sign-off's net by net, and the final database timed on the kit's Liberty and on the files that sign-off's timing sessions read, against sign-off's figures |
+| `make place` | synthesis (ABC by unit), floorplan, power grid and placement with the spare cells in `build/` |
+| `make gds` | clock tree, routing, timing ECO, last fixes, final database and GDS |
+| `make signoff` | the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners, the spare-cell check and the reset simulation; it fails if any part fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | GDS, LEF, late and early Liberty models of func and shift (one corner a session), netlist, SPEF, resolved SDC for each mode and corner, the cell-list script and the spare-cell list in `build/impulse_canceller/handoff`; then the models read back beside the flat block (resets and scan ports included), the pin access of the abstract, and the hand-off set timed flat in every mode and corner with every port's slack against the block's own constraints |
+| `make correlate` | after `make signoff`: the flow's extraction against sign-off's net by net, and the final database timed on the kit's Liberty and on the files that sign-off's timing sessions read, against sign-off's figures |
+| `make check-spares`, `make test-spare-checks` | the spare cells of a database (`SPARE_DATABASE`, the final one by default) against the record of their insertion: kinds, ties, open outputs, no clock net or chain, reach, units; and the check's 15 bad inputs |
+| `make drc-extra` | sign-off's DRC with the kit's extra rules on the final layout (`signoff/impulse_canceller_extra.toml`) |
+| `make spare-trial` | a metal-only trial on a copy of the final database: a spare buffer wired into a net, incremental routing, the layers that changed, and sign-off with base layers, placement, pins and outline frozen |
+| `make eco-coincidence` | the bench's resync run on the RTL in a wrapper that counts clearing writes of ABANDON in an abandon's own core cycle; it fails if there is none |
 | `make power-analysis RUN=name` | after `make signoff`: power tables by class, tree cell, level, branch, gate, register bank, unit and SRAM port from sign-off's instance power and activity |
 | `make power-estimate STAGE=5_cts` | the same tables for an unrouted stage, on the activity that sign-off's power check simulates there and placement parasitics |
 | `make test-clock-tree-checks`, `make test-handoff-checks` | the bad inputs of the clock-tree and hand-off checks, on a built tree stage and hand-off set |
-| `make picture`, `make eco-picture` | the layout picture by unit, of release 1.2's database, or of the ECO's with its new cells ringed |
+| `make picture` | the layout picture by unit, with each spare cluster ringed |
+
+Release 1.3 (revision 2 as an ECO on release 1.2's database) builds at its
+commit 696ef69 with `make gds`, then `make eco`, `make -j2 signoff` and
+`make handoff`; its `eco/` scripts, its ECO configuration and the margin
+comparison against release 1.2 were retired from main in release 1.4,
+since the RTL they patch is no longer release 1.2's.
 
 Stages run at fixed thread counts (4, and 8 for routing and the ECO) so
 that a run repeats exactly (R12 repeated R11's final DEF and netlist byte
 for byte), and a stage is redone when the content of its inputs changes.
 The thread count is part of each stage's key, so `THREADS=` or
 `ROUTE_THREADS=` on make's command line in a built folder rebuilds it.
-Run times vary between machines by nearly a factor of two. `make gds` from
+OpenROAD reads a stage's script as it runs, so a script must not be
+edited while its stage runs (R21 stopped so). Run times vary between
+machines by nearly a factor of two. `make gds` from
 an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19, R20) and
 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
 `make signoff` took 20 to 46 minutes for one level, most of it the DRC
@@ -356,9 +412,8 @@ kit in `$PDK_ROOT`.
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the functional, shift and capture modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `eco/` | revision 2: patches of the RTL, model, testbench and design view, and the ECO's scripts on release 1.2's database |
 | `scripts/` | approved-cell list, checks, layout picture, CI driver |
-| `signoff/` | sign-off configurations of release 1.2's design and of the ECO, the specification's limits and the open items |
+| `signoff/` | the block's sign-off configuration, its variants with the kit's extra DRC rules and for the metal-only trial, the specification's limits and the open items |
 | `doc/` | specification and integration notes (reStructuredText) |
 | `runs/` | table and records of the flow runs, `signoff.csv` from the whole run |
 | `tests/` | bad inputs on which the project's own checks fail |
