@@ -221,3 +221,100 @@ of +0.040 ns after three attempts (the ECO's margin at 0.1 and 0.15 ns, and
 the last fix's resizing), so the goal is on the pending list with R24's
 figure, R22's best and its causes. The clock wire of 887.0 um is R23's,
 since R24 keeps R23's tree and routing.
+
+Release 1.3 against release 1.4
+===============================
+
+The next table sets release 1.3's release run (R20) against the layout of
+release 1.4 as it stands: R24 for timing and the clock tree, R23 for the
+figures of sign-off's whole run, which R24 did not repeat.
+
+=====================================  ==============  ==============  ======
+Figure                                 R20 (1.3)       1.4             Run
+=====================================  ==============  ==============  ======
+Setup, func, slow                      +0.040 ns       +0.024 ns       R24
+Setup, shift, slow                     +4.120 ns       +4.320 ns       R24
+Setup, capture, slow                   +24.111 ns      +24.309 ns      R24
+Hold, func, fast                       +0.031 ns       +0.052 ns       R24
+Hold, shift, fast                      +0.017 ns       +0.048 ns       R24
+Hold, capture, fast                    +0.007 ns       +0.045 ns       R24
+``clk`` register skew, slow            0.600 ns        0.539 ns        R24
+``clk`` register mean, slow            4.030 ns        3.935 ns        R24
+SRAM clock advance, slow               1.098-1.159 ns  1.072-1.183 ns  R24
+Sustained power                        32.18 mW        32.02 mW        R23
+Idle power, share of load              7.70%           7.84%           R23
+Synthesized cells                      33,092          33,609          R23
+Placed cells                           44,421          46,917          R23
+Spare cells and ties                   none            855             R23
+Spare area, share of standard cells    none            1.49%           R23
+Utilisation                            56.8%           57.7%           R23
+Hold buffers, share of cell area       0.82%           1.51%           R24
+DRC with the extra rules               none (D1)       none (D2)        D2
+=====================================  ==============  ==============  ======
+
+Extra DRC rules on the release layout (run D2)
+==============================================
+
+D2 is ``make drc-extra`` on R24's final database, whose DEF, netlist and
+synthesized netlist equal those of the release run R25 byte for byte. It
+took 20 min 39 s with four cores (the DRC check itself 1,237 s) and found
+no marker in any deck: wells, front end, back end and the six parts of the
+extra rules (latch-up, enclosures, fill, slots). The nine SRAMs are the
+kit's black boxes, and density was not checked, since the block has no
+metal fill.
+
+Metal-only trial (run T1)
+=========================
+
+T1 is ``make spare-trial`` on a copy of R24's final database:
+``spare_c22_buf_0`` was cut from its tie net and wired in front of
+``u_pass_sequencer.pass_stage[1]``'s data input, 8.5 um away (net
+``_27080_``, setup slack over 2 ns, hold over 0.3 ns), with no cell placed,
+sized or removed, then routed incrementally and detailed-routed. The
+router changed three nets, the two that were cut and the new one, on
+Metal1, Metal2 and Metal3 and the Via1 and Via2 cuts; components, pins and
+special nets are unchanged, and no antenna net was found. The layers it
+changed, per net, are in the trial's route report
+(``reports/spare_trial_routes.txt``).
+
+Its sign-off run (``signoff/impulse_canceller_spare_trial.toml``, which
+includes the block's configuration and freezes base layers, placement,
+pins and outline against the final database) passed 29 checks, frozen
+4 of 4 among them, and ended ``SIGNOFF FAIL`` on two: the setup goal, at
+the copy's +0.024 ns as on the final database, and the record check, since
+``runs/signoff.csv`` has no row for the trial's configuration. It is a
+trial, not a release item.
+
+Run R25: release run
+====================
+
+R25 is one clean checkout of commit 0fcea14 with an empty build folder,
+driven step by step with no other make in that folder (the same steps as
+R23's but ``make drc-extra``, which ran as D2 on R24's equal files). Its
+steps, as far as they had run when this record was written, are given in
+the next table.
+
+========================================  ===========  ================================
+Step                                      Time         Result
+========================================  ===========  ================================
+``make gds``                              52 min 40 s  final DEF, netlist and
+                                                       synthesized netlist equal R24's
+``make signoff SIGNOFF_FLAGS=--record``   27 min 52 s  FAIL: sign-off 28 passed, goal
+                                                       ``setup_slack_ns`` failed
+                                                       (+0.0237 ns); clock-tree check
+                                                       failed on two wires (887.0 and
+                                                       344.8 um); idle power, power
+                                                       breakdown, routed cells,
+                                                       floorplan, scan shift, spares
+                                                       and reset simulation passed
+{{R25REST}}
+========================================  ===========  ================================
+
+R25's whole sign-off run measured 32.03 mW of sustained power (clock tree
+7.97, registers 11.04, logic 6.43, SRAMs 6.59 mW), 2.0020 mW of idle
+standard-cell power (7.87% of the 25.44 mW sustained), setup +0.0237 ns and
+hold +0.0454 ns, 46,952 placed cells and 57.7% utilisation. The spare
+check found 45 whole clusters, 1.49% of 694,946 um2 of standard cells, and
+the farthest register 242.4 um from a spare flop. Its ``--record`` rewrote
+``runs/signoff.csv`` in the release checkout; since the run failed, the
+committed file still holds release 1.3's figures.

@@ -39,6 +39,9 @@ R19    0001ead     eco      +0.040    0.0       +0.007      0         0      44,
 R20    75d551f     eco      +0.040    0.0       +0.007      0         0      44,421     `eco_1_3.rst`_
 R21    see record  droute   not read  not read  not read    0         0      see rec.   `release_1_4.rst`_
 R22    a432af1     final    +0.030    0.0       +0.031      0         0      see rec.   `release_1_4.rst`_
+R23    ad97acc     final    -0.021    0.0       -0.010      0         0      46,917     `release_1_4.rst`_
+R24    8c7a2e4     final    +0.024    0.0       +0.045      0         0      46,952     `release_1_4.rst`_
+R25    0fcea14     final    +0.024    0.0       +0.045      0         0      46,952     `release_1_4.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -75,7 +78,10 @@ both release runs ended ``SIGNOFF PASS`` with R19's figures. R21 and R22
 are the first layouts of release 1.4 with revision 2 in the RTL and the
 spare cells: R21 with the flat synthesis, stopped in its first ECO session
 (see the record), and R22 with the synthesis by unit, whose faults were
-fixed for the release run. Cells are placed instances (standard cells, ties, buffers and the nine
+fixed for the release run. R23 is the first release run of release 1.4,
+whose sign-off failed on setup and capture hold; R24 ran its ECO and later
+stages again with two fixes, and R25 is the release run from one clean
+checkout, whose final files equal R24's. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 

@@ -25,14 +25,12 @@ project's 300 um limit, so release 1.4 is not signed off. See "Release 1.4".
 
 ## Targets and results
 
-The figures come from run R24 unless a row names another run: the ECO,
-last-fix and final stages run again at commit 8c7a2e4 on the routed
-database of R23, the first release run of release 1.4 (one clean checkout
-of ad97acc), whose sign-off failed on setup and capture hold. R24's
-sign-off timing (`--only slack`) and the project's checks were run on its
-final database; the whole sign-off figures (power, checks) are R23's,
-whose cells and wires differ from R24's only in the ECO's and last fix's
-changes. `runs/runs.rst` holds the table of runs and `runs/release_1_4.rst`
+The figures come from run R25, the release run of release 1.4 (one clean
+checkout of commit 0fcea14 with an empty build folder), and from R24,
+whose final DEF, netlist and synthesized netlist R25 repeated byte for
+byte, where a row names it. R25's whole sign-off run ended
+`SIGNOFF FAIL` on the setup goal alone (28 checks passed), and
+`make signoff` failed on that and on the clock-tree check's wire length. `runs/runs.rst` holds the table of runs and `runs/release_1_4.rst`
 the records of S1 to S7, R21 to R25, D1, D2 and T1.
 "Sign-off" is the whole `signoff run`; "own" is a project script that
 `make signoff` or `make handoff` runs on the final database.
@@ -43,33 +41,33 @@ the records of S1 to S7, R21 to R25, D1, D2 and T1.
 | Setup margin (goal of release 1.4) | at least +0.040 ns | **missed**: +0.024 ns (R24), best +0.030 ns (R22); on the pending list | sign-off timing R24 |
 | Hold | 0 ns, every mode and corner | +0.045 ns worst (capture, fast); func +0.052 ns; shift +0.048 ns | sign-off timing R24 |
 | Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.045 ns | sign-off timing R24 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.02 mW: clock tree 7.97, SRAMs 6.59 (release 1.3: 32.18) | sign-off R23 |
-| Idle power | at most 15% of full load | 7.84% (1.9947 mW of 25.43 mW of standard cells) | own `check_idle_power.py` R23 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R23 |
-| Cells | about 32,000 | 33,609 synthesized by unit from revision 2 (flat: 33,092); 46,917 placed cells with buffers, clock tree, ties, diodes and spares (R23) | sign-off R23 |
-| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.49% of 694,556 um2; every unit of 50 or more registers holds one; farthest register 242 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R23 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.03 mW: clock tree 7.97, registers 11.04, logic 6.43, SRAMs 6.59 (release 1.3: 32.18) | sign-off R25 |
+| Idle power | at most 15% of full load | 7.87% (2.0020 mW of 25.44 mW of standard cells) | own `check_idle_power.py` R25 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R25 |
+| Cells | about 32,000 | 33,609 synthesized by unit from revision 2 (flat: 33,092); 46,952 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R25 |
+| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.49% of 694,946 um2; every unit of 50 or more registers holds one; farthest register 242 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R25 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.7% utilisation | sign-off goals R23, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R23 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R23, sign-off routing R23 |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.236 ns | sign-off R23 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R23 |
-| DRC with the kit's extra rules | none flagged | {{DRCX}} | `make drc-extra` D2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R23 |
-| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R23 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.7% utilisation | sign-off goals R25, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R25 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R25, sign-off routing R25 |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.236 ns | sign-off R25 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R25 |
+| DRC with the kit's extra rules | none flagged | no marker (D2: all decks, 20 min 39 s) | `make drc-extra` D2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R25 |
+| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R25 |
 | Hold buffers | under 8% of cell area | 1.51% (10,400 um2) | own `check_clock_tree.tcl` R24 |
 | SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.072 to 1.183 ns at slow; 0.461 to 0.509 ns at fast | own R24 |
-| Register clock skew, `clk` | project's own limit 0.55 ns, every mode (release 1.3: 0.600 ns) | 0.539 ns at slow, 0.242 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.539 ns, R23) | own R24, sign-off R23 |
+| Register clock skew, `clk` | project's own limit 0.55 ns, every mode (release 1.3: 0.600 ns) | 0.539 ns at slow, 0.242 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.539 ns) | own R24, sign-off R25 |
 | Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.935 ns at slow, 1.647 ns at fast | own R24 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.009 ns, `fe_clk` +0.000 ns at slow (R23) | own R23 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.006 ns, `fe_clk` +0.000 ns at slow | own R25 |
 | Clock wires | within 300 um of their driver (own) | **missed**: 887.0 um and 344.8 um on two nets of the feed to the receive-buffer port's unit gate; the others within 300 um | own R24 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R23 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R23; runs M4 to M7 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R25 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R25; runs M4 to M7 |
 | Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` (CI at ad97acc) |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R23 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R23 |
-| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R23 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R23 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R25 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R25 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R25 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R25 |
 | Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | {{HANDOFF}} | own `make handoff` |
 | Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | {{CORRELATE}} | own `make correlate` |
 
@@ -101,7 +99,7 @@ Closed:
 - the clock margins: `clk` skew 0.539 ns at slow against the new limit of
   0.55 ns (0.600 ns in release 1.3), insertion 3.935 ns against 4.03 ns,
   and hold +0.045 ns against the goal of +0.020 ns (R24);
-- the power goal of 33.0 mW (32.02 mW, R23) and the idle ratio (7.84%);
+- the power goal of 33.0 mW (32.03 mW, R25) and the idle ratio (7.87%);
 - the own checks: approved cells, floorplan and layers, scan shift
   simulation with reset assertions, reset simulation, idle-to-load power
   ratio with its breakdown by clock branch (spares as a group of their
@@ -110,7 +108,8 @@ Closed:
   spare flops' tied clock pins counted apart, model read-back, pin access,
   flat timing of the hand-off set and the correlation with sign-off;
 - the kit's extra DRC rules, run once on release 1.3 (D1: none flagged)
-  and on R24 (D2, {{DRCX}}).
+  and on R24's final database, equal to the release run's (D2: no marker in
+  any deck, 20 min 39 s).
 
 Open:
 - Setup margin (`signoff/pending`): +0.024 ns (R24) against the goal of
@@ -120,13 +119,12 @@ Open:
   210 fF, and the ECO's estimates of the nets it changes read 0.04 to
   0.17 ns optimistic once routed.
 - Clock wires: two nets of the feed to the receive-buffer port's unit gate
-  run 887.0 and 344.8 um against the own limit of 300 um (R22, R23, R24). A
+  run 887.0 and 344.8 um against the own limit of 300 um (R22 to R25). A
   wire repair buffer was legalized at the core's west edge above
   `u_rx_buffer1`; the cause of that move is not found yet.
 - The release run of release 1.4 ({{R25}}), the hand-off views and the
   correlation of the release layout, and `runs/signoff.csv`, which still
   holds release 1.3's figures.
-- The metal-only trial on a copy of the final database: {{TRIAL}}.
 - Mutant survivors of the sign-off draw, 93, 95 and 110, are shown in
   `doc/verification.rst` to be unkillable at the ports, as are 13
   survivors of the other draws; survivors 98 and 104 of seed 1 are not
@@ -157,7 +155,7 @@ release 1.3's. What changed, each with its run in `runs/release_1_4.rst`:
   buffer, tie-high and tie-low) on a 9 x 5 grid, created after scan
   stitching, tied low through their own tie cells, outputs open, fixed and
   dont_touch; 855 cells, 10,369 um2, 1.49% of the
-  standard-cell area of the final layout and 0.13 uW of leakage (R23); `make check-spares` holds the final database
+  standard-cell area of the final layout and 0.13 uW of leakage (R25); `make check-spares` holds the final database
   to the record of their insertion, and `make handoff` lists them;
 - the clock tree: clusters of cloned gates wider than 600 um are halved
   (R20's ten latest registers hung on one 646 um clone); the ECO repairs
@@ -167,15 +165,30 @@ release 1.3's. What changed, each with its run in `runs/release_1_4.rst`:
   are goals of the sign-off configuration;
 - the kit's extra DRC rules run from `signoff/impulse_canceller_extra.toml`
   (`make drc-extra`): none flagged on release 1.3 (run D1, 18 min 42 s);
-  on R24 (run D2) {{DRCX}};
+  on R24's final database (run D2) no marker in any deck in 20 min 39 s;
 - the metal-only path was tried once on a copy of R24's final database
-  (`make spare-trial`, run T1): {{TRIAL}};
+  (`make spare-trial`, run T1): a spare buffer wired in front of a
+  register input changed three nets on Metal1 to Metal3 and Via1 and Via2
+  only, with components, pins and special nets unchanged; its sign-off run
+  passed 29 checks, frozen among them (base layers, placement, pins and
+  outline kept), and ended `SIGNOFF FAIL` on the setup goal, the layout's
+  own +0.024 ns, and on the record check, which has no row for the trial's
+  configuration;
 - the bench answers the survivors of the mutant draws of seeds 2 and 3, and
   every draw meets sign-off's bars (`doc/verification.rst`);
 - a fresh review of the spare-cell and clock plan found four serious and
   four minor faults (DR-35 to DR-42), each settled by a named check or run.
 
-@RELEASE_RUN@
+The first release run, R23 (one clean checkout of ad97acc, empty build
+folder), failed sign-off on two checks: setup at -0.021 ns and capture hold
+at -0.010 ns; every other check passed, DRC and LVS with the spares among
+them. R24 ran the ECO, last-fix and final stages again on R23's routed
+database with two fixes (hold mending after `RSZ-0064`, weak-driver
+resizing in the last fix): sign-off's timing then passed in every mode and
+corner (setup +0.024 ns, hold +0.045 ns). The release run R25 is one clean
+checkout of 0fcea14 with an empty build folder, driven step by step with
+no other make in that folder; its final DEF, netlist and synthesized
+netlist equal R24's byte for byte. {{R25STEPS}}
 
 ## Release 1.3
 
@@ -360,7 +373,7 @@ groups lock, design, bench, coverage and mutants, and `make
 eco-coincidence`, beside the flow through placement with its checks
 (the spare-cell check on the placed database among them) and their bad
 inputs, and `signoff run --early` on the placed database. It took 11 to 20
-minutes on a clean clone (@CI_TIME@).
+minutes on a clean clone (21 at commit e90b3f8).
 
 | Command | What it does |
 |---|---|
