@@ -643,7 +643,11 @@ slack, on a loaded net without parasitics and on a port slack more than
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R20's ECO database. The figures of Timing budgets and Timing model
+from run R25's final database, the release run of release 1.4, whose
+read-back compared 2,456 (func) and 888 (shift) port figures a corner, none
+optimistic, and whose flat timing matched the block's own port slacks
+within 0.05 ps in every mode at both corners. Release 1.3's set came from
+run R20's ECO database. The figures of Timing budgets and Timing model
 were taken on run R15's set. R20's read-back compared the same 2,456 (func)
 and 888 (shift) port figures a corner, none optimistic, and its flat timing
 matched the block's own port slacks within 0.05 ps.

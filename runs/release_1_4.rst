@@ -291,8 +291,7 @@ Run R25: release run
 R25 is one clean checkout of commit 0fcea14 with an empty build folder,
 driven step by step with no other make in that folder (the same steps as
 R23's but ``make drc-extra``, which ran as D2 on R24's equal files). Its
-steps, as far as they had run when this record was written, are given in
-the next table.
+steps are given in the next table.
 
 ========================================  ===========  ================================
 Step                                      Time         Result
@@ -307,7 +306,22 @@ Step                                      Time         Result
                                                        breakdown, routed cells,
                                                        floorplan, scan shift, spares
                                                        and reset simulation passed
-{{R25REST}}
+``make handoff``                          8 min 43 s   PASS: models read back (2,456
+                                                       func and 888 shift figures a
+                                                       corner, none optimistic), 175
+                                                       pins reachable, flat port
+                                                       slacks within 0.05 ps, spare
+                                                       list written
+``make test-handoff-checks``              2 min 14 s   PASS: every bad input fails
+``make correlate``                        3 min 37 s   PASS: extractions equal, 12
+                                                       figures, 0 failures
+``make picture``                          4 s          equal to R24's picture
+``make eco-coincidence``                  2 min 50 s   PASS: 8 of 83 clearing writes
+                                                       in an abandon's core cycle
+``signoff run ... --release``             8 min 3 s    FAIL: 29 passed, goal
+                                                       ``setup_slack_ns`` failed;
+                                                       record 20 of 20 against the
+                                                       checkout's renewed file
 ========================================  ===========  ================================
 
 R25's whole sign-off run measured 32.03 mW of sustained power (clock tree

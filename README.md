@@ -63,17 +63,18 @@ the records of S1 to S7, R21 to R25, D1, D2 and T1.
 | Clock wires | within 300 um of their driver (own) | **missed**: 887.0 um and 344.8 um on two nets of the feed to the receive-buffer port's unit gate; the others within 300 um | own R24 |
 | Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R25 |
 | Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R25; runs M4 to M7 |
-| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` (CI at ad97acc) |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R25 |
 | Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R25 |
 | Crossings, structure | sign-off | pass on the routed netlist | sign-off R25 |
 | Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R25 |
 | Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R25 |
-| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | {{HANDOFF}} | own `make handoff` |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | {{CORRELATE}} | own `make correlate` |
+| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,456 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written | own `make handoff` R25 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures compared, 0 failures (`runs/correlation_r25.rst`) | own `make correlate` R25 |
 
 ## Status
 
-Release 1.4 is not signed off. Its release run ({{R25}}) cannot pass:
+Release 1.4 is not signed off. Its release run, R25, ends `SIGNOFF FAIL`
+(29 passed, the goals check failed):
 setup ends at +0.024 ns against the goal of +0.040 ns (on the pending list
 after three attempts), and the project's clock-tree check fails on one
 clock wire of 887 um.
@@ -122,9 +123,9 @@ Open:
   run 887.0 and 344.8 um against the own limit of 300 um (R22 to R25). A
   wire repair buffer was legalized at the core's west edge above
   `u_rx_buffer1`; the cause of that move is not found yet.
-- The release run of release 1.4 ({{R25}}), the hand-off views and the
-  correlation of the release layout, and `runs/signoff.csv`, which still
-  holds release 1.3's figures.
+- The release run R25 ends `SIGNOFF FAIL` on the setup goal, which the
+  checkout at 0fcea14 did not yet list as pending; `runs/signoff.csv`
+  still holds release 1.3's figures, since R25's sign-off failed.
 - Mutant survivors of the sign-off draw, 93, 95 and 110, are shown in
   `doc/verification.rst` to be unkillable at the ports, as are 13
   survivors of the other draws; survivors 98 and 104 of seed 1 are not
@@ -188,7 +189,15 @@ resizing in the last fix): sign-off's timing then passed in every mode and
 corner (setup +0.024 ns, hold +0.045 ns). The release run R25 is one clean
 checkout of 0fcea14 with an empty build folder, driven step by step with
 no other make in that folder; its final DEF, netlist and synthesized
-netlist equal R24's byte for byte. {{R25STEPS}}
+netlist equal R24's byte for byte. In turn, `make gds` (52 min 40 s), `make
+signoff SIGNOFF_FLAGS=--record` (failed: the setup goal, and the clock-tree
+check's two long wires; every other part passed), `make handoff` and `make
+test-handoff-checks` (pass), `make correlate` (pass, 12 figures),
+`make picture`, `make eco-coincidence` (pass) and `signoff run
+signoff/impulse_canceller.toml --release`, which ended `SIGNOFF FAIL
+impulse_canceller: 29 passed; failed: goals` (frozen, rebuilt, levels and
+faults have nothing to judge; the kit's extra rules are left out at a
+release and ran as D2 on R24's equal files).
 
 ## Release 1.3
 
