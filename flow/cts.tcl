@@ -514,8 +514,12 @@ detailed_placement
 
 # Legalization carries a repair buffer that landed over a macro to the
 # macro's far side, so a clock net can again run past the limit. Such a
-# net gets a buffer partway to its far loads, or beside the macro on their
-# side where that point lies in a halo.
+# net gets a buffer partway to its far loads, or, where that point lies in
+# a halo, at the nearest point just outside the halo that lies in no other
+# halo. (Until R25 the buffer went beside the macro on the far loads' side:
+# for u_rx_port's unit gate, whose feed runs west along u_rx_buffer1, that
+# was the macro's west end, 870 um from the driver, and the feed stayed at
+# 887 um.)
 proc halo_box {x y} {
     set halo [expr {round($::macro_halo * $::dbu)}]
     foreach inst [$::block getInsts] {
@@ -556,22 +560,31 @@ proc split_long_clock_nets {} {
         set box [halo_box $x $y]
         if {$box ne ""} {
             lassign $box x_min y_min x_max y_max
-            if {$driver_y >= $y_max} {
-                set y [expr {$y_min - $step}]
-            } elseif {$driver_y <= $y_min} {
-                set y [expr {$y_max + $step}]
-            } elseif {$driver_x <= $x_min} {
-                set x [expr {$x_max + $step}]
-            } else {
-                set x [expr {$x_min - $step}]
+            set core [$::block getCoreArea]
+            set best ""
+            foreach point [list [list $x [expr {$y_min - $step}]] [list $x [expr {$y_max + $step}]] \
+                               [list [expr {$x_min - $step}] $y] [list [expr {$x_max + $step}] $y]] {
+                lassign $point px py
+                if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} continue
+                if {[halo_box $px $py] ne ""} continue
+                set move [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $move < [lindex $best 0]} {
+                    set best [list $move $px $py]
+                }
             }
+            if {$best eq ""} {
+                error [format "clock net %s: no point outside the halos near (%.1f, %.1f) um" [$net getName] \
+                    [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+            }
+            lassign $best move x y
         }
         insert_buffer -buffer_cell $::split_buffer -net [get_nets [$net getName]] \
             -load_pins [pins_of [lmap iterm $far {iterm_name $iterm}]] \
             -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
             -buffer_name clock_long_$::long_count
-        puts [format "clock net %s: %d loads beyond %.0f um, buffer at (%.1f, %.1f) um" [$net getName] \
-            [llength $far] $::clock_wire_limit [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+        puts [format "clock net %s: %d loads beyond %.0f um, buffer at (%.1f, %.1f) um, %.0f um from the driver" \
+            [$net getName] [llength $far] $::clock_wire_limit [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] \
+            [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $::dbu}]]
         incr ::long_count
         incr count
     }

@@ -144,28 +144,69 @@ if {$markers && ![llength $marker_nets]} {
 # path under last_fix_setup_margin takes drive 4, in rounds, as in the ECO.
 # Its nets are routed anew after it, which cost R23's copy 0.040 ns at a
 # margin of 0.15 ns (+0.024 ns) and 0.102 ns at 0.3 ns (+0.014 ns).
+#
+# R24 looked at one path an endpoint: it resized the butterfly path into
+# u_multiplier2's partial[16], and the twiddle path into the same register,
+# which it never saw, kept a buf_1 fanout buffer of 0.21 pF (1.02 ns) and
+# ended at +0.024 ns. Every path under the margin is read now, up to
+# last_fix_paths an endpoint. A two-input gate whose output slew is over
+# last_fix_weak_slew takes drive 2; the XOR and XNOR, which the approved
+# list has at drive 1 only, get a drive-4 buffer at their output pin
+# instead (R24: an xnor2_1 and an xor2_1 on 62 and 64 fF, 0.69 and 1.04 ns,
+# the register 300 um from its cone).
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set stronger_when_slow {sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2 sg13g2_nand2b_1 sg13g2_nand2b_2
+    sg13g2_nor2b_1 sg13g2_nor2b_2 sg13g2_and2_1 sg13g2_and2_2 sg13g2_or2_1 sg13g2_or2_2}
+set buffered_when_slow {sg13g2_xor2_1 sg13g2_xnor2_1}
+set load_buffer sg13g2_buf_4
+# Returns {resize {inst ...} buffer {output_pin ...}} for the paths under
+# the margin.
 proc weak_drivers {} {
-    set found {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    set resize {}
+    set buffer {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $::last_fix_path_count \
+                          -endpoint_path_count $::last_fix_paths -unique_paths_to_endpoint \
                           -slack_max $::last_fix_setup_margin] {
         foreach pin [[$path_end path] pins] {
             if {[string match */CLK [get_full_name $pin]]} break
             if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
             set inst [[sta::sta_to_db_pin $pin] getInst]
-            if {[dict exists $::stronger [[$inst getMaster] getName]] && [$inst getName] ni $found} {
-                lappend found [$inst getName]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $::stronger $master]} {
+                if {$name ni $resize} {
+                    lappend resize $name
+                }
+                continue
+            }
+            if {![dict exists $::stronger_when_slow $master] && $master ni $::buffered_when_slow} continue
+            if {[get_property $pin slew_max] <= $::last_fix_weak_slew} continue
+            if {[dict exists $::stronger_when_slow $master]} {
+                if {$name ni $resize} {
+                    lappend resize $name
+                }
+            } else {
+                set pin_name [get_full_name $pin]
+                if {$pin_name ni $buffer} {
+                    lappend buffer $pin_name
+                }
             }
         }
     }
-    return $found
+    return [list resize $resize buffer $buffer]
+}
+proc stronger_master {master} {
+    if {[dict exists $::stronger $master]} {
+        return [dict get $::stronger $master]
+    }
+    return [dict get $::stronger_when_slow $master]
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set weak [weak_drivers]
-puts [format "last_fix: setup %.3f ns on the extraction, %d weak drivers on paths under %.2f ns" \
-    $setup_before [llength $weak] $last_fix_setup_margin]
+puts [format "last_fix: setup %.3f ns on the extraction, %d weak drivers and %d slow XOR or XNOR outputs on paths under %.2f ns" \
+    $setup_before [llength [dict get $weak resize]] [llength [dict get $weak buffer]] $last_fix_setup_margin]
 
-if {![llength $violators] && !$markers && ![llength $weak]} {
+if {![llength $violators] && !$markers && ![llength [dict get $weak resize]] && ![llength [dict get $weak buffer]]} {
     puts "last_fix: nothing to fix; the ECO database passes through"
     save_stage 7_fix
     exit
@@ -234,17 +275,28 @@ dict for {net_name inst_name} $drivers {
 }
 
 set resized 0
-for {set round 0} {$round < 5 && [llength $weak]} {incr round} {
-    foreach name $weak {
+set load_buffers 0
+for {set round 0} {$round < 5 && ([llength [dict get $weak resize]] || [llength [dict get $weak buffer]])} {incr round} {
+    foreach name [dict get $weak resize] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
-        replace_cell [get_cells $name] [dict get $stronger $master]
+        replace_cell [get_cells $name] [stronger_master $master]
         incr resized
+    }
+    # The buffer stands at the gate's output pin, so that the gate drives a
+    # short wire and the buffer the long one.
+    foreach pin_name [dict get $weak buffer] {
+        set pin [get_pins $pin_name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        insert_buffer -buffer_cell $load_buffer -net [get_nets -of_objects $pin] \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name last_fix_load_$load_buffers
+        incr load_buffers
     }
     set weak [weak_drivers]
 }
-puts [format "last_fix: %d weak drivers resized, setup %.3f ns before new wires" $resized \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "last_fix: %d weak drivers resized, %d load buffers, setup %.3f ns before new wires" \
+    $resized $load_buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # ----------------------------------------------------------------------------
 # Legalization and new wires

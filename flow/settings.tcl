@@ -256,8 +256,15 @@ set eco_slew_margin       20
 # takes every load within the last 1% of its limit (run R14: 300.1 fF
 # against 300 fF passed the timer's own check and failed sign-off's).
 set eco_cap_margin        5
-# The last fix resizes weak drivers on paths under this setup margin.
+# The last fix resizes weak drivers on paths under this setup margin,
+# reading up to last_fix_paths paths an endpoint and last_fix_path_count
+# in all; a two-input gate counts as weak when its output slew at the slow
+# corner is over last_fix_weak_slew (the multiplier's slow XOR and XNOR
+# outputs of R24 read 0.82 and 0.89 ns, its other gates 0.06 to 0.36 ns).
 set last_fix_setup_margin 0.15
+set last_fix_paths        10
+set last_fix_path_count   2000
+set last_fix_weak_slew    0.5
 set cap_limit_share       0.99
 set eco_antenna_rounds    3
 # The ECO repairs setup to eco_setup_margin, since rerouting the repaired
