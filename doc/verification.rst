@@ -73,7 +73,8 @@ reset_bus       ``hresetn`` alone at each of 8 cycles of a window write, then
 reset_all       All resets together at each cycle of a window handshake.
                 Checks reset values and two whole symbols afterwards.
 resync          Misplaced ``fe_first`` in both buffers and symbols without a
-                guard. Checks abandon and overrun counts and resynchronization.
+                guard, then one-sample symbols that take ABANDON_COUNT past
+                2,048. Checks abandon and overrun counts and resynchronization.
 wake            A symbol and a window read, each from idle with the root gate
                 closed.
 detector        A faint symbol whose 16-QAM threshold is E shifted right by
@@ -248,6 +249,11 @@ Clear against abandon     resync       The sweep of the next section.
 Every field               resync       IRQ_STATUS reads exactly 0x7 after the
                                        sweep. A write of all ones leaves 0 and
                                        drops ``irq``.
+Abandons past 2,048       resync       ABANDON_COUNT reads 2,048 with a
+                                       one-sample symbol still assembling, and
+                                       2,081 after 33 more abandons.
+                                       IRQ_STATUS then reads exactly 0x5 and
+                                       ``irq`` is 1.
 ``rst_n`` alone           reset_core   ABANDON is set and enabled and ``irq`` is
                                        1 before the reset, ``irq`` is 0 during
                                        it, and IRQ_STATUS and IRQ_ENABLE read 0
@@ -326,6 +332,24 @@ seed 1    30 of 30        18 of 20        98, 104
 seed 2    28 of 30        17 of 20        25, 26, 97, 106, 107
 seed 3    27 of 30        16 of 20        12, 13, 17, 94, 98, 100, 107
 ========  ==============  ==============  ==================================
+
+The draws of seeds 1 to 3 were run again after the case of Survivors of seed
+1 was added to the resync run, each with ``signoff run
+signoff/impulse_canceller.toml --only design,bench,coverage,mutants --seed N``.
+The four checks passed in each run, which ends SIGNOFF PARTIAL because of
+``--only``, and coverage stayed at 98.69% of lines and 98.34% of branches. The draw of sign-off was run
+again in the same way without ``--seed`` (run M8). The results and output
+folders are given in the next table.
+
+========  ===========  =============  ==========================  ========================
+Draw      All modules  Control logic  Survivors                   Folder
+========  ===========  =============  ==========================  ========================
+sign-off  30 of 30     17 of 20       93, 95, 110                 build/signoff/m8_default
+seed 1    30 of 30     19 of 20       104                         build/signoff/h_mut98_s1
+seed 2    28 of 30     17 of 20       25, 26, 97, 106, 107        build/signoff/h_mut98_s2
+seed 3    27 of 30     16 of 20       12, 13, 17, 94, 98, 100,    build/signoff/h_mut98_s3
+                                      107
+========  ===========  =============  ==========================  ========================
 
 The bench of release 1.3 gave 30 of 30 and 17 of 20 for the draw of
 sign-off (run M1), 25 of 30 and 16 of 20 for seed 2 (run M2)
@@ -742,18 +766,62 @@ accepts both OKAY and ERROR for an access in the first cycle after ``rst_n``.
 Survivors of seed 1
 -------------------
 
-The draw of ``--seed 1`` leaves two survivors in control logic and meets both
-bars.
+The draw of ``--seed 1`` left two survivors in control logic, 98 and 104,
+and met both bars. The resync run now catches 98, and 104 changes no output.
 
 The mutant 98 drops bit 11 from the increment of ABANDON_COUNT
-(``register_file.sv`` line 244), so the counter falls back from 2,048 to 1 at
-the next abandon. No run abandons more than 85 symbols. A case that abandons
-2,049 symbols, each cut after its first sample, would need about 165 us of
-samples and would catch it. It has not been added.
+(``register_file.sv`` line 244), so the counter falls from 2,048 to 1 at the
+next abandon. The interface specification states that counters wrap, so
+ABANDON_COUNT must go on from 2,048 to 2,049 and return to 0 only after
+65,535. No run abandoned more than 85 symbols.
 
-The mutant 104 holds ``residual_ren`` of the detector at 1. The residual
-buffer then also reads while the residual pass writes it, and its output
-shows the word written. The magnitude stage takes the write data in the
-residual pass and the buffer output only in the cancel pass, three cycles
-after that pass's own read, so no output changes. Outside the two passes the
-buffer is not enabled, and only its idle pins change.
+The resync run therefore ends with symbols of one sample, each cut by the
+``fe_first`` of the next, at the real sample rate. ABANDON_COUNT reads 85
+after the symbol that closes the abandon sweep. Then 1,964 one-sample symbols
+take it to 2,048 with the last of them still assembling, and the bench reads
+the counts there. A further 32 one-sample symbols and a whole symbol bring
+ABANDON_COUNT to 2,081. The bench then checks the three counters, IRQ_STATUS
+at exactly 0x5, ``irq`` at 1 and the whole symbol against the model. On the
+mutant the run fails at 1,256 us, where ABANDON_COUNT reads 0x0021 for
+0x0821. The case lengthens the resync run from 1.00 ms to 1.26 ms, and the
+twelve runs together now simulate 7.73 ms instead of 7.48 ms. Their wall time
+in the bench checks of the three draws was 7.7 s, 9.1 s and 12.4 s against
+7.2 s before, depending on the load of the machine.
+
+The mutant 104 holds ``residual_ren`` of the detector at 1. ``residual_men``
+is 1 only for the writes of the residual pass and the reads of the cancel
+pass, so the mutant changes only the writes. With ``A_MEN``, ``A_WEN`` and
+``A_REN`` at 1 the macro performs a write-through, which its datasheet lists
+as an operation of its own. It writes the same word and also drives it on
+``dout``. With ``A_MEN`` at 0 the macro performs no operation whatever
+``A_REN`` is. The reads of the cancel pass are unchanged.
+
+The detector registers the buffer output in every cycle but uses it only in
+the cancel pass. The magnitude stage takes the write data in the residual
+pass and the buffer output in the cancel pass, and the cleaned samples take
+the buffer output together with the receive word of the same read, three
+cycles after that read. A cancel pass begins with a read, so a word left on
+``dout`` by a write-through is replaced before it is used.
+
+No requirement covers this enable. The rule that no pass reads and writes one
+address in the same cycle (*Impulse-noise canceller: block specification*,
+Memory map of the transform) belongs to the two-port banks of the working
+memory, whose port A only reads and port B only writes. A write-through of
+the single-port residual buffer is one access and has no conflict. Measure
+P-3, SRAM enables only on used accesses, was not taken (Sustained power), and
+the idle limit concerns standard-cell power. No bench assertion was therefore
+added. An assertion on the enable would also have to reach inside the design,
+which the bench does not do.
+
+The mutant costs only power. The macro's Liberty at the typical corner gives
+72.56 pJ for a clock edge with a write-through against 63.44 pJ for a write,
+and 0.31 pJ against 0 for an edge with only ``A_REN`` at 1. With symbols back
+to back (61.44 us each, with two residual passes of 256 writes) and ``clk``
+running behind the root gate, that adds at most about 0.11 mW to the
+sustained power. The limit is 33.0 mW, and run R23 measured 32.02 mW.
+
+A private copy of the testbench ran the twelve runs on the mutated netlist
+of the draw, with mutant 104 and with no mutant, and recorded every output
+0.05 ns after each edge of ``clk``, ``hclk`` and ``fe_clk``, valid or not.
+The two records are the same in every run. The same copy shows mutant 98 at
+1,256,413.75 ns in the resync run.

@@ -2320,6 +2320,11 @@ module impulse_canceller_tb;
   localparam int  SWEEP_REPEATS      = 10;
   localparam real SWEEP_DRIFT        = 0.0625;
 
+  // ABANDON_COUNT is taken to 2,048, where bit 11 is first set, and then
+  // past it by one-sample symbols, each cut by the next one's fe_first
+  localparam int  ABANDON_CARRY      = 2048;
+  localparam int  ABANDON_PAST       = 32;
+
   // One trial from an fe_clk edge: the write is posted 'write_delay' hclk
   // cycles and the cutting symbol 'sample_delay' fe_clk cycles later.
   // Returns the time from the write's address phase to the fe_first being
@@ -2414,8 +2419,11 @@ module impulse_canceller_tb;
     symbol_record symbols[$];
     symbol_record enabled;
     symbol_record closing;
+    symbol_record short_symbol;
+    symbol_record final_symbol;
     int dropped;
     int trials;
+    int abandons;
     watchdog_ns = 2.5e6;
     start_bench(1);
     load_tables(0);
@@ -2506,6 +2514,30 @@ module impulse_canceller_tb;
     write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
     wait_irq(0, IRQ_DELAY, "irq after IRQ_STATUS cleared");
     expect_register(ADDR_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after all ones");
+
+    // ABANDON_COUNT up to 2,048, with the last short symbol still assembling
+    abandons = 4 + trials + 1;
+    short_symbol = partial_symbol();
+    repeat (ABANDON_CARRY - abandons + 1)
+      send_symbol(short_symbol, 1);
+    wait_samples_sent();
+    repeat (4)
+      @(posedge sample_clock);
+    check_counts(symbols_output, dropped, ABANDON_CARRY, "abandons up to the carry");
+
+    // Counters wrap only at 16 bits, so the count goes on past 2,048
+    final_symbol = make_symbol();
+    repeat (ABANDON_PAST)
+      send_symbol(short_symbol, 1);
+    send_symbol(final_symbol);
+    expect_symbol(final_symbol);
+    wait_outputs(symbols_output + 1, 200000.0, "symbol after the short symbols");
+    wait_idle(20000.0, "symbol after the short symbols");
+    check_counts(symbols_output, dropped, ABANDON_CARRY + ABANDON_PAST + 1, "abandons past the carry");
+    expect_register(ADDR_IRQ_STATUS, IRQ_SYMBOL_DONE | IRQ_ABANDON, 32'hFFFF_FFFF,
+                    "IRQ_STATUS after the short symbols");
+    wait_irq(1, IRQ_DELAY, "irq after the short symbols");
+    check_symbol_status(final_symbol, "symbol after the short symbols");
   endtask
 
   // --------------------------------------------------------------------------
