@@ -426,63 +426,66 @@ clock nets, chains or dont_touch marking of the spares, or in the test-mode
 offsets of the ``hclk`` and ``fe_clk`` trees. Its findings are listed in
 the next table.
 
-=====  ========  ==================================  ==================================  ==============================  ==========
-Id     Severity  Failing case                        Fix                                 Test or run                     Status
-=====  ========  ==================================  ==================================  ==============================  ==========
-DR-35  serious   The floorplan check counts the 45   The check leaves out flops named    ``make check-floorplan`` on the pass
+=====  ========  ==================================  ==================================  ================================  ==========
+Id     Severity  Failing case                        Fix                                 Test or run                       Status
+=====  ========  ==================================  ==================================  ================================  ==========
+DR-35  serious   The floorplan check counts the 45   The check leaves out flops named    ``make check-floorplan`` on the   pass
                  spare flops as scan flops whose     with the spare prefix and counts    placed and final databases
                  enable is not ``scan_en`` and that  them apart; the spare check holds
                  lie on no chain, so it fails on     their ties. The interface
                  every database with spares.         specification excepts them from
                                                      the chains.
-DR-36  serious   OpenSTA's ``check_setup`` reports   None in the design, since the       ``signoff run --early`` on the  pass
+DR-36  serious   OpenSTA's ``check_setup`` reports   None in the design, since the       ``signoff run --early`` on the    pass
                  45 unclocked register pins, the     request keeps spare flops off the   placed database and the whole
                  spare flops' clock pins, which      clock tree; sign-off's judgement    sign-off run of the release
                  sign-off's constrained check could  of the spare flops is taken as it
                  fail.                               comes.
-DR-37  serious   The ECO's hold repair takes no      Hold repair in the ``func``         sign-off setup of the release   open
+DR-37  serious   The ECO's hold repair takes no      Hold repair in the ``func``         sign-off setup of the release     pass
                  setup margin, so a hold buffer can  sessions keeps the setup margin     run, every mode and corner
                  take a path at +0.10 ns setup to    (``-setup_margin``); the release
                  +0.01 ns, and rerouting can then    run's setup is read at sign-off.
                  cost up to 0.055 ns more.
-DR-38  serious   The rule that a used spare flop     A used spare flop takes the clock   specification text; no run      closed
+DR-38  serious   The rule that a used spare flop     A used spare flop takes the clock   specification text; no run        closed
                  takes the nearest ``clk`` leaf and  leaf of the same gate and domain
                  the ``rst_n`` tree puts a fix       as the registers it joins, their
                  register of the sequencer or the    reset net where it has room, and
                  register file on a detector gate's  the shortest scan chain.
                  leaf, or crosses into ``hclk`` or
                  ``fe_clk`` unsynchronized.
-DR-39  minor     The 600 um split rule does not      The rule stays, and the routed      clock-tree check of the release open
+DR-39  minor     The 600 um split rule does not      The rule stays, and the routed      clock-tree check of the release   pass
                  bound a clone's reach from its      skew and insertion of the release   run
                  centre: 17 gates reach registers    run judge it.
                  over 300 um away.
-DR-40  minor     Nothing fails when the ``clk``      The clock-tree check fails on a     ``make check-clock-tree`` and   pass
+DR-40  minor     Nothing fails when the ``clk``      The clock-tree check fails on a     ``make check-clock-tree`` and     pass
                  register mean rises above the       mean over 4.03 ns at slow in every  its bad input
                  4.03 ns target.                     mode.
-DR-41  minor     The distance limit of 250 um is     The specification derives the       ``make check-spares`` on the    pass
+DR-41  minor     The distance limit of 250 um is     The specification derives the       ``make check-spares`` on the      pass
                  not a property of the grid: a free  limit from the fix's wire load and  final database
                  corner could be 266 um from a       says that the grid does not bound
                  point, and the middle row's points  it; the check measures it.
                  move up to 153 um.
-DR-42  minor     Figures and statements did not      The spare section gives the placed  specification text              closed
+DR-42  minor     Figures and statements did not      The spare section gives the placed  specification text                closed
                  match the flow: clusters per unit,  utilization and LEF areas, and the
                  placed utilization, LEF against     power section speaks of release
                  Liberty areas, and the power        1.2's margins in the past.
                  section's margins.
-=====  ========  ==================================  ==================================  ==============================  ==========
+=====  ========  ==================================  ==================================  ================================  ==========
 
-These rows were settled on runs R22 to R24 (records in
+These rows were settled on runs R22 to R27 (records in
 ``runs/release_1_4.rst``). DR-35: ``make check-floorplan`` passes on the
 placed and final databases with 4,471 scan flops and 45 spare flops
 counted apart. DR-36: sign-off's constrained check passed on the placed
-database (``--early``) and in R23's whole run, and the project's own
-constraint check counts the 45 tied clock pins apart, failing on any other
-unclocked register (bad input: the ``hclk`` mux cut). DR-37: hold repair
-keeps the setup margin in ``func``, but setup of the release layout (R24)
-ends at +0.024 ns, under the goal of +0.040 ns, and the goal is on the
-pending list. DR-39: without the read gates cut (R23, R24) the skew is
-0.539 ns at slow, within 0.55 ns, but a clock wire of the receive-buffer
-port's feed runs 887 um, which the clock-tree check fails. DR-40: the
-clock-tree check fails on a mean over 4.03 ns (bad input ``insertion``), and
-R24's mean is 3.935 ns. DR-41: the spare check measured 242 um at
-placement and on the final databases of R22 and R23.
+database (``--early``) and in the whole runs of R23 and R27, and the
+project's own constraint check counts the 45 tied clock pins apart, failing
+on any other unclocked register (bad input: the ``hclk`` mux cut). DR-37:
+hold repair keeps the setup margin in ``func``. R24 still ended at +0.024
+ns of setup, under the goal, because the last fix read one path an
+endpoint. With that mended, the release run R27 reads +0.156 ns of setup
+and +0.037 ns of hold, and both goals pass. DR-39: R22 to R25 failed the
+clock-tree check on one feed of the receive-buffer port (887 um), which
+came from the wire repair rule, not from the split. In R27 every clock net
+keeps its loads within 300 um (the farthest 299.5 um) and the ``clk``
+registers spread over 0.322 ns at slow. DR-40: the clock-tree check fails
+on a mean over 4.03 ns (bad input ``insertion``), and R27's mean is 3.873
+ns. DR-41: the spare check measured 242 um at placement and on the final
+databases of R22, R23 and R27.

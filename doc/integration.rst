@@ -13,14 +13,11 @@ once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
 constrain and bring up the block. It describes release 1.4 (revision 2 as
 a new base with spare cells). Figures of the clock tree, the spares and the
-timing come from run R24, the ECO stages run again on the routed database
-of run R23 (the first release run of release 1.4) at commit 8c7a2e4; R23
-and R24 are recorded in the run records of release 1.4. Release 1.4 is not
-signed off yet: R24's setup of +0.024 ns is under the goal of +0.040 ns,
-and one clock wire runs 887 um against the project's 300 um. Figures of
-the timing budgets, the timing model, the pins and the supply straps were
-taken on release 1.2's run R15 and were not measured again on R24, unless
-a section says otherwise.
+timing come from run R27, the release run of release 1.4 (one clean
+checkout of commit 1d2a5c1), which is recorded in the run records of
+release 1.4. Figures of the timing budgets, the timing model, the pins and
+the supply straps were taken on release 1.2's run R15 and were not
+measured again, unless a section says otherwise.
 
 Revision 2
 ==========
@@ -55,7 +52,7 @@ Clock insertion delay
 ---------------------
 
 The next table gives the insertion delay from each clock port to the clock
-pins of the block's registers in run R24, measured by
+pins of the block's registers in run R27, measured by
 ``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
 database. Each register counts with the midpoint of its early and late
 arrival, and the clock port is driven by ``sg13g2_buf_4``.
@@ -63,19 +60,19 @@ arrival, and the clock port is driven by ``sg13g2_buf_4``.
 ========  ======  =========  ========  ========  ========
 Clock     Corner  Registers  Mean      Least     Greatest
 ========  ======  =========  ========  ========  ========
-clk       slow    4150       3.935 ns  3.778 ns  4.317 ns
-hclk      slow    101        1.227 ns  1.191 ns  1.264 ns
-fe_clk    slow    220        1.475 ns  1.417 ns  1.536 ns
-clk       fast    4150       1.647 ns  1.563 ns  1.805 ns
-hclk      fast    101        0.503 ns  0.482 ns  0.521 ns
-fe_clk    fast    220        0.592 ns  0.573 ns  0.624 ns
+clk       slow    4150       3.873 ns  3.721 ns  4.043 ns
+hclk      slow    101        1.233 ns  1.201 ns  1.274 ns
+fe_clk    slow    220        1.472 ns  1.411 ns  1.531 ns
+clk       fast    4150       1.620 ns  1.538 ns  1.695 ns
+hclk      fast    101        0.505 ns  0.486 ns  0.524 ns
+fe_clk    fast    220        0.591 ns  0.572 ns  0.623 ns
 ========  ======  =========  ========  ========  ========
 
-The 13 SRAM clock pins hang on a branch of their own and arrive 1.072 to
-1.183 ns before the ``clk`` register mean at the slow corner, and 0.461 to
-0.509 ns before it at the fast corner. The ``clk`` registers spread over
-0.539 ns at the slow corner, within the project's limit of 0.55 ns, and
-over 0.242 ns at the fast corner. The chip's clock tree must allow for the
+The 13 SRAM clock pins hang on a branch of their own and arrive 0.927 to
+1.142 ns before the ``clk`` register mean at the slow corner, and 0.404 to
+0.481 ns before it at the fast corner. The ``clk`` registers spread over
+0.322 ns at the slow corner, within the project's limit of 0.55 ns, and
+over 0.157 ns at the fast corner. The chip's clock tree must allow for the
 block's insertion delay.
 
 The ``clk`` pin of run R15 loads its driver with 38.2 to 40.3 fF at the slow
@@ -643,7 +640,7 @@ slack, on a loaded net without parasitics and on a port slack more than
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R25's final database, the release run of release 1.4, whose
+from run R27's final database, the release run of release 1.4, whose
 read-back compared 2,456 (func) and 888 (shift) port figures a corner, none
 optimistic, and whose flat timing matched the block's own port slacks
 within 0.05 ps in every mode at both corners. Release 1.3's set came from

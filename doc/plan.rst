@@ -754,15 +754,31 @@ gate, depth and place):
   multiplier path whose drive-1 XOR cells drive long wires. With a margin
   of 0.15 ns, R23 ended at -0.021 ns on the same endpoint, behind drive-1
   fanout buffers of 0.15 to 0.18 pF that the ECO's estimate had passed.
-  The last-fix stage now gives weak buffers and inverters on paths under
-  0.15 ns drive 4 on the extraction (R24).
+  The last-fix stage gives weak buffers and inverters on paths under
+  0.15 ns drive 4 on the extraction. R24 read one path an endpoint: it
+  mended the butterfly path into ``u_multiplier2.u_real.partial[16]`` and
+  left the twiddle path into the same register at +0.024 ns, through an
+  ``xnor2_1`` and an ``xor2_1`` on 62 and 64 fF (0.69 and 1.04 ns) and a
+  register 300 um from its cone. The stage now reads up to ten paths an
+  endpoint, gives two-input gates with an output slew over 0.5 ns drive 2,
+  and puts a drive-4 buffer at the output of each such XOR or XNOR, which
+  the approved list has at drive 1 only. On R24's ECO database that took
+  setup at slow in ``func`` to +0.196 ns (trial F1).
+- The clock-tree check failed R22 to R25 on a feed of the receive-buffer
+  port's unit gate (887 um). Wire repair after legalization put its buffer
+  beside ``u_rx_buffer1`` on the far loads' side, which was the macro's
+  west end, 870 um from the driver. A split point that falls in a halo now
+  moves to the nearest point outside every halo.
 - Hold repair can stop with endpoints under its margin (RSZ-0064). R23's
   capture session left ``u_ahb_slave.held_wdata`` at -0.010 ns after the
   ``hwdata`` ports, and every ECO session now puts a weak buffer in front
   of each endpoint left under the margin (R24).
 
 Any target that three well-founded attempts miss is listed as open with
-its best figure and its cause.
+its best figure and its cause. The setup goal was listed so after R22 to
+R24 and met with the last fix of F1. The release run R27 meets every
+target: setup +0.156 ns, hold +0.037 ns at fast, ``clk`` skew 0.322 ns and
+mean 3.873 ns at slow.
 
 Scan
 ====

@@ -225,32 +225,32 @@ since R24 keeps R23's tree and routing.
 Release 1.3 against release 1.4
 ===============================
 
-The next table sets release 1.3's release run (R20) against the layout of
-release 1.4 as it stands: R24 for timing and the clock tree, R23 for the
-figures of sign-off's whole run, which R24 did not repeat.
+The next table sets release 1.3's release run (R20) against release 1.4's
+(R27). The extra-rule DRC of release 1.4 ran as D3 on R26's final files,
+whose DEF, netlist and synthesized netlist equal R27's.
 
-=====================================  ==============  ==============  ======
-Figure                                 R20 (1.3)       1.4             Run
-=====================================  ==============  ==============  ======
-Setup, func, slow                      +0.040 ns       +0.024 ns       R24
-Setup, shift, slow                     +4.120 ns       +4.320 ns       R24
-Setup, capture, slow                   +24.111 ns      +24.309 ns      R24
-Hold, func, fast                       +0.031 ns       +0.052 ns       R24
-Hold, shift, fast                      +0.017 ns       +0.048 ns       R24
-Hold, capture, fast                    +0.007 ns       +0.045 ns       R24
-``clk`` register skew, slow            0.600 ns        0.539 ns        R24
-``clk`` register mean, slow            4.030 ns        3.935 ns        R24
-SRAM clock advance, slow               1.098-1.159 ns  1.072-1.183 ns  R24
-Sustained power                        32.18 mW        32.02 mW        R23
-Idle power, share of load              7.70%           7.84%           R23
-Synthesized cells                      33,092          33,609          R23
-Placed cells                           44,421          46,917          R23
-Spare cells and ties                   none            855             R23
-Spare area, share of standard cells    none            1.49%           R23
-Utilisation                            56.8%           57.7%           R23
-Hold buffers, share of cell area       0.82%           1.51%           R24
-DRC with the extra rules               none (D1)       none (D2)        D2
-=====================================  ==============  ==============  ======
+=====================================  ==============  ==============
+Figure                                 R20 (1.3)       R27 (1.4)
+=====================================  ==============  ==============
+Setup, func, slow                      +0.040 ns       +0.156 ns
+Setup, shift, slow                     +4.120 ns       +4.422 ns
+Setup, capture, slow                   +24.111 ns      +24.424 ns
+Hold, func, fast                       +0.031 ns       +0.050 ns
+Hold, shift, fast                      +0.017 ns       +0.041 ns
+Hold, capture, fast                    +0.007 ns       +0.037 ns
+``clk`` register skew, slow            0.600 ns        0.322 ns
+``clk`` register mean, slow            4.030 ns        3.873 ns
+SRAM clock advance, slow               1.098-1.159 ns  0.927-1.142 ns
+Sustained power                        32.18 mW        31.79 mW
+Idle power, share of load              7.70%           7.60%
+Synthesized cells                      33,092          33,609
+Placed cells                           44,421          46,328
+Spare cells and ties                   none            855
+Spare area, share of standard cells    none            1.51%
+Utilisation                            56.8%           57.5%
+Hold buffers, share of cell area       0.82%           1.08%
+DRC with the extra rules               none (D1)       none (D3)
+=====================================  ==============  ==============
 
 Extra DRC rules on the release layout (run D2)
 ==============================================
@@ -332,3 +332,133 @@ check found 45 whole clusters, 1.49% of 694,946 um2 of standard cells, and
 the farthest register 242.4 um from a spare flop. Its ``--record`` rewrote
 ``runs/signoff.csv`` in the release checkout; since the run failed, the
 committed file still holds release 1.3's figures.
+
+Last-fix trial on R24's ECO database (run F1)
+=============================================
+
+R25's setup miss lies on one endpoint: ``u_fft_engine.u_multiplier2.
+u_real.partial[16]`` ends at +0.0237 ns, and the next endpoint at +0.197
+ns. On the ECO database the butterfly path into that register read -0.021
+ns, and the last fix mended it. The twiddle path into the same register was
+never read, since the stage took one path an endpoint, and it kept its
+drivers:
+
+========================  =============  ========  ========  ========
+Driver                    Cell           Load      Slew      Delay
+========================  =============  ========  ========  ========
+``fanout16250``           ``buf_1``      212 fF    1.335 ns  1.023 ns
+``fanout15506``           ``buf_1``      190 fF    0.978 ns  0.961 ns
+``_45118_``               ``xnor2_1``    62 fF     0.824 ns  0.694 ns
+``_45119_``               ``xor2_1``     64 fF     0.889 ns  1.038 ns
+========================  =============  ========  ========  ========
+
+The last XOR is 300 um from the register (633, 259 um against 334, 210 um).
+F1 ran the last fix of commit af8ff4e (up to ten paths an endpoint, slow
+two-input gates to drive 2, a drive-4 buffer at each slow XOR or XNOR
+output) and the final stage by their recipe commands on R24's ECO database
+in the development folder. The stage resized 37 drivers and added 4 load
+buffers, estimated +0.205 ns before new wires, and routed 51 nets anew in
+8 min 54 s. Sign-off's timing and goals checks of the result (``--only
+timing,goals``) read setup +0.1956 ns and hold +0.0465 ns over every mode
+and corner. The goals check failed there on the figures that only the whole
+run measures (power, die area, latency), so F1 is no sign-off.
+
+Run R26: release run of af8ff4e, stopped after sign-off
+=======================================================
+
+R26 is one clean checkout of commit af8ff4e with an empty build folder,
+driven as R25. Besides the last fix of F1 it carries the new wire repair
+rule of the tree stage. That stage's log shows the feed of the receive-buffer
+port's unit gate now split 130 um from its driver, at (783.6, 866.9) um
+above ``u_rx_buffer1``, in place of (19.2, 857.5) um, 870 um away:
+
+.. code-block:: text
+
+   clock net net18286: 1 loads beyond 300 um, buffer at (783.6, 866.9) um, 130 um from the driver
+   clock nets split after legalization: 5
+   clock nets split after legalization: 0
+
+``make gds`` took 67 min 1 s and ``make signoff SIGNOFF_FLAGS=--record``
+30 min 57 s. Sign-off passed 28 checks and failed the goals check on one
+item alone: the pending row of the setup goal, with nothing failing under
+it ("remove the row"). Setup read +0.156 ns and hold +0.037 ns. Every own
+check of ``make signoff`` passed, the clock-tree check among them (farthest
+clock load 299.5 um, ``clk`` skew 0.322 ns at slow). The row was removed at
+commit 1d2a5c1, and the run was stopped during ``make handoff``; R27 repeats
+it in full.
+
+On the ECO database the last fix read -0.504 ns at slow: the enable paths
+of ``u_impulse_detector``'s unit gate clones run through drive-1 fanout
+buffers of 48 to 158 fF (``fanout20295``, ``fanout15052``, ``fanout14992``),
+which the four ECO sessions left on estimates. The last fix resized 44
+drivers, added 4 load buffers at XOR and XNOR outputs and gave two drive-1
+buffers at their capacitance limit drive 8; it estimated +0.157 ns before
+new wires and routed 70 nets anew.
+
+Extra DRC rules on release 1.4's final files (run D3)
+=====================================================
+
+D3 is ``make drc-extra`` on R26's final database, whose DEF, netlist and
+synthesized netlist equal R27's, run while R27 built in its own folder. It
+took 22 min 24 s with four cores (the DRC check itself 1,341 s) and passed
+with no marker in any deck. As in D2, the nine SRAMs are the kit's black
+boxes and density was not checked.
+
+Run R27: release run
+====================
+
+R27 is one clean checkout of commit 1d2a5c1 with an empty build folder,
+driven step by step with no other make in that folder. Its flow files are
+af8ff4e's; the commits between changed the bench (9b6e369) and emptied the
+pending list. The steps are given in the next table.
+
+========================================  ===========  ================================
+Step                                      Time         Result
+========================================  ===========  ================================
+``make gds``                              68 min 42 s  final DEF, netlist and
+                                                       synthesized netlist equal R26's;
+                                                       GDS equal but for its time
+                                                       stamps
+``make signoff SIGNOFF_FLAGS=--record``   30 min 41 s  PASS: sign-off 29 passed; idle
+                                                       power, power breakdown, routed
+                                                       cells, floorplan, scan shift,
+                                                       clock tree at both corners,
+                                                       spares and reset simulation
+                                                       passed
+``make handoff``                          10 min 51 s  PASS: models read back (2,456
+                                                       func and 888 shift figures a
+                                                       corner, none optimistic), 175
+                                                       pins reachable, flat port
+                                                       slacks within 0.05 ps, spare
+                                                       list written and checked
+``make test-handoff-checks``              2 min 17 s   PASS: all 11 bad inputs fail
+``make correlate``                        3 min 55 s   PASS: extractions equal, 12
+                                                       figures, 0 failures
+``make picture``                          4 s          ``runs/release_1_4.png``
+``make eco-coincidence``                  3 min 35 s   PASS: 8 of 83 clearing writes
+                                                       in an abandon's core cycle
+``signoff run ... --release``             9 min 19 s   PASS: 30 passed; record 20 of
+                                                       20 against the checkout's
+                                                       renewed file
+========================================  ===========  ================================
+
+The whole sign-off run measured 31.79 mW of sustained power (clock tree
+7.69, registers 11.04, logic 6.47, SRAMs 6.59 mW), 1.9154 mW of idle
+standard-cell power (7.60% of the 25.20 mW sustained), setup +0.1565 ns
+(func, slow) and hold +0.0374 ns (capture, fast), 46,328 placed cells and
+57.5% utilisation. The clock-tree check read a ``clk`` skew of 0.322 ns
+and a mean of 3.873 ns at slow, SRAM clock advance of 0.927 to 1.142 ns,
+hold buffers of 1.08% of cell area and the farthest clock load 299.5 um
+from its driver. The spare check found 45 whole clusters, 1.51% of 688,978
+um2 of standard cells, and the farthest register 242.4 um from a spare
+flop. ``runs/signoff.csv`` is R27's ``--record`` output. ``make gds`` ran
+while CI and D3 ran in other folders, which slowed it but does not change
+its results, since each stage runs at a fixed thread count.
+
+Against R25, the feed of the receive-buffer port's unit gate no longer
+runs 887 um to a buffer at the west end of ``u_rx_buffer1``, and with the
+new tree the register mean fell from 3.935 to 3.873 ns and the skew from
+0.539 to 0.322 ns at slow. How much of the skew each change accounts for
+was not measured. The last
+fix resized 44 drivers and buffered 4 XOR and XNOR outputs on the
+extraction of the ECO database, which read -0.504 ns.

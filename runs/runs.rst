@@ -42,6 +42,9 @@ R22    a432af1     final    +0.030    0.0       +0.031      0         0      see
 R23    ad97acc     final    -0.021    0.0       -0.010      0         0      46,917     `release_1_4.rst`_
 R24    8c7a2e4     final    +0.024    0.0       +0.045      0         0      46,952     `release_1_4.rst`_
 R25    0fcea14     final    +0.024    0.0       +0.045      0         0      46,952     `release_1_4.rst`_
+F1     af8ff4e     final    +0.196    0.0       +0.046      0         0      see rec.   `release_1_4.rst`_
+R26    af8ff4e     final    +0.156    0.0       +0.037      0         0      46,328     `release_1_4.rst`_
+R27    1d2a5c1     final    +0.156    0.0       +0.037      0         0      46,328     `release_1_4.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -81,7 +84,12 @@ spare cells: R21 with the flat synthesis, stopped in its first ECO session
 fixed for the release run. R23 is the first release run of release 1.4,
 whose sign-off failed on setup and capture hold; R24 ran its ECO and later
 stages again with two fixes, and R25 is the release run from one clean
-checkout, whose final files equal R24's. Cells are placed instances (standard cells, ties, buffers and the nine
+checkout, whose final files equal R24's. F1 is the last fix of af8ff4e
+and the final stage on R24's ECO database, judged by sign-off's timing
+check alone. R26 is a clean build of af8ff4e whose sign-off failed only on
+the pending row of the goal it met, and R27 the release run of release
+1.4, one clean checkout of 1d2a5c1, whose final DEF, netlist and
+synthesized netlist equal R26's and whose sign-off passed. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 

@@ -10,97 +10,96 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout of release 1.4, R24, with the spare clusters ringed](runs/release_1_4.png)
+![Routed layout of release 1.4, R27, with the spare clusters ringed](runs/release_1_4.png)
 
-The picture is the routed design of run R24 (flip-flops and clock gates
-coloured by unit, other cells grey, macros outlined, each of the 45 spare
-clusters ringed in black at its flop). Release 1.4 is revision 2 of the
-block (IRQ_STATUS and IRQ_ENABLE bit 2, ABANDON, and ID revision 2) built
-from its RTL as the new tape-out base, with spare cells for a metal-only
-change after masks. Its first release run, R23, failed
-sign-off on setup and capture hold. R24 ran the ECO stages again on R23's
-routed database with two fixes and passes sign-off's timing, but its setup
-of +0.024 ns misses the goal of +0.040 ns and one clock wire breaks the
-project's 300 um limit, so release 1.4 is not signed off. See "Release 1.4".
+The picture is the routed design of run R27, the release run of release
+1.4 (flip-flops and clock gates coloured by unit, other cells grey, macros
+outlined, each of the 45 spare clusters ringed in black at its flop).
+Release 1.4 is revision 2 of the block (IRQ_STATUS and IRQ_ENABLE bit 2,
+ABANDON, and ID revision 2) built from its RTL as the new tape-out base,
+with spare cells for a metal-only change after masks, and the clock and
+hold margins that release 1.2's closure had used up won back. Its release
+run ends `SIGNOFF PASS`. See "Release 1.4".
 
 ## Targets and results
 
-The figures come from run R25, the release run of release 1.4 (one clean
-checkout of commit 0fcea14 with an empty build folder), and from R24,
-whose final DEF, netlist and synthesized netlist R25 repeated byte for
-byte, where a row names it. R25's whole sign-off run ended
-`SIGNOFF FAIL` on the setup goal alone (28 checks passed), and
-`make signoff` failed on that and on the clock-tree check's wire length. `runs/runs.rst` holds the table of runs and `runs/release_1_4.rst`
-the records of S1 to S7, R21 to R25, D1, D2 and T1.
-"Sign-off" is the whole `signoff run`; "own" is a project script that
-`make signoff` or `make handoff` runs on the final database.
+The figures come from run R27, the release run of release 1.4: one clean
+checkout of commit 1d2a5c1 with an empty build folder, whose whole sign-off
+run ended `SIGNOFF PASS` (29 checks passed) and whose `make
+signoff` passed every part. The row of the extra DRC rules comes from run
+D3 on R26's final files, which R27 repeated, and the mutant draws of seeds 1 to 3 from runs on the
+bench of commit 9b6e369, which is R27's. `runs/runs.rst` holds the table of
+runs and `runs/release_1_4.rst` the records of S1 to S7, R21 to R27, D1
+to D3, T1 and F1. "Sign-off" is the whole `signoff run`; "own" is a project
+script that `make signoff` or `make handoff` runs on the final database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.024 ns worst (func, slow corner); shift +4.320 ns; capture +24.309 ns | sign-off timing R24 |
-| Setup margin (goal of release 1.4) | at least +0.040 ns | **missed**: +0.024 ns (R24), best +0.030 ns (R22); on the pending list | sign-off timing R24 |
-| Hold | 0 ns, every mode and corner | +0.045 ns worst (capture, fast); func +0.052 ns; shift +0.048 ns | sign-off timing R24 |
-| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.045 ns | sign-off timing R24 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 32.03 mW: clock tree 7.97, registers 11.04, logic 6.43, SRAMs 6.59 (release 1.3: 32.18) | sign-off R25 |
-| Idle power | at most 15% of full load | 7.87% (2.0020 mW of 25.44 mW of standard cells) | own `check_idle_power.py` R25 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R25 |
-| Cells | about 32,000 | 33,609 synthesized by unit from revision 2 (flat: 33,092); 46,952 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R25 |
-| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.49% of 694,946 um2; every unit of 50 or more registers holds one; farthest register 242 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R25 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.156 ns worst (func, slow corner); shift +4.422 ns; capture +24.424 ns | sign-off R27 |
+| Setup margin (goal of release 1.4) | at least +0.040 ns | +0.156 ns | sign-off goals R27 |
+| Hold | 0 ns, every mode and corner | +0.037 ns worst (capture, fast); func +0.050 ns; shift +0.041 ns | sign-off R27 |
+| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.037 ns | sign-off goals R27 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 31.79 mW: clock tree 7.69, registers 11.04, logic 6.47, SRAMs 6.59 (release 1.3: 32.18) | sign-off R27 |
+| Idle power | at most 15% of full load | 7.60% (1.9154 mW of 25.20 mW of standard cells) | own `check_idle_power.py` R27 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R27 |
+| Cells | about 32,000 | 33,609 synthesized by unit from revision 2 (flat: 33,092); 46,328 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R27 |
+| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.51% of 688,978 um2; every unit of 50 or more registers holds one; farthest register 242.4 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R27 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.7% utilisation | sign-off goals R25, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R25 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R25, sign-off routing R25 |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.236 ns | sign-off R25 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R25 |
-| DRC with the kit's extra rules | none flagged | no marker (D2: all decks, 20 min 39 s) | `make drc-extra` D2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R25 |
-| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R25 |
-| Hold buffers | under 8% of cell area | 1.51% (10,400 um2) | own `check_clock_tree.tcl` R24 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.072 to 1.183 ns at slow; 0.461 to 0.509 ns at fast | own R24 |
-| Register clock skew, `clk` | project's own limit 0.55 ns, every mode (release 1.3: 0.600 ns) | 0.539 ns at slow, 0.242 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.539 ns) | own R24, sign-off R25 |
-| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.935 ns at slow, 1.647 ns at fast | own R24 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` +0.006 ns, `fe_clk` +0.000 ns at slow | own R25 |
-| Clock wires | within 300 um of their driver (own) | **missed**: 887.0 um and 344.8 um on two nets of the feed to the receive-buffer port's unit gate; the others within 300 um | own R24 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R25 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R25; runs M4 to M7 |
-| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R25 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R25 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R25 |
-| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R25 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R25 |
-| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,456 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written | own `make handoff` R25 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures compared, 0 failures (`runs/correlation_r25.rst`) | own `make correlate` R25 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.5% utilisation | sign-off goals R27, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R27 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R27, sign-off routing R27 |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.141 ns | sign-off R27 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R27 |
+| DRC with the kit's extra rules | none flagged | no marker in any deck (D3, on R26's final files, equal to R27's: 22 min 24 s) | `make drc-extra` D3 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R27 |
+| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R27 |
+| Hold buffers | under 8% of cell area | 1.08% (7,396 um2) | own `check_clock_tree.tcl` R27 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 0.927 to 1.142 ns at slow; 0.404 to 0.481 ns at fast | own R27 |
+| Register clock skew, `clk` | project's own limit 0.55 ns, every mode (release 1.3: 0.600 ns) | 0.322 ns at slow, 0.157 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.322 ns) | own R27, sign-off R27 |
+| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.873 ns at slow, 1.620 ns at fast | own R27 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` -0.058 ns, `fe_clk` +0.005 ns at slow | own R27 |
+| Clock wires | within 300 um of their driver (own) | farthest load 299.5 um over 2,417 clock nets | own R27 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R27 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 1: 100% and 95%, seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R27; draws of seeds 1 to 3 on 9b6e369 |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R27 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R27 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R27 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R27 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R27 |
+| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,456 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written and checked | own `make handoff` R27 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures compared, 0 failures (`runs/correlation_r27.rst`) | own `make correlate` R27 |
 
 ## Status
 
-Release 1.4 is not signed off. Its release run, R25, ends `SIGNOFF FAIL`
-(29 passed, the goals check failed):
-setup ends at +0.024 ns against the goal of +0.040 ns (on the pending list
-after three attempts), and the project's clock-tree check fails on one
-clock wire of 887 um.
+Release 1.4 is signed off: its release run, R27, ends `SIGNOFF PASS`
+(`signoff run signoff/impulse_canceller.toml --release`: 30 passed),
+`make signoff` passes every part, and `signoff/pending` is empty. The
+commits after 1d2a5c1 change documents and records only.
 
 Closed:
 - specification, interface specification, unit interfaces, integration
   notes, verification notes and the design review (`doc/`), with the
   spare-cell, synthesis and margin sections of the plan and their review
-  (DR-35 to DR-42);
+  (DR-35 to DR-42, each settled by a named check or run);
 - revision 2 in `rtl/`, with its model and the self-checking testbench,
-  passing on RTL and on the routed netlist, and every mutant draw of seeds
-  1 to 3 meeting sign-off's bars (runs M4 to M7), coverage 98.7% of lines
-  and 98.3% of branches;
+  passing on RTL and on the routed netlist, and every mutant draw (sign-off
+  and seeds 1 to 3) meeting sign-off's bars, coverage 98.7% of lines and
+  98.3% of branches;
 - the flow from synthesis to GDS in own Yosys and OpenROAD scripts, one per
   stage with a saved database: synthesis by unit, fixed outline, transform
   engine fenced into band B1, scan, spare clusters with their record, clock
   tree with gate clones, tree buffers at the weakest drive within the slew
   target, band roots in the channel, a shared always-on chain and the SRAM
-  branch, routing, a four-session timing ECO on extracted parasitics with
-  routed skew and test-tree trim and hold mending after repair, a last-fix
-  stage with weak-driver resizing, final database, GDS and the hand-off
-  views (`make handoff`) with the spare list;
-- the clock margins: `clk` skew 0.539 ns at slow against the new limit of
-  0.55 ns (0.600 ns in release 1.3), insertion 3.935 ns against 4.03 ns,
-  and hold +0.045 ns against the goal of +0.020 ns (R24);
-- the power goal of 33.0 mW (32.03 mW, R25) and the idle ratio (7.87%);
+  branch, wire repair that keeps every clock wire within 300 um, routing, a
+  four-session timing ECO on extracted parasitics with routed skew and
+  test-tree trim and hold mending after repair, a last-fix stage that
+  strengthens the weak drivers of every path under 0.15 ns, final database,
+  GDS and the hand-off views (`make handoff`) with the spare list;
+- the margins of release 1.4: setup +0.156 ns against the goal of
+  +0.040 ns, hold +0.037 ns against +0.020 ns, `clk` skew 0.322 ns at slow
+  against the new limit of 0.55 ns (0.600 ns in release 1.3), insertion
+  3.873 ns against 4.03 ns (R27);
+- the power goal of 33.0 mW (31.79 mW) and the idle ratio (7.60%);
 - the own checks: approved cells, floorplan and layers, scan shift
   simulation with reset assertions, reset simulation, idle-to-load power
   ratio with its breakdown by clock branch (spares as a group of their
@@ -108,34 +107,26 @@ Closed:
   spare-cell check with its 15 bad inputs, the constraint check with the
   spare flops' tied clock pins counted apart, model read-back, pin access,
   flat timing of the hand-off set and the correlation with sign-off;
-- the kit's extra DRC rules, run once on release 1.3 (D1: none flagged)
-  and on R24's final database, equal to the release run's (D2: no marker in
-  any deck, 20 min 39 s).
+- the kit's extra DRC rules, run once on release 1.3 (D1: none flagged),
+  on R24's final database (D2) and on release 1.4's final files (D3, on
+  R26's build, equal to R27's): no marker in any deck.
 
 Open:
-- Setup margin (`signoff/pending`): +0.024 ns (R24) against the goal of
-  +0.040 ns, best +0.030 ns (R22). The worst path ends at
-  `u_fft_engine.u_multiplier2.u_real.partial[16]`, whose drive-1 XOR and
-  XNOR cells (approved at drive 1 only) and fanout buffers drive 50 to
-  210 fF, and the ECO's estimates of the nets it changes read 0.04 to
-  0.17 ns optimistic once routed.
-- Clock wires: two nets of the feed to the receive-buffer port's unit gate
-  run 887.0 and 344.8 um against the own limit of 300 um (R22 to R25). A
-  wire repair buffer was legalized at the core's west edge above
-  `u_rx_buffer1`; the cause of that move is not found yet.
-- The release run R25 ends `SIGNOFF FAIL` on the setup goal, which the
-  checkout at 0fcea14 did not yet list as pending; `runs/signoff.csv`
-  still holds release 1.3's figures, since R25's sign-off failed.
-- Mutant survivors of the sign-off draw, 93, 95 and 110, are shown in
-  `doc/verification.rst` to be unkillable at the ports, as are 13
-  survivors of the other draws; survivors 98 and 104 of seed 1 are not
-  answered by a test (98 would need 2,049 abandons, 104 changes no output
-  by reasoning only).
+- Mutant survivors of the sign-off draw, 93, 95 and 110, and survivor 104
+  of seed 1 are shown in `doc/verification.rst` to be unkillable at the
+  ports, as are 13 survivors of the other draws; the reasoning for 104
+  rests on the macro's write-through and a trace comparison, not on a
+  proof.
 - Sign-off's power check on an unrouted database stops at extraction
   ("extraction found no routed net"); `make power-estimate` stands in.
 - Sign-off's timing sessions read the kit's standard-cell Liberty, revision
   0.1.4, which the configuration names for every corner (as in release
   1.2).
+- The four ECO sessions time the nets they change on estimates: on R27's
+  ECO database the extraction read -0.504 ns at clock-gate enables of the
+  impulse detector behind drive-1 fanout buffers, which the last fix then
+  mended (+0.156 ns). Closure rests on the last fix, not on the ECO's own
+  figure.
 
 ## Release 1.4
 
@@ -155,18 +146,26 @@ release 1.3's. What changed, each with its run in `runs/release_1_4.rst`:
   NAND2, two NOR2, a NAND2B, an AND-OR invert, XOR2, XNOR2, a 2:1 mux, a
   buffer, tie-high and tie-low) on a 9 x 5 grid, created after scan
   stitching, tied low through their own tie cells, outputs open, fixed and
-  dont_touch; 855 cells, 10,369 um2, 1.49% of the
-  standard-cell area of the final layout and 0.13 uW of leakage (R25); `make check-spares` holds the final database
-  to the record of their insertion, and `make handoff` lists them;
+  dont_touch; 855 cells, 10,369 um2, 1.51% of the standard-cell area of
+  the final layout (R27); `make check-spares` holds the final database to
+  the record of their insertion, and `make handoff` lists them;
 - the clock tree: clusters of cloned gates wider than 600 um are halved
-  (R20's ten latest registers hung on one 646 um clone); the ECO repairs
-  hold to 0.05 ns, keeping the setup margin in `func`, and setup to
-  0.15 ns; the clock-tree check's skew limit is 0.55 ns and it fails on a
-  `clk` mean over 4.03 ns at slow; setup of +0.040 ns and hold of +0.020 ns
-  are goals of the sign-off configuration;
+  (R20's ten latest registers hung on one 646 um clone); a clock wire split
+  whose point falls in a macro halo moves to the nearest point outside
+  every halo (until R25 it went to the macro's far side, 870 um from its
+  driver); the ECO repairs hold to 0.05 ns, keeping the setup margin in
+  `func`, and setup to 0.15 ns; the clock-tree check's skew limit is
+  0.55 ns and it fails on a `clk` mean over 4.03 ns at slow;
+- the last fix reads up to ten paths an endpoint under 0.15 ns on the
+  extraction, gives their weak buffers and inverters drive 4 and their
+  slow two-input gates drive 2, and buffers slow XOR and XNOR outputs,
+  which the approved list has at drive 1 only (trial F1 on R24's ECO
+  database: +0.024 to +0.196 ns); setup of +0.040 ns and hold of
+  +0.020 ns are goals of the sign-off configuration;
 - the kit's extra DRC rules run from `signoff/impulse_canceller_extra.toml`
   (`make drc-extra`): none flagged on release 1.3 (run D1, 18 min 42 s);
-  on R24's final database (run D2) no marker in any deck in 20 min 39 s;
+  on R24's final database (run D2) and on R26's, equal to R27's (run D3),
+  no marker in any deck;
 - the metal-only path was tried once on a copy of R24's final database
   (`make spare-trial`, run T1): a spare buffer wired in front of a
   register input changed three nets on Metal1 to Metal3 and Via1 and Via2
@@ -175,29 +174,33 @@ release 1.3's. What changed, each with its run in `runs/release_1_4.rst`:
   outline kept), and ended `SIGNOFF FAIL` on the setup goal, the layout's
   own +0.024 ns, and on the record check, which has no row for the trial's
   configuration;
-- the bench answers the survivors of the mutant draws of seeds 2 and 3, and
-  every draw meets sign-off's bars (`doc/verification.rst`);
+- the bench answers the survivors of the mutant draws of seeds 2 and 3 and
+  survivor 98 of seed 1 (ABANDON_COUNT past 2,048), and every draw meets
+  sign-off's bars (`doc/verification.rst`);
 - a fresh review of the spare-cell and clock plan found four serious and
   four minor faults (DR-35 to DR-42), each settled by a named check or run.
 
-The first release run, R23 (one clean checkout of ad97acc, empty build
-folder), failed sign-off on two checks: setup at -0.021 ns and capture hold
-at -0.010 ns; every other check passed, DRC and LVS with the spares among
-them. R24 ran the ECO, last-fix and final stages again on R23's routed
-database with two fixes (hold mending after `RSZ-0064`, weak-driver
-resizing in the last fix): sign-off's timing then passed in every mode and
-corner (setup +0.024 ns, hold +0.045 ns). The release run R25 is one clean
-checkout of 0fcea14 with an empty build folder, driven step by step with
-no other make in that folder; its final DEF, netlist and synthesized
-netlist equal R24's byte for byte. In turn, `make gds` (52 min 40 s), `make
-signoff SIGNOFF_FLAGS=--record` (failed: the setup goal, and the clock-tree
-check's two long wires; every other part passed), `make handoff` and `make
-test-handoff-checks` (pass), `make correlate` (pass, 12 figures),
-`make picture`, `make eco-coincidence` (pass) and `signoff run
-signoff/impulse_canceller.toml --release`, which ended `SIGNOFF FAIL
-impulse_canceller: 29 passed; failed: goals` (frozen, rebuilt, levels and
-faults have nothing to judge; the kit's extra rules are left out at a
-release and ran as D2 on R24's equal files).
+The first release run, R23 (one clean checkout of ad97acc), failed
+sign-off on setup (-0.021 ns) and capture hold (-0.010 ns). R24 ran the
+ECO, last-fix and final stages again on R23's routed database with two
+fixes and R25 repeated it from a clean checkout: timing passed, but setup
+(+0.024 ns) missed its goal and one clock wire ran 887 um. R26, a clean
+checkout of af8ff4e with the wire repair and last-fix changes, passed every
+check but the goals check, which failed only on the pending row of the
+setup goal, since met. The release run R27 is one clean checkout of
+1d2a5c1 with an empty build folder, driven step by step with no other make
+in that folder; its final DEF, netlist, synthesized netlist and GDS equal
+R26's byte for byte. In turn: `make gds` (68 min 42 s, with CI and D3 running
+in other folders beside it), `make signoff SIGNOFF_FLAGS=--record` (PASS:
+sign-off 29 passed, and every own check; 30 min 41 s), `make handoff` (PASS,
+10 min 51 s), `make test-handoff-checks` (every one of 11 bad inputs
+fails), `make correlate` (PASS, 12 figures), `make picture`, `make
+eco-coincidence` (PASS) and `signoff run signoff/impulse_canceller.toml
+--release`, which ended `SIGNOFF PASS impulse_canceller: 30 passed`
+(frozen, rebuilt, levels and faults have nothing to judge; the record
+check passed 20 of 20 against the checkout's renewed `runs/signoff.csv`,
+committed after it). The GDS differs from R26's only in the time stamps
+of its library and cell records.
 
 ## Release 1.3
 
@@ -381,8 +384,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 groups lock, design, bench, coverage and mutants, and `make
 eco-coincidence`, beside the flow through placement with its checks
 (the spare-cell check on the placed database among them) and their bad
-inputs, and `signoff run --early` on the placed database. It took 11 to 20
-minutes on a clean clone (21 at commit e90b3f8).
+inputs, and `signoff run --early` on the placed database. It took 11 to 21
+minutes on a clean clone (20 min 22 s at commit 1d2a5c1).
 
 | Command | What it does |
 |---|---|
@@ -414,8 +417,9 @@ The thread count is part of each stage's key, so `THREADS=` or
 OpenROAD reads a stage's script as it runs, so a script must not be
 edited while its stage runs (R21 stopped so). Run times vary between
 machines by nearly a factor of two. `make gds` from
-an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19, R20) and
-93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
+an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19, R20),
+67 to 69 minutes with the release 1.4 flow and other runs beside it (R26,
+R27) and 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
 `make signoff` took 20 to 46 minutes for one level, most of it the DRC
 deck, and 29 minutes for both with `-j2` (R19, R20); `make handoff` about 7
 minutes and a release run 9 to 15.
