@@ -147,7 +147,8 @@ release 1.3's. What changed, each with its run in `runs/release_1_4.rst`:
   buffer, tie-high and tie-low) on a 9 x 5 grid, created after scan
   stitching, tied low through their own tie cells, outputs open, fixed and
   dont_touch; 855 cells, 10,369 um2, 1.51% of the standard-cell area of
-  the final layout (R27); `make check-spares` holds the final database to
+  the final layout (R27), 0.13 uW of leakage at the typical corner and no
+  dynamic power in R27's breakdown; `make check-spares` holds the final database to
   the record of their insertion, and `make handoff` lists them;
 - the clock tree: clusters of cloned gates wider than 600 um are halved
   (R20's ten latest registers hung on one 646 um clone); a clock wire split
