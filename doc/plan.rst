@@ -348,8 +348,9 @@ Module                  Contents
 ``clock_gate``          sg13g2_lgcp_1, enable ORed with the test enable
 ``clock_mux``           sg13g2_mux2_2, selects the core clock in test mode
 ``sync_2ff``            two flip-flops ``stage1``, ``stage2`` with async reset
-``reset_sync``          two flip-flops, asserted at once, released on the
-                        clock, bypassed by ``test_mode``
+``reset_sync``          two flip-flops, asserted at once by ``rst_n`` and on
+                        the second clock edge by ``request_n``, released on
+                        the second clock edge, bypassed by ``test_mode``
 ======================  ====================================================
 
 The SRAM wrappers tie the BIST inputs to 0 and ``A_DLY``/``B_DLY`` to 1. Each
@@ -419,11 +420,46 @@ directly and is timed by recovery and removal against its input delay, since a
 synchronizer would lose a transfer in the first cycle after reset.
 
 The FIFO's write side is reset by the AND of ``fe_rst_n`` and ``rst_n``
-through a ``reset_sync`` on ``fe_clk``, and its read side by the same AND
-through a ``reset_sync`` on ``clk``. A reset of either domain therefore
-clears both sides of the FIFO. The owner and full flags of the receive
-buffers, the ping-pong pointer and every other core register are reset by
-``rst_n`` alone.
+through a ``reset_sync`` on ``fe_clk``. Its read side, with the sample
+input's ``filling`` and sample index, is reset by ``u_fifo_read_reset`` on
+``clk``, which takes ``rst_n`` at once and ``fe_rst_n`` as a request that
+asserts and releases on the second ``clk`` edge. A reset of either domain
+therefore clears both sides of the FIFO. The owner and full flags of the
+receive buffers, the ping-pong pointer and every other core register are
+reset by ``rst_n`` alone.
+
+The read side's state feeds registers of ``rst_n`` (the write request, the
+ping-pong pointer, the overrun and abandon pulses) through logic. Because
+``fe_rst_n`` clears it only at a ``clk`` edge, every such register sees the
+same state at each edge, and a symbol whose last sample is taken before that
+edge completes. The reset-domain crossings that remain are listed in the
+next table.
+
+=================================  ==========================  ======================================
+State cleared at once              Read by                     Why the crossing is safe
+=================================  ==========================  ======================================
+every core register and the        every register of the       Each reader is reset by ``rst_n``
+FIFO's read side, by ``rst_n``     same clock                  too and stays in reset for at
+                                                               least 32 cycles.
+core handshake state and           bus side on ``hclk``,       The state is Gray coded and read
+``core_ready``, by ``rst_n``       through ``sync_2ff``        through synchronizers. Once
+                                                               ``core_ready`` reads 0 every pending
+                                                               access ends with ERROR. One that the
+                                                               core had finished may end with OKAY.
+FIFO write side, by                read side on ``clk``,       The cleared write pointer reaches
+``fe_rst_n``                       through the pointer         the read side's synchronizer after
+                                   synchronizer                ``fe_rst_n`` reaches
+                                                               ``u_fifo_read_reset``, because its
+                                                               path runs through the write side's
+                                                               reset synchronizer and reset tree.
+                                                               The read side is therefore reset
+                                                               before an entry popped on a cleared
+                                                               pointer reaches a register of
+                                                               ``rst_n``.
+bus request, by ``hresetn``        core on ``clk``, through    A started access is completed, at
+                                   ``sync_2ff``                its held address with its held data,
+                                                               which ``hresetn`` does not clear.
+=================================  ==========================  ======================================
 
 Every crossing uses a ``sync_2ff``, Gray-coded FIFO pointers or a four-phase
 request/acknowledge handshake with held data. Every crossing and asynchronous

@@ -107,7 +107,7 @@ fe_data_i/q         in      12     port signals
 fe_ready            out     1      port signal, from a register
 clk                 in      1      ``clk_free``
 rst_n               in      1      core reset
-fifo_rst_n          in      1      read-side reset (AND of both resets, on clk)
+fifo_rst_n          in      1      read-side reset (rst_n at once, fe_rst_n on clk)
 test_enable         in      1      scan_en
 run                 in      1      CTRL.RUN
 buffer_release      in      2      from the sequencer
@@ -315,7 +315,7 @@ Instance                Module              Notes
 u_hclk_mux              clock_mux           hclk, or clk in test mode
 u_fe_clk_mux            clock_mux           fe_clk, or clk in test mode
 u_core_reset            reset_sync          rst_n on clk
-u_fifo_read_reset       reset_sync          rst_n AND fe_rst_n on clk
+u_fifo_read_reset       reset_sync          rst_n, and fe_rst_n on clk edges
 u_fifo_write_reset      reset_sync          rst_n AND fe_rst_n on fe_clk
 u_root_gate             clock_gate          clk_core from clk
 u_sample_input          sample_input

@@ -871,10 +871,26 @@ module equalizer #(
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // History of the soft output, cleared by rst_n: the root gate stops clk
+  // during a reset, so the first edge after it must not be compared with the
+  // last edge before it
+  logic        soft_stalled_before;
+  logic [31:0] soft_data_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_stalled_before <= 1'b0;
+      soft_data_before    <= '0;
+    end else begin
+      soft_stalled_before <= soft_valid && !soft_ready;
+      soft_data_before    <= soft_data;
+    end
+  end
+
   a_gate_open:    assert property (@(posedge clk) disable iff (!rst_n)
                     !(p_valid || f_valid || soft_valid || user_write_valid || tone_men || channel_men) || gate_enable);
   a_soft_held:    assert property (@(posedge clk) disable iff (!rst_n)
-                    !$past(soft_valid && !soft_ready) || (soft_valid && soft_data == $past(soft_data)));
+                    !soft_stalled_before || (soft_valid && soft_data == soft_data_before));
   a_skid_credit:  assert property (@(posedge clk) disable iff (!rst_n)
                     outstanding <= 3'(Depth));
   a_tone_single:  assert property (@(posedge clk) disable iff (!rst_n)

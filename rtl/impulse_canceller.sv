@@ -74,13 +74,17 @@ module impulse_canceller #(
   reset_sync u_core_reset (
     .clk        (clk_free),
     .rst_n      (rst_n),
+    .request_n  (1'b1),
     .test_mode  (test_mode),
     .sync_rst_n (core_rst_n)
   );
 
+  // The read side takes fe_rst_n on clk edges, so that its state never
+  // clears between two edges under the registers of rst_n that it feeds
   reset_sync u_fifo_read_reset (
     .clk        (clk_free),
-    .rst_n      (fifo_rst_n),
+    .rst_n      (rst_n),
+    .request_n  (fe_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (fifo_read_rst_n)
   );
@@ -88,6 +92,7 @@ module impulse_canceller #(
   reset_sync u_fifo_write_reset (
     .clk        (sample_clk),
     .rst_n      (fifo_rst_n),
+    .request_n  (1'b1),
     .test_mode  (test_mode),
     .sync_rst_n (fifo_write_rst_n)
   );

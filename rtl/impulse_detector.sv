@@ -457,9 +457,21 @@ module impulse_detector #(
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Receive-buffer reads of the cancel pass in the last five cycles, cleared
+  // by rst_n so that a read before a reset is never expected after it
+  logic [4:0] cancel_read_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_read_before <= '0;
+    end else begin
+      cancel_read_before <= {cancel_read_before[3:0], cancel_pass && rx_read_valid};
+    end
+  end
+
   // The cancel stream leaves exactly 5 cycles after its receive-buffer read
   a_cancel_latency: assert property (@(posedge clk) disable iff (!rst_n)
-                      !$past(cancel_pass && rx_read_valid, 5) || cancel_valid);
+                      !cancel_read_before[4] || cancel_valid);
   a_gate_open:      assert property (@(posedge clk) disable iff (!rst_n)
                       !(rx_read_valid || user_read_valid || residual_men || cancel_valid) || gate_enable);
 `endif
