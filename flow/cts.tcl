@@ -1020,7 +1020,7 @@ report_stage cts_tree
 
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold cts -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -1038,7 +1038,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[hold_buffer $inst]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }

@@ -354,9 +354,9 @@ if {$eco_mode eq "func"} {
 }
 # Hold buffers leave the setup margin in place where setup is timed.
 if {$eco_mode eq "func"} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    repair_hold $eco_out -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 } else {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_out -hold_margin $eco_hold_margin
 }
 
 # Hold repair can stop with endpoints under the margin (RSZ-0064; R23's
@@ -364,6 +364,7 @@ if {$eco_mode eq "func"} {
 # ports). Each endpoint still under it gets a weak buffer in front of its
 # pin, round by round.
 set mended 0
+set unmarked [instance_names]
 for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                   -slack_max $eco_hold_margin]
@@ -380,6 +381,7 @@ for {set round 0} {$round < 4} {incr round} {
         incr mended
     }
 }
+mark_hold_buffers $unmarked ${eco_out}_endpoints
 puts [format "eco: %d hold buffers in front of endpoints left under %.2f ns, hold %.3f ns" $mended \
     $eco_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

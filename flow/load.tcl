@@ -49,6 +49,49 @@ proc read_cell_list {path} {
     return $names
 }
 
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Every step that inserts hold buffers marks them with the properties
+# inserted_for = hold and inserted_by = the step, so that the reports and
+# checks count them whatever their names.
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc mark_hold_buffers {before step} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            odb::dbStringProperty_create $inst inserted_for hold
+            odb::dbStringProperty_create $inst inserted_by $step
+            incr count
+        }
+    }
+    puts "$step: $count hold buffers marked"
+}
+
+proc repair_hold {step args} {
+    set before [instance_names]
+    repair_timing -hold {*}$args
+    mark_hold_buffers $before $step
+}
+
+proc inserted_by {inst} {
+    set property [odb::dbStringProperty_find $inst inserted_by]
+    return [expr {$property ne "NULL" && $property ne "" ? [$property getValue] : "unknown"}]
+}
+
+proc hold_buffer {inst} {
+    set property [odb::dbStringProperty_find $inst inserted_for]
+    return [expr {$property ne "NULL" && $property ne "" && [$property getValue] eq "hold"}]
+}
+
 # Repair and tree building may pick only approved cells.
 proc restrict_cells {} {
     set_dont_use [read_cell_list $::dont_use_cells]

@@ -11,7 +11,7 @@ open_stage $build_dir/5_1_cts.odb
 estimate_parasitics -placement
 report_stage scan_hold_before
 
-repair_timing -hold -hold_margin $hold_margin
+repair_hold scan_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -282,19 +282,31 @@ if {[info exists register_mean(clk)]} {
 # Hold buffers
 # ----------------------------------------------------------------------------
 
+# Hold buffers are the instances that a hold step marked (flow/load.tcl),
+# the ECO's included. A buffer named as the resizer or the ECO names hold
+# buffers must carry the mark, so that a step that inserts them without it
+# fails here instead of leaving them out.
 set cell_area 0.0
 set hold_area 0.0
+set hold_count 0
+set hold_by_step {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    set name [$inst getName]
+    if {[hold_buffer $inst]} {
         set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+        dict incr hold_by_step [inserted_by $inst]
+    } elseif {[regexp {^hold\d+$|^eco_hold_} $name]} {
+        fail hold_mark/$name "named as a hold buffer but not marked by the step that inserted it"
     }
 }
-puts [format "hold buffers %.1f um2, %.2f %% of %.0f um2 of cells" $hold_area \
-    [expr {100 * $hold_area / $cell_area}] $cell_area]
+set steps [join [lmap {step count} $hold_by_step {format "%s %d" $step $count}] ", "]
+puts [format "hold buffers %d (%s), %.1f um2, %.2f %% of %.0f um2 of cells" $hold_count $steps \
+    $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 if {$hold_area > $hold_area_limit * $cell_area} {
     fail hold_area [format "%.2f %% over %.1f %%" [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_area_limit}]]
 }
