@@ -105,7 +105,7 @@ scheme = "reset"
 from   = ["rst_n", "fe_rst_n"]
 to     = ["u_core_reset.stage*", "u_fifo_read_reset.stage*", "u_fifo_write_reset.stage*"]
 modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released through reset_sync in each domain"
+reason = "asynchronous resets, released through reset_sync in each domain; rst_n asserts at once, fe_rst_n at once on the FIFO write side and on clk edges on its read side"
 
 [[crossing]]
 scheme = "synchroniser"
