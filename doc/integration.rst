@@ -105,8 +105,8 @@ The resets may be asserted at any time, alone or together, and applied and
 released in any order. Every clock must run while its reset is asserted.
 ``hresetn`` is timed against its input delay and has no synchronizer in the
 block. ``rst_n`` and ``fe_rst_n`` are only bounded to 8 ns from the port into
-the block. The core is ready (BUS_STATUS.CORE_READY) a few ``hclk`` cycles
-after ``rst_n`` is released.
+the block. The time from the release of ``rst_n`` to BUS_STATUS.CORE_READY
+is given in *Impulse-noise canceller: interface specification*, Resets.
 
 Bring-up
 ========

@@ -66,8 +66,9 @@ the guard, which is dropped. The front end delivers one sample every two
 while either side of the FIFO is in reset. In normal operation the FIFO never
 fills, because the core drains it at the core clock.
 
-A symbol starts only when ``CTRL.RUN`` is 1 at its first sample. Samples that
-belong to no started symbol are taken and dropped.
+A symbol starts only when ``CTRL.RUN`` is 1 at its first sample. An
+``fe_first`` while ``CTRL.RUN`` is 0 starts no symbol and is never an overrun.
+Samples that belong to no started symbol are taken and dropped.
 
 Symbols alternate between the two receive buffers. The cases in which
 samples meet a buffer that is busy, or a symbol that is cut short, are given
@@ -93,12 +94,12 @@ Soft output
 ===========
 
 A soft word is transferred on a rising edge of ``clk`` when ``soft_valid`` and
-``soft_ready`` are both 1. ``soft_data`` holds still while ``soft_valid`` is 1
-and ``soft_ready`` is 0. The last decision pass of each symbol sends one word
-for every carrier whose tone map is 1 or 2, in carrier order, as
-``{s3, s2, s1, s0}`` of the block specification. Back-pressure stalls the
-decision pass and with it the symbol, and a long stall leads to overruns (see
-Sample input).
+``soft_ready`` are both 1. ``soft_data`` holds still, and ``soft_valid`` stays
+1, until the word is taken, except under ``rst_n``. The last decision pass of
+each symbol sends one word for every carrier whose tone map is 1 or 2, in
+carrier order, as ``{s3, s2, s1, s0}`` of the block specification.
+Back-pressure stalls the decision pass and with it the symbol, and a long
+stall leads to overruns (see Sample input).
 
 AHB-Lite slave
 ==============
@@ -117,17 +118,20 @@ Transfer                              Response
 ``haddr[1:0]`` other than 0
 ``haddr[12:11]`` = 3 (reserved)       ERROR
 ID or BUS_STATUS                      OKAY with no wait state
-any other register or window          OKAY after wait states while the core is
-address, core ready                   ready (BUS_STATUS.CORE_READY = 1)
+any other register or window          OKAY after wait states
+address, core ready (out of reset)
 any other register or window          ERROR
-address, core not ready
+address, core not ready (in reset)
 ====================================  ============================================
 
+Accesses other than ID and BUS_STATUS cross to the core clock through a
+four-phase handshake. The data phase of such a transfer lasts at most 12
+``hclk`` cycles, or 16 when it follows another core transfer at once.
+
 An ERROR response takes two cycles, with ``hreadyout`` 0 and then 1, and
-``hresp`` 1 in both. Accesses other than ID and BUS_STATUS cross to the core
-clock through a four-phase handshake, which takes about 5 to 10 ``hclk``
-cycles. A transfer that follows at once may see further wait states while the
-previous handshake returns to idle.
+``hresp`` 1 in both. For a non-word size, an unaligned address or the reserved
+region these are the only cycles of the data phase. A refused core transfer
+may see wait states first.
 
 Address map
 -----------
@@ -147,14 +151,16 @@ A channel word holds ``H_re`` in bits 11:0, ``H_im`` in bits 23:12 and the
 energy ``E`` in bits 31:24. A tone word is 16 bits wide. It reads as bits 15:0
 with bits 31:16 at 0, and a write takes bits 15:0. Tone words 0 to 63 hold the
 tone map, with carrier ``8j + i`` in bits ``2i+1:2i`` of word ``j``. Tone
-words 64 to 255 have no function. Tone word ``256 + m`` holds the decision
-byte of carrier ``2m`` in bits 7:0 and of carrier ``2m + 1`` in bits 15:8.
+words 64 to 255 have no function and read back what was last written. Tone
+word ``256 + m`` holds the decision byte of carrier ``2m`` in bits 7:0 and of
+carrier ``2m + 1`` in bits 15:8.
 
 Registers
 ---------
 
 The registers are listed in the next table. Offsets in the register region
-that are not listed read as 0 and ignore writes.
+that are not listed read as 0 and ignore writes. Bits outside the listed
+fields read 0 and ignore writes.
 
 ======  ================  ======  ===========  ===================================
 Offset  Name              Access  Reset        Fields
@@ -165,11 +171,23 @@ Offset  Name              Access  Reset        Fields
 0x010   CTRL              RW      0            [0] RUN
 0x014   ALPHA             RW      0x40         [7:0] threshold scale, unsigned
                                                with four fraction bits
-0x018   SHIFTS            RW      0            [4:0] ENERGY_SHIFT, [12:8]
-                                               SOFT_SHIFT, [21:16]
-                                               RESIDUAL_SHIFT (signed)
-0x020   STATUS            RO      0            [0] BUSY, [2:1] BUFFER_FULL,
-                                               [3] FILLING, [4] TARGET
+0x018   SHIFTS            RW      0            [4:0] ENERGY_SHIFT (unsigned),
+                                               [12:8] SOFT_SHIFT (unsigned),
+                                               [21:16] RESIDUAL_SHIFT (signed)
+0x020   STATUS            RO      0            [0] BUSY, a symbol is being
+                                               processed, from its first pass
+                                               to its completion; [2:1]
+                                               BUFFER_FULL, bit 1 for buffer 0
+                                               and bit 2 for buffer 1, set one
+                                               cycle after the write request
+                                               of a symbol's last sample and
+                                               cleared when the buffer is
+                                               released after step 25; [3]
+                                               FILLING, a symbol is being
+                                               assembled; [4] TARGET, the
+                                               buffer of the symbol being
+                                               assembled, or else of the next
+                                               one
 0x024   IRQ_STATUS        RW1C    0            [0] SYMBOL_DONE, [1] OVERRUN,
                                                [2] ABANDON
 0x028   IRQ_ENABLE        RW      0            [2:0] as IRQ_STATUS
@@ -188,8 +206,7 @@ Offset  Name              Access  Reset        Fields
 ID and BUS_STATUS belong to the bus interface and are reset by ``hresetn``.
 Every other register belongs to the core and is reset by ``rst_n``. Counters
 wrap. ``irq`` is 1 while any bit of IRQ_STATUS that IRQ_ENABLE allows is 1. It
-follows the register with a delay of a few ``hclk`` cycles. Bits 31:3 of
-IRQ_STATUS and IRQ_ENABLE read 0.
+follows the register within 4 ``hclk`` cycles.
 
 IRQ_STATUS.SYMBOL_DONE is set in the core cycle in which SYMBOL_COUNT counts,
 OVERRUN in the cycle in which OVERRUN_COUNT counts and ABANDON in the cycle in
@@ -220,7 +237,8 @@ Window access to the channel memory in      The window access goes first, and th
 the same cycle as the equalizer             equalizer stalls for one cycle.
 Window access to the tone memory while the  The equalizer goes first, and the
 equalizer uses it                           window access takes the next free
-                                            cycle (at most 3 cycles later).
+                                            cycle (at most 3 ``clk`` cycles
+                                            later).
 Window write to a tone-map word while a     The pass uses either the old or the
 decision pass reads it                      new word. The order is free.
 Window read of a decision word while a      The read returns the byte of either
@@ -240,7 +258,8 @@ Resets
 
 Each reset may be asserted alone or together with the others, at any time.
 Its minimum length and its effect are given in the next table. The clocks must
-run during a reset.
+run during a reset. Outside its reset, ``fe_clk`` may stop between symbols and
+``hclk`` between transfers.
 
 =========  ====================  ================================================
 Reset      Minimum length        Effect
@@ -248,18 +267,23 @@ Reset      Minimum length        Effect
 rst_n      32 clk cycles         Every core register, flag, counter and pass is
                                  reset, and ``soft_valid`` is 0. Both sides of
                                  the FIFO are cleared, ``fe_ready`` is 0 until
-                                 both sides are out of reset, and samples are
-                                 dropped until the next ``fe_first``. Window
-                                 accesses that are pending or that start while
-                                 the core is not ready end with ERROR. The
-                                 contents of the channel and tone memories are
-                                 undefined afterwards, and CTRL.RUN is 0.
+                                 both sides are out of reset and 1 within 6
+                                 ``fe_clk`` cycles after the later release, and
+                                 samples are dropped until the next
+                                 ``fe_first``. Window accesses that are pending
+                                 or that start while the core is not ready end
+                                 with ERROR. An access that the core has
+                                 finished before ``rst_n`` falls may still end
+                                 with OKAY. The contents of the channel and
+                                 tone memories are undefined afterwards, and
+                                 CTRL.RUN is 0.
 fe_rst_n   8 fe_clk cycles       Both sides of the FIFO are cleared, an
                                  incomplete symbol is abandoned, ``fe_ready``
-                                 is 0 until both sides are out of reset, and
-                                 samples are dropped until the next
-                                 ``fe_first``. A complete symbol is processed
-                                 as usual.
+                                 is 0 until both sides are out of reset and 1
+                                 within 6 ``fe_clk`` cycles after the later
+                                 release, and samples are dropped until the
+                                 next ``fe_first``. A complete symbol is
+                                 processed as usual.
 hresetn    8 hclk cycles         The bus interface is reset: ``hreadyout`` is
                                  1, ``hresp`` is OKAY and ``irq`` is 0. A window
                                  or register access that was in progress is
@@ -268,10 +292,10 @@ hresetn    8 hclk cycles         The bus interface is reset: ``hreadyout`` is
                                  changes. The core goes on processing.
 =========  ====================  ================================================
 
-The core is ready (BUS_STATUS.CORE_READY) a few ``hclk`` cycles after
-``rst_n`` is released. A transfer in the first ``hclk`` cycle after
-``hresetn`` rises is served, with wait states if a handshake is still
-returning to idle.
+The core is ready (BUS_STATUS.CORE_READY) within 8 ``hclk`` cycles after
+``rst_n`` is released. BUS_STATUS.CORE_READY reads 0 in the first two ``hclk``
+cycles after ``hresetn`` rises, and a core transfer there waits and is served
+unless ``rst_n`` is asserted.
 
 Test mode and scan
 ==================

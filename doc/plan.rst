@@ -60,7 +60,8 @@ Step   Pass                   Reads                       Writes               N
 =====  =====================  ==========================  ===================  =================
 
 The receive buffer is released after step 25 (the cancel pass of iteration 2).
-A symbol is complete when the last soft word of step 30 has been accepted.
+A symbol is complete when step 30 has handled carrier 511 and its last soft
+word has been accepted.
 
 Number formats
 ==============
@@ -278,6 +279,11 @@ per iteration: decisions (soft output in the second)       512 + 16
 sequencer hand-offs, 30 pass starts of 4 cycles            120
 total                                                      6,144
 =========================================================  ==================
+
+Each row is an upper bound with ``soft_ready`` held high, so steps 1 to 13
+end within 2,664 cycles and steps 1 to 25 within 5,036 cycles of the last
+data sample, plus one cycle for each window access that stalls a decision
+pass.
 
 The limit is 6,600 cycles with ``soft_ready`` held high, which leaves 456
 cycles (6.9%). Window accesses stall the three decision passes by at most one
