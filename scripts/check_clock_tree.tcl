@@ -290,6 +290,7 @@ set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_by_step {}
+set unmarked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
@@ -301,10 +302,17 @@ foreach inst [$block getInsts] {
         incr hold_count
         dict incr hold_by_step [inserted_by $inst]
     } elseif {[regexp {^hold\d+$|^eco_hold_} $name]} {
-        fail hold_mark/$name "named as a hold buffer but not marked by the step that inserted it"
+        lappend unmarked $name
     }
 }
+if {[llength $unmarked]} {
+    fail hold_mark [format "%d instances named as hold buffers carry no mark of the step that inserted them (%s)" \
+        [llength $unmarked] [join [lrange $unmarked 0 4] ", "]]
+}
 set steps [join [lmap {step count} $hold_by_step {format "%s %d" $step $count}] ", "]
+if {$steps eq ""} {
+    set steps "none"
+}
 puts [format "hold buffers %d (%s), %.1f um2, %.2f %% of %.0f um2 of cells" $hold_count $steps \
     $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 if {$hold_area > $hold_area_limit * $cell_area} {
