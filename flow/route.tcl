@@ -107,7 +107,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold route -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
