@@ -556,3 +556,45 @@ eco-coincidence:
 	grep -q '^BENCH PASS' $(COINCIDENCE_OUT)/run.log && grep -q '^eco_coincidence: PASS' $(COINCIDENCE_OUT)/run.log \
 	    || { echo "eco-coincidence: FAIL, see $(COINCIDENCE_OUT)/run.log"; exit 1; }
 	@echo "eco-coincidence: PASS"
+
+# ----------------------------------------------------------------------------
+# fe_rst_n at the capture of a symbol's last sample
+# ----------------------------------------------------------------------------
+
+# The bench's front_split run inside a wrapper that asserts fe_rst_n just
+# before the clk edge that takes the 512th sample of symbol 2, then splits
+# that edge's capture as an asynchronous reset can: target on the side
+# before the reset, the write request on that side, or neither. RTL
+# assertions are on. Each split must end BENCH PASS with no assertion
+# failure. RTL_FILES selects the RTL under test.
+SPLIT_OUT         ?= $(BUILD_DIR)/front_split
+SPLIT_CASES       ?= target last none
+
+.PHONY: front-split
+front-split:
+	rm -rf $(SPLIT_OUT)
+	@mkdir -p $(SPLIT_OUT)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+	    --x-assign unique --assert -j $(THREADS) --Mdir $(SPLIT_OUT)/obj --top-module front_split_tb \
+	    -o front_split $(COINCIDENCE_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(COINCIDENCE_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    $(foreach master,$(SRAM_MASTERS),$(COINCIDENCE_SRAMS)/$(master).v) \
+	    $(RTL_FILES) $(COINCIDENCE_BENCH) tests/front_split_tb.sv \
+	    > $(SPLIT_OUT)/build.log 2>&1 || { grep -m 10 '%Error' $(SPLIT_OUT)/build.log; exit 1; }
+	@status=0; \
+	for split in $(SPLIT_CASES); do \
+	    log=$(SPLIT_OUT)/$$split.log; \
+	    $(SPLIT_OUT)/obj/front_split +verilator+seed+1 +test=front_split +split=$$split \
+	        +period_ns=$(COINCIDENCE_CLOCK) > $$log 2>&1; \
+	    code=$$?; \
+	    grep -h -e '^BENCH' -e '^front_split' -e 'Assertion failed' -e 'symbols output in order' $$log; \
+	    if [ $$code = 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^front_split: split' $$log \
+	        && ! grep -q -e '^BENCH FAIL' -e '%Error' -e 'front_split: FAIL' $$log; then \
+	        echo "front-split: $$split PASS"; \
+	    else \
+	        echo "front-split: $$split FAIL, see $$log"; status=1; \
+	    fi; \
+	done; \
+	echo "front-split: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status

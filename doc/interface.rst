@@ -283,7 +283,12 @@ fe_rst_n   8 fe_clk cycles       Both sides of the FIFO are cleared, an
                                  within 6 ``fe_clk`` cycles after the later
                                  release, and samples are dropped until the
                                  next ``fe_first``. A complete symbol is
-                                 processed as usual.
+                                 processed as usual. A symbol is complete
+                                 when its 512th sample was taken at least 5
+                                 ``clk`` cycles before ``fe_rst_n`` fell. One
+                                 whose 512th sample was taken later is either
+                                 processed as usual or abandoned without a
+                                 count.
 hresetn    8 hclk cycles         The bus interface is reset: ``hreadyout`` is
                                  1, ``hresp`` is OKAY and ``irq`` is 0. A window
                                  or register access that was in progress is
@@ -352,7 +357,8 @@ backpressure    ``soft_ready`` toggling, then held low long enough to force an
                 overrun. Every symbol that is output is correct.
 reset_core      ``rst_n`` alone mid-symbol, with a window access pending and
                 one issued during the reset, and an access in the first cycle
-                after it.
+                after it; ``rst_n`` while a soft word waits, then a register
+                read.
 reset_front     ``fe_rst_n`` alone mid-symbol in each buffer in turn, then the
                 next whole symbols, and a sample in the first cycle after it.
 reset_bus       ``hresetn`` alone during a window write, and a check of every

@@ -64,7 +64,8 @@ backpressure    ``soft_ready`` toggling, then held low until symbols overrun,
                 then in bursts of 12 to 40 cycles low. Checks each symbol
                 that is output and the overrun count.
 reset_core      ``rst_n`` alone mid-symbol with a window access pending and
-                one issued during the reset. Both end with ERROR.
+                one issued during the reset. Both end with ERROR. Last,
+                ``rst_n`` while a soft word waits, then a register read.
 reset_front     ``fe_rst_n`` alone at several points of a symbol in each
                 buffer. Checks the next whole symbols.
 reset_bus       ``hresetn`` alone at each of 8 cycles of a window write, then
@@ -85,6 +86,9 @@ test_mode       ``test_mode`` at 1 with ``hclk`` and ``fe_clk`` held low. Bus
                 transfers and samples run on ``clk``, each reset is applied
                 alone, and one whole symbol is processed.
 ==============  ==============================================================
+
+The testbench also has the test ``front_split``, which sign-off does not run.
+It is meant for the wrapper described in fe_rst_n at the last sample.
 
 Pipelined traffic
 -----------------
@@ -825,3 +829,133 @@ of the draw, with mutant 104 and with no mutant, and recorded every output
 0.05 ns after each edge of ``clk``, ``hclk`` and ``fe_clk``, valid or not.
 The two records are the same in every run. The same copy shows mutant 98 at
 1,256,413.75 ns in the resync run.
+
+Resets at a clock edge
+======================
+
+Each reset may be asserted at any time (*Impulse-noise canceller: interface
+specification*, Resets). Two such cases need more than the zero-delay runs
+at the ports. One is ``fe_rst_n`` as the sample input takes the last sample
+of a symbol, the other ``rst_n`` while a soft word waits. Both were run on
+the RTL of release 1.4 and on the current RTL.
+
+fe_rst_n at the last sample
+---------------------------
+
+When ``fe_rst_n`` falls just before the ``clk`` edge at which
+``u_sample_input`` takes the 512th sample of a symbol, that symbol must
+either complete intact and be processed in its turn, or be abandoned without
+a count. Every later symbol must be processed in order, and OVERRUN_COUNT and
+ABANDON_COUNT must stay at 0.
+
+In silicon, an asynchronous reset that falls this close to the edge can
+reach the capture registers on either side of it, so some of them take the
+state before the reset and others the state after it. A zero-delay
+simulation never splits the capture, so the wrapper
+``tests/front_split_tb.sv`` does it by hand. It counts ``symbol_end`` at the
+falling edges of ``clk``. At the falling edge ahead of the last sample of
+symbol 2, which goes into buffer 0, it records the inputs of the capture
+registers and drives ``fe_rst_n`` low for 8 ``fe_clk`` cycles. 0.1 ns after
+the next rising edge it writes the registers that ``+split`` names with the
+values those inputs give, and the design's logic takes over again at the
+following edge. The wrapper prints the registers whose two sides differ and
+how many registers the write changed (the Changed column below). The splits
+are listed in the next table.
+
+======  ==================================================================
+Split   Registers given the state before the reset
+======  ==================================================================
+target  ``target``, toggled by the symbol's end
+last    ``write_valid``, ``write_last``, ``write_addr`` and ``write_half``
+none    none (control run)
+======  ==================================================================
+
+The testbench side is its ``front_split`` test, which uses the ports alone.
+It loads the tables, sets CTRL.RUN, holds ``soft_ready`` high and sends 12
+symbols with their guards at the real rate. The symbols must be output in
+order, and symbol 2 is the only one that may be missing. SYMBOL_COUNT must
+then equal the number of symbols output, OVERRUN_COUNT and ABANDON_COUNT
+must read 0, and the last symbol's status and all of its decision bytes are
+checked against the model.
+
+``make front-split`` builds the wrapper with RTL assertions on and runs the
+three splits. It fails unless every run ends with ``BENCH PASS``, prints the
+wrapper's split line and has no assertion failure. RTL_FILES selects the RTL.
+The RTL of release 1.4 was taken from its commit into a folder outside the
+checkout and run with its files named in RTL_FILES.
+
+.. code-block:: sh
+
+   make front-split
+   make front-split RTL_FILES="OLD/rtl/clock_gate.sv ... OLD/rtl/impulse_canceller.sv"
+
+The results are given in the next table.
+
+======  ===========  =========  ==============================  ====================
+Split   RTL          Changed    Symbols output                  End of run
+======  ===========  =========  ==============================  ====================
+target  release 1.4  1 of 1     0, 1, 4, then a wrong one       BENCH FAIL, 430.3 us
+last    release 1.4  4 of 4     0, 1, 2, 5, then a wrong one    BENCH FAIL, 491.8 us
+none    release 1.4  0 of 0     0, 1 and 3 to 11                BENCH PASS
+target  current      0 of 1     0 to 11                         BENCH PASS
+last    current      0 of 4     0 to 11                         BENCH PASS
+none    current      0 of 0     0 to 11                         BENCH PASS
+======  ===========  =========  ==============================  ====================
+
+On the RTL of release 1.4, ``fe_rst_n`` cleared the FIFO's read side and the
+sample index at once, so all five registers differed between the two sides.
+Either split left ``target`` out of step with the sequencer's next buffer.
+Symbol 4 then came out where symbol 3 was due, or symbol 5 where symbol 3 was
+due, and the next group of soft words matched no expected symbol. The control
+run dropped symbol 2 without a count, which is allowed. On the current RTL
+the read side takes ``fe_rst_n`` on ``clk`` edges, the two sides are equal
+and the write changes nothing, so symbol 2 completes in every split. The
+target fails on the RTL of release 1.4 and passes on the current RTL.
+
+rst_n while a soft word waits
+-----------------------------
+
+RTL assertions are part of the design, and none may fire on legal input. The
+reset_core run ends with one more symbol. After 100 of its soft words
+``soft_ready`` is held low, so that a word waits with ``soft_valid`` at 1,
+for 10 to 100 ``clk`` cycles (30 with seed 1). The run fails if no word is
+waiting at the end of the stall. ``rst_n`` is then asserted for 32 ``clk``
+cycles, its minimum, and ``soft_ready`` returns to 1 at the release. The
+words taken before the reset must be the first words of the symbol. The
+bench polls BUS_STATUS until CORE_READY is 1 and requires SYMBOL_COUNT to
+read 0.
+
+The root gate stays closed after the reset until that read reaches the core,
+so the first ``clk_core`` edge after the reset comes with it. On the RTL of
+release 1.4, ``a_soft_held`` in ``equalizer`` compares that edge with the
+last edge before the reset, at which a word was waiting, and fails.
+
+The bench check of sign-off counts a failed assertion as a failed run, so
+the case needs no target of its own. The commands below were run on a copy
+of the checkout with the RTL of release 1.4 and the current testbench, and
+on the checkout itself.
+
+.. code-block:: sh
+
+   signoff run signoff/impulse_canceller.toml --only design,bench
+   signoff run signoff/impulse_canceller.toml --only design,bench,coverage
+
+On the RTL of release 1.4, reset_core failed with the line below and the
+other eleven runs passed.
+
+.. code-block:: text
+
+   %Error: equalizer.sv:876: Assertion failed in impulse_canceller_tb.dut.u_equalizer.a_soft_held: 'assert' failed.
+
+The results on the current RTL are given in the next table.
+
+================================  =====================================
+Item                              Value
+================================  =====================================
+bench runs passed                 12 of 12
+reset_core, simulated             799 us
+twelve runs, simulated            8.03 ms
+twelve runs, time in sign-off     6.8 s to 8.1 s in three runs (limit 40 s)
+line coverage                     98.70% (1,293 of 1,310)
+branch coverage                   98.35% (538 of 547)
+================================  =====================================

@@ -17,6 +17,10 @@ function_job=$!
 make eco-coincidence > "$out/coincidence.log" 2>&1 &
 coincidence_job=$!
 
+# fe_rst_n split across the capture of a symbol's last sample
+make front-split > "$out/front_split.log" 2>&1 &
+split_job=$!
+
 passed=0
 failed=0
 record() {
@@ -41,6 +45,11 @@ wait "$coincidence_job"
 status=$?
 tail -4 "$out/coincidence.log"
 record "clearing write of ABANDON against an abandon (make eco-coincidence)" $status
+
+wait "$split_job"
+status=$?
+grep "^front-split" "$out/front_split.log"
+record "fe_rst_n at a symbol's last sample, split capture (make front-split)" $status
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

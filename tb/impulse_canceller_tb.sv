@@ -1929,8 +1929,10 @@ module impulse_canceller_tb;
     symbol_record f;
     symbol_record g;
     symbol_record h;
+    symbol_record stalled;
     int pending;
     int during;
+    int stall_cycles;
     longint asserted;
     logic [31:0] value;
     watchdog_ns = 2.5e6;
@@ -2041,6 +2043,32 @@ module impulse_canceller_tb;
     check_symbol_status(h, "symbol after the minimum rst_n");
     check_decisions(h, 0, 31);
     irq_quiet = "";
+
+    // Minimum-length rst_n with a soft word stalled in the last pass
+    stalled = make_symbol();
+    send_symbol(stalled);
+    expect_symbol(stalled);
+    begin
+      longint taken;
+      taken = soft_words_taken;
+      while (soft_words_taken < taken + 100)
+        @(posedge clk);
+    end
+    soft_ready_mode = 2;
+    stall_cycles = scramble_rng.between(10, 100);
+    repeat (stall_cycles)
+      @(posedge clk);
+    if (soft_valid !== 1'b1)
+      fail($sformatf("no soft word waiting after %0d cycles of soft_ready low", stall_cycles));
+    #(clk_period * 0.3);
+    assert_core_reset();
+    note($sformatf("rst_n asserted for 32 cycles, soft word stalled for %0d cycles", stall_cycles));
+    core_reset(32);
+    soft_ready_mode = 0;
+
+    // The first read that reaches the core opens the root gate again
+    wait_core_ready();
+    expect_register(ADDR_SYMBOL_COUNT, 0, 32'hFFFF_FFFF, "SYMBOL_COUNT after rst_n with a stalled word");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2853,6 +2881,58 @@ module impulse_canceller_tb;
     check_decisions(symbol, 0, 255);
   endtask
 
+  // --------------------------------------------------------------------------
+  // front_split: fe_rst_n at the last sample of a symbol
+  // --------------------------------------------------------------------------
+
+  // Not one of the sign-off runs. A wrapper asserts fe_rst_n as symbol 2
+  // takes its 512th sample, so that symbol may be lost without a count,
+  // and every other symbol must follow in order.
+  localparam int SPLIT_SYMBOLS = 12;
+  localparam int SPLIT_SYMBOL  = 2;
+
+  task automatic run_front_split();
+    symbol_record symbols[$];
+    int next_id;
+    string order;
+    watchdog_ns = 1.5e6;
+    start_bench(1);
+    load_tables(0);
+    write_register(ADDR_CTRL, 32'h1);
+    allow_skips = 1;
+    for (int i = 0; i < SPLIT_SYMBOLS; i++) begin
+      symbols.push_back(make_symbol());
+      send_symbol(symbols[i]);
+      expect_symbol(symbols[i]);
+    end
+    wait_outputs(SPLIT_SYMBOLS - 1, SPLIT_SYMBOLS * 61440.0 + 200000.0, "front_split");
+    wait_idle(100000.0, "front_split");
+
+    // Symbols in order, with symbol 2 the only one that may be missing
+    next_id = 0;
+    order = "";
+    foreach (output_symbols[i]) begin
+      order = {order, $sformatf(" %0d", output_symbols[i].id)};
+      if (next_id == SPLIT_SYMBOL && output_symbols[i].id == SPLIT_SYMBOL + 1)
+        next_id++;
+      if (next_id >= 0 && next_id < SPLIT_SYMBOLS && output_symbols[i].id == symbols[next_id].id)
+        next_id++;
+      else
+        next_id = -1;
+    end
+    if (next_id != SPLIT_SYMBOLS || expected_symbols.size() > 0 || skipped_symbols > 1)
+      fail($sformatf("symbols output:%s, %0d skipped, %0d still expected", order, skipped_symbols,
+                     expected_symbols.size()));
+    else if (symbols_output == SPLIT_SYMBOLS)
+      note($sformatf("%0d symbols output in order, symbol %0d kept", symbols_output, SPLIT_SYMBOL));
+    else
+      note($sformatf("%0d symbols output in order, symbol %0d dropped", symbols_output, SPLIT_SYMBOL));
+
+    check_counts(symbols_output, 0, 0, "front_split");
+    check_symbol_status(symbols[SPLIT_SYMBOLS - 1], "last symbol");
+    check_decisions(symbols[SPLIT_SYMBOLS - 1], 0, 255);
+  endtask
+
   initial begin
     #0.1;
     case (test_name)
@@ -2868,6 +2948,7 @@ module impulse_canceller_tb;
       "wake":         run_wake();
       "detector":     run_detector();
       "test_mode":    run_test_mode();
+      "front_split":  run_front_split();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (soft_group.size() > 0)
