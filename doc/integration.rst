@@ -11,11 +11,11 @@ Impulse-noise canceller: integration notes
 ``impulse_canceller`` is a hard block with nine SRAM macros. It is placed
 once in the modem SoC between the front end's down-converter, the FEC and
 the AHB-Lite fabric. This document gives what the chip team needs to connect,
-constrain and bring up the block. It describes release 1.4 (revision 2 as
-a new base with spare cells). Figures of the clock tree, the spares and the
-timing come from run R27, the release run of release 1.4 (one clean
-checkout of commit 1d2a5c1), which is recorded in the run records of
-release 1.4. Figures of the timing budgets, the timing model, the pins and
+constrain and bring up the block. It describes release 1.5 (revision 2
+with spare cells and the sample FIFO's read side reset on ``clk`` edges).
+Figures of the clock tree, the spares and the timing come from run R29, the
+release run of release 1.5 (one clean checkout of commit b0c6ee0), which is
+recorded in the run records of release 1.5. Figures of the timing budgets, the timing model, the pins and
 the supply straps were taken on release 1.2's run R15 and were not
 measured again, unless a section says otherwise.
 
@@ -31,8 +31,11 @@ Release 1.3 made revision 2 as an ECO on release 1.2's routed database (11
 cells added in free sites, no cell moved). Release 1.4 builds it from its
 RTL as a new base, laid out anew with the same outline, pins, power grid
 and macro places, and carries the spare cells of the next section, so that
-a later change can be made in metal alone. Release 1.2's and release 1.3's
-views stay buildable from their commits.
+a later change can be made in metal alone. Release 1.5 lays it out anew
+with the read side of the sample FIFO taking ``fe_rst_n`` on ``clk`` edges
+and two RTL assertions repaired. Ports, timing budgets and function are
+those of release 1.4. Release 1.2's and release 1.3's views stay buildable
+from their commits.
 
 Clocks and resets
 =================
@@ -52,7 +55,7 @@ Clock insertion delay
 ---------------------
 
 The next table gives the insertion delay from each clock port to the clock
-pins of the block's registers in run R27, measured by
+pins of the block's registers in run R29, measured by
 ``scripts/check_clock_tree.tcl`` on the flow's extraction of the final
 database. Each register counts with the midpoint of its early and late
 arrival, and the clock port is driven by ``sg13g2_buf_4``.
@@ -60,19 +63,19 @@ arrival, and the clock port is driven by ``sg13g2_buf_4``.
 ========  ======  =========  ========  ========  ========
 Clock     Corner  Registers  Mean      Least     Greatest
 ========  ======  =========  ========  ========  ========
-clk       slow    4150       3.873 ns  3.721 ns  4.043 ns
-hclk      slow    101        1.233 ns  1.201 ns  1.274 ns
-fe_clk    slow    220        1.472 ns  1.411 ns  1.531 ns
-clk       fast    4150       1.620 ns  1.538 ns  1.695 ns
-hclk      fast    101        0.505 ns  0.486 ns  0.524 ns
-fe_clk    fast    220        0.591 ns  0.572 ns  0.623 ns
+clk       slow    4150       3.860 ns  3.660 ns  4.039 ns
+hclk      slow    101        1.255 ns  1.217 ns  1.292 ns
+fe_clk    slow    220        1.472 ns  1.406 ns  1.537 ns
+clk       fast    4150       1.617 ns  1.521 ns  1.694 ns
+hclk      fast    101        0.513 ns  0.493 ns  0.530 ns
+fe_clk    fast    220        0.590 ns  0.569 ns  0.625 ns
 ========  ======  =========  ========  ========  ========
 
-The 13 SRAM clock pins hang on a branch of their own and arrive 0.927 to
-1.142 ns before the ``clk`` register mean at the slow corner, and 0.404 to
-0.481 ns before it at the fast corner. The ``clk`` registers spread over
-0.322 ns at the slow corner, within the project's limit of 0.55 ns, and
-over 0.157 ns at the fast corner. The chip's clock tree must allow for the
+The 13 SRAM clock pins hang on a branch of their own and arrive 1.009 to
+1.078 ns before the ``clk`` register mean at the slow corner, and 0.435 to
+0.471 ns before it at the fast corner. The ``clk`` registers spread over
+0.379 ns at the slow corner, within the project's limit of 0.55 ns, and
+over 0.173 ns at the fast corner. The chip's clock tree must allow for the
 block's insertion delay.
 
 The ``clk`` pin of run R15 loads its driver with 38.2 to 40.3 fF at the slow
@@ -105,7 +108,8 @@ The resets may be asserted at any time, alone or together, and applied and
 released in any order. Every clock must run while its reset is asserted.
 ``hresetn`` is timed against its input delay and has no synchronizer in the
 block. ``rst_n`` and ``fe_rst_n`` are only bounded to 8 ns from the port into
-the block. The time from the release of ``rst_n`` to BUS_STATUS.CORE_READY
+the block. ``fe_rst_n`` clears the FIFO's write side at once and its read
+side on the second ``clk`` edge after it falls. The time from the release of ``rst_n`` to BUS_STATUS.CORE_READY
 is given in *Impulse-noise canceller: interface specification*, Resets.
 
 Bring-up
@@ -640,11 +644,11 @@ slack, on a loaded net without parasitics and on a port slack more than
 The project's own constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``, which read ``boundary.sdc``) are not part of the set, since they source the
 sign-off command's SDC file. The set above was written by ``make handoff``
-from run R27's final database, the release run of release 1.4, whose
-read-back compared 2,456 (func) and 888 (shift) port figures a corner, none
+from run R29's final database, the release run of release 1.5, whose
+read-back compared 2,460 (func) and 888 (shift) port figures a corner, none
 optimistic, and whose flat timing matched the block's own port slacks
 within 0.05 ps in every mode at both corners. Release 1.3's set came from
 run R20's ECO database. The figures of Timing budgets and Timing model
-were taken on run R15's set. R20's read-back compared the same 2,456 (func)
+were taken on run R15's set. R20's read-back compared 2,456 (func)
 and 888 (shift) port figures a corner, none optimistic, and its flat timing
 matched the block's own port slacks within 0.05 ps.

@@ -337,23 +337,26 @@ seed 2    28 of 30        17 of 20        25, 26, 97, 106, 107
 seed 3    27 of 30        16 of 20        12, 13, 17, 94, 98, 100, 107
 ========  ==============  ==============  ==================================
 
-The draws of seeds 1 to 3 were run again after the case of Survivors of seed
-1 was added to the resync run, each with ``signoff run
-signoff/impulse_canceller.toml --only design,bench,coverage,mutants --seed N``.
-The four checks passed in each run, which ends SIGNOFF PARTIAL because of
-``--only``, and coverage stayed at 98.69% of lines and 98.34% of branches. The draw of sign-off was run
-again in the same way without ``--seed`` (run M8). The results and output
-folders are given in the next table.
+The draws on the current RTL and testbench are given in the next table. The
+draw of sign-off is that of the release run R29 (``make signoff``), and the
+draws of seeds 1 to 3 were run on commit 6aee5ea with ``signoff run
+signoff/impulse_canceller.toml --only mutants --seed N``. Coverage in R29 was
+98.70% of lines (1,293 of 1,310) and 98.35% of branches (538 of 547).
 
-========  ===========  =============  ==========================  ========================
-Draw      All modules  Control logic  Survivors                   Folder
-========  ===========  =============  ==========================  ========================
-sign-off  30 of 30     17 of 20       93, 95, 110                 build/signoff/m8_default
-seed 1    30 of 30     19 of 20       104                         build/signoff/h_mut98_s1
-seed 2    28 of 30     17 of 20       25, 26, 97, 106, 107        build/signoff/h_mut98_s2
-seed 3    27 of 30     16 of 20       12, 13, 17, 94, 98, 100,    build/signoff/h_mut98_s3
-                                      107
-========  ===========  =============  ==========================  ========================
+========  ===========  =============  ==========================
+Draw      All modules  Control logic  Survivors
+========  ===========  =============  ==========================
+sign-off  29 of 30     18 of 20       24, 93, 95
+seed 1    30 of 30     19 of 20       104
+seed 2    29 of 30     17 of 20       26, 97, 106, 107
+seed 3    28 of 30     16 of 20       12, 16, 94, 98, 100, 107
+========  ===========  =============  ==========================
+
+The reset request of ``reset_sync`` changed the draws against the table
+above. Mutant 24 of the sign-off draw is new and is answered in FIFO
+synchronizers. Mutant 26 of seed 2 is the one numbered 25 in Answers, and
+mutant 16 of seed 3 the one numbered 17 there. The other survivors keep
+their numbers and answers.
 
 The bench of release 1.3 gave 30 of 30 and 17 of 20 for the draw of
 sign-off (run M1), 25 of 30 and 16 of 20 for seed 2 (run M2)
@@ -403,8 +406,8 @@ coincidence target fails with ABANDON cleared after 8 of 8 coincidences.
 Survivors of the sign-off draw
 ------------------------------
 
-The survivors of the draw of sign-off (without ``--seed``) and their answers
-are given in the next table.
+The survivors of the draw of sign-off (without ``--seed``) in run R29 and
+their answers are given in the next table.
 
 ======  ===============================  =====================================
 Number  Place and change                 Answer
@@ -416,10 +419,10 @@ Number  Place and change                 Answer
         ``|token_valid[Write-2:0]``      Survivor 95.
         stuck at 1 in
         ``pipeline_enable``
-110     ``rtl/impulse_detector.sv``      Not killable at the ports, see
-        line 396, ``output_index`` is    Survivor 109, which is the same
-        never reset                      mutant under the numbering of
-                                         release 1.2.
+24      ``rtl/reset_sync.sv`` line 19,   Not killable at the ports, see FIFO
+        ``stage2`` of                    synchronizers.
+        ``u_fifo_read_reset`` is never
+        reset
 ======  ===============================  =====================================
 
 Survivor 95
@@ -670,9 +673,10 @@ as a single access a few cycles later.
 FIFO synchronizers
 ------------------
 
-The sample FIFO is written on ``fe_clk`` and read on ``clk``. Both sides are
-reset by the AND of ``rst_n`` and ``fe_rst_n`` through their own reset
-synchronizers, and in test mode the synchronizers are bypassed.
+The sample FIFO is written on ``fe_clk`` and read on ``clk``. The write side
+is reset by the AND of ``rst_n`` and ``fe_rst_n`` through its reset
+synchronizer. The read side is reset by ``rst_n`` at once and by
+``fe_rst_n`` on ``clk`` edges. In test mode the synchronizers are bypassed.
 
 The mutant 25 inverts bit 0 of the read pointer as the write side sees it,
 which moves that pointer by one place in Gray order and the full flag by one
@@ -696,6 +700,18 @@ The mutant 13 takes the write pointer synchronizer out of reset up to two
 ``clk`` cycles before the rest of the read side. In those cycles the write
 side is still in reset, so the synchronizer samples the reset value that it
 would hold anyway.
+
+The mutant 24 of the sign-off draw leaves the second stage of
+``u_fifo_read_reset`` without its reset. The stage then takes the first
+stage's 0 on the first ``clk`` edge after ``rst_n`` falls, so the read side
+enters the reset one cycle after the rest of the core. In that cycle the
+read side may take one more entry from the FIFO, but every register that it
+feeds (the write request, the buffer flags and pointer of the sample input,
+the counters) is already in reset, and ``rst_n`` holds them for at least 32
+cycles while the read side is cleared as well. ``fe_ready`` comes from the
+write side, which ``rst_n`` resets at once, and in test mode the stage is
+bypassed. After the release the two designs are the same. The sign-off
+proof did not decide the mutant.
 
 Unit gates
 ----------

@@ -45,6 +45,8 @@ R25    0fcea14     final    +0.024    0.0       +0.045      0         0      46,
 F1     af8ff4e     final    +0.196    0.0       +0.046      0         0      see rec.   `release_1_4.rst`_
 R26    af8ff4e     final    +0.156    0.0       +0.037      0         0      46,328     `release_1_4.rst`_
 R27    1d2a5c1     final    +0.156    0.0       +0.037      0         0      46,328     `release_1_4.rst`_
+R28    dec2a01     final    +0.152    0.0       +0.033      0         0      46,312     `release_1_5.rst`_
+R29    b0c6ee0     final    +0.152    0.0       +0.033      0         0      46,312     `release_1_5.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -89,7 +91,7 @@ and the final stage on R24's ECO database, judged by sign-off's timing
 check alone. R26 is a clean build of af8ff4e whose sign-off failed only on
 the pending row of the goal it met, and R27 the release run of release
 1.4, one clean checkout of 1d2a5c1, whose final DEF, netlist and
-synthesized netlist equal R26's and whose sign-off passed. Cells are placed instances (standard cells, ties, buffers and the nine
+synthesized netlist equal R26's and whose sign-off passed. R28 is the first clean build of release 1.5, whose sign-off passed and whose clock-tree check found 15 unmarked hold buffers of the routing stage, and R29 the release run of release 1.5, one clean checkout of b0c6ee0, whose final DEF, netlist and synthesized netlist equal R28's. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -105,3 +107,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _power_1_2.rst: power_1_2.rst
 .. _eco_1_3.rst: eco_1_3.rst
 .. _release_1_4.rst: release_1_4.rst
+.. _release_1_5.rst: release_1_5.rst

@@ -10,81 +10,88 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout of release 1.4, R27, with the spare clusters ringed](runs/release_1_4.png)
+![Routed layout of release 1.5, R29, with the spare clusters ringed](runs/release_1_5.png)
 
-The picture is the routed design of run R27, the release run of release
-1.4 (flip-flops and clock gates coloured by unit, other cells grey, macros
+The picture is the routed design of run R29, the release run of release
+1.5 (flip-flops and clock gates coloured by unit, other cells grey, macros
 outlined, each of the 45 spare clusters ringed in black at its flop).
-Release 1.4 is revision 2 of the block (IRQ_STATUS and IRQ_ENABLE bit 2,
-ABANDON, and ID revision 2) built from its RTL as the new tape-out base,
-with spare cells for a metal-only change after masks, and the clock and
-hold margins that release 1.2's closure had used up won back. Its release
-run ends `SIGNOFF PASS`. See "Release 1.4".
+Release 1.5 is revision 2 of the block with the sample FIFO's read side
+reset on `clk` edges, so that `fe_rst_n` at a symbol's last sample can no
+longer part the receive-buffer pointers, and with two RTL assertions that
+no longer reach back across `rst_n`. It is laid out anew from its RTL with
+release 1.4's flow, spare cells and margins, and its hold-buffer figure
+counts every buffer that a hold step inserts. Its release run ends
+`SIGNOFF PASS`. See "Release 1.5".
 
 ## Targets and results
 
-The figures come from run R27, the release run of release 1.4: one clean
-checkout of commit 1d2a5c1 with an empty build folder, whose whole sign-off
-run ended `SIGNOFF PASS` (29 checks passed) and whose `make
-signoff` passed every part. The row of the extra DRC rules comes from run
-D3 on R26's final files, which R27 repeated, and the mutant draws of seeds 1 to 3 from runs on the
-bench of commit 9b6e369, which is R27's. `runs/runs.rst` holds the table of
-runs and `runs/release_1_4.rst` the records of S1 to S7, R21 to R27, D1
-to D3, T1 and F1. "Sign-off" is the whole `signoff run`; "own" is a project
+The figures come from run R29, the release run of release 1.5: one clean
+checkout of commit b0c6ee0 with an empty build folder, laid out there and
+signed off after the checkout moved to 6aee5ea (bench, tests and records
+only), whose whole sign-off run ended `SIGNOFF PASS` (29 checks passed) and
+whose `make signoff` passed every part. The row of the extra DRC rules
+comes from run D4 on R28's final files, which R29 repeated, and the mutant
+draws of seeds 1 to 3 from runs on commit 6aee5ea, R29's RTL and bench.
+`runs/runs.rst` holds the table of runs and `runs/release_1_5.rst` the
+records of R28, R29 and D4. "Sign-off" is the whole `signoff run`; "own" is a project
 script that `make signoff` or `make handoff` runs on the final database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.156 ns worst (func, slow corner); shift +4.422 ns; capture +24.424 ns | sign-off R27 |
-| Setup margin (goal of release 1.4) | at least +0.040 ns | +0.156 ns | sign-off goals R27 |
-| Hold | 0 ns, every mode and corner | +0.037 ns worst (capture, fast); func +0.050 ns; shift +0.041 ns | sign-off R27 |
-| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.037 ns | sign-off goals R27 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 31.79 mW: clock tree 7.69, registers 11.04, logic 6.47, SRAMs 6.59 (release 1.3: 32.18) | sign-off R27 |
-| Idle power | at most 15% of full load | 7.60% (1.9154 mW of 25.20 mW of standard cells) | own `check_idle_power.py` R27 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R27 |
-| Cells | about 32,000 | 33,609 synthesized by unit from revision 2 (flat: 33,092); 46,328 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R27 |
-| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.51% of 688,978 um2; every unit of 50 or more registers holds one; farthest register 242.4 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R27 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.152 ns worst (func, slow corner); shift +4.536 ns; capture +24.588 ns | sign-off R29 |
+| Setup margin (goal of release 1.4) | at least +0.040 ns | +0.152 ns | sign-off goals R29 |
+| Hold | 0 ns, every mode and corner | +0.033 ns worst (capture, fast); func +0.051 ns; shift +0.051 ns | sign-off R29 |
+| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.033 ns | sign-off goals R29 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 31.98 mW: clock tree 7.85, registers 11.06, logic 6.48, SRAMs 6.59 (release 1.4: 31.79) | sign-off R29 |
+| Idle power | at most 15% of full load | 7.47% (1.8975 mW of 25.39 mW of standard cells) | own `check_idle_power.py` R29 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R29 |
+| Cells | about 32,000 | 33,612 synthesized by unit; 46,312 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R29 |
+| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.50% of 689,741 um2; every unit of 50 or more registers holds one; farthest register 235.6 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R29 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.5% utilisation | sign-off goals R27, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R27 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R27, sign-off routing R27 |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.141 ns | sign-off R27 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R27 |
-| DRC with the kit's extra rules | none flagged | no marker in any deck (D3, on R26's final files, equal to R27's: 22 min 24 s) | `make drc-extra` D3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R27 |
-| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R27 |
-| Hold buffers | under 8% of cell area | 1.08% (7,396 um2) | own `check_clock_tree.tcl` R27 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 0.927 to 1.142 ns at slow; 0.404 to 0.481 ns at fast | own R27 |
-| Register clock skew, `clk` | project's own limit 0.55 ns, every mode (release 1.3: 0.600 ns) | 0.322 ns at slow, 0.157 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.322 ns) | own R27, sign-off R27 |
-| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.873 ns at slow, 1.620 ns at fast | own R27 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` -0.058 ns, `fe_clk` +0.005 ns at slow | own R27 |
-| Clock wires | within 300 um of their driver (own) | farthest load 299.5 um over 2,417 clock nets | own R27 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R27 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.3%; sign-off draw 100% and 85%; draws of seeds 1 to 3 meet both bars (seed 1: 100% and 95%, seed 2: 93% and 85%, seed 3: 90% and 80%) | sign-off R27; draws of seeds 1 to 3 on 9b6e369 |
-| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R27 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R27 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R27 |
-| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R27 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R27 |
-| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,456 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written and checked | own `make handoff` R27 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net; 12 figures compared, 0 failures (`runs/correlation_r27.rst`) | own `make correlate` R27 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.5% utilisation | sign-off goals R29, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R29 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R29, sign-off routing R29 |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.118 ns | sign-off R29 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R29 |
+| DRC with the kit's extra rules | none flagged | no marker in any deck (D4, on R28's final files, equal to R29's: 23 min 38 s) | `make drc-extra` D4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R29 |
+| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R29 |
+| Hold buffers | under 8% of cell area | 0.91% (6,205 um2): 855 buffers marked by the step that inserted them, the ECO's 241 included | own `check_clock_tree.tcl` R29 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.009 to 1.078 ns at slow; 0.435 to 0.471 ns at fast | own R29 |
+| Register clock skew, `clk` | project's own limit 0.55 ns, every mode | 0.379 ns at slow, 0.173 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.379 ns) | own R29, sign-off R29 |
+| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.860 ns at slow, 1.617 ns at fast | own R29 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` -0.033 ns, `fe_clk` -0.055 ns at slow | own R29 |
+| Clock wires | within 300 um of their driver (own) | farthest load 298.4 um over 2,580 clock nets | own R29 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R29 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.4%; sign-off draw 97% and 90%; draws of seeds 1 to 3 meet both bars (seed 1: 100% and 95%, seed 2: 97% and 85%, seed 3: 93% and 80%) | sign-off R29; draws of seeds 1 to 3 on 6aee5ea |
+| fe_rst_n at a symbol's last sample | every later symbol processed in order (interface specification, Resets) | each of 3 forced splits of the capture passes (the RTL of release 1.4 fails 2 of 3) | own `make front-split` R29 |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R29 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R29 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R29 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R29 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R29 |
+| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,460 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written and checked | own `make handoff` R29 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net (43,329 nets at each corner); 12 figures compared, 0 failures (`runs/correlation_r29.rst`) | own `make correlate` R29 |
 
 ## Status
 
-Release 1.4 is signed off: its release run, R27, ends `SIGNOFF PASS`
+Release 1.5 is signed off: its release run, R29, ends `SIGNOFF PASS`
 (`signoff run signoff/impulse_canceller.toml --release`: 30 passed),
 `make signoff` passes every part, and `signoff/pending` is empty. The
-commits after 1d2a5c1 change documents and records only.
+commits after 6aee5ea change documents and records only.
 
 Closed:
 - specification, interface specification, unit interfaces, integration
   notes, verification notes and the design review (`doc/`), with the
   spare-cell, synthesis and margin sections of the plan and their review
   (DR-35 to DR-42, each settled by a named check or run);
-- revision 2 in `rtl/`, with its model and the self-checking testbench,
-  passing on RTL and on the routed netlist, and every mutant draw (sign-off
-  and seeds 1 to 3) meeting sign-off's bars, coverage 98.7% of lines and
-  98.3% of branches;
+- revision 2 in `rtl/`, with the read side of the sample FIFO reset on
+  `clk` edges and the reset-domain crossings that remain listed with their
+  reasons in the block specification, its model and the self-checking
+  testbench, passing on RTL and on the routed netlist with the RTL
+  assertions on, the forced splits of `make front-split`, and every mutant
+  draw (sign-off and seeds 1 to 3) meeting sign-off's bars, coverage 98.7%
+  of lines and 98.4% of branches;
 - the flow from synthesis to GDS in own Yosys and OpenROAD scripts, one per
   stage with a saved database: synthesis by unit, fixed outline, transform
   engine fenced into band B1, scan, spare clusters with their record, clock
@@ -95,38 +102,101 @@ Closed:
   test-tree trim and hold mending after repair, a last-fix stage that
   strengthens the weak drivers of every path under 0.15 ns, final database,
   GDS and the hand-off views (`make handoff`) with the spare list;
-- the margins of release 1.4: setup +0.156 ns against the goal of
-  +0.040 ns, hold +0.037 ns against +0.020 ns, `clk` skew 0.322 ns at slow
-  against the new limit of 0.55 ns (0.600 ns in release 1.3), insertion
-  3.873 ns against 4.03 ns (R27);
-- the power goal of 33.0 mW (31.79 mW) and the idle ratio (7.60%);
+- the margins of release 1.4, held in release 1.5: setup +0.152 ns
+  against the goal of +0.040 ns, hold +0.033 ns against +0.020 ns, `clk`
+  skew 0.379 ns at slow against the limit of 0.55 ns, insertion 3.860 ns
+  against 4.03 ns (R29);
+- the power goal of 33.0 mW (31.98 mW) and the idle ratio (7.47%);
 - the own checks: approved cells, floorplan and layers, scan shift
   simulation with reset assertions, reset simulation, idle-to-load power
   ratio with its breakdown by clock branch (spares as a group of their
-  own), the clock-tree check in every mode with the insertion limit, the
+  own), the clock-tree check in every mode with the insertion limit and
+  the hold buffers counted by the mark of the step that inserted them, the
   spare-cell check with its 15 bad inputs, the constraint check with the
   spare flops' tied clock pins counted apart, model read-back, pin access,
   flat timing of the hand-off set and the correlation with sign-off;
 - the kit's extra DRC rules, run once on release 1.3 (D1: none flagged),
-  on R24's final database (D2) and on release 1.4's final files (D3, on
-  R26's build, equal to R27's): no marker in any deck.
+  on R24's final database (D2), on release 1.4's final files (D3, on R26's
+  build, equal to R27's) and on release 1.5's (D4, on R28's build, equal
+  to R29's): no marker in any deck.
 
 Open:
-- Mutant survivors of the sign-off draw, 93, 95 and 110, and survivor 104
+- Mutant survivors of the sign-off draw, 24, 93 and 95, and survivor 104
   of seed 1 are shown in `doc/verification.rst` to be unkillable at the
-  ports, as are 13 survivors of the other draws; the reasoning for 104
-  rests on the macro's write-through and a trace comparison, not on a
-  proof.
+  ports, as are 10 survivors of the draws of seeds 2 and 3; the reasoning
+  rests on the structure (for 24, a reset stage one cycle late inside
+  `rst_n`), the macro's write-through (104) and trace comparisons, not on
+  a proof.
+- The reset-domain crossing of the FIFO's write pointer into the read side
+  under `fe_rst_n` is safe by the order of two paths (the write side's
+  reset synchronizer and tree against one wire to the read side's
+  synchronizer), argued in the block specification and not timed; a
+  symbol whose last sample is still in the FIFO when `fe_rst_n` falls is
+  abandoned without a count, which the interface specification allows.
 - Sign-off's power check on an unrouted database stops at extraction
   ("extraction found no routed net"); `make power-estimate` stands in.
 - Sign-off's timing sessions read the kit's standard-cell Liberty, revision
   0.1.4, which the configuration names for every corner (as in release
   1.2).
-- The four ECO sessions time the nets they change on estimates: on R27's
-  ECO database the extraction read -0.504 ns at clock-gate enables of the
-  impulse detector behind drive-1 fanout buffers, which the last fix then
-  mended (+0.156 ns). Closure rests on the last fix, not on the ECO's own
-  figure.
+- The four ECO sessions time the nets they change on estimates, and
+  closure rests on the last fix, not on the ECO's own figure (R29: the
+  last fix read +0.092 ns on the extraction of the ECO database and ended
+  at +0.152 ns).
+
+## Release 1.5
+
+Release 1.5 repairs two RTL faults of release 1.4 and the count of hold
+buffers, and lays the block out anew. Function, ports, clocks, memories,
+outline, cell list, spare cells and every target are release 1.4's. What
+changed, each with its run in `runs/release_1_5.rst`:
+- `fe_rst_n` cleared the FIFO's read side, `filling` and the sample index
+  at once, and that state feeds registers that only `rst_n` resets (the
+  write request and `target`). A reset falling just before the capture of
+  a symbol's 512th sample could split that capture and part `target` from
+  the sequencer's pointer until `rst_n`. `reset_sync` now has a request
+  input that asserts on the second clock edge, and `u_fifo_read_reset`
+  takes `fe_rst_n` there, so the read side changes only at `clk` edges; the
+  block specification lists the reset-domain crossings that remain;
+- `a_soft_held` and `a_cancel_latency` used `$past` on a clock that the
+  root gate stops during `rst_n`, and fired at the first access after a
+  reset; they now read history registers that `rst_n` clears;
+- `make front-split` forces each split of that capture in a wrapper around
+  the bench (both fail on the RTL of release 1.4), and the reset_core run
+  ends with `rst_n` while a soft word waits, which sign-off's bench check
+  failed on the RTL of release 1.4;
+- every hold step (global-route repair, tree stage, scan-path repair and
+  each ECO session, its endpoint buffers included) marks the buffers it
+  inserts, and the clock-tree check counts the marks and fails on a buffer
+  named as a hold buffer without one; the former check counted the
+  resizer's names alone and missed the ECO's endpoint buffers;
+- the interface specification gives the bounds and rules that it had left
+  open, and the block specification says when a symbol is complete.
+
+R28, the first clean build (dec2a01), passed sign-off's 29 checks, but its
+clock-tree check failed: the hold repair after global routing had left 15
+buffers unmarked. The release run R29 is one clean checkout of b0c6ee0 with
+an empty build folder, driven step by step with no other make in that
+folder; its final DEF, netlist and synthesized netlist equal R28's. After
+`make gds` (62 min 18 s) the checkout moved to 6aee5ea (bench, tests and
+records). In turn: `make signoff SIGNOFF_FLAGS=--record` (PASS: sign-off 29
+passed, and every own check; 31 min 46 s), `make handoff` (PASS, 11 min
+57 s), `make test-handoff-checks` (every one of 11 bad inputs fails), `make
+test-clock-tree-checks` (every one of 12 fails), `make correlate` (PASS, 12
+figures), `make picture`, `make eco-coincidence` (PASS), `make
+front-split` (PASS, 3 of 3 splits) and `signoff run
+signoff/impulse_canceller.toml --release`, which ended `SIGNOFF PASS
+impulse_canceller: 30 passed` (frozen, rebuilt, levels and faults have
+nothing to judge; the record check passed 20 of 20 against the checkout's
+renewed `runs/signoff.csv`, committed after it). The GDS equals R28's but
+for the time stamps of its library and cell records.
+
+No metal-only change was made. The repair would likely have fitted one
+(the reset and data pins of the read side's reset synchronizer rewired, no
+spare cell needed), but the block was laid out anew from its RTL, so that
+the netlist, sign-off's equivalence and the hand-off views follow the RTL
+directly; the spare cells stay unused. The metal-only path of release 1.4
+(`make spare-trial`, run T1) stays in the tree outside the build and CI
+and runs at the current commit on a final database.
 
 ## Release 1.4
 
@@ -367,9 +437,14 @@ The RTL in `rtl/` is frozen. It was frozen at commit 7773064, changed in
 release 1.2 for the transform-engine pipeline gate (commits 05ea3c5 and
 337cff1), and holds revision 2 since release 1.4: the ABANDON interrupt
 and revision 2 of ID, which release 1.3 had carried as a patch applied to a
-copy and as an ECO on release 1.2's database. A later RTL change needs a
-reason from a report, a review or a failing test. Coverage of the frozen
-RTL is 98.7% of lines and 98.3% of branches (limit 90%).
+copy and as an ECO on release 1.2's database. Release 1.5 changed it at
+commit 80498aa for two failing tests: the forced splits of `make
+front-split`, in which `fe_rst_n` at a symbol's last sample parted the
+receive-buffer pointers (`reset_sync`, `impulse_canceller`), and the
+reset_core run, in which `a_soft_held` fired after `rst_n` (assertions of
+`equalizer` and `impulse_detector`). A later RTL change needs a reason from
+a report, a review or a failing test. Coverage of the frozen RTL is 98.7%
+of lines and 98.4% of branches (limit 90%).
 
 At 54% starting utilization the netlist frozen at 7773064 (606,703 um2 of
 standard cells, 789,637 um2 of macros) gave a die of 2,046.72 x 1,364.58
@@ -382,11 +457,11 @@ synthesized netlist starts between 50% and 58% in it (54.3% for revision
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-groups lock, design, bench, coverage and mutants, and `make
-eco-coincidence`, beside the flow through placement with its checks
+groups lock, design, bench, coverage and mutants, `make eco-coincidence`
+and `make front-split`, beside the flow through placement with its checks
 (the spare-cell check on the placed database among them) and their bad
-inputs, and `signoff run --early` on the placed database. It took 11 to 21
-minutes on a clean clone (20 min 22 s at commit 1d2a5c1).
+inputs, and `signoff run --early` on the placed database. It took 11 to 23
+minutes on a clean clone (23 min 4 s at commit 6aee5ea).
 
 | Command | What it does |
 |---|---|
@@ -399,6 +474,7 @@ minutes on a clean clone (20 min 22 s at commit 1d2a5c1).
 | `make drc-extra` | sign-off's DRC with the kit's extra rules on the final layout (`signoff/impulse_canceller_extra.toml`) |
 | `make spare-trial` | a metal-only trial on a copy of the final database: a spare buffer wired into a net, incremental routing, the layers that changed, and sign-off with base layers, placement, pins and outline frozen |
 | `make eco-coincidence` | the bench's resync run on the RTL in a wrapper that counts clearing writes of ABANDON in an abandon's own core cycle; it fails if there is none |
+| `make front-split` | the bench's front_split test in a wrapper that drives `fe_rst_n` low just before the capture of a symbol's 512th sample and splits that capture three ways, with the RTL assertions on; it fails unless every later symbol is processed in order (`RTL_FILES=` runs it on other RTL) |
 | `make power-analysis RUN=name` | after `make signoff`: power tables by class, tree cell, level, branch, gate, register bank, unit and SRAM port from sign-off's instance power and activity |
 | `make power-estimate STAGE=5_cts` | the same tables for an unrouted stage, on the activity that sign-off's power check simulates there and placement parasitics |
 | `make test-clock-tree-checks`, `make test-handoff-checks` | the bad inputs of the clock-tree and hand-off checks, on a built tree stage and hand-off set |
@@ -419,8 +495,8 @@ OpenROAD reads a stage's script as it runs, so a script must not be
 edited while its stage runs (R21 stopped so). Run times vary between
 machines by nearly a factor of two. `make gds` from
 an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19, R20),
-67 to 69 minutes with the release 1.4 flow and other runs beside it (R26,
-R27) and 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
+62 to 69 minutes with the release 1.4 flow and other runs beside it (R26
+to R29) and 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
 `make signoff` took 20 to 46 minutes for one level, most of it the DRC
 deck, and 29 minutes for both with `-j2` (R19, R20); `make handoff` about 7
 minutes and a release run 9 to 15.
