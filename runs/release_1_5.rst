@@ -107,7 +107,8 @@ Run R29: release run
 R29 is one clean checkout of b0c6ee0 with an empty build folder, driven
 step by step with no other make in that folder. After ``make gds`` the
 checkout moved to 6aee5ea, which adds the bench's two tests, ``make
-front-split`` and the records; no flow file changed, so no stage ran again.
+front-split`` and their documents; no flow file changed, so no stage ran
+again.
 The steps are given in the next table.
 
 ========================================  ===========  ================================

@@ -27,8 +27,8 @@ counts every buffer that a hold step inserts. Its release run ends
 
 The figures come from run R29, the release run of release 1.5: one clean
 checkout of commit b0c6ee0 with an empty build folder, laid out there and
-signed off after the checkout moved to 6aee5ea (bench, tests and records
-only), whose whole sign-off run ended `SIGNOFF PASS` (29 checks passed) and
+signed off after the checkout moved to 6aee5ea (bench, tests and
+documents only), whose whole sign-off run ended `SIGNOFF PASS` (29 checks passed) and
 whose `make signoff` passed every part. The row of the extra DRC rules
 comes from run D4 on R28's final files, which R29 repeated, and the mutant
 draws of seeds 1 to 3 from runs on commit 6aee5ea, R29's RTL and bench.
@@ -161,7 +161,7 @@ changed, each with its run in `runs/release_1_5.rst`:
   root gate stops during `rst_n`, and fired at the first access after a
   reset; they now read history registers that `rst_n` clears;
 - `make front-split` forces each split of that capture in a wrapper around
-  the bench (both fail on the RTL of release 1.4), and the reset_core run
+  the bench (two of the three splits fail on the RTL of release 1.4), and the reset_core run
   ends with `rst_n` while a soft word waits, which sign-off's bench check
   failed on the RTL of release 1.4;
 - every hold step (global-route repair, tree stage, scan-path repair and
@@ -177,8 +177,8 @@ clock-tree check failed: the hold repair after global routing had left 15
 buffers unmarked. The release run R29 is one clean checkout of b0c6ee0 with
 an empty build folder, driven step by step with no other make in that
 folder; its final DEF, netlist and synthesized netlist equal R28's. After
-`make gds` (62 min 18 s) the checkout moved to 6aee5ea (bench, tests and
-records). In turn: `make signoff SIGNOFF_FLAGS=--record` (PASS: sign-off 29
+`make gds` (62 min 18 s) the checkout moved to 6aee5ea (the bench's two
+tests, the front-split target and their documents). In turn: `make signoff SIGNOFF_FLAGS=--record` (PASS: sign-off 29
 passed, and every own check; 31 min 46 s), `make handoff` (PASS, 11 min
 57 s), `make test-handoff-checks` (every one of 11 bad inputs fails), `make
 test-clock-tree-checks` (every one of 12 fails), `make correlate` (PASS, 12
