@@ -460,8 +460,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 groups lock, design, bench, coverage and mutants, `make eco-coincidence`
 and `make front-split`, beside the flow through placement with its checks
 (the spare-cell check on the placed database among them) and their bad
-inputs, and `signoff run --early` on the placed database. It took 11 to 23
-minutes on a clean clone (23 min 4 s at commit 6aee5ea).
+inputs, and `signoff run --early` on the placed database. It took 11 to 33
+minutes on a clean clone (23 min 4 s at commit 6aee5ea, 32 min 18 s at
+35b0434).
 
 | Command | What it does |
 |---|---|
