@@ -22,13 +22,16 @@ LOGS            := $(BUILD_DIR)/logs
 REPORTS         := $(BUILD_DIR)/reports
 CELLS           := $(BUILD_DIR)/cells/approved_cells.txt
 SRAM_MASTERS    := $(shell sed -n '/^set sram_masters {/,/}/p' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*')
+TECH_LEF        := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_SRAM_LEFS   := $(foreach master,$(SRAM_MASTERS),$(KIT)/libs.ref/sg13g2_sram/lef/$(master).lef)
+SRAM_VIEWS      := $(BUILD_DIR)/views/views.done
 
 export BUILD_DIR THREADS TRANSFORM_WIDTH RTL_FILES
 export TMPDIR := /tmp
 
 OPENROAD_RUN     = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all cells synth floorplan pdn place ci-flow check-cells check-floorplan \
+.PHONY: all cells views synth floorplan pdn place ci-flow check-cells check-floorplan \
         check-constraints test-checks signoff-early clean-flow FORCE
 
 all: place
@@ -58,8 +61,11 @@ $(BUILD_DIR)/keys/cells: FORCE
 $(BUILD_DIR)/keys/synth: $(BUILD_DIR)/keys/cells FORCE
 	$(call write_key,$(RTL_FILES) flow/synth.tcl flow/scan_flops.v,$(RTL_FILES) $(TRANSFORM_WIDTH) $(shell $(YOSYS) -V) $(call settings_before,Floorplan),$(BUILD_DIR)/keys/cells)
 
-$(BUILD_DIR)/keys/floorplan: $(BUILD_DIR)/keys/synth FORCE
-	$(call write_key,flow/floorplan.tcl $(OPENROAD_COMMON),$(shell $(OPENROAD) -version) $(call settings_before,Power grid),$(BUILD_DIR)/keys/synth)
+$(BUILD_DIR)/keys/views: FORCE
+	$(call write_key,flow/sram_views.py $(TECH_LEF) $(KIT_SRAM_LEFS),$(SRAM_MASTERS))
+
+$(BUILD_DIR)/keys/floorplan: $(BUILD_DIR)/keys/synth $(BUILD_DIR)/keys/views FORCE
+	$(call write_key,flow/floorplan.tcl $(OPENROAD_COMMON),$(shell $(OPENROAD) -version) $(call settings_before,Power grid),$(BUILD_DIR)/keys/synth $(BUILD_DIR)/keys/views)
 
 $(BUILD_DIR)/keys/pdn: $(BUILD_DIR)/keys/floorplan FORCE
 	$(call write_key,flow/pdn.tcl $(OPENROAD_COMMON),$(call settings_before,Placement),$(BUILD_DIR)/keys/floorplan)
@@ -82,8 +88,16 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/keys/synth $(CELLS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	$(PYTHON) scripts/check_cells.py $@ --approved $(CELLS) $(addprefix --macro ,$(SRAM_MASTERS))
 
+# Run-time SRAM views of the flow (see flow/sram_views.py)
+views: $(SRAM_VIEWS)
+$(SRAM_VIEWS): $(BUILD_DIR)/keys/views
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/sram_views.py --tech-lef $(TECH_LEF) --out $(@D) $(KIT_SRAM_LEFS) > $(LOGS)/views.log
+	@cat $(LOGS)/views.log
+	@touch $@
+
 floorplan: $(BUILD_DIR)/2_floorplan.odb
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/keys/floorplan $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/keys/floorplan $(BUILD_DIR)/synth.v $(SRAM_VIEWS)
 	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
 	@cat $(REPORTS)/floorplan.rpt
@@ -237,8 +251,10 @@ IDLE_POWER_OUT  := build/signoff/$(DESIGN)_idle_power
 
 # The checks read the final files as they are, so that none starts a flow
 # stage.
+# The GDS antenna check, the longest, runs beside the rest.
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	status=0; \
+	$(MAKE) antenna-gds > $(ANTENNA_GDS_OUT).make.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) power-breakdown || status=1; \
@@ -246,6 +262,8 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	$(MAKE) check-clock-tree || status=1; \
 	$(MAKE) check-spares || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ANTENNA_GDS_OUT).make.log; \
 	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
 
@@ -257,6 +275,20 @@ EXTRA_DRC_OUT   := build/signoff/$(DESIGN)_extra
 drc-extra:
 	@test -f $(BUILD_DIR)/final.gds || { echo "drc-extra: no $(BUILD_DIR)/final.gds"; exit 1; }
 	$(SIGNOFF) run signoff/$(DESIGN)_extra.toml --only drc -j 4 --out $(EXTRA_DRC_OUT)
+
+# Antenna rules on the final GDS, the SRAMs' drawn metal and gates
+# included, a diode or driver counting only from the metal that joins it
+# (scripts/check_antenna_gds.py); over half an hour
+ANTENNA_GDS_OUT ?= $(BUILD_DIR)/antenna_gds
+ANTENNA_GDS     ?= $(BUILD_DIR)/final.gds
+ANTENNA_DEF     ?= $(BUILD_DIR)/final.def
+
+.PHONY: antenna-gds
+antenna-gds:
+	$(PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --top $(DESIGN) --def $(ANTENNA_DEF) \
+	    --lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(KIT_SRAM_LEFS)) \
+	    --out $(ANTENNA_GDS_OUT) --threads $(THREADS) > $(ANTENNA_GDS_OUT).log 2>&1; \
+	status=$$?; cat $(ANTENNA_GDS_OUT).log; exit $$status
 
 # Idle-to-load ratio of standard-cell power: the power check on the idle
 # run beside the whole run's own on the sustained run

@@ -717,6 +717,38 @@ and TopMetal1 straps that are the block's supply pins, with Metal5 macro
 straps crossing each SRAM's Metal4 supply pins. Static IR drop is at most 3%
 per rail, fed from the TopMetal1 pins.
 
+Antennas
+========
+
+The antenna rules are the technology LEF's and the kit's deck's: on each
+metal layer, the metal joined to a gate on that layer and those below it,
+summed over the layers, is at most 200 times the gate area, unless a diode
+or a driver's diffusion joins the gate's net by those layers. The metal of
+an SRAM counts too. Each SRAM input states in its LEF the ratio that the
+macro's own wire already takes on Metal2, its pin layer
+(``ANTENNAMAXAREACAR``, 3.2 to 82.4 of the 200), and OpenROAD's antenna
+checker reads the pin's gate area but not that ratio, so on the kit's LEF it
+judges a net into an SRAM by the block's wire alone.
+
+The flow therefore reads run-time copies of the SRAM LEFs, written by
+``flow/sram_views.py`` into the build folder, in which each input's gate
+area A becomes A (200 - C) / 200, with C the pin's own ratio. A wire that
+the checker passes on such a pin then passes with the macro's wire added,
+with other gates on the net too. Every antenna check and repair of the flow
+and sign-off's antenna check of the final database read these gate areas;
+nothing else in the views differs from the kit's.
+
+Ahead of global routing, every SRAM input and every gate input that an SRAM
+output drives gets an ``sg13g2_antennanp`` diode beside it. After global
+routing the repair adds diodes and jumpers until every net is 10% under
+the limit, and after each detailed route of the ECO and the last fix up to
+three rounds of check and repair follow. The check on the GDS,
+``make antenna-gds``, runs the kit's antenna deck with one change: a layer's
+metal counts towards a gate unless a diode or driver is joined to it by that
+layer and those below, since the kit's deck passes a gate whose net has a
+diode anywhere. It reads the SRAMs' drawn metal and gates, takes over half
+an hour, and runs within ``make signoff``.
+
 Timing closure
 ==============
 

@@ -22,9 +22,11 @@ proc master_of {name} {
 # SRAM pin diodes
 # ----------------------------------------------------------------------------
 
-# The SRAM LEFs carry no antenna values, so the repair below cannot see a
-# net that crosses a macro's edge. Every SRAM input, and every gate input
-# that an SRAM output drives, gets a diode beside it.
+# The routed wires decide which layer first joins a diode to a net, so
+# every SRAM input, and every gate input that an SRAM output drives, gets a
+# diode beside it ahead of global routing. The antenna repair below judges
+# an SRAM input together with the macro's own wire, through the gate areas
+# of the run-time SRAM views (flow/sram_views.py).
 set diode [master_of $antenna_diode]
 set diode_count 0
 proc add_diode {net x y} {

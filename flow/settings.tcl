@@ -45,9 +45,12 @@ proc wrapper_of {instance} {
     return [lindex [split [string map {\\ {}} $instance] .] end-1]
 }
 
+# The flow reads run-time copies of the SRAM LEFs (flow/sram_views.py), in
+# which each input's gate area allows for the macro's own wire in the
+# antenna rules; they differ from the kit's in that value only.
 set sram_lefs {}
 foreach master $sram_masters {
-    lappend sram_lefs $sram_dir/lef/$master.lef
+    lappend sram_lefs $build_dir/views/$master.lef
 }
 
 set approved_cells  $build_dir/cells/approved_cells.txt

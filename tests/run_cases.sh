@@ -130,4 +130,27 @@ expect_failure "correlation/report_constraints" "$out/correlation_constraints.lo
     $PYTHON scripts/correlate_timing.py "$cases"/correlation/kit.tsv "$cases"/correlation/signoff.tsv \
     --signoff-report "$cases"/correlation/report_constraints.json --constraints "$cases"/correlation
 
+# Antenna check of the GDS: the kit's deck still takes the check's edits,
+# and stored reports are judged (the run takes half an hour)
+if $PYTHON scripts/check_antenna_gds.py --derive-only --out "$out/antenna_gds" > "$out/antenna_derive.log" 2>&1; then
+    echo "PASS  antenna_gds/derive: $(tail -1 "$out/antenna_derive.log")"
+else
+    echo "FAIL  antenna_gds/derive: $(tail -1 "$out/antenna_derive.log")"
+    failed=1
+fi
+# A kit deck whose diode flag reads otherwise (a run-time copy, altered)
+fake=$out/antenna_kit/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+mkdir -p "$fake"
+sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' \
+    "$PDK_ROOT"/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc > "$fake"/antenna.drc
+expect_failure "antenna_gds/deck_changed" "$out/antenna_deck_changed.log" \
+    "^check_antenna_gds: FAIL, the kit's deck holds .* 0 times" \
+    env PDK_ROOT="$out/antenna_kit" $PYTHON scripts/check_antenna_gds.py --derive-only --out "$out/antenna_kit"
+expect_failure "antenna_gds/release_1_5" "$out/antenna_release_1_5.log" \
+    '^check_antenna_gds: Ant.b_Metal2: 2 markers' \
+    $PYTHON scripts/check_antenna_gds.py --lyrdb "$cases"/antenna_gds/release_1_5.lyrdb --out "$out/antenna_gds"
+expect_failure "antenna_gds/missing_rule" "$out/antenna_missing_rule.log" \
+    '^check_antenna_gds: FAIL, report lacks categories Ant.b_Metal2$' \
+    $PYTHON scripts/check_antenna_gds.py --lyrdb "$cases"/antenna_gds/missing_rule.lyrdb --out "$out/antenna_gds"
+
 exit $failed
