@@ -434,15 +434,7 @@ detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter $rout
 
 # Routed wires can break the antenna rules where global-route estimates
 # did not; each round puts diodes on them and routes again.
-for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
-    check_antennas
-    set violations [ant::antenna_violation_count]
-    puts "eco: $eco_out, antenna round $round, $violations nets"
-    if {!$violations} break
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-    check_placement
-    detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+antenna_rounds "eco: $eco_out" $report_dir/${eco_out}_drc.rpt
 
 filler_placement $fill_cells
 global_connect

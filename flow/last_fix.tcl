@@ -344,15 +344,7 @@ puts "last_fix: $fix_count slew fixes, $rewired nets lose their wires"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
-    check_antennas
-    set violations [ant::antenna_violation_count]
-    puts "last_fix: antenna round $round, $violations nets"
-    if {!$violations} break
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-    check_placement
-    detailed_route -output_drc $report_dir/7_fix_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
+antenna_rounds last_fix $report_dir/7_fix_drc.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -92,6 +92,35 @@ proc hold_buffer {inst} {
     return [expr {$property ne "NULL" && $property ne "" && [$property getValue] eq "hold"}]
 }
 
+# Antenna rounds after a detailed route. Each round repairs every net
+# within antenna_margin % of the limit, as the repair after global routing
+# does, and routes again: a net just under the limit to the checker can
+# read over it on the GDS, whose vias and wire ends add metal. The rounds
+# end when a repair adds no diode.
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc antenna_rounds {tag drc_report} {
+    for {set round 0} {$round < $::eco_antenna_rounds} {incr round} {
+        check_antennas
+        set over [ant::antenna_violation_count]
+        set before [diode_count]
+        repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
+        set added [expr {[diode_count] - $before}]
+        puts "$tag: antenna round $round, $over nets over the limit, $added diodes added within $::antenna_margin % of it"
+        if {!$added} break
+        check_placement
+        detailed_route -output_drc $drc_report -droute_end_iter $::route_iterations -verbose 1
+    }
+}
+
 # Repair and tree building may pick only approved cells.
 proc restrict_cells {} {
     set_dont_use [read_cell_list $::dont_use_cells]

@@ -231,6 +231,8 @@ set layer_adjustments {
 set macro_blocked_layers  {Metal4}
 set route_setup_limit     -0.3
 set route_iterations      20
+# Antenna repair, after global routing and in the rounds after each later
+# detailed route, takes every net within antenna_margin % of the limit.
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
