@@ -508,6 +508,14 @@ the kit).
 The static IR-drop limit of 3% per rail is the block's share from its
 TopMetal1 pins inward. The chip's drop down to those pins adds to it.
 
+The block's nets meet the kit's antenna rules with the SRAMs' own metal
+and gates counted: every gate input, an SRAM's included, has at most 200
+times its gate area of metal on each layer, summed over the layers below,
+unless a diode or driver joins it by that layer. The flow and sign-off judge
+the database with SRAM views whose input gate areas allow for the macro's
+own wire (block specification, Antennas), and ``make antenna-gds`` judges the
+GDS with the SRAMs' drawn metal.
+
 The block contains filler cells (91,186 instances of ``sg13g2_fill_1`` to
 ``sg13g2_fill_8`` in run R15) but no metal fill on any layer. Sign-off of the
 block does not check density. Density is therefore the chip's check, after

@@ -63,44 +63,55 @@ set strong_buffer sg13g2_buf_8
 set strong_master [master_of_name $strong_buffer]
 set violators [violators -max_slew]
 puts "last_fix: [llength $violators] pins over their slew limit: $violators"
-set cap_violators [violators -max_capacitance]
-
 # OpenSTA's violator list leaves out a load over its limit by less than its
-# own tolerance, which sign-off counts (run R14: 300.1 fF against 300 fF).
-# Every output over cap_limit_share of its Liberty limit at the slow corner
-# is taken as well, found under a design-wide limit just below the lowest
-# one.
-proc liberty_cap_limits {path} {
-    set handle [open $path]
+# own tolerance of 1 fF, which sign-off counts (run R14: 300.1 fF against
+# 300 fF; run R31: an SRAM output at 64.01 fF against 64 fF). Every output
+# over cap_limit_share of its Liberty limit at the slow corner, a standard
+# cell's or an SRAM's, is taken as well. The candidates are listed under a
+# design-wide limit a tenth below the lowest Liberty limit (the SRAM
+# outputs' 64 fF), so that the tolerance hides none of them. An SRAM states
+# its limit once for each bus.
+proc liberty_cap_limits {paths} {
     set limits {}
-    set cell ""
-    set pin ""
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
-        if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} continue
-        if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne ""} {
-            dict set limits $cell/$pin $value
+    foreach path $paths {
+        set handle [open $path]
+        set cell ""
+        set pin ""
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+            if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} continue
+            if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne ""} {
+                dict set limits $cell/$pin $value
+            }
         }
+        close $handle
     }
-    close $handle
     return $limits
 }
-set cap_limits [liberty_cap_limits $stdcell_dir/lib/sg13g2_stdcell_$stdcell_corner(slow).lib]
+set cap_limits [liberty_cap_limits [corner_libs slow]]
 set lowest_limit [tcl::mathfunc::min {*}[dict values $cap_limits]]
-set_max_capacitance [expr {$cap_limit_share * $lowest_limit}] [current_design]
-utl::teeStringBegin
-report_check_types -max_capacitance -violators -digits 4
-set text [utl::teeStringEnd]
-foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name load]} continue
-    set cell [get_property [[sta::find_pin $name] instance] ref_name]
-    set key $cell/[lindex [split $name /] end]
-    if {[dict exists $cap_limits $key] && $load > $cap_limit_share * [dict get $cap_limits $key]
-            && $name ni $cap_violators} {
-        lappend cap_violators $name
+
+proc cap_violators {} {
+    set pins [violators -max_capacitance]
+    set_max_capacitance [expr {0.9 * $::cap_limit_share * $::lowest_limit}] [current_design]
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [utl::teeStringEnd]
+    set_max_capacitance 1000.0 [current_design]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name load]} continue
+        set cell [get_property [[sta::find_pin $name] instance] ref_name]
+        # A bus member (A_DOUT[1]) takes its bus's limit.
+        regsub {\[\d+\]$} [lindex [split $name /] end] {} port
+        set key $cell/$port
+        if {[dict exists $::cap_limits $key] && $load > $::cap_limit_share * [dict get $::cap_limits $key]
+                && $name ni $pins} {
+            lappend pins $name
+        }
     }
+    return $pins
 }
-set_max_capacitance 1000.0 [current_design]
+set cap_violators [cap_violators]
 puts "last_fix: [llength $cap_violators] pins over their capacitance limit or within its last [format %.0f [expr {100 * (1 - $cap_limit_share)}]]%: $cap_violators"
 lappend violators {*}$cap_violators
 
@@ -221,58 +232,67 @@ global_route -start_incremental
 
 # The drivers are all found before any edit, so that a buffer put in by
 # this stage is not taken for a driver in its turn.
-set drivers {}
-set driver_pins {}
-foreach name $violators {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        error "slew violator $name is not a pin"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        error "slew violator $name has no net"
-    }
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} {
-        error "net [get_full_name $net] of $name has no driving pin"
-    }
-    # The database's names keep the escapes of bit indices that the
-    # timer's full names drop, so the objects are taken across directly.
-    # A macro drives several nets, so each net is taken once.
-    set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
-    set net_name [[sta::sta_to_db_net $net] getName]
-    if {![dict exists $drivers $net_name]} {
-        dict set drivers $net_name $inst_name
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
-        dict set driver_pins $net_name [list $pin_x $pin_y]
-    }
-}
-
 set fix_count 0
-dict for {net_name inst_name} $drivers {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "no instance $inst_name"
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 8} {
-        $inst swapMaster $strong_master
-        puts "last_fix: $inst_name $master to $strong_buffer"
-    } else {
-        # The buffer sits at the driving pin, so that a macro output drives
-        # a short wire alone.
-        lassign [dict get $driver_pins $net_name] x y
-        set sta_net [sta::find_net $net_name]
-        if {$sta_net eq "NULL" || $sta_net eq ""} {
-            error "no net $net_name"
+set fixed_drivers {}
+proc fix_drivers {violators} {
+    set drivers {}
+    set driver_pins {}
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "slew violator $name is not a pin"
         }
-        insert_buffer -buffer_cell $strong_buffer -net $sta_net \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name last_fix_$fix_count
-        puts "last_fix: $strong_buffer behind $inst_name ($master) on $net_name"
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            error "slew violator $name has no net"
+        }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            error "net [get_full_name $net] of $name has no driving pin"
+        }
+        # The database's names keep the escapes of bit indices that the
+        # timer's full names drop, so the objects are taken across directly.
+        # A macro drives several nets, so each net is taken once.
+        # A driver is fixed once: behind a buffer put in here, its pin
+        # drives a new net that has no wire yet.
+        set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+        set net_name [[sta::sta_to_db_net $net] getName]
+        set driver_name [get_full_name $driver]
+        if {$driver_name in $::fixed_drivers} continue
+        lappend ::fixed_drivers $driver_name
+        if {![dict exists $drivers $net_name]} {
+            dict set drivers $net_name $inst_name
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
+            dict set driver_pins $net_name [list $pin_x $pin_y]
+        }
     }
-    incr fix_count
+
+    dict for {net_name inst_name} $drivers {
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "no instance $inst_name"
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 8} {
+            $inst swapMaster $::strong_master
+            puts "last_fix: $inst_name $master to $::strong_buffer"
+        } else {
+            # The buffer sits at the driving pin, so that a macro output drives
+            # a short wire alone.
+            lassign [dict get $driver_pins $net_name] x y
+            set sta_net [sta::find_net $net_name]
+            if {$sta_net eq "NULL" || $sta_net eq ""} {
+                error "no net $net_name"
+            }
+            insert_buffer -buffer_cell $::strong_buffer -net $sta_net \
+                -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+                -buffer_name last_fix_$::fix_count
+            puts "last_fix: $::strong_buffer behind $inst_name ($master) on $net_name"
+        }
+        incr ::fix_count
+    }
 }
+fix_drivers $violators
 
 set resized 0
 set load_buffers 0
@@ -297,6 +317,15 @@ for {set round 0} {$round < 5 && ([llength [dict get $weak resize]] || [llength 
 }
 puts [format "last_fix: %d weak drivers resized, %d load buffers, setup %.3f ns before new wires" \
     $resized $load_buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# A stronger cell loads its input net more: a drive-4 buffer took an SRAM
+# output from under 99% of its limit to 64.01 fF against 64 (run R31). The
+# loads are scanned again and the drivers of those now near their limits
+# are fixed in the same way.
+set late_violators [cap_violators]
+set late_count $fix_count
+fix_drivers $late_violators
+puts "last_fix: [llength $late_violators] pins near their capacitance limit after the resizing, [expr {$fix_count - $late_count}] drivers fixed"
 
 # ----------------------------------------------------------------------------
 # Legalization and new wires
