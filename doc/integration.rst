@@ -514,7 +514,7 @@ times its gate area of metal on each layer, summed over the layers below,
 unless a diode or driver joins it by that layer. The flow and sign-off judge
 the database with SRAM views whose input gate areas allow for the macro's
 own wire (block specification, Antennas), and ``make antenna-gds`` judges the
-GDS with the SRAMs' drawn metal.
+GDS with the SRAMs' drawn metal: no marker on release 1.6's layout (run R33).
 
 The block contains filler cells (91,186 instances of ``sg13g2_fill_1`` to
 ``sg13g2_fill_8`` in run R15) but no metal fill on any layer. Sign-off of the

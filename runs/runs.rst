@@ -47,6 +47,11 @@ R26    af8ff4e     final    +0.156    0.0       +0.037      0         0      46,
 R27    1d2a5c1     final    +0.156    0.0       +0.037      0         0      46,328     `release_1_4.rst`_
 R28    dec2a01     final    +0.152    0.0       +0.033      0         0      46,312     `release_1_5.rst`_
 R29    b0c6ee0     final    +0.152    0.0       +0.033      0         0      46,312     `release_1_5.rst`_
+R30    98275e3     gds      +0.152    0.0       +0.051      0         0      see rec.   `release_1_6.rst`_
+R31    see record  final    +0.067    0.0       +0.036      0         0      46,301     `release_1_6.rst`_
+T1     2138859     fix      +0.066    0.0       not read    0         n/a    see rec.   `release_1_6.rst`_
+R32    7334f7a     eco      not read  not read  not read    0         n/a    see rec.   `release_1_6.rst`_
+R33    2138859     final    +0.066    0.0       +0.036      0         0      46,302     `release_1_6.rst`_
 =====  ==========  =======  ========  ========  ==========  ========  =====  =========  ===============================
 
 The DRC column of R1 is the detailed router's own count after its tenth
@@ -91,7 +96,7 @@ and the final stage on R24's ECO database, judged by sign-off's timing
 check alone. R26 is a clean build of af8ff4e whose sign-off failed only on
 the pending row of the goal it met, and R27 the release run of release
 1.4, one clean checkout of 1d2a5c1, whose final DEF, netlist and
-synthesized netlist equal R26's and whose sign-off passed. R28 is the first clean build of release 1.5, whose sign-off passed and whose clock-tree check found 15 unmarked hold buffers of the routing stage, and R29 the release run of release 1.5, one clean checkout of b0c6ee0, whose final DEF, netlist and synthesized netlist equal R28's. Cells are placed instances (standard cells, ties, buffers and the nine
+synthesized netlist equal R26's and whose sign-off passed. R28 is the first clean build of release 1.5, whose sign-off passed and whose clock-tree check found 15 unmarked hold buffers of the routing stage, and R29 the release run of release 1.5, one clean checkout of b0c6ee0, whose final DEF, netlist and synthesized netlist equal R28's. R30 rebuilt release 1.5 from 98275e3 on a new machine (the flow's own final figures, no sign-off run; its GDS is the antenna check's bad input), R31 is the trial build of the run-time SRAM views, whose sign-off failed only on one SRAM output's capacitance, T1 the new last fix on R31's ECO database (the flow's figures on its extraction; its routing markers were not read), R32 a clean build stopped in its first ECO session, and R33 the release run of release 1.6, one clean checkout of 2138859, whose sign-off and GDS antenna check passed. Cells are placed instances (standard cells, ties, buffers and the nine
 macros). The synthesized netlist of P2 and P3 holds 32,385 cells without
 buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 
@@ -108,3 +113,4 @@ buffers, 606,703 um2 of standard cells and 789,637 um2 of macros.
 .. _eco_1_3.rst: eco_1_3.rst
 .. _release_1_4.rst: release_1_4.rst
 .. _release_1_5.rst: release_1_5.rst
+.. _release_1_6.rst: release_1_6.rst

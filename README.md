@@ -10,75 +10,79 @@ access to the registers and the channel and tone memories. The block is one
 flat level on IHP SG13G2, restricted to the yield-approved cell subset, at a
 115 MHz core clock, with nine SRAM macros.
 
-![Routed layout of release 1.5, R29, with the spare clusters ringed](runs/release_1_5.png)
+![Routed layout of release 1.6, R33, with the spare clusters ringed](runs/release_1_6.png)
 
-The picture is the routed design of run R29, the release run of release
-1.5 (flip-flops and clock gates coloured by unit, other cells grey, macros
+The picture is the routed design of run R33, the release run of release
+1.6 (flip-flops and clock gates coloured by unit, other cells grey, macros
 outlined, each of the 45 spare clusters ringed in black at its flop).
-Release 1.5 is revision 2 of the block with the sample FIFO's read side
-reset on `clk` edges, so that `fe_rst_n` at a symbol's last sample can no
-longer part the receive-buffer pointers, and with two RTL assertions that
-no longer reach back across `rst_n`. It is laid out anew from its RTL with
-release 1.4's flow, spare cells and margins, and its hold-buffer figure
-counts every buffer that a hold step inserts. Its release run ends
-`SIGNOFF PASS`. See "Release 1.5".
+Release 1.6 is release 1.5's RTL laid out anew with three flow changes:
+the flow judges an SRAM input's antenna ratio together with the macro's
+own wire, the antenna rounds after each detailed route take every net
+within 10% of the limit, and the last fix takes SRAM outputs within 1% of
+their capacitance limit. A new own check, `make antenna-gds`, runs the
+kit's antenna deck on the GDS with the SRAMs' drawn metal, a diode or
+driver counting only from the metal that joins it; release 1.5's layout
+fails it on one SRAM input (236.8 against 200). Its release run ends
+`SIGNOFF PASS`. See "Release 1.6".
 
 ## Targets and results
 
-The figures come from run R29, the release run of release 1.5: one clean
-checkout of commit b0c6ee0 with an empty build folder, laid out there and
-signed off after the checkout moved to 6aee5ea (bench, tests and
-documents only), whose whole sign-off run ended `SIGNOFF PASS` (29 checks passed) and
-whose `make signoff` passed every part. The row of the extra DRC rules
-comes from run D4 on R28's final files, which R29 repeated, and the mutant
-draws of seeds 1 to 3 from runs on commit 6aee5ea, R29's RTL and bench.
-`runs/runs.rst` holds the table of runs and `runs/release_1_5.rst` the
-records of R28, R29 and D4. "Sign-off" is the whole `signoff run`; "own" is a project
+The figures come from run R33, the release run of release 1.6: one clean
+checkout of commit 2138859 with an empty build folder, whose whole sign-off
+run ended `SIGNOFF PASS` (29 checks passed) and whose `make signoff` passed
+every part, the antenna check on the GDS among them. The row of the extra
+DRC rules comes from run D5 on R33's final files, the rows of the forced
+splits and the clearing writes from CI's run at 2138859, and the mutant
+draws of seeds 1 to 3 from runs on commit 6aee5ea, whose RTL and bench are
+release 1.6's. `runs/runs.rst` holds the table of runs and
+`runs/release_1_6.rst` the records of R30 to R33, T1 and D5. "Sign-off" is the whole `signoff run`; "own" is a project
 script that `make signoff` or `make handoff` runs on the final database.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.152 ns worst (func, slow corner); shift +4.536 ns; capture +24.588 ns | sign-off R29 |
-| Setup margin (goal of release 1.4) | at least +0.040 ns | +0.152 ns | sign-off goals R29 |
-| Hold | 0 ns, every mode and corner | +0.033 ns worst (capture, fast); func +0.051 ns; shift +0.051 ns | sign-off R29 |
-| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.033 ns | sign-off goals R29 |
-| Sustained power | at most 33.0 mW (typical corner, workload load window) | 31.98 mW: clock tree 7.85, registers 11.06, logic 6.48, SRAMs 6.59 (release 1.4: 31.79) | sign-off R29 |
-| Idle power | at most 15% of full load | 7.47% (1.8975 mW of 25.39 mW of standard cells) | own `check_idle_power.py` R29 |
-| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R29 |
-| Cells | about 32,000 | 33,612 synthesized by unit; 46,312 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R29 |
-| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.50% of 689,741 um2; every unit of 50 or more registers holds one; farthest register 235.6 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R29 |
+| Core clock, setup | 115 MHz (8.695 ns), 5% OCV, every mode and corner | +0.066 ns worst (func, slow corner); shift +4.366 ns; capture +24.415 ns | sign-off R33 |
+| Setup margin (goal of release 1.4) | at least +0.040 ns | +0.066 ns | sign-off goals R33 |
+| Hold | 0 ns, every mode and corner | +0.036 ns worst (capture, fast); func +0.050 ns; shift +0.050 ns | sign-off R33 |
+| Hold margin (goal of release 1.4) | at least +0.020 ns at fast, every mode | +0.036 ns | sign-off goals R33 |
+| Sustained power | at most 33.0 mW (typical corner, workload load window) | 31.98 mW: clock tree 7.85, registers 11.06, logic 6.48, SRAMs 6.59 (release 1.5: 31.98) | sign-off R33 |
+| Idle power | at most 15% of full load | 7.47% (1.8964 mW of 25.38 mW of standard cells) | own `check_idle_power.py` R33 |
+| Symbol latency | 6,600 cycles | 6,045 cycles (worst of 5 symbols, bus saturated) | sign-off bench R33 |
+| Cells | about 32,000 | 33,612 synthesized by unit; 46,302 placed cells with buffers, clock tree, ties, diodes and spares | sign-off R33 |
+| Spare cells | about 1 to 2% of standard-cell area, clusters over every unit | 45 clusters, 675 spares and 180 tie cells, 10,369 um2, 1.50% of 689,757 um2; every unit of 50 or more registers holds one; farthest register 235.6 um from a spare of each kind (limit 250); all tied, outputs open, none moved, resized or removed, none on a clock or chain | own `check_spares.tcl` R33 |
 | Transform word length | 12 to 14 bits | 12 (already above 32,000 cells at 12) | synthesis |
-| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.5% utilisation | sign-off goals R29, own floorplan check |
-| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R29 |
-| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R29, sign-off routing R29 |
-| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.118 ns | sign-off R29 |
-| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass | sign-off R29 |
-| DRC with the kit's extra rules | none flagged | no marker in any deck (D4, on R28's final files, equal to R29's: 23 min 38 s) | `make drc-extra` D4 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R29 |
-| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R29 |
-| Hold buffers | under 8% of cell area | 0.91% (6,205 um2): 855 buffers marked by the step that inserted them, the ECO's 241 included | own `check_clock_tree.tcl` R29 |
-| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.009 to 1.078 ns at slow; 0.435 to 0.471 ns at fast | own R29 |
-| Register clock skew, `clk` | project's own limit 0.55 ns, every mode | 0.379 ns at slow, 0.173 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.379 ns) | own R29, sign-off R29 |
-| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.860 ns at slow, 1.617 ns at fast | own R29 |
-| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` -0.033 ns, `fe_clk` -0.055 ns at slow | own R29 |
-| Clock wires | within 300 um of their driver (own) | farthest load 298.4 um over 2,580 clock nets | own R29 |
-| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R29 |
-| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.4%; sign-off draw 97% and 90%; draws of seeds 1 to 3 meet both bars (seed 1: 100% and 95%, seed 2: 97% and 85%, seed 3: 93% and 80%) | sign-off R29; draws of seeds 1 to 3 on 6aee5ea |
-| fe_rst_n at a symbol's last sample | every later symbol processed in order (interface specification, Resets) | each of 3 forced splits of the capture passes (the RTL of release 1.4 fails 2 of 3) | own `make front-split` R29 |
-| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence` R29 |
-| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R29 |
-| Crossings, structure | sign-off | pass on the routed netlist | sign-off R29 |
-| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R29 |
-| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R29 |
-| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,460 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written and checked | own `make handoff` R29 |
-| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net (43,329 nets at each corner); 12 figures compared, 0 failures (`runs/correlation_r29.rst`) | own `make correlate` R29 |
+| Outline | die area at most 2,793,000 um2 (outline of RTL freeze) | die 2,046.72 x 1,364.58 um (2,792,913 um2), 57.5% utilisation | sign-off goals R33, own floorplan check |
+| Pin edges, macro orientation, halos | plan's floorplan | 101 items pass on the final database | own `check_floorplan.tcl` R33 |
+| Layers | Metal1 to TopMetal1 | no shape on TopVia2 or TopMetal2, routed wires included | own R33, sign-off routing R33 |
+| Clock uncertainty, port budgets | 3% of each period for setup, 50 ps for hold; 16 / 3.9 / 10 and 9 ns; capture 20 ns | in the SDC; `sdc` and `clocks` pass; port skew 0.107 ns | sign-off R33 |
+| Routing, DRC, LVS, antennas | no violation, no waiver | 0 router markers; DRC, LVS and antenna checks pass (the antenna check reads SRAM input gate areas that allow for the macro's own wire) | sign-off R33 |
+| Antennas on the GDS, SRAMs' metal and gates included | the kit's rules, a diode or driver counting from the metal that joins it | 0 markers in 31 rules (release 1.5's layout, R30: 20 markers on 4 gates, at most 236.8 against 200) | own `make antenna-gds` R33 |
+| DRC with the kit's extra rules | none flagged | no marker in any deck (D5, on R33's final files: 21 min 16 s) | `make drc-extra` D5 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass at every corner | sign-off R33 |
+| Static IR drop | 3% per rail | passes (ideal supplies at the TopMetal1 pins) | sign-off R33 |
+| Hold buffers | under 8% of cell area | 0.90% (6,162 um2): 849 buffers marked by the step that inserted them, the ECO's 235 included | own `check_clock_tree.tcl` R33 |
+| SRAM clock advance | 0.9 to 1.2 ns before the register mean, slow corner | 1.002 to 1.071 ns at slow; 0.433 to 0.465 ns at fast | own R33 |
+| Register clock skew, `clk` | project's own limit 0.55 ns, every mode | 0.379 ns at slow, 0.170 ns at fast, in all three modes (sign-off's `clock_skew_ns` 0.379 ns) | own R33, sign-off R33 |
+| Clock insertion, `clk` | at most 4.03 ns at slow (own) | mean 3.851 ns at slow, 1.614 ns at fast | own R33 |
+| Test trees in shift and capture | within 0.1 ns of the `clk` mean (own) | `hclk` -0.019 ns, `fe_clk` -0.046 ns at slow | own R33 |
+| Clock wires | within 300 um of their driver (own) | farthest load 298.4 um over 2,580 clock nets | own R33 |
+| Approved cells only | 0 others in the routed netlist | 0 others | own `check_cells.py` R33 |
+| Bench, coverage, mutants | sign-off bars, coverage 90% | 12 runs pass; lines 98.7%, branches 98.4%; sign-off draw 97% and 90%; draws of seeds 1 to 3 meet both bars (seed 1: 100% and 95%, seed 2: 97% and 85%, seed 3: 93% and 80%) | sign-off R33; draws of seeds 1 to 3 on 6aee5ea |
+| fe_rst_n at a symbol's last sample | every later symbol processed in order (interface specification, Resets) | each of 3 forced splits of the capture passes (the RTL of release 1.4 fails 2 of 3) | own `make front-split`, CI at 2138859 |
+| Clearing write against an abandon | the bench's sweep reaches the abandon's own core cycle | 8 of 83 clearing writes, ABANDON set after each | own `make eco-coincidence`, CI at 2138859 |
+| Gate simulation, equivalence, RTL match | sign-off | pass on the routed netlist, spares included | sign-off R33 |
+| Crossings, structure | sign-off | pass on the routed netlist | sign-off R33 |
+| Scan chains | 8, balanced within one flop | 559 x 7 and 558 x 1, spare flops on none; shift simulation passes through every chain of the routed netlist, resets high at every shift edge | own `make scan-sim` R33 |
+| Control outputs after reset | never unknown | none X or Z in a four-state Icarus run of the RTL at minimum reset lengths | own `make reset-sim` R33 |
+| Timing models, hand-off constraints, abstract | never optimistic; equal to the block's own; every pin reachable | func 2,460 and shift 888 model figures a corner, none optimistic; 316 (func), 180 (shift) and 328 (capture) port slacks a corner within 0.05 ps; 173 signal and 2 supply pins reachable; spare list written and checked | own `make handoff` R33 |
+| Flow against sign-off | same extraction; same slack on the same Liberty within 5 ps | extractions equal net by net (43,321 nets at each corner); 12 figures compared, 0 failures (`runs/correlation_r33.rst`) | own `make correlate` R33 |
 
 ## Status
 
-Release 1.5 is signed off: its release run, R29, ends `SIGNOFF PASS`
+Release 1.6 is signed off: its release run, R33, ends `SIGNOFF PASS`
 (`signoff run signoff/impulse_canceller.toml --release`: 30 passed),
-`make signoff` passes every part, and `signoff/pending` is empty. The
-commits after 6aee5ea change documents and records only.
+`make signoff` passes every part, the antenna check on the GDS among them,
+and `signoff/pending` is empty. The commits after 2138859 change
+documents and records only.
 
 Closed:
 - specification, interface specification, unit interfaces, integration
@@ -99,13 +103,21 @@ Closed:
   target, band roots in the channel, a shared always-on chain and the SRAM
   branch, wire repair that keeps every clock wire within 300 um, routing, a
   four-session timing ECO on extracted parasitics with routed skew and
-  test-tree trim and hold mending after repair, a last-fix stage that
-  strengthens the weak drivers of every path under 0.15 ns, final database,
-  GDS and the hand-off views (`make handoff`) with the spare list;
-- the margins of release 1.4, held in release 1.5: setup +0.152 ns
-  against the goal of +0.040 ns, hold +0.033 ns against +0.020 ns, `clk`
-  skew 0.379 ns at slow against the limit of 0.55 ns, insertion 3.860 ns
-  against 4.03 ns (R29);
+  test-tree trim and hold mending after repair, antenna rounds after each
+  detailed route that repair every net within 10% of the limit, a
+  last-fix stage that strengthens the weak drivers of every path under
+  0.15 ns and buffers every output within 1% of its capacitance limit, an
+  SRAM's included, final database, GDS and the hand-off views (`make
+  handoff`) with the spare list;
+- antennas: run-time SRAM views whose input gate areas allow for the
+  macro's own wire, so that the flow's checks and repairs and sign-off's
+  antenna check judge an SRAM input with it, a diode beside every SRAM
+  input and every gate that an SRAM output drives, and `make
+  antenna-gds` on the GDS (R33: no marker; its three bad inputs fail);
+- the goals of release 1.4, met in release 1.6: setup +0.066 ns against
+  +0.040 ns, hold +0.036 ns against +0.020 ns, `clk` skew 0.379 ns at
+  slow against the limit of 0.55 ns, insertion 3.851 ns against 4.03 ns
+  (R33);
 - the power goal of 33.0 mW (31.98 mW) and the idle ratio (7.47%);
 - the own checks: approved cells, floorplan and layers, scan shift
   simulation with reset assertions, reset simulation, idle-to-load power
@@ -114,11 +126,12 @@ Closed:
   the hold buffers counted by the mark of the step that inserted them, the
   spare-cell check with its 15 bad inputs, the constraint check with the
   spare flops' tied clock pins counted apart, model read-back, pin access,
-  flat timing of the hand-off set and the correlation with sign-off;
+  flat timing of the hand-off set, the correlation with sign-off, and the
+  antenna check on the GDS;
 - the kit's extra DRC rules, run once on release 1.3 (D1: none flagged),
   on R24's final database (D2), on release 1.4's final files (D3, on R26's
-  build, equal to R27's) and on release 1.5's (D4, on R28's build, equal
-  to R29's): no marker in any deck.
+  build, equal to R27's), on release 1.5's (D4, on R28's build, equal
+  to R29's) and on release 1.6's (D5, on R33's): no marker in any deck.
 
 Open:
 - Mutant survivors of the sign-off draw, 24, 93 and 95, and survivor 104
@@ -139,9 +152,70 @@ Open:
   0.1.4, which the configuration names for every corner (as in release
   1.2).
 - The four ECO sessions time the nets they change on estimates, and
-  closure rests on the last fix, not on the ECO's own figure (R29: the
-  last fix read +0.092 ns on the extraction of the ECO database and ended
-  at +0.152 ns).
+  closure rests on the last fix, not on the ECO's own figure (R33: the
+  last fix read +0.002 ns on the extraction of the ECO database and ended
+  at +0.066 ns).
+- The antenna check on the GDS is stricter than the kit's deck in one
+  point only (a diode or driver counts from the metal that joins it); the
+  kit's own antenna deck was not run on release 1.6's GDS. The flow's
+  margin for an SRAM input rests on the macro's LEF figure
+  (`ANTENNAMAXAREACAR`); on the one pin that failed in R30, the GDS read
+  236.8 against 174.8 of block wire to OpenROAD's checker plus 61.6
+  stated (236.4). The other pins' figures were not measured apart.
+
+## Release 1.6
+
+Release 1.6 repairs an antenna fault of release 1.5's layout that sign-off
+did not show, and lays the block out anew from the same RTL. Function,
+ports, clocks, memories, outline, cell list, spare cells and every target
+are release 1.5's. What changed, each with its run in
+`runs/release_1_6.rst`:
+- OpenROAD's antenna checker reads an SRAM input's gate area but not the
+  ratio that the macro's own wire takes on Metal2 (`ANTENNAMAXAREACAR`,
+  3.2 to 82.4 of the limit of 200), so the flow and sign-off judged a net
+  into an SRAM by the block's wire alone. On release 1.5's layout (R30),
+  `tone_addr[4]` into `u_tone_memory`'s `A_ADDR[4]` read 174.8 to the
+  checker and 236.8 on the GDS, its diode joined to the net only on
+  Metal3. The flow now reads run-time copies of the SRAM LEFs
+  (`flow/sram_views.py`) whose input gate areas are scaled by
+  (200 - own ratio) / 200, and every antenna check and repair, sign-off's
+  check of the final database included, allows for the macro's wire;
+- the antenna rounds after each detailed route of the ECO and the last fix
+  repair every net within 10% of the limit, as the repair after global
+  routing does, since a clock gate's enable read 199.95 to the checker and
+  200.9 on the GDS in R30;
+- `make antenna-gds` runs the kit's antenna deck, derived at run time so
+  that a diode or driver counts only from the metal that joins it, on the
+  final GDS with the SRAMs' drawn metal and gates, and fails on any
+  marker; `make signoff` runs it beside the rest. R30's GDS fails it (20
+  markers on 4 gates); CI checks the derivation and three bad inputs;
+- the last fix takes every output within 1% of its capacitance limit, an
+  SRAM's too, and scans again after its resizing: the trial R31 had failed
+  sign-off on `u_fft_bank1`'s `A_DOUT[1]` (64.01 fF against 64), which the
+  scan had left to OpenSTA's tolerance.
+
+The release run R33 is one clean checkout of 2138859 with an empty build
+folder. `make gds` took 66 min 7 s, with CI and trial T1 running beside
+it for part of the time. Then `make
+signoff SIGNOFF_FLAGS=--record` passed (sign-off 29 passed, every own
+check, the GDS antenna check with no marker; 33 min 32 s), with `make
+test-clock-tree-checks` (every one of 12 bad inputs fails) and `make
+drc-extra` (D5: no marker, 21 min 16 s) beside it; `make handoff` (PASS,
+10 min 40 s); `make test-handoff-checks` (every one of 11 bad inputs
+fails), `make correlate` (PASS, 12 figures) and `make picture` beside each
+other; and `signoff run signoff/impulse_canceller.toml --release`, which
+ended `SIGNOFF PASS impulse_canceller: 30 passed` (frozen, rebuilt, levels
+and faults have nothing to judge; the record check passed 20 of 20 against
+the checkout's renewed `runs/signoff.csv`, committed after it). `make
+eco-coincidence` and `make front-split`, which read the RTL alone, passed
+in CI at 2138859 and were not run in R33's checkout.
+
+Release 1.6's setup margin is +0.066 ns against release 1.5's +0.152 ns:
+the new layout's last fix met its ECO database at +0.002 ns and ended at
++0.066 ns, above the goal of +0.040 ns. R31, with the SRAM views alone,
+ended at +0.067 ns, so the drop came with them, through a layout that
+changed from the global route on (one more net repaired there); which
+paths moved was not traced.
 
 ## Release 1.5
 
@@ -460,15 +534,16 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 groups lock, design, bench, coverage and mutants, `make eco-coincidence`
 and `make front-split`, beside the flow through placement with its checks
 (the spare-cell check on the placed database among them) and their bad
-inputs, and `signoff run --early` on the placed database. It took 11 to 33
-minutes on a clean clone (23 min 4 s at commit 6aee5ea, 32 min 18 s at
-35b0434).
+inputs (the antenna check's among them), and `signoff run --early` on the
+placed database. It took 11 to 33 minutes on a clean clone (32 min 18 s at
+35b0434, 20 min 33 s at 2138859).
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis (ABC by unit), floorplan, power grid and placement with the spare cells in `build/` |
 | `make gds` | clock tree, routing, timing ECO, last fixes, final database and GDS |
-| `make signoff` | the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners, the spare-cell check and the reset simulation; it fails if any part fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole `signoff run`, then the idle power run, the ratio and the power breakdown by clock branch, the routed cell, floorplan and scan checks, the clock-tree check in three modes at both corners, the spare-cell check, the reset simulation and, beside them, the antenna check on the GDS; it fails if any part fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make antenna-gds` | the kit's antenna deck on the final GDS, the SRAMs' metal and gates included, derived at run time so that a diode or driver counts only from the metal that joins it; each marker is named by its gate's instance and ratio, and any marker fails (about 10 minutes) |
 | `make handoff` | GDS, LEF, late and early Liberty models of func and shift (one corner a session), netlist, SPEF, resolved SDC for each mode and corner, the cell-list script and the spare-cell list in `build/impulse_canceller/handoff`; then the models read back beside the flat block (resets and scan ports included), the pin access of the abstract, and the hand-off set timed flat in every mode and corner with every port's slack against the block's own constraints |
 | `make correlate` | after `make signoff`: the flow's extraction against sign-off's net by net, and the final database timed on the kit's Liberty and on the files that sign-off's timing sessions read, against sign-off's figures |
 | `make check-spares`, `make test-spare-checks` | the spare cells of a database (`SPARE_DATABASE`, the final one by default) against the record of their insertion: kinds, ties, open outputs, no clock net or chain, reach, units; and the check's 15 bad inputs |
@@ -496,8 +571,8 @@ OpenROAD reads a stage's script as it runs, so a script must not be
 edited while its stage runs (R21 stopped so). Run times vary between
 machines by nearly a factor of two. `make gds` from
 an empty build folder took 51 to 61 minutes here (R10, R12, R16, R19, R20),
-62 to 69 minutes with the release 1.4 flow and other runs beside it (R26
-to R29) and 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
+61 to 69 minutes with the flows of releases 1.4 to 1.6 and other runs
+beside it (R26 to R31, R33) and 93 minutes in a release check of release 1.0; `make eco` took 10 minutes;
 `make signoff` took 20 to 46 minutes for one level, most of it the DRC
 deck, and 29 minutes for both with `-j2` (R19, R20); `make handoff` about 7
 minutes and a release run 9 to 15.
