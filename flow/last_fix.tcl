@@ -318,10 +318,9 @@ for {set round 0} {$round < 5 && ([llength [dict get $weak resize]] || [llength 
 puts [format "last_fix: %d weak drivers resized, %d load buffers, setup %.3f ns before new wires" \
     $resized $load_buffers [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# A stronger cell loads its input net more: a drive-4 buffer took an SRAM
-# output from under 99% of its limit to 64.01 fF against 64 (run R31). The
-# loads are scanned again and the drivers of those now near their limits
-# are fixed in the same way.
+# A stronger cell loads its input net more, so the loads are scanned again
+# after the resizing and the drivers of those now near their limits are
+# fixed in the same way.
 set late_violators [cap_violators]
 set late_count $fix_count
 fix_drivers $late_violators

@@ -82,7 +82,7 @@ Release 1.6 is signed off: its release run, R33, ends `SIGNOFF PASS`
 (`signoff run signoff/impulse_canceller.toml --release`: 30 passed),
 `make signoff` passes every part, the antenna check on the GDS among them,
 and `signoff/pending` is empty. The commits after 2138859 change
-documents and records only.
+documents, records and one comment of `flow/last_fix.tcl` only.
 
 Closed:
 - specification, interface specification, unit interfaces, integration
