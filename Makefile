@@ -251,7 +251,7 @@ IDLE_POWER_OUT  := build/signoff/$(DESIGN)_idle_power
 
 # The checks read the final files as they are, so that none starts a flow
 # stage.
-# The GDS antenna check, the longest, runs beside the rest.
+# The GDS antenna check runs beside the rest.
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/synth.v
 	status=0; \
 	$(MAKE) antenna-gds > $(ANTENNA_GDS_OUT).make.log 2>&1 & antenna=$$!; \
@@ -278,7 +278,7 @@ drc-extra:
 
 # Antenna rules on the final GDS, the SRAMs' drawn metal and gates
 # included, a diode or driver counting only from the metal that joins it
-# (scripts/check_antenna_gds.py); over half an hour
+# (scripts/check_antenna_gds.py); about ten minutes with four cores
 ANTENNA_GDS_OUT ?= $(BUILD_DIR)/antenna_gds
 ANTENNA_GDS     ?= $(BUILD_DIR)/final.gds
 ANTENNA_DEF     ?= $(BUILD_DIR)/final.def
