@@ -740,16 +740,19 @@ nothing else in the views differs from the kit's.
 
 Ahead of global routing, every SRAM input and every gate input that an SRAM
 output drives gets an ``sg13g2_antennanp`` diode beside it. After global
-routing the repair adds diodes and jumpers to bring every net 10% under
-the limit. After each detailed route of the ECO and the last fix, up to
-three rounds put diodes on every net within the same 10% and route again,
-since a net just under the limit to OpenROAD's checker can read over it on
-the GDS, whose vias and wire ends add metal (run R30, release 1.5's layout:
-199.95 to the checker, 200.9 on the GDS). The check on the GDS,
-``make antenna-gds``, runs the kit's antenna deck with one change: a layer's
-metal counts towards a gate unless a diode or driver is joined to it by that
-layer and those below, where the kit's deck lets a diffusion anywhere on
-the net relax the rule. It reads the SRAMs' drawn metal and gates, takes
+routing the repair adds diodes and jumpers to nets over the limit, and
+after each detailed route of the ECO and the last fix up to three rounds
+put diodes on nets over the limit and route again. The repair's ratio
+margin of 10% scales only the cut layers' partial ratios, since the kit's
+metal rules are cumulative, so a metal net just under 200 to OpenROAD's
+checker stays as it is, though it can read over 200 on the GDS, whose vias
+and wire ends add metal (run R30, release 1.5's layout: 199.95 to the
+checker, 200.9 on the GDS). The check on the GDS is what holds the result;
+release 1.6's highest ratio is 199.76 there (198.79 to the checker), on
+R33's layout. That check, ``make antenna-gds``, runs the kit's antenna
+deck with one change: a layer's metal counts towards a gate unless a diode
+or driver is joined to it by that layer and those below, where the kit's
+deck lets a diffusion anywhere on the net relax the rule. It reads the SRAMs' drawn metal and gates, takes
 about ten minutes with four cores (run R33), and runs within
 ``make signoff``.
 

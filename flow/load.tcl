@@ -92,11 +92,11 @@ proc hold_buffer {inst} {
     return [expr {$property ne "NULL" && $property ne "" && [$property getValue] eq "hold"}]
 }
 
-# Antenna rounds after a detailed route. Each round repairs every net
-# within antenna_margin % of the limit, as the repair after global routing
-# does, and routes again: a net just under the limit to the checker can
-# read over it on the GDS, whose vias and wire ends add metal. The rounds
-# end when a repair adds no diode.
+# Antenna rounds after a detailed route. Each round puts diodes on nets
+# over the limit and routes again; the rounds end when a repair adds no
+# diode. antenna_margin scales only the cut layers' partial ratios, so a
+# metal net just under the limit stays as it is: the check on the GDS
+# holds the result.
 proc diode_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {

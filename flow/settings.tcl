@@ -232,7 +232,9 @@ set macro_blocked_layers  {Metal4}
 set route_setup_limit     -0.3
 set route_iterations      20
 # Antenna repair, after global routing and in the rounds after each later
-# detailed route, takes every net within antenna_margin % of the limit.
+# detailed route, puts diodes on nets over the limit. antenna_margin scales
+# only the cut layers' partial ratios; a metal layer's cumulative ratio is
+# repaired only over the limit itself.
 set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

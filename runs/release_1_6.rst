@@ -8,9 +8,9 @@ Release 1.6: antennas at the SRAM inputs
 
 Release 1.6 is release 1.5 laid out anew with three flow changes and no RTL
 change: the flow judges an SRAM input's antenna ratio together with the
-macro's own wire, the antenna rounds after each detailed route repair every
-net within 10% of the limit, and the last fix takes SRAM outputs within 1%
-of their capacitance limit. ``make antenna-gds`` is a new own check, which
+macro's own wire, antenna rounds after each detailed route put diodes on
+nets over the limit, and the last fix takes SRAM outputs within 1% of
+their capacitance limit. ``make antenna-gds`` is a new own check, which
 runs within ``make signoff``. R30 rebuilt release 1.5 on this machine, R31
 and T1 are trials, R32 was stopped, and R33 is the release run.
 
@@ -151,10 +151,19 @@ The last fix of R33 took ``A_DOUT[1]`` and ``A_DOUT[4]`` of
 ``u_fft_bank1`` within 1% of their limit and put a buffer behind each, as
 T1 did. The antenna rounds of its ECO sessions added 32 diodes in the
 first session, 2 in the second, 1 in the third and none in the fourth, and
-each session's last round found no net within 10% of the limit. The ECO
-database's extraction equals R31's, and the last fix's figures equal T1's,
-so on this layout the rounds with the margin repaired what the former
-rounds did and no more.
+each session's last round added no diode. The ECO database's extraction
+equals R31's, and the last fix's figures equal T1's, so on this layout the
+new rounds repaired what the former rounds did and no more. Their ratio
+margin scales only the cut layers' partial ratios, while the kit's metal
+rules are cumulative, so a metal net under 200 is not repaired. On R33's
+final database, ``check_antennas -net`` reads 198.79 on Metal3 for the
+enable of ``u_impulse_detector.u_unit_gate.u_cell_clone_10`` (a diode joins
+from Metal4 up), and ``repair_antennas sg13g2_antennanp -iterations 1
+-ratio_margin 10`` finds no violation and adds no diode (2,705 diodes
+before and after). The deck of ``make antenna-gds`` with the Ant.b limit
+lowered to 190 by hand, run on R33's GDS (9 min 39 s, 8 threads), marks
+10 gates from 190.1 to 199.76; the highest, 199.76 on Metal3 and every
+layer above, is that enable. The unchanged check passes.
 
 Release 1.5 against release 1.6
 ===============================

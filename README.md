@@ -17,9 +17,9 @@ The picture is the routed design of run R33, the release run of release
 outlined, each of the 45 spare clusters ringed in black at its flop).
 Release 1.6 is release 1.5's RTL laid out anew with three flow changes:
 the flow judges an SRAM input's antenna ratio together with the macro's
-own wire, the antenna rounds after each detailed route take every net
-within 10% of the limit, and the last fix takes SRAM outputs within 1% of
-their capacitance limit. A new own check, `make antenna-gds`, runs the
+own wire, antenna rounds after each detailed route put diodes on nets over
+the limit, and the last fix takes SRAM outputs within 1% of their
+capacitance limit. A new own check, `make antenna-gds`, runs the
 kit's antenna deck on the GDS with the SRAMs' drawn metal, a diode or
 driver counting only from the metal that joins it; release 1.5's layout
 fails it on one SRAM input (236.8 against 200). Its release run ends
@@ -82,7 +82,9 @@ Release 1.6 is signed off: its release run, R33, ends `SIGNOFF PASS`
 (`signoff run signoff/impulse_canceller.toml --release`: 30 passed),
 `make signoff` passes every part, the antenna check on the GDS among them,
 and `signoff/pending` is empty. The commits after 2138859 change
-documents, records and one comment of `flow/last_fix.tcl` only.
+documents, records and comments only (in `flow/last_fix.tcl`,
+`flow/load.tcl`, `flow/settings.tcl` and the Makefile); no command
+changed.
 
 Closed:
 - specification, interface specification, unit interfaces, integration
@@ -104,7 +106,7 @@ Closed:
   branch, wire repair that keeps every clock wire within 300 um, routing, a
   four-session timing ECO on extracted parasitics with routed skew and
   test-tree trim and hold mending after repair, antenna rounds after each
-  detailed route that repair every net within 10% of the limit, a
+  detailed route that put diodes on nets over the limit, a
   last-fix stage that strengthens the weak drivers of every path under
   0.15 ns and buffers every output within 1% of its capacitance limit, an
   SRAM's included, final database, GDS and the hand-off views (`make
@@ -180,10 +182,12 @@ are release 1.5's. What changed, each with its run in
   (`flow/sram_views.py`) whose input gate areas are scaled by
   (200 - own ratio) / 200, and every antenna check and repair, sign-off's
   check of the final database included, allows for the macro's wire;
-- the antenna rounds after each detailed route of the ECO and the last fix
-  repair every net within 10% of the limit, as the repair after global
-  routing does, since a clock gate's enable read 199.95 to the checker and
-  200.9 on the GDS in R30;
+- antenna rounds after each detailed route of the ECO and the last fix put
+  diodes on nets over the limit and route again; the ratio margin scales
+  only the cut layers' partial ratios, since the kit's metal rules are
+  cumulative, so a metal net just under 200 to the checker stays as it is
+  and the check on the GDS holds the result (R30: a clock gate's enable
+  at 199.95 to the checker, 200.9 on the GDS);
 - `make antenna-gds` runs the kit's antenna deck, derived at run time so
   that a diode or driver counts only from the metal that joins it, on the
   final GDS with the SRAMs' drawn metal and gates, and fails on any
